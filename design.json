@@ -1,0 +1,19 @@
+{
+  "top": "bti",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_256x34", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bti_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, and again later
+by reading the plan and the requirements. Each finding below gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers it. The status
+column says whether that test or run has been run on the design as it stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Fills evict the cache members of parked terms during their 400-cycle park, so 5 to
+       40% of releases miss again and release slows to one per 26 cycles.
+     - Ways read by cache members are pinned until dispatch or replay. Victim choice skips
+       pinned ways, and a fill into a fully pinned set is skipped.
+     - Pipeline model; bench run ``conflicts`` with the replay-miss assertion
+   * - R2
+     - high
+     - Reserved release entries deadlock after three merges onto a pending reserved entry.
+     - Removed with R1. No reserved entries remain.
+     - Message model (deadlock); bench run ``tracker_full``
+   * - R3
+     - high
+     - Admission counts free entries, not promised ones, so an admitted term finds no
+       entry and holds the only lookup pipeline that the replays need.
+     - Admission debits credits for tracker entries, a parked slot and a term buffer.
+     - Pipeline model; bench run ``tracker_full`` (cold cache, small tracker share)
+   * - R4
+     - high
+     - A member takes data from a filled entry without counting as a waiter, the entry is
+       freed and reused, and the replay dispatches another atom's position.
+     - Every member that waits on an entry or takes its data counts as a waiter until its
+       term dispatches or its replay reads the data.
+     - Message model (data); bench run ``tracker_full``
+   * - R5
+     - high
+     - The timeline left out the local member, and a parked term's slow local response is
+       written into another term's buffer.
+     - Local members issue first, and a parked term's outstanding local reads are marked
+       to be discarded.
+     - Bench figure ``resident_dispatch_latency``; bench run ``stalls``
+   * - R6
+     - high
+     - Local reads outstanding at a core reset return afterwards and are taken as the
+       positions of new reads.
+     - ``lrd_resp_ready`` is high from the first cycle after reset, and responses with no
+       read outstanding, a discarded read or a wrong atom ID are dropped and counted.
+     - Bench run ``core_reset``
+   * - R7
+     - high
+     - A ring reset or core reset during a configuration write applies a step start twice
+       or drops it unseen.
+     - Writes are applied at most once, status shows the last started stamp, a repeated
+       stamp is ignored, and a request raised when a core reset ends is acknowledged
+       without being applied.
+     - Bench runs ``ring_reset`` and ``core_reset``; ring unit test
+   * - R8
+     - high
+     - Five 42 um cache macros in two columns need 126 um in a 116 um core.
+     - Three columns of cache macros at the west edge, oriented by pin side.
+     - Floorplan run with the floorplan check and global route
+   * - R9
+     - medium
+     - An entry lives about 410 cycles, so 64 entries sustain one miss per 6.7 cycles,
+       not 6.25.
+     - The bench measures the sustained remote-miss interval, and the specification
+       states the coverage at the chosen size.
+     - Bench figure ``remote_miss_interval``
+   * - R10
+     - medium
+     - A macro clock tap built for the slow corner shrinks at the fast one, so flip-flops
+       next to macro inputs miss the 50 ps macro hold.
+     - Tap set at the fast corner, setup loss budgeted on macro inputs, room for hold
+       buffers in the channels.
+     - Routed hold at the fast corner on macro inputs
+   * - R11
+     - medium
+     - The kit update adds 35 to 40 ps to the compare-cycle path, and the ECO may change
+       only about 1,500 cells beyond the banned ones.
+     - The frozen block closes with a 40 ps setup margin and is timed under the scaled
+       capacitance before freezing.
+     - Timing run of the frozen block under the scaled capacitance
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - Idle ignored term buffers and local reads, so a step could start while the last
+       terms of the previous one still waited for the local memory or the pipeline.
+     - Idle also requires empty term buffers and dispatch register and no local read
+       queued or outstanding. One condition drives step start, ``tload_ready`` and
+       ``STATUS``.
+     - Bench run ``review`` (local reads and dispatch held back at the end of a step)
+   * - S2
+     - high
+     - A core reset cleared the last started stamp to 0, so a restart with stamp 0 was
+       ignored and looked complete.
+     - The last started stamp has a valid bit, cleared by core reset and shown in
+       ``STATUS``.
+     - Bench run ``core_reset``
+   * - S3
+     - high
+     - A ``NODE`` write raised at the end of a core reset was acknowledged unapplied, and
+       the host could not see it.
+     - Core registers are read back through the snapshot path, and ``STATUS`` counts
+       applied writes.
+     - Bench run ``core_reset``; ring unit test
+   * - S4
+     - medium
+     - Terms that share atoms kept tracker entries alive for 800 cycles or more, so 64
+       entries fell short of the required miss rate.
+     - A successful fill adds the entry's waiters to the way's pin count and frees the
+       entry.
+     - Message and pipeline models; bench figure ``remote_miss_interval`` with shared
+       atoms
+   * - S5
+     - high
+     - A dihedral with four local members was loaded into the dispatch register at cycle
+       11 with a three-cycle local memory.
+     - The assumed local-read latency is two cycles from acceptance to response, which
+       gives cycle 10.
+     - Bench figure ``resident_dispatch_latency`` with four local members
+   * - S6
+     - medium
+     - Nothing said where a second table load begins.
+     - The load pointer returns to 0 on core reset and on every accepted step start.
+     - Bench run ``review``

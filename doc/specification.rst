@@ -1,0 +1,262 @@
+Vanuatu-BTI specification
+=========================
+
+Vanuatu-BTI is the bonded-term import unit of one geometry core of the molecular-dynamics
+node. Each node has four geometry cores and each core has one unit. A bonded term (a bond,
+an angle or a dihedral) has two to four member atoms and belongs to the node that owns one
+of them. Each time step the unit walks its term table, finds the position of every member,
+and hands complete terms to the bonded-force pipeline. Members owned by this node are read
+from the local atom memory. Remote members are looked up in a two-way position cache, and
+misses are requested from their home nodes through the network adapter. A term that waits
+for a request is parked and is replayed in order when its requests are complete.
+
+The block is implemented flat on the ASAP7 kit at 900 MHz, with nine SRAM macros and about
+50,000 placed cells, and is then taken through a kit update by ECO. What is seen at the
+ports and the ring registers is specified in the interface specification, and the protocol
+models are described in the protocol models document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Macros
+   * - Term table
+     - 512 entries banked by address bit 0, load pointer, walker
+     - 2 x ``fakeram_256x128``
+   * - Lookup pipeline
+     - Member sequencer, local or remote split, tag compare, way select, tracker match
+     -
+   * - Position cache
+     - Tag word for both ways (per way a 12-bit tag, a valid bit and a 4-bit stamp),
+       96-bit positions per way, an LRU bit per set and a 7-bit pin count per way in
+       flip-flops, fill engine and scrubber
+     - ``fakeram7_256x34``, 2 x ``fakeram_256x64``, 2 x ``fakeram7_256x32``
+   * - Request tracker
+     - ``TRACKER_ENTRIES`` entries of atom ID, home node, state, waiter count and 96-bit
+       returned position, the ID match of every remote lookup, and the request queue
+     -
+   * - Parked-term queue
+     - 64 records of 46 bits: table index and, per member, its source and 7-bit tracker
+       tag
+     - 2 x ``fakeregfile_32x46``
+   * - Term assembler
+     - Four term buffers, dispatch selection, the 512-bit dispatch register
+     -
+   * - Ring station
+     - Ring framing, the ring-side registers and the crossings to the core
+     -
+   * - Core configuration
+     - ``NODE``, the step start, ``STATUS`` and the event counters, in the core domain
+     -
+
+The cache is indexed by atom ID bits [7:0] and tagged by bits [19:8]. A cached position is
+valid for lookups only while its stamp equals the current step stamp, so the cache needs
+no flush between steps.
+
+Pipeline
+--------
+
+A step starts with an applied ``STEP`` command while the unit is idle. The walker reads one
+entry per term, and the sequencer looks up one member per cycle with local members first,
+so dihedrals whose positions are all resident dispatch every four cycles.
+
+The timeline of a resident dihedral with one local member counts from the cycle in which
+the table macro is clocked (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Table macro read
+   * - 1
+     - Entry registered, split into local and remote members
+   * - 2
+     - Local read request offered on ``lrd_req``
+   * - 3, 4, 5
+     - Remote members 1 to 3 read the tag and data macros
+   * - 4, 5, 6
+     - Tag compare, tracker match and way select of each remote member
+   * - 5, 6, 7
+     - Remote positions written into the term buffer
+   * - 4
+     - Local response at the latest (two cycles after acceptance)
+   * - 8
+     - Dispatch register loaded
+
+The case that sets the limit is a term with four local members. Its requests are offered
+at cycles 2 to 5, the last response arrives at cycle 7 and the dispatch register is loaded
+at cycle 10. This is why the interface specification assumes a local memory that answers
+two cycles after accepting a request, and not three. With three cycles the last load would
+come at cycle 11, one past the limit.
+
+A remote lookup checks the tracker first. A live entry for the atom makes the member a
+waiter of that entry, which either gives its data at once or is still pending (a merge).
+Otherwise a cache hit gives the position and pins the way. Otherwise a new entry is
+allocated in the cycle after the compare, in time for the tracker match of the next
+lookup, so a second miss to the same atom one cycle later merges. A term with any waiting
+member is parked: its buffer is freed, its outstanding local reads are marked to be
+discarded, and its record is written to the queue. The queue head is released when none of
+the entries it waits on is pending. Release reads the table entry again and replays every
+member through the lookup pipeline, with priority over the walker.
+
+Protocol rules
+--------------
+
+1. Tracker entries are free, pending (request queued or sent) or filled (data held).
+   Every member that waits on an entry or takes data from it counts as a waiter until its
+   term dispatches or its replay has read the data.
+2. A response is matched by tag, and is dropped and counted when the entry is not
+   pending or its atom ID or stamp differs.
+3. The fill reads the set's tag word, chooses the victim (an invalid or stale way first,
+   then the LRU way, never a pinned way), and writes the tag word and that way's data in
+   the next cycle. The fill has priority over lookups on the cache ports, and a lookup
+   whose read overlaps a fill of the same set is forwarded the written word.
+4. When the fill writes a way, the entry's waiter count is added to that way's pin count
+   and the entry is freed at once. The waiters find the atom in the cache on their
+   replay, and each replay read unpins the way once. When both ways are pinned the fill
+   is skipped, and the entry stays filled, holding the data, until its waiter count
+   reaches zero.
+5. A way read by a cache member is pinned from that member's compare until its term
+   dispatches or its replay has read the way. The pin count is 7 bits wide because at
+   most 68 terms (64 parked and four in buffers) can hold one way. A replay therefore
+   never misses, and a replay that misses is an assertion failure.
+6. Stamps are 4 bits wide. At each step start the scrubber visits 32 sets and clears ways
+   whose stamp is not current, so every set is scrubbed every eight steps, well inside
+   the 16 steps after which a stamp repeats.
+7. Admission uses credits. When the walker admits a term it debits one tracker entry for
+   each remote member, one parked slot and one term buffer. The unused credits return
+   after the term's last compare. A release needs only a term buffer, and buffers are
+   freed by dispatch and by parking, so neither the walker nor a release can wait on a
+   resource that a younger term holds.
+8. The term table is written only between steps. Terms are dispatched from complete
+   buffers, oldest first, and every term is dispatched exactly once per step.
+9. Local responses are steered to term buffers in request order. A response whose read
+   was discarded, that arrives with no read outstanding, or whose atom ID differs from the
+   one requested is dropped and counted.
+10. After a core reset the cache tags are invalidated by a 256-cycle sweep before the
+    first lookup, and ``lrd_resp_ready`` and ``presp_ready`` are high from the first cycle.
+11. Configuration writes are applied at most once, and the host reads back whether they
+    were. A step start whose stamp equals a valid last started stamp is ignored.
+
+The rules on fills, pins, merges and credits were checked in two Murphi models before the
+cache and tracker were written (see the protocol models document).
+
+Tracker size
+------------
+
+An entry lives from its allocation until its fill: one cycle to allocate, the request
+queue, a round trip of about 400 cycles, the response register and the fill, about 405
+cycles in all. Since a fill frees the entry whatever waits on it, shared atoms do not
+lengthen the life of an entry. With N entries the sustained interval between remote
+misses is therefore about 405 / N cycles, and the required one miss per 6.25 cycles needs
+N of at least 65. ``TRACKER_ENTRIES`` is chosen within 48 to 96 by the placed cell count;
+the chosen value and the coverage it gives are stated in the results section once trial
+synthesis has set them.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk``
+     - 1111 ps
+     - 33.4 ps
+     - 8 ps
+     - Everything but the ring station
+   * - ``ring_clk``
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+     - Ring station, asynchronous to ``clk``
+   * - Both, in ``shift``
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+     - Scan shift
+
+The core domain uses synchronous resets, because the kit's scan flip-flops have no
+asynchronous reset. Each reset pin is synchronized in its own domain by two stages and
+distributed through a pipelined, replicated tree. Data registers have no reset.
+
+Configuration writes cross from the ring to the core with a four-phase request and
+acknowledge handshake through two-stage synchronizers, with the data held stable while the
+request is raised. Snapshots cross back the same way, and the ring station samples the
+snapshot register only while the synchronized acknowledge is high. Every crossing path is
+bounded by a 1 ns maximum delay in the constraints.
+
+Clock gates (the kit's integrated clock gate behind a wrapper) gate the tracker entries,
+the term buffers, the dispatch register and the skid buffers. Their test enable is
+``scan_en``. Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
+stitched by location after global placement, in eight core chains and one ring-domain
+chain. Scan enable is timed in ``shift`` as a buffered tree at 10 ns, and is held at 0 by
+case analysis in ``func`` only.
+
+Port budgets
+------------
+
+Each budget is a share of the interface clock's period and counts from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - Input or output delay
+     - Left inside the block
+   * - ``dispatch_*``
+     - 40%
+     - 444 ps
+     - 633 ps
+   * - ``tload_*``
+     - 35%
+     - 389 ps
+     - 689 ps
+   * - ``preq_*``, ``presp_*``
+     - 50%
+     - 556 ps
+     - 522 ps
+   * - ``lrd_req_*``
+     - 45%
+     - 500 ps
+     - 578 ps
+   * - ``lrd_resp_*``
+     - 55%
+     - 611 ps
+     - 467 ps
+   * - ``ring_*``
+     - 40% of ``ring_clk``
+     - 4000 ps
+     - 5700 ps
+   * - Scan ports in ``shift``
+     - 40% of 10 ns
+     - 4000 ps
+     - 5700 ps
+
+The inside share is the period less the budget and the setup uncertainty. Every input is
+registered before use and every output is driven from a register, so the inside share
+holds only a wire, a buffer chain and a flip-flop.
+
+Power
+-----
+
+The SRAM macros draw 3 mW per ``fakeram_256x128``, 2 mW per ``fakeram_256x64``, 1.5 mW per
+``fakeram7_256x32`` and ``fakeram7_256x34``, and 0.5 mW per ``fakeregfile_32x46``, 15.5 mW
+in all. The static IR drop on each rail must stay within 2% of the supply.
+
+Floorplan
+---------
+
+The floorplan, power grid and clock tree are derived in the floorplan document.
