@@ -1,0 +1,20 @@
+// Integrated clock gate simulation model
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  logic enable_latched;
+
+  // Open the latch while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
