@@ -1,0 +1,107 @@
+# Synthesis, cell counts and equivalence
+
+.PHONY: synth cell-report cell-report-cases eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+SYNTH_DIR ?= build/synth
+EQCHECK_DIR ?= build/eqcheck
+TRACKER_ENTRIES ?=
+NETLIST ?=
+
+# Slow-corner views: LVT and SLVT cells, then the macros
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+SYNTH_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_32x46
+SYNTH_LIBS := $(foreach flavor,LVT SLVT, \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
+	$(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,$(SYNTH_MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+SYNTH_SDC := constraints/bti_func.sdc
+SYNTH_PARAMS := $(if $(TRACKER_ENTRIES),TRACKER_ENTRIES=$(TRACKER_ENTRIES))
+
+# Source list and include folders from the design description
+DESIGN_LIST := python3 -c 'import json, sys; [print(name) for name in json.load(open(sys.argv[1]))[sys.argv[2]] or []]'
+
+# Synthesis runs again only when the content of an input or a setting changed.
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@$(DESIGN_LIST) $(DESIGN_JSON) files > $(SYNTH_DIR)/files.f
+	@$(DESIGN_LIST) $(DESIGN_JSON) inc > $(SYNTH_DIR)/include.f
+	@{ gatesyn --version 2>&1 | head -1; echo "$(SYNTH_PARAMS)"; \
+	   sha256sum $(DESIGN_JSON) $$(cat $(SYNTH_DIR)/files.f) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS); \
+	 } > $(SYNTH_DIR)/inputs.new
+	@if cmp -s $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256 && test -s $(SYNTH_DIR)/bti.v; then \
+	   echo "synth: inputs unchanged, keeping $(SYNTH_DIR)/bti.v"; rm -f $(SYNTH_DIR)/inputs.new; exit 0; \
+	 fi; \
+	 rm -f $(SYNTH_DIR)/inputs.sha256; \
+	 echo "synth: synthesizing into $(SYNTH_DIR) $(SYNTH_PARAMS)"; \
+	 start=$$(date +%s); \
+	 TMPDIR=/tmp gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
+	   $(addprefix lib=,$(SYNTH_LIBS)) $(addprefix lef=,$(SYNTH_LEFS)) $(addprefix param=,$(SYNTH_PARAMS)) \
+	   $$(sed 's/^/include=/' $(SYNTH_DIR)/include.f) > $(SYNTH_DIR)/synth.log 2>&1; \
+	 status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	 grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log | head -40; \
+	 if [ $$status -ne 0 ]; then echo "synth: FAIL (exit $$status), see $(SYNTH_DIR)/synth.log"; exit 1; fi; \
+	 cp $(SYNTH_SDC) $(SYNTH_DIR)/bti.sdc; \
+	 echo "$$seconds" > $(SYNTH_DIR)/seconds.txt; \
+	 mv $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256; \
+	 grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log; \
+	 echo "synth: wrote $(SYNTH_DIR)/bti.v and $(SYNTH_DIR)/bti.sdc in $$seconds s"
+
+# Cell counts and SLVT share of the synthesized netlist, or of NETLIST
+CELL_REPORT_NETLIST = $(or $(NETLIST),$(SYNTH_DIR)/bti.v)
+CELL_REPORT_OUT = $(if $(NETLIST),$(SYNTH_DIR)/cell_report_$(basename $(notdir $(NETLIST))),$(SYNTH_DIR)/cell_report)
+
+cell-report: $(if $(NETLIST),,synth)
+	@mkdir -p $(SYNTH_DIR)
+	@python3 scripts/cell_report.py $(CELL_REPORT_NETLIST) --json $(CELL_REPORT_OUT).json > $(CELL_REPORT_OUT).txt; \
+	 status=$$?; cat $(CELL_REPORT_OUT).txt; exit $$status
+
+# Show that the cell report refuses each bad netlist of tests/cases for the reason its first line expects.
+cell-report-cases:
+	@for netlist in tests/cases/cell_report_*.v; do \
+	   expected=$$(sed -n '1s|^// expect: ||p' $$netlist); \
+	   if output=$$(python3 scripts/cell_report.py $$netlist); then \
+	     echo "$$output"; echo "cell-report-cases: FAIL: $$netlist was accepted"; exit 1; \
+	   fi; \
+	   echo "$$output"; \
+	   case "$$output" in *"$$expected"*) echo "cell-report-cases: $$netlist refused as expected";; \
+	     *) echo "cell-report-cases: FAIL: $$netlist refused without '$$expected'"; exit 1;; esac; \
+	 done; echo "cell-report-cases: PASS"
+
+# Equivalence of the synthesized netlist, or of NETLIST, with the RTL. The checker runs in the real
+# folder (no link in the path) with its inputs one level below, and passes only with exit 0.
+EQCHECK_RUN = $(if $(NETLIST),$(basename $(notdir $(NETLIST))),synth)
+EQCHECK_SCAN_OUTPUTS := scan_out scan_ring_out
+
+eqcheck: $(if $(NETLIST),,synth)
+	@set -e; run=$$(realpath -m $(EQCHECK_DIR))/$(EQCHECK_RUN); \
+	 rm -rf $$run; mkdir -p $$run/in; \
+	 echo "eqcheck: reference of the RTL into $$run/in"; \
+	 $(DESIGN_LIST) $(DESIGN_JSON) files > $$run/in/files.f; \
+	 $(DESIGN_LIST) $(DESIGN_JSON) inc | sed 's/^/-I/' > $$run/in/include.f; \
+	 gatesyn ref --top bti $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
+	   $(addprefix --remove-port ,$(EQCHECK_SCAN_OUTPUTS)) --findings $$run/in/ref.findings \
+	   -o $$run/in/ref.v $$(cat $$run/in/include.f) $$(cat $$run/in/files.f) > $$run/ref.log 2>&1 \
+	   || { cat $$run/ref.log; echo "eqcheck: FAIL: no reference"; exit 1; }; \
+	 python3 scripts/strip_netlist.py $(or $(NETLIST),$(SYNTH_DIR)/bti.v) $$run/in/net.v \
+	   $(addprefix --port ,$(EQCHECK_SCAN_OUTPUTS)); \
+	 if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $$run/in/stages; else mkdir $$run/in/stages; fi; \
+	 cp tools/eqcheck.yml $$run/job.yml; \
+	 echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" >> $$run/job.yml; \
+	 echo "eqcheck: proving $(or $(NETLIST),$(SYNTH_DIR)/bti.v) against the RTL"; \
+	 cd $$run; status=0; eqcheck --config job.yml > eqcheck.out 2>&1 || status=$$?; \
+	 grep -E 'Verdict|diagnosis' eqcheck.out | tail -20; \
+	 if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $$run/eqcheck.out"; exit 1; fi; \
+	 echo "eqcheck: PASS"
+
+comma := ,
+space := $(subst ,, )

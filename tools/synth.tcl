@@ -1,0 +1,77 @@
+# Vanuatu-BTI synthesis
+
+# Words of the command line
+set libs {}
+set lefs {}
+set includes {}
+set params {}
+foreach word $argv {
+    if {![regexp {^([a-z]+)=(.*)$} $word -> key value]} {
+        error "synth.tcl: expected key=value, got '$word'"
+    }
+    switch -- $key {
+        lib { lappend libs $value }
+        lef { lappend lefs $value }
+        include { lappend includes $value }
+        param { lappend params $value }
+        default { set option($key) $value }
+    }
+}
+foreach key {out files sdc} {
+    if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
+}
+set out $option(out)
+file mkdir $out
+
+# Libraries in the order given, standard cells first for the units and macros last
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# Physical views for the wire estimate
+foreach lef $lefs {
+    read_lef $lef
+}
+
+# Cells kept out of the netlist
+# The platform bars the fractional drives. Flip-flops are held to DFFHQNx1 to x3, whose scan
+# twins SDFHx1 to x3 replace them after the floorplan. Clock gates come only from the RTL.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_port_buffer BUFx2_ASAP7_75t_L
+
+# Registers as written, for the equivalence and sign-off checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# The tracker and term buffers are register arrays of some 10,000 bits each.
+set_memory_limit 65536
+
+set_thread_count 4
+
+# Design
+set files {}
+set list [open $option(files)]
+foreach line [split [read $list] "\n"] {
+    if {[string trim $line] ne ""} { lappend files [string trim $line] }
+}
+close $list
+set read_options {}
+foreach dir $includes { lappend read_options -include $dir }
+foreach param $params { lappend read_options -parameter $param }
+read_rtl -top bti {*}$read_options {*}$files
+
+# Constraints of the functional mode
+read_sdc -read_dir /opt/signoff $option(sdc)
+
+synthesize -stages $out/stages
+
+# Reports and netlist
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cell_usage.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+report_check_types > $out/design_rules.txt
+write_register_record $out/registers.tsv
+write_netlist $out/bti.v
