@@ -1,6 +1,6 @@
 {
   "top": "bti",
-  "files": [],
+  "files": ["rtl/bti_sync.sv", "rtl/bti_reset_sync.sv", "rtl/bti_clock_gate.sv", "rtl/bti_sram_256x128.sv", "rtl/bti_sram_256x64.sv", "rtl/bti_sram_256x32.sv", "rtl/bti_sram_256x34.sv", "rtl/bti_regfile_32x46.sv", "rtl/bti_ring_station.sv", "rtl/bti_config.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
