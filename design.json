@@ -1,19 +1,77 @@
 {
   "top": "bti",
-  "files": ["rtl/bti_sync.sv", "rtl/bti_reset_sync.sv", "rtl/bti_clock_gate.sv", "rtl/bti_sram_256x128.sv", "rtl/bti_sram_256x64.sv", "rtl/bti_sram_256x32.sv", "rtl/bti_sram_256x34.sv", "rtl/bti_regfile_32x46.sv", "rtl/bti_ring_station.sv", "rtl/bti_config.sv"],
+  "files": [
+    "rtl/bti_sync.sv",
+    "rtl/bti_reset_sync.sv",
+    "rtl/bti_clock_gate.sv",
+    "rtl/bti_sram_256x128.sv",
+    "rtl/bti_sram_256x64.sv",
+    "rtl/bti_sram_256x32.sv",
+    "rtl/bti_sram_256x34.sv",
+    "rtl/bti_regfile_32x46.sv",
+    "rtl/bti_ring_station.sv",
+    "rtl/bti_config.sv",
+    "rtl/bti_table.sv",
+    "rtl/bti_sequencer.sv",
+    "rtl/bti_lookup.sv",
+    "rtl/bti_tracker.sv",
+    "rtl/bti_pins.sv",
+    "rtl/bti_cache.sv",
+    "rtl/bti_ops.sv",
+    "rtl/bti_park.sv",
+    "rtl/bti_local_read.sv",
+    "rtl/bti_assembler.sv",
+    "rtl/bti_core.sv",
+    "rtl/bti.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_256x34", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bti_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bti_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
