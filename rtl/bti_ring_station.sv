@@ -78,7 +78,9 @@ module bti_ring_station (
   );
 
   // A handshake stays busy until its acknowledge is seen low again, which also holds off a
-  // new request after a ring reset until the core has dropped the old acknowledge.
+  // new request after a ring reset until the core has dropped the old acknowledge. This
+  // relies on the core answering a request dropped by a ring reset within the reset pulse,
+  // which takes a few core cycles against at least four ring cycles.
   assign cfg_busy = cfg_req | cfg_ack_synced;
   assign snap_busy = snap_req | snap_ack_synced;
 
@@ -182,7 +184,7 @@ module bti_ring_station (
     end
   end
 
-  // Configuration write handshake
+  // Raise the write request and drop it on the acknowledge
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       cfg_req <= 1'b0;
@@ -211,7 +213,7 @@ module bti_ring_station (
     end
   end
 
-  // Snapshot handshake
+  // Raise the snapshot request and drop it on the acknowledge
   assign snap_capture = snap_req & snap_ack_synced;
 
   always_ff @(posedge ring_clk) begin
