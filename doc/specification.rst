@@ -245,9 +245,11 @@ arrival at the registers.
      - 4000 ps
      - 5700 ps
 
-The inside share is the period less the budget and the setup uncertainty. Every input is
-registered before use and every output is driven from a register, so the inside share
-holds only a wire, a buffer chain and a flip-flop.
+The inside share is the period less the budget and the setup uncertainty. Every input of
+a core channel is registered before use and every output is driven from a register, so
+the inside share holds only a wire, a buffer chain and a flip-flop. The ring station
+decodes the header between its input and output registers, which its 5.7 ns leaves room
+for.
 
 Power
 -----
