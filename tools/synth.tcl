@@ -44,6 +44,7 @@ set_port_buffer BUFx2_ASAP7_75t_L
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs {rst_n ring_rst_n}
 
 # The tracker and term buffers are register arrays of some 10,000 bits each.
 set_memory_limit 65536
