@@ -263,6 +263,12 @@ messages    1,282,515   4,205,958     32 s      no error
 pipeline    303,112     1,169,556     24 s      no error
 ==========  ==========  ============  ========  ========
 
+The pipeline model was also run once by hand at three terms and two
+entries, the size of the release-before-allocation case, from a copy with
+those two constants changed and the cover statements removed (the same
+``rumur`` and ``cc`` commands as the Makefile). It found no error in 323,398
+states and 27 s. This run is not part of ``make -C protocol model``.
+
 ``make -C protocol model-faults`` applies each deliberate fault and expects
 an error:
 
