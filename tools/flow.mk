@@ -1,0 +1,112 @@
+# Layout flow: floorplan to detailed placement with laypnr under ORFS
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_NETLIST ?= $(CURDIR)/build/synth/bti.v
+FLOW_SDC     ?= $(CURDIR)/constraints/bti_flow.sdc
+FLOW_THREADS ?= 6
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
+FLOW_HOOKS    = $(wildcard flow/*.tcl) flow/config.mk
+
+# The netlist comes from synthesis, not from the flow's Yosys step: -o keeps
+# make from rebuilding the copies, and each stage below is run by its do-
+# target once its own inputs change.
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+  SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=$(FLOW_THREADS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
+        flow-image flow-check flow-check-fail flow-early flow-clean
+
+# Netlist and constraints
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	@mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	@mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc flow/sdc_check.tcl flow/config.mk
+	$(ORFS) do-1_synth
+
+# Floorplan: outline, scan swap and pins, macros, taps, grid
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl flow/pins.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/macro_check.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_check.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement: global with the scan stitch, then resizing and detailed
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed DEF for the floorplan check, the picture and the early sign-off
+$(FLOW_WORK)/bti_placed.def: $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  DEF_IN=$(FLOW_RESULTS)/3_place.odb DEF_OUT=$@
+
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb
+flow-def: $(FLOW_WORK)/bti_placed.def
+
+# Slow-corner setup slack of the placed design
+flow-timing: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	  TIMING_REPORT=$(FLOW_REPORTS)/placed_timing.rpt
+	@echo "Report: $(FLOW_REPORTS)/placed_timing.rpt"
+
+# Picture, drawn by openroad from the DEF
+build/placement.png: $(FLOW_WORK)/bti_placed.def scripts/placement_image.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/$@ \
+	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
+	  RUN_SCRIPT=$(CURDIR)/scripts/placement_image.tcl RUN_LOG_NAME_STEM=placement_image
+
+flow-image: build/placement.png
+
+# Floorplan and scan targets on the placed DEF
+flow-check: $(FLOW_WORK)/bti_placed.def
+	$(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DEF=$< CHECK_CONFIG=$(CURDIR)/flow/config.mk
+
+# The same check on a bad placement kept in tests/cases: it must run to
+# the end and fail in each of these sections
+FLOW_BAD_SECTIONS = outline utilization macros pins layers scan settings
+flow-check-fail:
+	@mkdir -p $(FLOW_WORK)
+	-$(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DEF=$(CURDIR)/tests/cases/floorplan_bad.def \
+	  CHECK_CONFIG=$(CURDIR)/tests/cases/floorplan_bad.mk
+	@log=$(FLOW_LOGS)/check_floorplan_bad.log; missing=""; \
+	for section in $(FLOW_BAD_SECTIONS); do \
+	  grep -q "^FAIL $$section:" $$log || missing="$$missing $$section"; \
+	done; \
+	grep -q "^Floorplan check: .* failures" $$log || missing="$$missing verdict"; \
+	if [ -n "$$missing" ]; then echo "FAIL: the floorplan check did not fail in:$$missing"; exit 1; fi; \
+	echo "PASS: the floorplan check failed on the bad placement in every expected section"
+
+flow-early: $(FLOW_WORK)/bti_placed.def
+	signoff run signoff/bti.toml --early $<
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
