@@ -13,13 +13,14 @@ NETLIST ?=
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 SYNTH_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_32x46
-SYNTH_LIBS := $(foreach flavor,LVT SLVT, \
+ASAP7_CELL_LIBS = $(foreach flavor,$(1), \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
-	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
-	$(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+SYNTH_LIBS := $(call ASAP7_CELL_LIBS,LVT SLVT) $(MACRO_LIBS)
 SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -82,6 +83,9 @@ cell-report-cases:
 EQCHECK_RUN = $(if $(NETLIST),$(basename $(notdir $(NETLIST))),synth)
 EQCHECK_SCAN_OUTPUTS := scan_out scan_ring_out
 
+# The router also places RVT cells, so the check reads all three flavors.
+EQCHECK_LIBS := $(call ASAP7_CELL_LIBS,LVT RVT SLVT) $(MACRO_LIBS)
+
 eqcheck: $(if $(NETLIST),,synth)
 	@set -e; run=$$(realpath -m $(EQCHECK_DIR))/$(EQCHECK_RUN); \
 	 rm -rf $$run; mkdir -p $$run/in; \
@@ -96,7 +100,7 @@ eqcheck: $(if $(NETLIST),,synth)
 	   $(addprefix --port ,$(EQCHECK_SCAN_OUTPUTS)); \
 	 if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $$run/in/stages; else mkdir $$run/in/stages; fi; \
 	 cp tools/eqcheck.yml $$run/job.yml; \
-	 echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" >> $$run/job.yml; \
+	 echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]" >> $$run/job.yml; \
 	 echo "eqcheck: proving $(or $(NETLIST),$(SYNTH_DIR)/bti.v) against the RTL"; \
 	 cd $$run; status=0; eqcheck --config job.yml > eqcheck.out 2>&1 || status=$$?; \
 	 grep -E 'Verdict|diagnosis' eqcheck.out | tail -20; \
