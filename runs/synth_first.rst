@@ -34,8 +34,13 @@ counted its netlist:
 In the first run synthesis took only ``rst_n`` as a reset pin. The script now names
 ``rst_n`` and ``ring_rst_n`` both, and the second column is the netlist that is kept. The
 flip-flops are all ``DFFHQNx1`` to ``x3``, and the 149 clock gates of the RTL are kept. The
-SLVT share is far below the specification's 28%. The equivalence check of this netlist with
-the RTL passed (23 s).
+SLVT share is far below the specification's 28%.
+
+The equivalence check of this netlist with the RTL passed in 23 s, and so did that of the
+placed, scan-stitched netlist below in 37 s. The early sign-off run on this netlist
+(``signoff run signoff/bti.toml --early build/synth/bti.v``, 2 minutes) passed its lock,
+constrained, exceptions and sdc checks in both modes, and notes that the two reset pins are
+timed by their 1 ns bound alone, with no port budget.
 
 Timing at synthesis
 -------------------
@@ -87,15 +92,19 @@ entry:
      - -65 ps
 
 An entry costs 304 cells from 48 to 64 entries and 398 from 64 to 96, of which 137 are
-flip-flops. Placement then adds buffers for the ports (about 1,050), the clock tree (about
-900), scan enable (about 900), hold at the SRAM inputs (about 3,000) and timing repair.
-Taken together that is about 12% of the synthesized count, so 64 entries would place
-about 59,750 cells.
+flip-flops.
 
-To place 50,000 cells, synthesis would have to give about 44,600, which lies
-(53,348 - 44,600) / 304 = 29 entries below 64, at about 35 entries. That is outside the
+Layout adds cells. The netlist written from the layout flow's placed database of the
+64-entry netlist (scan flip-flops swapped in and stitched, ports buffered and the design
+repaired, but no clock tree and no hold repair yet) holds 58,911 standard cells, 10.4% more
+than synthesis, beside 4,536 tap cells. The clock tree (about 900 buffers) and hold repair
+at the SRAM inputs and ports (about 3,000) will bring that to about 63,000, or 18% over
+synthesis.
+
+To place 50,000 cells, synthesis would have to give 50,000 / 1.18 = 42,400, which lies
+(53,348 - 42,400) / 304 = 36 entries below 64, at about 28 entries. That is outside the
 accepted range, so the nearest size is 48 entries, which would place about
-48,483 x 1.12 = 54,300 cells. Even with no growth in layout, 50,000 cells would lie at
+48,483 x 1.18 = 57,200 cells. Even with no growth in layout, 50,000 cells would lie at
 48 + (50,000 - 48,483) / 304 = 53 entries.
 
 The suggestion is ``TRACKER_ENTRIES = 48``. At that size the tracker covers 48 x 6.25 = 300
@@ -105,6 +114,6 @@ cycles instead of every 6.25. The RTL and ``design.json`` were not changed.
 Not checked
 -----------
 
-The 12% growth in layout is an estimate, not a placed count. Hold, scan and the shift mode
-were not timed at synthesis, and the estimate of the layout does not replace timing after
-placement.
+The growth after placement (clock tree and hold buffers) is an estimate, not a count. The
+48-entry netlist was not placed. Hold and the shift mode were not timed at synthesis, and
+the estimate of the layout does not replace timing after placement.
