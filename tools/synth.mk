@@ -31,7 +31,8 @@ SYNTH_PARAMS := $(if $(TRACKER_ENTRIES),TRACKER_ENTRIES=$(TRACKER_ENTRIES))
 # Source list and include folders from the design description
 DESIGN_LIST := python3 -c 'import json, sys; [print(name) for name in json.load(open(sys.argv[1]))[sys.argv[2]] or []]'
 
-# Synthesis runs again only when the content of an input or a setting changed.
+# Synthesis runs again only when the content of an input or a setting changed, and a netlist
+# that comes out the same keeps its time stamp for the layout flow.
 synth:
 	@mkdir -p $(SYNTH_DIR)
 	@$(DESIGN_LIST) $(DESIGN_JSON) files > $(SYNTH_DIR)/files.f
@@ -43,6 +44,7 @@ synth:
 	   echo "synth: inputs unchanged, keeping $(SYNTH_DIR)/bti.v"; rm -f $(SYNTH_DIR)/inputs.new; exit 0; \
 	 fi; \
 	 rm -f $(SYNTH_DIR)/inputs.sha256; \
+	 if [ -f $(SYNTH_DIR)/bti.v ]; then cp -p $(SYNTH_DIR)/bti.v $(SYNTH_DIR)/bti.v.previous; fi; \
 	 echo "synth: synthesizing into $(SYNTH_DIR) $(SYNTH_PARAMS)"; \
 	 start=$$(date +%s); \
 	 TMPDIR=/tmp gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
@@ -51,6 +53,10 @@ synth:
 	 status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	 grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log | head -40; \
 	 if [ $$status -ne 0 ]; then echo "synth: FAIL (exit $$status), see $(SYNTH_DIR)/synth.log"; exit 1; fi; \
+	 if cmp -s $(SYNTH_DIR)/bti.v $(SYNTH_DIR)/bti.v.previous; then \
+	   touch -r $(SYNTH_DIR)/bti.v.previous $(SYNTH_DIR)/bti.v; echo "synth: the netlist is unchanged"; \
+	 fi; \
+	 rm -f $(SYNTH_DIR)/bti.v.previous; \
 	 cp $(SYNTH_SDC) $(SYNTH_DIR)/bti.sdc; \
 	 echo "$$seconds" > $(SYNTH_DIR)/seconds.txt; \
 	 mv $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256; \

@@ -1,6 +1,6 @@
 # Vanuatu-BTI synthesis
 
-# Words of the command line
+# Read the words of the command line
 set libs {}
 set lefs {}
 set includes {}
@@ -23,24 +23,24 @@ foreach key {out files sdc} {
 set out $option(out)
 file mkdir $out
 
-# Libraries in the order given, standard cells first for the units and macros last
+# Read the libraries in the order given: standard cells first for the units, macros last
 foreach lib $libs {
     read_liberty $lib
 }
 
-# Physical views for the wire estimate
+# Read the physical views for the wire estimate
 foreach lef $lefs {
     read_lef $lef
 }
 
-# Cells kept out of the netlist
+# Keep cells out of the netlist
 # The platform bars the fractional drives. Flip-flops are held to DFFHQNx1 to x3, whose scan
 # twins SDFHx1 to x3 replace them after the floorplan. Clock gates come only from the RTL.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
 
-# Registers as written, for the equivalence and sign-off checks
+# Keep the registers as written, for the equivalence and sign-off checks
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -51,7 +51,7 @@ set_memory_limit 65536
 
 set_thread_count 4
 
-# Design
+# Read the design
 set files {}
 set list [open $option(files)]
 foreach line [split [read $list] "\n"] {
@@ -63,12 +63,13 @@ foreach dir $includes { lappend read_options -include $dir }
 foreach param $params { lappend read_options -parameter $param }
 read_rtl -top bti {*}$read_options {*}$files
 
-# Constraints of the functional mode
+# Read the functional constraints
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Map, keeping the inner stages as hints for the equivalence check
 synthesize -stages $out/stages
 
-# Reports and netlist
+# Write the reports and the netlist
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_estimate -path_count 4 > $out/estimate.txt
