@@ -66,6 +66,9 @@ read_rtl -top bti {*}$read_options {*}$files
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Leave room for the layout: cells count 5% slower here than the constraints say.
+set_timing_derate -late -cell_delay 1.10
+
 # Map, keeping the inner stages as hints for the equivalence check
 synthesize -stages $out/stages
 
