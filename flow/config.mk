@@ -52,6 +52,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export TNS_END_PERCENT        ?= 100
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 export BTI_SCAN_BUFFER         = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+export POST_RESIZE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 # Routing layers: signals M2 to M7, supply on M8 and M9
 export MIN_ROUTING_LAYER     = M2

@@ -7,7 +7,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(DEF_IN)
 
 # Draw cell and macro outlines only: no layer shapes, no supply wires
-save_image -width 2000 \
+save_image -width 1200 \
   -display_option {Layers/* false} \
   -display_option {Nets/* false} \
   $::env(IMAGE_OUT)

@@ -38,6 +38,20 @@ puts $out [format "utilization pct: %.1f" [expr {100.0 * ($cell_area + $macro_ar
 puts $out [format "setup wns ps (slow): %.1f" $setup_wns]
 puts $out [format "setup tns ps (slow): %.1f" $setup_tns]
 puts $out [format "hold wns ps (fast): %.1f" $hold_wns]
+
+# List the worst ten setup paths of all groups, start and end
+set ends {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 10 \
+               -endpoint_path_count 1 -sort_by_slack] {
+  lappend ends [list [get_property $end slack] \
+                  [get_full_name [get_property $end startpoint]] \
+                  [get_full_name [get_property $end endpoint]]]
+}
+puts $out "\nworst setup paths at the slow corner (slack ps, start, end)"
+foreach item [lrange [lsort -real -index 0 $ends] 0 9] {
+  puts $out [format "%8.1f  %s  ->  %s" {*}$item]
+}
+puts $out ""
 close $out
 
 # Worst ten setup paths at the slow corner

@@ -1,0 +1,227 @@
+Floorplan
+=========
+
+The block is a 259.20 x 129.60 um rectangle with its wide edge north. Every wide channel
+leaves the north edge, and clocks, resets, scan and the register ring leave the south edge.
+The cache macros stand in three columns at the west edge, the two term-table banks at the
+east edge, and the two parked-term queue macros in the south, a little west of the middle.
+Standard cells fill the rest at about half density. The layout settings are in
+``flow/config.mk`` and the scripts beside it, and ``make flow-place`` builds the placed
+design.
+
+.. figure:: images/placement.png
+   :width: 100%
+
+   Placed design: macros hatched, standard cells grey. The picture is drawn from the
+   placed DEF by ``make flow-image``.
+
+Outline
+-------
+
+The core is sized from the first full synthesis (54,574 cells, 17,338 registers), so that
+its cells with their scan flip-flops, the macros and the keep-out around the macros fill
+half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - Standard cells
+     - 8,720.6
+     - synthesized netlist, macros taken out
+   * - Scan flip-flops
+     - 1,263.9
+     - 17,338 swaps, each 0.0729 um2 larger (five sites)
+   * - Macros
+     - 5,495.0
+     - two 256x128, two 256x64, two 256x32, one 256x34, two 32x46
+   * - Keep-out
+     - 900 (790 measured)
+     - 1.08 um rings round the macros, where no row is placed
+   * - Sum
+     - 16,380
+     -
+   * - Core at 50%
+     - 32,760
+     -
+
+A 2:1 die whose core lies 1.08 um inside each edge then needs a height of about 129.6 um.
+Rounded to whole rows (0.27 um), the die is 480 rows high, 129.60 um, and 259.20 um wide,
+which is a whole number of sites (0.054 um). The core is 257.04 x 127.44 um, or
+32,757 um2. The placed design uses 49.2% of it, counting taps and the buffers that
+placement adds.
+
+Macros
+------
+
+The fakeram macros have all their signal pins on one edge, on M4, so they are never turned
+by 90 degrees. In their own orientation (R0) the pins face west; mirrored about the
+vertical axis (MY) they face east. Each macro faces its pins to the logic that uses them,
+and ``flow/macros.tcl`` finds every macro by its master name, so the instance names of
+the RTL wrappers do not matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Place
+     - Pins face
+   * - ``fakeram_256x64`` (cache positions, low word)
+     - 2
+     - west edge, stacked, 84 um
+     - east
+   * - ``fakeram7_256x32`` (cache positions, high word)
+     - 2
+     - across the channel from them, stacked
+     - west
+   * - ``fakeram7_256x34`` (cache tags)
+     - 1
+     - back to back with the 256x32 column, centred on it
+     - east, toward the tag compare
+   * - ``fakeram_256x128`` (term table)
+     - 2
+     - east edge, side by side, 84 um tall
+     - west
+   * - ``fakeregfile_32x46`` (parked-term queue)
+     - 2
+     - south, back to back, at 0.42 of the core width
+     - west and east
+
+The two stacked columns make a cache block 84 um tall and about 44 um wide in the south-west
+corner. The 44 um of rows above it hold the local-read logic under its pins, and positions
+flow east out of the block into the assembler. The term-table banks stand at the south end
+of the east edge, and the channels between and in front of them open north under the
+term-load pins. Every macro sits with its lower edge on a multiple of 0.048 um, so that its
+M4 pins lie on M4 tracks.
+
+Every macro has a keep-out of 1.08 um (four rows, 20 sites) on each side, in which no row is
+placed. It leaves room for a via and a turn onto M5 in front of each pin, clear of the
+cells. A channel of 8.64 um lies in front of every pin edge that faces another macro. It
+is sized from the pins it serves:
+
+- Routing: the 256x64 macro has 139 signal pins on its 42 um edge, and the 256x32 macro 75
+  on the other side of the same channel. The channel holds 180 M5 tracks, so that every
+  pin of the wider macro can turn onto a track of its own before the nets cross the
+  256x32 column on M6 and M7.
+- Hold buffers: the two macros take 116 inputs per 42 um of channel. One BUFx2 per input
+  takes 8.5 um2 of the 272 um2 of rows that the channel holds (6.48 um between the
+  keep-outs), and five per input take 42 um2, so the channel can hold the hold repair at
+  the fast corner without leaving its rows.
+- The term-table channels serve 269 pins (139 inputs) per 84 um and get the same width.
+
+Pins
+----
+
+The north edge holds 968 signal pins on M5, five tracks (0.24 um) apart, in one row centred
+on the edge. West to east, the windows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Pins
+     - Order
+     - x (um)
+   * - Local read
+     - 152
+     - ``lrd_req_valid``, ``lrd_req_ready``, ``lrd_req_data[0..19]``, ``lrd_resp_valid``,
+       ``lrd_resp_ready``, ``lrd_resp_data[0..127]``
+     - 13.55 to 49.79
+   * - Dispatch
+     - 514
+     - ``dispatch_data[0..511]``, ``dispatch_valid``, ``dispatch_ready``
+     - 50.03 to 173.15
+   * - Adapter
+     - 172
+     - ``preq_valid``, ``preq_ready``, ``preq_data[0..39]``, ``presp_valid``,
+       ``presp_ready``, ``presp_data[0..127]``
+     - 173.39 to 214.43
+   * - Term load
+     - 130
+     - ``tload_valid``, ``tload_ready``, ``tload_data[0..127]``
+     - 214.67 to 245.63
+
+The dispatch and adapter orders are the neighbours' frozen orders and must never change;
+``flow/pins.tcl`` writes them as the project's pin constraint, placing each pin at its own
+position. The order within the local-read and term-load windows is free.
+
+The south edge holds 89 pins on M5. ``clk`` is at the middle of the edge, with ``rst_n``
+and ``scan_en`` just west of it. Each core chain's ``scan_in[i]`` and ``scan_out[i]`` sit
+side by side under the middle of the i-th eighth of the die, where the chain is placed.
+The ring pins (``ring_clk``, ``ring_rst_n``, ``scan_ring_in``, ``scan_ring_out`` and the
+ring data) form one group east of the middle, between the pin pairs of chains 4 and 5,
+near the ring station.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. VSS and VDD straps on M9, 0.32 um wide, repeat every
+5.4 um and run north to south over the whole core, macros included. Each rail is joined
+to every strap of its net by a via stack from M2 to M9, and nothing but these stacks is
+placed on M3 to M7. Straps on M8, 0.144 um wide and 5.4 um apart, cross the M9 straps and
+join them into a mesh. Each M8 strap lies right over a rail of its own net, so that it
+passes the stacks of the other net at the distance of a row.
+
+The macros' supply pins are horizontal M4 bars across the whole macro. Every M9 strap that
+crosses a macro drops a via stack to each bar of its net. With a strap of each net every
+5.4 um, even the narrowest macro (6.08 um) is crossed by both nets. The M9 straps are the
+block's supply pins. The static drop has not been analysed yet.
+
+Placement and scan
+------------------
+
+Global placement is timing and routability driven at a target density of 0.62. After the
+buffering that follows it, a setup repair aims at 40 ps of slack at the slow corner, the
+margin that the frozen block must keep. Mux-D scan
+flip-flops replace the plain ones after the floorplan. After global placement the chains
+are stitched by location:
+
+- Flip-flops clocked by ``ring_clk`` form the ring chain, and all others the eight core
+  chains.
+- The core flip-flops are cut into eight strips of equal count from west to east. In each
+  strip the chain climbs the west half and comes back down the east half, band by band
+  (5.4 um), so it starts and ends near the south edge.
+- A flip-flop whose only load is the D input of another flip-flop (a synchronizer or a
+  shift register) is always followed by that flip-flop, so no chain ends on the first
+  stage of a synchronizer.
+- Each chain's last flip-flop drives its scan output through a buffer of its own, and
+  ``scan_en`` drives every SE pin.
+
+Because the scan flip-flops only have an inverted output, every chain inverts at each
+stage.
+
+Checks
+------
+
+The flow stops when the constraints name something that is not in the netlist, when an
+endpoint is unconstrained, when a macro is placed illegally, or when a supply pin or a
+part of the grid is not connected. ``make flow-check`` holds the placed design and the
+flow settings to the targets below, and ``make flow-check-fail`` shows it failing on a
+small bad placement kept in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Target
+   * - Outline
+     - 2:1 die, wide edge north
+   * - Utilization
+     - cells, taps and macros over the core, 45% to 62% once placed
+   * - Halos
+     - no cell within 1.08 um of a macro
+   * - Macros
+     - nine, none turned by 90 degrees, pins on the planned side, at least 8.64 um to the
+       core edge or to another macro in front of them
+   * - Pins
+     - the 968 north pins in the order above, all other pins on the south edge
+   * - Layers
+     - signal layers M2 to M7, supply rails and straps only on M1, M2, M8 and M9
+   * - Scan
+     - eight core chains from ``scan_in[i]`` to ``scan_out[i]`` on ``clk`` and one ring chain
+       on ``ring_clk``, every scan flip-flop in one chain, core chains within 10% of each
+       other in length, no chain ending on a synchronizer's first stage, ``scan_en`` on
+       every SE pin
