@@ -8,7 +8,6 @@ FLOW_THREADS ?= 6
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
-FLOW_HOOKS    = $(wildcard flow/*.tcl) flow/config.mk
 
 # The netlist comes from synthesis, not from the flow's Yosys step: -o keeps
 # make from rebuilding the copies, and each stage below is run by its do-
@@ -22,7 +21,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
+.PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
         flow-image flow-check flow-check-fail flow-early flow-clean
 
 # Netlist and constraints
@@ -54,7 +53,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Placed DEF for the floorplan check, the picture and the early sign-off
@@ -62,14 +61,26 @@ $(FLOW_WORK)/bti_placed.def: $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 	  DEF_IN=$(FLOW_RESULTS)/3_place.odb DEF_OUT=$@
 
-flow-synth: $(FLOW_RESULTS)/1_synth.odb
-flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
-flow-place: $(FLOW_RESULTS)/3_place.odb
-flow-def: $(FLOW_WORK)/bti_placed.def
+# Stage targets; synthesis runs first when the flow takes its netlist,
+# and keeps the netlist's time stamp when nothing changed
+flow-netlist:
+ifeq ($(FLOW_NETLIST),$(CURDIR)/build/synth/bti.v)
+	$(MAKE) --no-print-directory synth
+endif
+
+flow-synth: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.odb
+flow-ci: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.odb
+flow-def: flow-place
+	$(MAKE) --no-print-directory $(FLOW_WORK)/bti_placed.def
 
 # Slow-corner setup slack of the placed design
-flow-timing: $(FLOW_RESULTS)/3_place.odb
+flow-timing: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	  TIMING_REPORT=$(FLOW_REPORTS)/placed_timing.rpt
 	@echo "Report: $(FLOW_REPORTS)/placed_timing.rpt"
@@ -80,19 +91,21 @@ build/placement.png: $(FLOW_WORK)/bti_placed.def scripts/placement_image.tcl
 	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
 	  RUN_SCRIPT=$(CURDIR)/scripts/placement_image.tcl RUN_LOG_NAME_STEM=placement_image
 
-flow-image: build/placement.png
+flow-image: flow-def
+	$(MAKE) --no-print-directory build/placement.png
 
 # Floorplan and scan targets on the placed DEF
-flow-check: $(FLOW_WORK)/bti_placed.def
+flow-check: flow-def
 	$(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DEF=$< CHECK_CONFIG=$(CURDIR)/flow/config.mk
+	  CHECK_DEF=$(FLOW_WORK)/bti_placed.def CHECK_CONFIG=$(CURDIR)/flow/config.mk
 
 # The same check on a bad placement kept in tests/cases: it must run to
 # the end and fail in each of these sections
 FLOW_BAD_SECTIONS = outline utilization macros pins layers scan settings
 flow-check-fail:
 	@mkdir -p $(FLOW_WORK)
+	@rm -f $(FLOW_LOGS)/check_floorplan_bad.log
 	-$(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  CHECK_DEF=$(CURDIR)/tests/cases/floorplan_bad.def \
@@ -105,8 +118,8 @@ flow-check-fail:
 	if [ -n "$$missing" ]; then echo "FAIL: the floorplan check did not fail in:$$missing"; exit 1; fi; \
 	echo "PASS: the floorplan check failed on the bad placement in every expected section"
 
-flow-early: $(FLOW_WORK)/bti_placed.def
-	signoff run signoff/bti.toml --early $<
+flow-early: flow-def
+	signoff run signoff/bti.toml --early $(FLOW_WORK)/bti_placed.def --out $(FLOW_WORK)/signoff_early
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
