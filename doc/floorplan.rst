@@ -197,8 +197,10 @@ Checks
 ------
 
 The flow stops when the constraints name something that is not in the netlist, when an
-endpoint is unconstrained, when a macro is placed illegally, or when a supply pin or a
-part of the grid is not connected. ``make flow-check`` holds the placed design and the
+endpoint is unconstrained (as the constraints are read, and again once the chains are
+stitched), when a macro is placed illegally, or when a supply pin or a part of the grid is
+not connected. ``make flow-hooks-fail`` shows each of these checks stopping a bad copy of
+the floorplan. ``make flow-check`` holds the placed design and the
 flow settings to the targets below, and ``make flow-check-fail`` shows it failing on a
 small bad placement kept in ``tests/cases``.
 
