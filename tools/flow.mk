@@ -22,7 +22,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
-        flow-image flow-check flow-check-fail flow-early flow-clean
+        flow-image flow-check flow-check-fail flow-hooks-fail flow-early flow-clean
 
 # Netlist and constraints
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -117,6 +117,11 @@ flow-check-fail:
 	grep -q "^Floorplan check: .* failures" $$log || missing="$$missing verdict"; \
 	if [ -n "$$missing" ]; then echo "FAIL: the floorplan check did not fail in:$$missing"; exit 1; fi; \
 	echo "PASS: the floorplan check failed on the bad placement in every expected section"
+
+# The flow's own checks on bad copies of the floorplan: an unmatched
+# constraint, an unconstrained port, a turned macro and a macro off the grid
+flow-hooks-fail: flow-floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_hook_cases.tcl RUN_LOG_NAME_STEM=hook_cases
 
 flow-early: flow-def
 	signoff run signoff/bti.toml --early $(FLOW_WORK)/bti_placed.def --out $(FLOW_WORK)/signoff_early
