@@ -80,6 +80,11 @@ worst paths all lie in the tracker, between 62 and 69 ps:
     69.1  core.tracker.unsent_q[59]$_SDFFE_PP0P_/QN  ->  core.tracker.request_data_q[19]$_DFFE_PP_/D
     69.4  core.tracker.unsent_q[59]$_SDFFE_PP0P_/QN  ->  core.tracker.request_data_q[4]$_DFFE_PP_/D
 
+The netlist that synthesis then mapped with a 5% late margin (52,434 cells) placed with the
+same settings at 63.8 ps of setup slack and no failing endpoint, with 56,933 cells,
+10,476 um2 and a hold slack of -14.0 ps at the fast corner. Its worst paths are the same
+tracker paths, from 63.8 to 73.3 ps.
+
 These are the tracker's 64-entry selections: the free-slot choice for allocation, the
 choice of the entry to serve, and the choice of the next unsent request. Each is a chain of
 about 25 gates over the 64 entries followed by a 64-way multiplexer, so logic depth, not
