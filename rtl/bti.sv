@@ -1,7 +1,7 @@
 // Bonded-term import unit
 
 module bti #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         ring_clk,
