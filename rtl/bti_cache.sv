@@ -23,6 +23,7 @@ module bti_cache #(
   input  logic [TAG_WIDTH-1:0] service_tag,
   input  logic [19:0]          service_id,
   input  logic                 service_free_only,
+  output logic                 fill_busy,
   output logic                 fill_read,
   output logic [TAG_WIDTH-1:0] fill_tag,
   input  logic [95:0]          fill_data,
@@ -66,6 +67,8 @@ module bti_cache #(
   logic                 fill_free_only_q;
   logic                 arm_conflict;
   logic                 arm_go;
+  logic                 chain_wanted;
+  logic                 chain_go;
   logic [33:0]          write_word_q;
   logic                 write_way_q;
   logic                 write_skip_q;
@@ -115,12 +118,18 @@ module bti_cache #(
   logic [31:0]          high_data [2];
 
   // Check the candidate against every lookup and hold in flight
-  assign query_set = (fill_state_q == FILL_IDLE) ? service_id[7:0] : fill_set_q;
+  assign query_set = (fill_state_q == FILL_IDLE || fill_state_q == FILL_WRITE) ? service_id[7:0] : fill_set_q;
   assign arm_conflict = query_conflict
                       | (lookup_valid & (lookup_set == fill_set_q))
                       | (compare_valid & (compare_set == fill_set_q))
                       | (fill_free_only_q & (fill_waiters != 7'd0));
   assign arm_go = (fill_state_q == FILL_ARM) & ~arm_conflict;
+
+  // Chain the next fill onto a write, so that a burst of responses fills every third cycle
+  assign chain_wanted = (fill_state_q == FILL_WRITE) & service_valid & ~service_free_only;
+  assign chain_go = chain_wanted & ~query_conflict
+                  & ~(lookup_valid & (lookup_set == service_id[7:0]))
+                  & ~(compare_valid & (compare_set == service_id[7:0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -141,13 +150,19 @@ module bti_cache #(
         end
         FILL_READ: fill_state_q <= FILL_CHOOSE;
         FILL_CHOOSE: fill_state_q <= FILL_WRITE;
-        default: fill_state_q <= FILL_IDLE;
+        default: begin
+          if (chain_go) begin
+            fill_state_q <= FILL_READ;
+          end else begin
+            fill_state_q <= FILL_IDLE;
+          end
+        end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_state_q == FILL_IDLE) begin
+    if (fill_state_q == FILL_IDLE || fill_state_q == FILL_WRITE) begin
       fill_tag_q <= service_tag;
       fill_set_q <= service_id[7:0];
       fill_key_q <= service_id[19:8];
@@ -156,10 +171,11 @@ module bti_cache #(
   end
 
   assign fill_tag = fill_tag_q;
+  assign fill_busy = (fill_state_q != FILL_IDLE);
   assign fill_read = (fill_state_q == FILL_CHOOSE);
 
   // Keep lookups off the port and the set while the fill owns them
-  assign block_all = (fill_state_q == FILL_ARM) | (fill_state_q == FILL_CHOOSE);
+  assign block_all = (fill_state_q == FILL_ARM) | (fill_state_q == FILL_CHOOSE) | chain_wanted;
   assign block_set_valid = (fill_state_q == FILL_READ);
   assign block_set = fill_set_q;
   assign pin_busy = (fill_state_q == FILL_CHOOSE) | (fill_state_q == FILL_WRITE);

@@ -62,6 +62,8 @@ module bti_core #(
   logic [8:0]           replay_index;
   logic                 replay_pop;
   logic                 walker_admit;
+  logic                 credit_refund_valid;
+  logic [2:0]           credit_refund;
   logic                 buffer_reserve;
   logic [1:0]           reserve_buffer;
   logic [3:0]           buffer_free;
@@ -129,6 +131,7 @@ module bti_core #(
   logic                 lookup_empty;
 
   // Tracker, fill and holds
+  logic                 fill_busy;
   logic                 fill_read;
   logic [TAG_WIDTH-1:0] fill_tag;
   logic [6:0]           fill_waiters;
@@ -140,6 +143,7 @@ module bti_core #(
   logic                 entry_skip;
   logic                 tracker_credit_ok;
   logic [TRACKER_ENTRIES-1:0] pending;
+  logic [TRACKER_ENTRIES-1:0] generation;
   logic                 tracker_empty;
   logic                 event_request;
   logic                 event_response_dropped;
@@ -241,50 +245,53 @@ module bti_core #(
   );
 
   bti_sequencer sequencer (
-    .clk               (clk),
-    .rst               (rst[0]),
-    .node_id           (node_id),
-    .walk_start        (walk_start),
-    .walk_count        (count_q),
-    .walk_active       (walk_active),
-    .replay_ready      (replay_ready),
-    .replay_index      (replay_index),
-    .replay_pop        (replay_pop),
-    .tracker_credit_ok (tracker_credit_ok),
-    .park_credit_ok    (park_credit_ok),
-    .buffer_free       (buffer_free),
-    .walker_admit      (walker_admit),
-    .buffer_reserve    (buffer_reserve),
-    .reserve_buffer    (reserve_buffer),
-    .read_request      (read_request),
-    .read_index        (read_index),
-    .read_valid        (read_valid),
-    .read_entry        (read_entry),
-    .meta_write        (meta_write),
-    .meta_buffer       (meta_buffer),
-    .meta_ids          (meta_ids),
-    .meta_type_param   (meta_type_param),
-    .meta_index        (meta_index),
-    .meta_expected     (meta_expected),
-    .local_space       (local_space),
-    .op_space          (op_space),
-    .block_all         (block_all),
-    .block_set_valid   (block_set_valid),
-    .block_set         (block_set),
-    .token_valid       (token_valid),
-    .token_local       (token_local),
-    .token_member      (token_member),
-    .token_id          (token_id),
-    .token_home        (token_home),
-    .token_buffer      (token_buffer),
-    .token_index       (token_index),
-    .token_replay      (token_replay),
-    .token_first       (token_first),
-    .token_last        (token_last),
-    .empty             (sequencer_empty)
+    .clk                 (clk),
+    .rst                 (rst[0]),
+    .node_id             (node_id),
+    .walk_start          (walk_start),
+    .walk_count          (count_q),
+    .walk_active         (walk_active),
+    .replay_ready        (replay_ready),
+    .replay_index        (replay_index),
+    .replay_pop          (replay_pop),
+    .tracker_credit_ok   (tracker_credit_ok),
+    .park_credit_ok      (park_credit_ok),
+    .buffer_free         (buffer_free),
+    .walker_admit        (walker_admit),
+    .credit_refund_valid (credit_refund_valid),
+    .credit_refund       (credit_refund),
+    .buffer_reserve      (buffer_reserve),
+    .reserve_buffer      (reserve_buffer),
+    .read_request        (read_request),
+    .read_index          (read_index),
+    .read_valid          (read_valid),
+    .read_entry          (read_entry),
+    .meta_write          (meta_write),
+    .meta_buffer         (meta_buffer),
+    .meta_ids            (meta_ids),
+    .meta_type_param     (meta_type_param),
+    .meta_index          (meta_index),
+    .meta_expected       (meta_expected),
+    .local_space         (local_space),
+    .op_space            (op_space),
+    .block_all           (block_all),
+    .block_set_valid     (block_set_valid),
+    .block_set           (block_set),
+    .token_valid         (token_valid),
+    .token_local         (token_local),
+    .token_member        (token_member),
+    .token_id            (token_id),
+    .token_home          (token_home),
+    .token_buffer        (token_buffer),
+    .token_index         (token_index),
+    .token_replay        (token_replay),
+    .token_first         (token_first),
+    .token_last          (token_last),
+    .empty               (sequencer_empty)
   );
 
   bti_lookup #(
+    .ENTRIES   (TRACKER_ENTRIES),
     .TAG_WIDTH (TAG_WIDTH)
   ) lookup (
     .clk              (clk),
@@ -312,6 +319,7 @@ module bti_core #(
     .match_filled     (match_filled),
     .match_tag        (match_tag),
     .tracker_data     (tracker_data),
+    .generation       (generation),
     .alloc_slot_valid (alloc_slot_valid),
     .alloc_slot       (alloc_slot),
     .alloc_valid      (alloc_valid),
@@ -358,6 +366,7 @@ module bti_core #(
     .match_pending       (match_pending),
     .match_filled        (match_filled),
     .match_tag           (match_tag),
+    .fill_busy           (fill_busy),
     .fill_read           (fill_read),
     .fill_tag            (fill_tag),
     .read_data           (tracker_data),
@@ -379,6 +388,8 @@ module bti_core #(
     .credit_debit        (walker_admit),
     .credit_return_valid (resolve_valid),
     .credit_return       (resolve_return),
+    .credit_refund_valid (credit_refund_valid),
+    .credit_refund       (credit_refund),
     .credit_ok           (tracker_credit_ok),
     .preq_valid          (preq_valid),
     .preq_ready          (preq_ready),
@@ -387,6 +398,7 @@ module bti_core #(
     .presp_ready         (presp_ready),
     .presp_data          (presp_data[126:0]),
     .pending             (pending),
+    .generation          (generation),
     .empty               (tracker_empty),
     .event_request       (event_request),
     .event_dropped       (event_response_dropped)
@@ -412,6 +424,7 @@ module bti_core #(
     .service_tag       (service_tag),
     .service_id        (service_id),
     .service_free_only (service_free_only),
+    .fill_busy         (fill_busy),
     .fill_read         (fill_read),
     .fill_tag          (fill_tag),
     .fill_data         (tracker_data),
@@ -476,6 +489,7 @@ module bti_core #(
     .walker_admit   (walker_admit),
     .credit_ok      (park_credit_ok),
     .pending        (pending),
+    .generation     (generation),
     .replay_ready   (replay_ready),
     .replay_index   (replay_index),
     .replay_pop     (replay_pop),

@@ -1,6 +1,7 @@
 // Lookup pipeline
 
 module bti_lookup #(
+  parameter int ENTRIES = 64,
   parameter int TAG_WIDTH = 7
 ) (
   input  logic                 clk,
@@ -32,6 +33,7 @@ module bti_lookup #(
   input  logic                 match_filled,
   input  logic [TAG_WIDTH-1:0] match_tag,
   input  logic [95:0]          tracker_data,
+  input  logic [ENTRIES-1:0]   generation,
   input  logic                 alloc_slot_valid,
   input  logic [TAG_WIDTH-1:0] alloc_slot,
 
@@ -70,9 +72,8 @@ module bti_lookup #(
   output logic                 empty
 );
 
-  localparam logic [1:0] SOURCE_LOCAL = 2'd1;
-  localparam logic [1:0] SOURCE_CACHE = 2'd2;
-  localparam logic [1:0] SOURCE_TRACKER = 2'd3;
+
+  localparam int INDEX = $clog2(ENTRIES);
 
   // Address stage
   logic                 a_valid_q;
@@ -118,12 +119,14 @@ module bti_lookup #(
   logic                 allocate;
   logic                 waits;
   logic                 present;
-  logic [1:0]           member_source;
-  logic [TAG_WIDTH-1:0] member_tag;
+  logic                 member_waits;
+  logic                 member_generation;
 
   // Term accumulator
   logic                 term_parked_q;
   logic [2:0]           term_allocs_q;
+  logic [2:0]           term_remote_q;
+  logic [2:0]           acc_remote;
   logic [35:0]          term_members_q;
   logic                 acc_parked;
   logic [2:0]           acc_allocs;
@@ -221,7 +224,7 @@ module bti_lookup #(
   end
 
   // Queue the hold or its release
-  assign op_push = remote & (~c_replay_q | present);
+  assign op_push = remote;
   assign op_tentative = ~c_replay_q;
   assign op_pin = cache_hit;
   assign op_decrement = c_replay_q;
@@ -241,36 +244,33 @@ module bti_lookup #(
   assign lru_way = way1_hit;
 
   // Build the parked record
-  always_comb begin
-    if (c_local_q) begin
-      member_source = SOURCE_LOCAL;
-    end else if (cache_hit) begin
-      member_source = SOURCE_CACHE;
-    end else begin
-      member_source = SOURCE_TRACKER;
-    end
-  end
-
-  assign member_tag = (c_local_q | cache_hit) ? {TAG_WIDTH{1'b0}} : op_tag;
+  // Record the entry each waiting member waits on, with the entry's generation so that a
+  // release is not held up by a later allocation of the same entry
+  assign member_waits = waits;
+  assign member_generation = allocate ? ~generation[alloc_slot[INDEX-1:0]] : generation[hit_tag[INDEX-1:0]];
 
   always_comb begin
     member_field = 36'd0;
-    member_field[9*c_member_q +: 2] = member_source;
-    member_field[9*c_member_q+2 +: 7] = 7'(member_tag);
+    member_field[9*c_member_q] = member_waits;
+    member_field[9*c_member_q+1 +: 7] = 7'(op_tag);
+    member_field[9*c_member_q+8] = member_generation;
   end
 
   assign acc_parked = (c_first_q ? 1'b0 : term_parked_q) | waits;
   assign acc_allocs = (c_first_q ? 3'd0 : term_allocs_q) + {2'd0, allocate};
+  assign acc_remote = (c_first_q ? 3'd0 : term_remote_q) + {2'd0, remote};
   assign acc_members = (c_first_q ? 36'd0 : term_members_q) | member_field;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       term_parked_q <= 1'b0;
       term_allocs_q <= 3'd0;
+      term_remote_q <= 3'd0;
       term_members_q <= 36'd0;
     end else if (c_valid_q) begin
       term_parked_q <= acc_parked;
       term_allocs_q <= acc_allocs;
+      term_remote_q <= acc_remote;
       term_members_q <= acc_members;
     end
   end
@@ -289,7 +289,7 @@ module bti_lookup #(
       resolve_parked <= acc_parked;
       resolve_buffer <= c_buffer_q;
       resolve_record <= {1'b0, acc_members, c_index_q};
-      resolve_return <= 3'd4 - acc_allocs;
+      resolve_return <= acc_remote - acc_allocs;
     end
   end
 

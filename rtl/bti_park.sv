@@ -14,6 +14,7 @@ module bti_park #(
   output logic               credit_ok,
 
   input  logic [ENTRIES-1:0] pending,
+  input  logic [ENTRIES-1:0] generation,
   output logic               replay_ready,
   output logic [8:0]         replay_index,
   input  logic               replay_pop,
@@ -23,7 +24,6 @@ module bti_park #(
 );
 
   localparam int INDEX = $clog2(ENTRIES);
-  localparam logic [1:0] SOURCE_TRACKER = 2'd3;
 
   // Queue pointers
   logic [6:0]   write_q;
@@ -100,14 +100,18 @@ module bti_park #(
     end
   end
 
-  // Release the head once no member waits on a pending entry
+  // Release the head once every entry it waited on has been filled, which shows as an entry
+  // that is no longer pending or has been allocated again since
   for (genvar member = 0; member < 4; member++) begin : members
-    logic [1:0] source;
+    logic       waits;
     logic [6:0] tag;
+    logic       generation_then;
 
-    assign source = head_q[9+9*member +: 2];
-    assign tag = head_q[11+9*member +: 7];
-    assign member_clear[member] = (source != SOURCE_TRACKER) | ({25'd0, tag} >= ENTRIES) | ~pending[tag[INDEX-1:0]];
+    assign waits = head_q[9+9*member];
+    assign tag = head_q[10+9*member +: 7];
+    assign generation_then = head_q[17+9*member];
+    assign member_clear[member] = ~waits | ({25'd0, tag} >= ENTRIES) | ~pending[tag[INDEX-1:0]]
+                                | (generation[tag[INDEX-1:0]] != generation_then);
   end
 
   always_ff @(posedge clk) begin

@@ -16,6 +16,8 @@ module bti_sequencer (
   input  logic         park_credit_ok,
   input  logic [3:0]   buffer_free,
   output logic         walker_admit,
+  output logic         credit_refund_valid,
+  output logic [2:0]   credit_refund,
   output logic         buffer_reserve,
   output logic [1:0]   reserve_buffer,
 
@@ -87,6 +89,10 @@ module bti_sequencer (
   logic [3:0]  wait_members_q;
 
   // Landing entry
+  logic [3:0]  land_remote;
+  logic [2:0]  land_remote_count;
+  logic        refund_valid_q;
+  logic [2:0]  refund_q;
   logic [3:0]  land_members;
   logic [3:0]  land_local;
   logic [19:0] land_id [4];
@@ -126,6 +132,25 @@ module bti_sequencer (
     assign land_home[member] = read_entry[29*member+20 +: 9];
     assign land_local[member] = land_members[member] & (land_home[member] == node_id);
   end
+
+  // Give back the tracker credits of the members that turned out local
+  assign land_remote = land_members & ~land_local;
+  assign land_remote_count = {2'd0, land_remote[0]} + {2'd0, land_remote[1]} + {2'd0, land_remote[2]} + {2'd0, land_remote[3]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refund_valid_q <= 1'b0;
+    end else begin
+      refund_valid_q <= read_valid & ~flight2_replay_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refund_q <= 3'd4 - land_remote_count;
+  end
+
+  assign credit_refund_valid = refund_valid_q;
+  assign credit_refund = refund_q;
 
   assign meta_write = read_valid;
   assign meta_buffer = flight2_buffer_q;

@@ -17,6 +17,7 @@ module bti_tracker #(
   output logic                 match_filled,
   output logic [TAG_WIDTH-1:0] match_tag,
 
+  input  logic                 fill_busy,
   input  logic                 fill_read,
   input  logic [TAG_WIDTH-1:0] fill_tag,
   output logic [95:0]          read_data,
@@ -42,6 +43,8 @@ module bti_tracker #(
   input  logic                 credit_debit,
   input  logic                 credit_return_valid,
   input  logic [2:0]           credit_return,
+  input  logic                 credit_refund_valid,
+  input  logic [2:0]           credit_refund,
   output logic                 credit_ok,
 
   output logic                 preq_valid,
@@ -53,6 +56,7 @@ module bti_tracker #(
   input  logic [126:0]         presp_data,
 
   output logic [ENTRIES-1:0]   pending,
+  output logic [ENTRIES-1:0]   generation,
   output logic                 empty,
   output logic                 event_request,
   output logic                 event_dropped
@@ -67,6 +71,7 @@ module bti_tracker #(
   logic [1:0]          state_q [ENTRIES];
   logic [ENTRIES-1:0]  skipped_q;
   logic [ENTRIES-1:0]  unsent_q;
+  logic [ENTRIES-1:0]  generation_q;
   logic [6:0]          waiters_q [ENTRIES];
   logic [19:0]         id_q [ENTRIES];
   logic [8:0]          home_q [ENTRIES];
@@ -120,10 +125,12 @@ module bti_tracker #(
     assign filled[entry] = (state_q[entry] == STATE_FILLED);
     assign free[entry] = (state_q[entry] == STATE_FREE);
     assign pending[entry] = (state_q[entry] == STATE_PENDING);
-    assign service[entry] = filled[entry] & (~skipped_q[entry] | (waiters_q[entry] == 7'd0));
+    assign service[entry] = filled[entry] & (~skipped_q[entry] | (waiters_q[entry] == 7'd0))
+                          & ~(fill_busy & (fill_tag == TAG_WIDTH'(entry)));
   end
 
   assign empty = ~|live;
+  assign generation = generation_q;
 
   // Match the address-stage atom against every live entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : matching
@@ -276,7 +283,7 @@ module bti_tracker #(
     if (rst) begin
       service_valid <= 1'b0;
     end else begin
-      service_valid <= service_any & ~entry_free & ~entry_skip;
+      service_valid <= service_any;
     end
   end
 
@@ -313,7 +320,12 @@ module bti_tracker #(
         skipped_q[entry] <= 1'b0;
         unsent_q[entry] <= 1'b0;
         waiters_q[entry] <= 7'd0;
+        generation_q[entry] <= 1'b0;
       end else begin
+        if (allocate_here) begin
+          generation_q[entry] <= ~generation_q[entry];
+        end
+
         if (allocate_here) begin
           state_q[entry] <= STATE_PENDING;
         end else if (free_here) begin
@@ -392,6 +404,7 @@ module bti_tracker #(
     end else begin
       credit_q <= credit_q - (credit_debit ? 8'd4 : 8'd0)
                 + (credit_return_valid ? {5'd0, credit_return} : 8'd0)
+                + (credit_refund_valid ? {5'd0, credit_refund} : 8'd0)
                 + {7'd0, entry_free};
     end
   end
