@@ -182,7 +182,7 @@ module bti_core #(
   logic [8:0]           events_q;
   logic                 unused_reserved;
 
-  // Start a step two cycles after the command, once loads in flight are written
+  // Apply a step start four cycles after the command, once loads in flight are written
   always_ff @(posedge clk) begin
     if (rst[7]) begin
       step_pending_q <= 1'b0;
