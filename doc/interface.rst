@@ -36,8 +36,9 @@ Clocks and resets
      - Ring reset, active low, asynchronous at the pin. Hold it low for at least 4 cycles
        of ``ring_clk``.
 
-Each reset is synchronized in its own domain, so its effect begins and ends a few cycles
-after the pin changes. While the core is in reset, ``tload_ready``, ``presp_ready``,
+Each reset is synchronized in its own domain, so its effect begins and ends up to six
+cycles of its clock after the pin changes. In those cycles after ``rst_n`` falls, the
+unit can still offer and accept transfers. While the core is in reset, ``tload_ready``, ``presp_ready``,
 ``lrd_resp_ready``, ``preq_valid``, ``lrd_req_valid`` and ``dispatch_valid`` are low. From
 the first cycle after the core reset ends, ``lrd_resp_ready`` and ``presp_ready`` are high,
 so that responses to requests issued before the reset are drained and dropped. The first
@@ -407,8 +408,8 @@ memory that answers within two cycles as stated above, and no parked term ahead.
      - Definition
    * - Resident dihedral interval
      - at most 4 cycles
-     - Cycles between dispatches in a stream of dihedrals whose remote members all hit the
-       cache
+     - Cycles between dispatches in a stream of dihedrals with one local member each,
+       whose three remote members all hit the cache
    * - Resident dispatch latency
      - at most 10 cycles
      - From the table read of a four-member term with all positions resident to the first
@@ -420,3 +421,9 @@ memory that answers within two cycles as stated above, and no parked term ahead.
 
 The table read is seen at the ports through the local read, because the sequencer issues
 local members first and offers the first local request two cycles after the table read.
+
+A term with four local members is offered ten cycles after its table read and a term
+with one local member eight cycles after it, while the walker reads a dihedral every four
+cycles whatever its members. Where a four-local dihedral follows a one-local one in the
+stream, the gap between their dispatches is therefore six cycles, and the stream keeps one
+dispatch every four cycles on average.
