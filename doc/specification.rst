@@ -101,8 +101,9 @@ Otherwise a cache hit gives the position and pins the way. Otherwise a new entry
 allocated in the cycle after the compare, in time for the tracker match of the next
 lookup, so a second miss to the same atom one cycle later merges. A term with any waiting
 member is parked: its buffer is freed, its outstanding local reads are marked to be
-discarded, and its record is written to the queue. The queue head is released when none of
-the entries it waits on is pending. Release reads the table entry again and replays every
+discarded, and its record is written to the queue. The queue head is released when each entry that
+it waits on is no longer pending, or has been freed and allocated again since the park,
+which a one-bit generation per entry shows. Release reads the table entry again and replays every
 member through the lookup pipeline, with priority over the walker.
 
 Protocol rules
@@ -113,25 +114,31 @@ Protocol rules
    term dispatches or its replay has read the data.
 2. A response is matched by tag, and is dropped and counted when the entry is not
    pending or its atom ID or stamp differs.
-3. The fill reads the set's tag word, chooses the victim (an invalid or stale way first,
-   then the LRU way, never a pinned way), and writes the tag word and that way's data in
-   the next cycle. The fill has priority over lookups on the cache ports, and a lookup
-   whose read overlaps a fill of the same set is forwarded the written word.
+3. The fill reads the set's tag word, chooses the victim (an unpinned invalid or stale way
+   first, then the LRU way, else the other way, never a pinned way), and writes the tag
+   word and that way's data in the next cycle. The fill has priority over lookups on the
+   cache ports. A fill never starts on a set while a lookup of that set is in its address
+   or compare stage or a pin change for that set is queued, and the sequencer holds back
+   remote members of the fill's set during its two port cycles. No lookup therefore reads
+   a set that a fill is writing, and no forwarding is needed.
 4. When the fill writes a way, the entry's waiter count is added to that way's pin count
    and the entry is freed at once. The waiters find the atom in the cache on their
    replay, and each replay read unpins the way once. When both ways are pinned the fill
    is skipped, and the entry stays filled, holding the data, until its waiter count
-   reaches zero.
-5. A way read by a cache member is pinned from that member's compare until its term
-   dispatches or its replay has read the way. The pin count is 7 bits wide because at
-   most 68 terms (64 parked and four in buffers) can hold one way. A replay therefore
-   never misses, and a replay that misses is an assertion failure.
+   reaches zero. A skipped fill is not retried.
+5. A way read by a cache member is pinned when that member's term parks, until the
+   member's replay has read the way. A term that completes without parking holds no pin,
+   which is safe because no fill starts on a set with a lookup in flight (rule 3). Pin
+   changes pass through an eight-deep queue, one per cycle. The pin count is 7 bits wide
+   because at most 64 parked terms can hold one way. A replay therefore never misses, and
+   a replay that misses is an assertion failure.
 6. Stamps are 4 bits wide. At each step start the scrubber visits 32 sets and clears ways
    whose stamp is not current, so every set is scrubbed every eight steps, well inside
    the 16 steps after which a stamp repeats.
-7. Admission uses credits. When the walker admits a term it debits one tracker entry for
-   each remote member, one parked slot and one term buffer. The unused credits return
-   after the term's last compare. A release needs only a term buffer, and buffers are
+7. Admission uses credits. When the walker admits a term it debits four tracker entries
+   (the remote count is not known before the table read), one parked slot and one term
+   buffer. Members found local are refunded two cycles after the table read, and the
+   unused rest after the term's last compare. A release needs only a term buffer, and buffers are
    freed by dispatch and by parking, so neither the walker nor a release can wait on a
    resource that a younger term holds.
 8. The term table is written only between steps. Terms are dispatched from complete
