@@ -49,9 +49,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bti_tb",
+    "files": [
+      "tb/bti_ref.sv",
+      "tb/bti_handshake_check.sv",
+      "tb/bti_local_memory.sv",
+      "tb/bti_network.sv",
+      "tb/bti_dispatch_sink.sv",
+      "tb/bti_ring_host.sv",
+      "tb/bti_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=resident",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=config_phase",
+      "+test=bad_response",
+      "+test=conflict",
+      "+test=cold_start",
+      "+test=alias",
+      "+test=slow_local",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/bti_ref.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

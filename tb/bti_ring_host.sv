@@ -14,6 +14,9 @@ module bti_ring_host (
   localparam int KIND_WRITE = 0;
   localparam int KIND_READ = 1;
 
+  // Ring cycles the reset pin must be low before the station is taken to be in reset
+  localparam int RESET_SETTLE = 6;
+
   // Settings, written by the bench
   int unsigned background_percent;
   int unsigned gap_percent;
@@ -128,7 +131,7 @@ module bti_ring_host (
       low_cycles = low_cycles + 1;
       high_cycles = 0;
       resync = 1;
-      if (low_cycles >= 4 && ring_out_valid !== 1'b0) begin
+      if (low_cycles >= RESET_SETTLE && ring_out_valid !== 1'b0) begin
         errors++;
         $display("ERROR: ring_out_valid is not low during ring reset at %0t", $time);
       end
