@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a 259.20 x 129.60 um rectangle with its wide edge north. Every wide channel
+The block is a 250.56 x 125.28 um rectangle with its wide edge north. Every wide channel
 leaves the north edge, and clocks, resets, scan and the register ring leave the south edge.
 The cache macros stand in three columns at the west edge, the two term-table banks at the
 east edge, and the two parked-term queue macros in the south, a little west of the middle.
@@ -18,9 +18,9 @@ design.
 Outline
 -------
 
-The core is sized from the first full synthesis (54,574 cells, 17,338 registers), so that
-its cells with their scan flip-flops, the macros and the keep-out around the macros fill
-half of it.
+The core is sized from the synthesis at 48 tracker entries (47,438 standard cells, 15,201
+registers), so that its cells with their scan flip-flops, the macros and the keep-out
+around the macros fill half of it.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +29,11 @@ half of it.
      - Area (um2)
      - Source
    * - Standard cells
-     - 8,720.6
+     - 7,753.2
      - synthesized netlist, macros taken out
    * - Scan flip-flops
-     - 1,263.9
-     - 17,338 swaps, each 0.0729 um2 larger (five sites)
+     - 1,108.2
+     - 15,201 swaps, each 0.0729 um2 larger (five sites)
    * - Macros
      - 5,495.0
      - two 256x128, two 256x64, two 256x32, one 256x34, two 32x46
@@ -41,16 +41,16 @@ half of it.
      - 900 (790 measured)
      - 1.08 um rings round the macros, where no row is placed
    * - Sum
-     - 16,380
+     - 15,256
      -
    * - Core at 50%
-     - 32,760
+     - 30,513
      -
 
-A 2:1 die whose core lies 1.08 um inside each edge then needs a height of about 129.6 um.
-Rounded to whole rows (0.27 um), the die is 480 rows high, 129.60 um, and 259.20 um wide,
-which is a whole number of sites (0.054 um). The core is 257.04 x 127.44 um, or
-32,757 um2. The placed design uses 49.2% of it, counting taps and the buffers that
+A 2:1 die whose core lies 1.08 um inside each edge then needs a height of about 125.1 um.
+Rounded to whole rows (0.27 um), the die is 464 rows high, 125.28 um, and 250.56 um wide,
+which is a whole number of sites (0.054 um). The core is 248.40 x 123.12 um, or
+30,583 um2. The placed design uses 48.6% of it, counting taps and the buffers that
 placement adds.
 
 Macros
@@ -129,20 +129,20 @@ on the edge. West to east, the windows are:
      - 152
      - ``lrd_req_valid``, ``lrd_req_ready``, ``lrd_req_data[0..19]``, ``lrd_resp_valid``,
        ``lrd_resp_ready``, ``lrd_resp_data[0..127]``
-     - 13.55 to 49.79
+     - 9.23 to 45.47
    * - Dispatch
      - 514
      - ``dispatch_data[0..511]``, ``dispatch_valid``, ``dispatch_ready``
-     - 50.03 to 173.15
+     - 45.71 to 168.83
    * - Adapter
      - 172
      - ``preq_valid``, ``preq_ready``, ``preq_data[0..39]``, ``presp_valid``,
        ``presp_ready``, ``presp_data[0..127]``
-     - 173.39 to 214.43
+     - 169.07 to 210.11
    * - Term load
      - 130
      - ``tload_valid``, ``tload_ready``, ``tload_data[0..127]``
-     - 214.67 to 245.63
+     - 210.35 to 241.31
 
 The dispatch and adapter orders are the neighbours' frozen orders and must never change;
 ``flow/pins.tcl`` writes them as the project's pin constraint, placing each pin at its own

@@ -23,8 +23,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: 2:1 die from the first synthesis, scan swap, pins
-export DIE_AREA           ?= 0 0 259.20 129.60
-export CORE_AREA          ?= 1.08 1.08 258.12 128.52
+export DIE_AREA           ?= 0 0 250.56 125.28
+export CORE_AREA          ?= 1.08 1.08 249.48 124.20
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H         = M4
@@ -54,10 +54,35 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 export BTI_SCAN_BUFFER         = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 export POST_RESIZE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
+# Clock tree: root at the core centre, trunk rule and early macro clocks. The
+# hook reads the constraints again once the tree stands, so that the port
+# budgets follow it, and repairs timing then; the stage's own repair is off.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx6f_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                                  BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)} \
+                                -root_buf BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG) -apply_ndr none \
+                                -max_slew 60 -max_skew 25 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export FLOW_DIR
+export BTI_SDC_FILE           = $(SDC_FILE)
+
+# Repair margins: 40 ps of setup at the slow corner, kept for the kit
+# update's wire capacitance, and some hold at the fast corner
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN  = 5
+
 # Routing layers: signals M2 to M7, supply on M8 and M9
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+# Global route keeps the trunk on its layers
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_trunk.tcl
+
+# Final report and GDS: the register files have no layout of their own
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl
+export GDS_ALLOW_EMPTY      = fakeregfile.*
+
 # Threads
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8

@@ -1,9 +1,6 @@
 # Supply check
 
-# Give M8 and M9 a resistance, which the platform leaves out; the grid
-# checks stop without it.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+source [file join [file dirname [info script]] upper_layer_rc.tcl]
 
 global_connect
 set block [ord::get_db_block]
