@@ -4,7 +4,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_NETLIST ?= $(CURDIR)/build/synth/bti.v
 FLOW_SDC     ?= $(CURDIR)/constraints/bti_flow.sdc
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
@@ -22,6 +22,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
+        flow-cts flow-grt flow-route flow-final \
         flow-image flow-check flow-check-fail flow-hooks-fail flow-early flow-clean
 
 # Netlist and constraints
@@ -56,6 +57,33 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stit
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree: root buffer at the centre, trunk rule, macro taps, then the
+# constraints again and the repair, all in the stage's hooks
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunk.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route with its repair; detailed route and fill cells
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, parasitics and GDS, copied where sign-off reads them
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/upper_layer_rc.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(FLOW_WORK)/final/bti.def: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(FLOW_WORK)/final/bti.gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # Placed DEF for the floorplan check, the picture and the early sign-off
 $(FLOW_WORK)/bti_placed.def: $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
@@ -78,6 +106,15 @@ flow-place: flow-netlist
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.odb
 flow-def: flow-place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/bti_placed.def
+
+flow-cts: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.odb
+flow-grt: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.odb
+flow-final: flow-netlist
+	$(MAKE) --no-print-directory $(FLOW_WORK)/final/bti.def $(FLOW_WORK)/final/bti.gds
 
 # Slow-corner setup slack of the placed design
 flow-timing: flow-place
