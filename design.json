@@ -62,20 +62,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=resident",
-      "+test=idle",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=config_phase",
+      "+test=review",
+      "+test=core_reset",
+      "+test=ring_reset",
       "+test=bad_response",
-      "+test=conflict",
-      "+test=cold_start",
+      "+test=conflicts",
+      "+test=tracker_full",
       "+test=alias",
-      "+test=slow_local",
-      "+test=random +seed=3"
+      "+test=stalls",
+      "+test=random +seed=3",
+      "+test=random +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,8 +14,8 @@ module bti_ring_host (
   localparam int KIND_WRITE = 0;
   localparam int KIND_READ = 1;
 
-  // Ring cycles the reset pin must be low before the station is taken to be in reset
-  localparam int RESET_SETTLE = 6;
+  // Ring cycles after which a reset pin change has taken effect
+  localparam int RESET_SETTLE = 7;
 
   // Settings, written by the bench
   int unsigned background_percent;
@@ -199,7 +199,7 @@ module bti_ring_host (
       in_data = 0;
     end
 
-    if (resync && ring_rst_n && high_cycles > 24 && sent_valid) begin
+    if (resync && ring_rst_n && high_cycles > 16 && sent_valid) begin
       errors++;
       $display("ERROR: ring station still silent %0d ring cycles after its reset at %0t", high_cycles, $time);
       resync = 0;

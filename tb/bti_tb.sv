@@ -33,8 +33,8 @@ module bti_tb;
 
   localparam logic [31:0] IDENT_VALUE = 32'h4254_0001;
 
-  // Cycles a reset pin must be low before the unit is taken to be in reset
-  localparam int CORE_RESET_SETTLE = 7;
+  // Cycles of clk after which a reset pin change has taken effect
+  localparam int CORE_RESET_SETTLE = 6;
 
   // Clocks and resets
   logic clk;
@@ -320,6 +320,8 @@ module bti_tb;
       if (after_core_reset) begin
         if (lrd_resp_ready && lrd_resp_ready_rise == 0)
           lrd_resp_ready_rise <= cycle;
+        if (lrd_resp_ready_rise == 0 && cycle == core_rise_cycle + CORE_RESET_SETTLE + 1 && core_rise_cycle != 0)
+          error("lrd_resp_ready still low six cycles after rst_n rose");
         if (presp_ready && presp_ready_rise == 0)
           presp_ready_rise <= cycle;
         if (tload_ready && tload_ready_rise == 0)
@@ -965,6 +967,13 @@ module bti_tb;
       load_table(TABLE_ENTRIES);
       start_step(4'd1, TABLE_ENTRIES);
       finish_step(1);
+
+      // Every term parked, so they leave in table order
+      for (int k = 1; k < dispatch_order.size(); k++)
+        if (dispatch_order[k] < dispatch_order[k - 1]) begin
+          error($sformatf("parked term %0d dispatched after term %0d", dispatch_order[k], dispatch_order[k - 1]));
+          break;
+        end
       interval = real'(request_cycles[1279] - request_cycles[255]) / 1024.0;
       $display("  unique misses: %0d requests, %0.2f cycles each between requests 256 and 1280",
                request_cycles.size(), interval);
@@ -1122,7 +1131,7 @@ module bti_tb;
       finish_step(0);
     endtask
 
-    static task test_idle();
+    static task test_review();
       logic [31:0] value;
       int unsigned waited;
       memory.configure(1, 3, 100, 0);
@@ -1178,8 +1187,9 @@ module bti_tb;
     endtask
 
     // Core resets with reads and requests outstanding
-    static task test_reset_core();
+    static task test_core_reset();
       logic [31:0] value;
+      logic [3:0] stamp;
       int unsigned waited;
       memory.configure(6, 14, 90, 10);
       network.configure(40, 200, 1, 90, 0);
@@ -1259,11 +1269,19 @@ module bti_tb;
         start_step(4'd1, 40);
       end
       finish_step(1);
+
+      // Core resets at each phase of a configuration write
+      stamp = 2;
+      config_sweep(0, stamp);
+      node_write_through_reset();
+      start_step(stamp, 4);
+      finish_step(1);
     endtask
 
     // Ring resets while the core runs
-    static task test_reset_ring();
+    static task test_ring_reset();
       logic [31:0] value;
+      logic [3:0] stamp;
       logic [7:0] status;
       bit accepted;
       memory.configure(1, 4, 90, 5);
@@ -1309,6 +1327,11 @@ module bti_tb;
       ring_reset(8);
       finish_step(1);
       check_ring_registers();
+
+      // Ring resets at each phase of a configuration write
+      stamp = 9;
+      config_sweep(1, stamp);
+      check_counters(1);
     endtask
 
     // Resets at each phase of a configuration write
@@ -1412,35 +1435,30 @@ module bti_tb;
         set_node(new_node);
     endtask
 
-    static task test_config_phase();
-      logic [31:0] value;
-      logic [8:0] old_node;
-      logic [3:0] stamp;
+    // Sweep one kind of reset over the life of a STEP write, then of a NODE write
+    static task config_sweep(input bit ring_side, inout logic [3:0] stamp);
       int unsigned delays [10];
       memory.configure(1, 2, 100, 0);
       network.configure(10, 20, 1, 100, 0);
-      set_node(9'h021);
+      sink.ready_percent = 100;
+      host.background_percent = 0;
       for (int i = 0; i < 4; i++)
         stage[i] = build_term(TYPE_DIHEDRAL, 4, 0, 0, 0, 1);
       load_table(4);
       delays = '{0, 10, 19, 28, 37, 46, 60, 80, 110, 160};
-      stamp = 1;
-
-      // Sweep both resets over the life of a STEP write, then a NODE write
       foreach (delays[i]) begin
-        write_with_reset(1, 1, delays[i] + below(4), stamp);
-        stamp = stamp + 1;
-        write_with_reset(0, 1, delays[i] + below(4), stamp);
+        write_with_reset(ring_side, 1, delays[i] + below(4), stamp);
         stamp = stamp + 1;
       end
-      foreach (delays[i]) begin
-        if (i % 2 == 0)
-          write_with_reset(1, 0, delays[i] + below(4), stamp);
-        else
-          write_with_reset(0, 0, delays[i] + below(4), stamp);
-      end
+      foreach (delays[i])
+        if (i % 2 == int'(ring_side))
+          write_with_reset(ring_side, 0, delays[i] + below(4), stamp);
+    endtask
 
-      // A NODE write raised while the core is held in reset
+    // Hold the core in reset while a NODE write is raised
+    static task node_write_through_reset();
+      logic [31:0] value;
+      logic [8:0] old_node;
       old_node = node;
       assert_core_reset();
       wait_cycles(20);
@@ -1459,8 +1477,6 @@ module bti_tb;
       $display("  NODE write raised through core reset acknowledged without being applied");
       set_node(old_node ^ 9'h155);
       check_status(1);
-      start_step(stamp, 4);
-      finish_step(1);
     endtask
 
     // Bad position and local responses are dropped and counted
@@ -1517,7 +1533,7 @@ module bti_tb;
     endtask
 
     // Heavy set conflicts while terms are parked
-    static task test_conflict();
+    static task test_conflicts();
       logic [19:0] atoms [6][16];
       logic [31:0] value;
       int count;
@@ -1549,6 +1565,36 @@ module bti_tb;
       snap(SNAP_FILLS_SKIPPED, value);
       $display("  %0d fills skipped for pinned sets", value);
 
+      // Chain bonds without local members so that an atom is looked up again one cycle later
+      network.configure(60, 60, 0, 100, 0);
+      for (int t = 0; t < 64; t++)
+        stage[t] = build_term(TYPE_BOND, 0, 20'((t + 64) << 12 | (t + 64)), 20'((t + 65) << 12 | (t + 65)), 0, 0);
+      load_table(64);
+      snap(SNAP_REQUESTS, value);
+      start_step(4'd13, 64);
+      finish_step(1);
+      if (requests - value != 65)
+        error($sformatf("%0d requests for 65 distinct atoms in a chain of shared members", requests - value));
+    endtask
+
+    // A cold cache with a tracker that runs out, then shared and filled entries
+    static task test_tracker_full();
+      int count;
+      core_reset(10);
+      memory.configure(1, 3, 100, 0);
+      network.configure(350, 450, 1, 100, 0);
+      sink.ready_percent = 90;
+      wait_sweep();
+      set_node(9'h0ff);
+      for (int i = 0; i < 360; i++)
+        stage[i] = i % 5 == 4 ? random_term(20'h0_7000, 40, 0) :
+                   build_term(TYPE_DIHEDRAL, 1, 20'h0_8000 + 3 * i, 20'h0_8001 + 3 * i, 20'h0_8002 + 3 * i, 1);
+      load_table(360);
+      start_step(4'd13, 360);
+      finish_step(1);
+      start_step(4'd14, 360);
+      finish_step(1);
+
       // A term takes a filled entry's data and parks on a slow miss
       network.configure(12, 12, 0, 100, 0);
       network.slow_round_trip = 300;
@@ -1565,27 +1611,9 @@ module bti_tb;
                                       20'h0_6002 + 3 * (4 * r + f), 1);
       end
       load_table(count);
-      start_step(4'd12, count);
+      start_step(4'd15, count);
       finish_step(1);
       network.slow_round_trip = 0;
-    endtask
-
-    // A cold cache with a tracker that runs out
-    static task test_cold_start();
-      core_reset(10);
-      memory.configure(1, 3, 100, 0);
-      network.configure(350, 450, 1, 100, 0);
-      sink.ready_percent = 90;
-      wait_sweep();
-      set_node(9'h0ff);
-      for (int i = 0; i < 360; i++)
-        stage[i] = i % 5 == 4 ? random_term(20'h0_7000, 40, 0) :
-                   build_term(TYPE_DIHEDRAL, 1, 20'h0_8000 + 3 * i, 20'h0_8001 + 3 * i, 20'h0_8002 + 3 * i, 1);
-      load_table(360);
-      start_step(4'd13, 360);
-      finish_step(1);
-      start_step(4'd14, 360);
-      finish_step(1);
     endtask
 
     // An atom cached at one step is looked up again 16 steps later
@@ -1615,7 +1643,7 @@ module bti_tb;
     endtask
 
     // Slow local memory with parked terms
-    static task test_slow_local();
+    static task test_stalls();
       memory.configure(3, 40, 60, 30);
       network.configure(20, 200, 1, 70, 5);
       sink.ready_percent = 60;
@@ -1730,7 +1758,6 @@ module bti_tb;
     ring_rst_n = 0;
     case (test_name)
       "workload": cycle_limit = 60000;
-      "config_phase": cycle_limit = 150000;
       default: cycle_limit = 80000;
     endcase
     $display("  test %0s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -1739,15 +1766,14 @@ module bti_tb;
     case (test_name)
       "workload": Harness::test_workload();
       "resident": Harness::test_resident();
-      "idle": Harness::test_idle();
-      "reset_core": Harness::test_reset_core();
-      "reset_ring": Harness::test_reset_ring();
-      "config_phase": Harness::test_config_phase();
+      "review": Harness::test_review();
+      "core_reset": Harness::test_core_reset();
+      "ring_reset": Harness::test_ring_reset();
       "bad_response": Harness::test_bad_response();
-      "conflict": Harness::test_conflict();
-      "cold_start": Harness::test_cold_start();
+      "conflicts": Harness::test_conflicts();
+      "tracker_full": Harness::test_tracker_full();
       "alias": Harness::test_alias();
-      "slow_local": Harness::test_slow_local();
+      "stalls": Harness::test_stalls();
       "random": Harness::test_random();
       default: error($sformatf("unknown test %0s", test_name));
     endcase
