@@ -133,7 +133,8 @@ of a run is BENCH PASS or BENCH FAIL, and progress is printed as the run goes.
    * - ``resident``
      - Two-cycle memory, every ready high. 24 remote atoms are fetched, then 48 dihedrals
        with one local member and three of those atoms, 16 dihedrals with four local
-       members and some bonds and angles. All stream lookups must hit (24 requests in all).
+       members and some bonds and angles. All stream lookups must hit (24 requests in all),
+       and the dihedrals must leave in table order.
      - R5, review case 5
      - ``resident_dihedral_interval``, ``resident_dispatch_latency``
    * - ``review``
@@ -232,6 +233,13 @@ the worst case over the measured terms.
    * - ``remote_miss_interval_shared``
      - 11.33 cycles per miss
      -
+
+The ``workload`` run also prints how many tracker tags it saw and how long a tag waits
+between its response and its next request. On the RTL 46 tags were in use and a tag waited
+111 cycles on average, so an entry was reused 511 cycles after its last request, where the
+tracker sizing in the specification counts about 405. The ports show why: the walker
+issues no lookup while parked terms are released, and the releases follow one another
+every 9 cycles, so requests leave in bursts of about 45.
 
 Running the bench
 -----------------

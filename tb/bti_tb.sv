@@ -197,6 +197,12 @@ module bti_tb;
   logic [19:0] tag_atom [128];
   logic [3:0] tag_stamp [128];
   bit atom_busy [int];
+  bit tag_used [128];
+  int unsigned tag_cycle [128];
+  int unsigned tag_answer [128];
+  longint unsigned tag_reuse_cycles;
+  longint unsigned tag_wait_cycles;
+  int unsigned tag_reuses;
   int unsigned most_outstanding;
   int unsigned outstanding;
 
@@ -419,6 +425,13 @@ module bti_tb;
           error($sformatf("tracker tag %0d requested again while outstanding", tag));
         if (atom_busy.exists(int'(atom)))
           error($sformatf("atom %h requested again while its request is outstanding", atom));
+        if (tag_used[tag]) begin
+          tag_reuses = tag_reuses + 1;
+          tag_reuse_cycles = tag_reuse_cycles + (cycle - tag_cycle[tag]);
+          tag_wait_cycles = tag_wait_cycles + (cycle - tag_answer[tag]);
+        end
+        tag_used[tag] = 1;
+        tag_cycle[tag] = cycle;
         tag_busy[tag] = 1;
         tag_atom[tag] = atom;
         tag_stamp[tag] = preq_data[39:36];
@@ -431,6 +444,7 @@ module bti_tb;
         responses = responses + 1;
         tag = presp_data[122:116];
         if (tag_busy[tag] && tag_atom[tag] == presp_data[115:96] && tag_stamp[tag] == presp_data[126:123]) begin
+          tag_answer[tag] = cycle;
           tag_busy[tag] = 0;
           atom_busy.delete(int'(tag_atom[tag]));
           outstanding = outstanding - 1;
@@ -955,6 +969,7 @@ module bti_tb;
     // Sustained remote misses at the network's round trip
     static task test_workload();
       int unsigned interval_start;
+      int unsigned tags;
       int unsigned shared_base;
       real interval;
       memory.configure(2, 2, 100, 0);
@@ -977,6 +992,11 @@ module bti_tb;
       interval = real'(request_cycles[1279] - request_cycles[255]) / 1024.0;
       $display("  unique misses: %0d requests, %0.2f cycles each between requests 256 and 1280",
                request_cycles.size(), interval);
+      tags = 0;
+      for (int i = 0; i < 128; i++)
+        tags += tag_used[i];
+      $display("  %0d tracker tags seen, each requested again %0.1f cycles after its last request and %0.1f after its response on average",
+               tags, real'(tag_reuse_cycles) / real'(tag_reuses), real'(tag_wait_cycles) / real'(tag_reuses));
       figure("remote_miss_interval", interval);
 
       // Each remote atom is shared by three terms close together
@@ -1084,6 +1104,15 @@ module bti_tb;
         end else
           previous = -1;
       end
+      // Resident dihedrals complete in table order, so they leave in it
+      previous = -1;
+      foreach (dispatch_order[k])
+        if (dispatch_order[k] >= first_stream && dispatch_order[k] <= last_stream) begin
+          if (previous >= 0 && dispatch_order[k] < previous)
+            error($sformatf("resident term %0d dispatched after term %0d", dispatch_order[k], previous));
+          previous = dispatch_order[k];
+        end
+
       $display("  resident latency: one local member %0d cycles, four local members %0d cycles", worst_one,
                worst_four);
       $display("  resident dihedral interval: %0d cycles at most", worst_gap);
@@ -1744,7 +1773,13 @@ module bti_tb;
       expected[i] = '0;
       dispatch_offer[i] = 0;
     end
+    tag_reuse_cycles = 0;
+    tag_wait_cycles = 0;
+    tag_reuses = 0;
     for (int i = 0; i < 128; i++) begin
+      tag_used[i] = 0;
+      tag_cycle[i] = 0;
+      tag_answer[i] = 0;
       tag_busy[i] = 0;
       tag_atom[i] = '0;
       tag_stamp[i] = '0;
