@@ -1,0 +1,36 @@
+# Checks run on every landing
+
+CI_DIR ?= build/ci
+CI_THREADS ?= 8
+
+.PHONY: ci ci-own ci-function ci-flow ci-early ci-equivalence
+
+ci: ci-own ci-function ci-flow
+	@echo "ci: PASS"
+
+# Own checks, each also shown failing on its bad input
+ci-own:
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory cell-report-cases
+	$(MAKE) --no-print-directory flow-check-fail
+
+# Lock, design description, bench and mutants on the RTL
+ci-function:
+	signoff run signoff/bti.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
+
+# Flow through placement, then the early sign-off, the floorplan check and equivalence of the placed netlist
+ci-flow: ci-early ci-equivalence
+	$(MAKE) --no-print-directory flow-check
+
+ci-early:
+	$(MAKE) --no-print-directory flow-def
+	signoff run signoff/bti.toml --early $(FLOW_WORK)/bti_placed.def --out $(CI_DIR)/early -j $(CI_THREADS)
+
+$(FLOW_WORK)/bti_placed.v: $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
+	  NETLIST_IN=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$@
+
+ci-equivalence:
+	$(MAKE) --no-print-directory flow-place
+	$(MAKE) --no-print-directory $(FLOW_WORK)/bti_placed.v
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_WORK)/bti_placed.v
