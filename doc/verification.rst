@@ -173,9 +173,9 @@ of a run is BENCH PASS or BENCH FAIL, and progress is printed as the run goes.
    * - ``conflicts``
      - Six sets, each with 16 atoms that share the low and the high byte of the ID. Both
        ways of each set are filled, then pinned by parked terms while other atoms of the
-       set miss (``FILLS_SKIPPED`` is printed). Then a chain of bonds without local
-       members in which each term shares an atom with the next, so the same atom is looked
-       up again one cycle later; each atom must be requested once.
+       set miss (``FILLS_SKIPPED`` is printed). Then a chain of dihedrals without local
+       members in which each term ends with the atom that starts the next, so the same atom
+       is looked up again one cycle later. Each atom must be requested once.
      - R1
      -
    * - ``tracker_full``

@@ -1594,16 +1594,24 @@ module bti_tb;
       snap(SNAP_FILLS_SKIPPED, value);
       $display("  %0d fills skipped for pinned sets", value);
 
-      // Chain bonds without local members so that an atom is looked up again one cycle later
+      // Chain dihedrals without local members, each ending with the atom that starts the
+      // next, so that the same atom is looked up again in the following cycle
       network.configure(60, 60, 0, 100, 0);
-      for (int t = 0; t < 64; t++)
-        stage[t] = build_term(TYPE_BOND, 0, 20'((t + 64) << 12 | (t + 64)), 20'((t + 65) << 12 | (t + 65)), 0, 0);
-      load_table(64);
+      for (int t = 0; t < 48; t++) begin
+        logic [19:0] atoms [4];
+        logic [8:0] homes [4];
+        for (int m = 0; m < 4; m++) begin
+          atoms[m] = 20'((3 * t + m + 64) << 12 | (3 * t + m + 64));
+          homes[m] = remote_home(atoms[m]);
+        end
+        stage[t] = make_entry(TYPE_DIHEDRAL, 10'(t), atoms, homes);
+      end
+      load_table(48);
       snap(SNAP_REQUESTS, value);
-      start_step(4'd13, 64);
+      start_step(4'd13, 48);
       finish_step(1);
-      if (requests - value != 65)
-        error($sformatf("%0d requests for 65 distinct atoms in a chain of shared members", requests - value));
+      if (requests - value != 145)
+        error($sformatf("%0d requests for 145 distinct atoms in a chain of shared members", requests - value));
     endtask
 
     // A cold cache with a tracker that runs out, then shared and filled entries
