@@ -263,6 +263,20 @@ takes about 30 seconds and the twelve runs about 2.6 seconds of simulation toget
 Bench procedures are static methods of a class in ``bti_tb``, because the simulator
 otherwise expands every task at each of its calls and the build grows to many minutes.
 
+Status
+------
+
+On the RTL with ``TRACKER_ENTRIES`` at 48, all twelve runs pass under the sign-off bench
+check, and together they reach every line and every branch of the RTL in its coverage
+check. On the synthesized netlist every run passes from three random starts and from all
+ones. On the routed netlist every run fails from its first step: each dispatched word
+holds the entry that follows its table index, so the table reads one entry late. That
+netlist is simulated without delays through its clock tree, and whether the fault lies in
+the netlist or in that simulation has not been settled. The mutant check has not run to
+the end, because with no mutant on, the runs do not pass on the RTL as the mutant tool
+reads it when unknown values are randomized (a parked term is replayed before its
+entries are filled). The RTL itself passes with the same settings.
+
 What is not covered
 -------------------
 
