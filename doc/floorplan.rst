@@ -13,7 +13,7 @@ design.
    :width: 100%
 
    Placed design: macros hatched, standard cells grey. The picture is drawn from the
-   placed DEF by ``make flow-image``.
+   placed DEF by ``make flow-placement-image``.
 
 Outline
 -------
@@ -90,7 +90,9 @@ the RTL wrappers do not matter.
      - south, back to back, at 0.42 of the core width
      - west and east
 
-The two stacked columns make a cache block 84 um tall and about 44 um wide in the south-west
+Macros stacked in one column stand 0.192 um (four M4 pitches) apart, because the supply
+bars along their edges break the M4 spacing when they abut. The two stacked columns make a
+cache block 84 um tall and about 44 um wide in the south-west
 corner. The 44 um of rows above it hold the local-read logic under its pins, and positions
 flow east out of the block into the assembler. The term-table banks stand at the south end
 of the east edge, and the channels between and in front of them open north under the
@@ -161,9 +163,11 @@ Power grid
 Rails on M1 and M2 follow the rows. VSS and VDD straps on M9, 0.32 um wide, repeat every
 5.4 um and run north to south over the whole core, macros included. Each rail is joined
 to every strap of its net by a via stack from M2 to M9, and nothing but these stacks is
-placed on M3 to M7. Straps on M8, 0.144 um wide and 5.4 um apart, cross the M9 straps and
-join them into a mesh. Each M8 strap lies right over a rail of its own net, so that it
-passes the stacks of the other net at the distance of a row.
+placed on M3 to M7. Straps on M8, 0.08 um wide and 5.4 um apart, cross the M9 straps and
+join them into a mesh. Each M8 strap is centred midway between two rails, so that it clears
+the M8 pads and V8 cuts of both rails' stacks by 0.055 um. A strap laid over a rail would
+meet that rail's stacks with vias of its own, and the two sets of cuts break the V8
+spacing.
 
 The macros' supply pins are horizontal M4 bars across the whole macro. Every M9 strap that
 crosses a macro drops a via stack to each bar of its net. With a strap of each net every

@@ -45,13 +45,16 @@ proc put_macro { name x y orientation } {
 }
 
 # The fakeram pins lie on the west edge of the master (R0); MY puts them east.
+# Stacked macros keep four M4 pitches apart, because the supply bars at
+# their edges break the M4 spacing when they abut.
+set stack_gap 0.192
 
 # Cache, west: position words at the edge, pins east
 lassign [master_size fakeram_256x64] wide_w wide_h
 set y $core_y0
 foreach name [macros_of fakeram_256x64] {
   put_macro $name $core_x0 $y MY
-  set y [expr {$y + $wide_h}]
+  set y [expr {$y + $wide_h + $stack_gap}]
 }
 
 # Cache: 32-bit position words across the channel, pins west
@@ -60,13 +63,13 @@ set narrow_x [expr {$core_x0 + $wide_w + $channel}]
 set y $core_y0
 foreach name [macros_of fakeram7_256x32] {
   put_macro $name $narrow_x $y R0
-  set y [expr {$y + $narrow_h}]
+  set y [expr {$y + $narrow_h + $stack_gap}]
 }
 
 # Cache: tag word back to back with the 32-bit words, pins east toward the compare
 lassign [master_size fakeram7_256x34] tag_w tag_h
 set tag_x [expr {$narrow_x + $narrow_w + $halo}]
-set tag_y [expr {$core_y0 + ($y - $core_y0 - $tag_h) / 2.0}]
+set tag_y [expr {$core_y0 + ($y - $stack_gap - $core_y0 - $tag_h) / 2.0}]
 foreach name [macros_of fakeram7_256x34] {
   put_macro $name $tag_x $tag_y MY
 }

@@ -18,13 +18,15 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
 # M8 straps across the M9 ones, in a grid of their own: the grid builder
 # finds no path from the rails through M8 when both are in one grid. Each
-# strap lies on a rail of its own net (VSS ten rows up, VDD nine rows
-# above that), so it passes the other net's via stacks at a rail's distance.
+# strap is centred midway between two rails (the offset is to the centre
+# line), narrow enough to clear the M8 pads and V8 cuts of the rails' via
+# stacks on both sides. A strap over a rail would meet that rail's stacks
+# with vias of its own, whose cuts then break the V8 spacing.
 set row 0.27
-set width 0.144
+set width 0.08
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $width -spacing [expr {9 * $row - $width}] \
-  -pitch 5.4 -offset [expr {10 * $row - $width / 2}]
+add_pdn_stripe -grid mesh -layer M8 -width $width -spacing [expr {10 * $row - $width}] \
+  -pitch 5.4 -offset [expr {10.5 * $row}]
 add_pdn_stripe -grid mesh -layer M9 -width 0.32 -spacing 2.38 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
