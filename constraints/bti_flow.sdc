@@ -9,9 +9,8 @@ if {![file exists $func_sdc] && [info exists ::env(DESIGN_DIR)]} {
 source $func_sdc
 
 # Scan enable is left free here so that hold repair also covers the shift paths (scan inputs of
-# the chains and clock-gate test enables). It is timed against both clocks at the core budget,
-# so that its copy on either clock also meets the 1 ns crossing bound into the other domain.
+# the chains and clock-gate test enables). It keeps the functional budget against clk alone. The
+# ring tree is built to the clk tree's latency, so the same budget serves the ring registers, and
+# their path from clk stays under the 1 ns crossing bound. A copy on ring_clk would count the
+# ring tree's latency into that bound.
 unset_case_analysis [get_ports scan_en]
-set scan_enable_budget [expr {0.40 * $core_period}]
-set_input_delay {*}$ring -max $scan_enable_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]

@@ -34,7 +34,7 @@ if { ![string match clk_centre* $driver] } {
 
 # Route the trunk on M5 to M7 at double width and spacing
 if { [$block findNonDefaultRule clock_trunk] eq "NULL" } {
-  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+  create_ndr -name clock_trunk -spacing {M5:M7 *2}
 }
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]

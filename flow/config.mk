@@ -70,7 +70,7 @@ export BTI_SDC_FILE           = $(SDC_FILE)
 # Repair margins: 40 ps of setup at the slow corner, kept for the kit
 # update's wire capacitance, and some hold at the fast corner
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 10
 
 # Routing layers: signals M2 to M7, supply on M8 and M9
 export MIN_ROUTING_LAYER     = M2
@@ -80,9 +80,9 @@ export MAX_ROUTING_LAYER     = M7
 # Global route keeps the trunk on its layers
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_trunk.tcl
 
-# Final report and GDS: the register files have no layout of their own
+# Final report and GDS: the fakeram macros have no layout in the platform
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl
-export GDS_ALLOW_EMPTY      = fakeregfile.*
+export GDS_ALLOW_EMPTY      = fake.*
 
 # Threads
 export NUM_CORES ?= 8
