@@ -32,7 +32,9 @@ if { ![string match clk_centre* $driver] } {
     [lmap net $trunk { $net getName }]."
 }
 
-# Route the trunk on M5 to M7 at double width and spacing
+# Route the trunk on M5 to M7 at double spacing. The router writes a
+# double-width rule on these layers as taper, since their cuts are no wider
+# than the metal, so the rule asks for spacing alone.
 if { [$block findNonDefaultRule clock_trunk] eq "NULL" } {
   create_ndr -name clock_trunk -spacing {M5:M7 *2}
 }
@@ -40,4 +42,4 @@ foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers M5-M7 [get_nets [$net getName]]
 }
-puts "Clock trunk: [lmap net $trunk { $net getName }] on M5 to M7, double width and spacing"
+puts "Clock trunk: [lmap net $trunk { $net getName }] on M5 to M7 at double spacing"
