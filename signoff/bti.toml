@@ -42,3 +42,168 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Supply bumps on the M9 straps, 50 um apart on each rail and 16 um wide, fed at
+# every strap of their net under the pad; written by scripts/power_sources.py from
+# the final DEF
+[power]
+sources.VDD = [
+  ["M9", 31.980, 19.000],
+  ["M9", 31.980, 25.000],
+  ["M9", 31.980, 31.000],
+  ["M9", 26.580, 19.000],
+  ["M9", 26.580, 25.000],
+  ["M9", 26.580, 31.000],
+  ["M9", 21.180, 19.000],
+  ["M9", 21.180, 25.000],
+  ["M9", 21.180, 31.000],
+  ["M9", 80.580, 19.000],
+  ["M9", 80.580, 25.000],
+  ["M9", 80.580, 31.000],
+  ["M9", 75.180, 19.000],
+  ["M9", 75.180, 25.000],
+  ["M9", 75.180, 31.000],
+  ["M9", 69.780, 19.000],
+  ["M9", 69.780, 25.000],
+  ["M9", 69.780, 31.000],
+  ["M9", 129.180, 19.000],
+  ["M9", 129.180, 25.000],
+  ["M9", 129.180, 31.000],
+  ["M9", 123.780, 19.000],
+  ["M9", 123.780, 25.000],
+  ["M9", 123.780, 31.000],
+  ["M9", 118.380, 19.000],
+  ["M9", 118.380, 25.000],
+  ["M9", 118.380, 31.000],
+  ["M9", 177.780, 19.000],
+  ["M9", 177.780, 25.000],
+  ["M9", 177.780, 31.000],
+  ["M9", 172.380, 19.000],
+  ["M9", 172.380, 25.000],
+  ["M9", 172.380, 31.000],
+  ["M9", 231.780, 19.000],
+  ["M9", 231.780, 25.000],
+  ["M9", 231.780, 31.000],
+  ["M9", 226.380, 19.000],
+  ["M9", 226.380, 25.000],
+  ["M9", 226.380, 31.000],
+  ["M9", 220.980, 19.000],
+  ["M9", 220.980, 25.000],
+  ["M9", 220.980, 31.000],
+  ["M9", 31.980, 69.000],
+  ["M9", 31.980, 75.000],
+  ["M9", 31.980, 81.000],
+  ["M9", 26.580, 69.000],
+  ["M9", 26.580, 75.000],
+  ["M9", 26.580, 81.000],
+  ["M9", 21.180, 69.000],
+  ["M9", 21.180, 75.000],
+  ["M9", 21.180, 81.000],
+  ["M9", 80.580, 69.000],
+  ["M9", 80.580, 75.000],
+  ["M9", 80.580, 81.000],
+  ["M9", 75.180, 69.000],
+  ["M9", 75.180, 75.000],
+  ["M9", 75.180, 81.000],
+  ["M9", 69.780, 69.000],
+  ["M9", 69.780, 75.000],
+  ["M9", 69.780, 81.000],
+  ["M9", 129.180, 69.000],
+  ["M9", 129.180, 75.000],
+  ["M9", 129.180, 81.000],
+  ["M9", 123.780, 69.000],
+  ["M9", 123.780, 75.000],
+  ["M9", 123.780, 81.000],
+  ["M9", 118.380, 69.000],
+  ["M9", 118.380, 75.000],
+  ["M9", 118.380, 81.000],
+  ["M9", 177.780, 69.000],
+  ["M9", 177.780, 75.000],
+  ["M9", 177.780, 81.000],
+  ["M9", 172.380, 69.000],
+  ["M9", 172.380, 75.000],
+  ["M9", 172.380, 81.000],
+  ["M9", 231.780, 69.000],
+  ["M9", 231.780, 75.000],
+  ["M9", 231.780, 81.000],
+  ["M9", 226.380, 69.000],
+  ["M9", 226.380, 75.000],
+  ["M9", 226.380, 81.000],
+  ["M9", 220.980, 69.000],
+  ["M9", 220.980, 75.000],
+  ["M9", 220.980, 81.000],
+]
+sources.VSS = [
+  ["M9", 56.280, 44.000],
+  ["M9", 56.280, 50.000],
+  ["M9", 56.280, 56.000],
+  ["M9", 50.880, 44.000],
+  ["M9", 50.880, 50.000],
+  ["M9", 50.880, 56.000],
+  ["M9", 45.480, 44.000],
+  ["M9", 45.480, 50.000],
+  ["M9", 45.480, 56.000],
+  ["M9", 104.880, 44.000],
+  ["M9", 104.880, 50.000],
+  ["M9", 104.880, 56.000],
+  ["M9", 99.480, 44.000],
+  ["M9", 99.480, 50.000],
+  ["M9", 99.480, 56.000],
+  ["M9", 94.080, 44.000],
+  ["M9", 94.080, 50.000],
+  ["M9", 94.080, 56.000],
+  ["M9", 153.480, 44.000],
+  ["M9", 153.480, 50.000],
+  ["M9", 153.480, 56.000],
+  ["M9", 148.080, 44.000],
+  ["M9", 148.080, 50.000],
+  ["M9", 148.080, 56.000],
+  ["M9", 142.680, 44.000],
+  ["M9", 142.680, 50.000],
+  ["M9", 142.680, 56.000],
+  ["M9", 207.480, 44.000],
+  ["M9", 207.480, 50.000],
+  ["M9", 207.480, 56.000],
+  ["M9", 202.080, 44.000],
+  ["M9", 202.080, 50.000],
+  ["M9", 202.080, 56.000],
+  ["M9", 196.680, 44.000],
+  ["M9", 196.680, 50.000],
+  ["M9", 196.680, 56.000],
+  ["M9", 56.280, 94.000],
+  ["M9", 56.280, 100.000],
+  ["M9", 56.280, 106.000],
+  ["M9", 50.880, 94.000],
+  ["M9", 50.880, 100.000],
+  ["M9", 50.880, 106.000],
+  ["M9", 45.480, 94.000],
+  ["M9", 45.480, 100.000],
+  ["M9", 45.480, 106.000],
+  ["M9", 104.880, 94.000],
+  ["M9", 104.880, 100.000],
+  ["M9", 104.880, 106.000],
+  ["M9", 99.480, 94.000],
+  ["M9", 99.480, 100.000],
+  ["M9", 99.480, 106.000],
+  ["M9", 94.080, 94.000],
+  ["M9", 94.080, 100.000],
+  ["M9", 94.080, 106.000],
+  ["M9", 153.480, 94.000],
+  ["M9", 153.480, 100.000],
+  ["M9", 153.480, 106.000],
+  ["M9", 148.080, 94.000],
+  ["M9", 148.080, 100.000],
+  ["M9", 148.080, 106.000],
+  ["M9", 142.680, 94.000],
+  ["M9", 142.680, 100.000],
+  ["M9", 142.680, 106.000],
+  ["M9", 207.480, 94.000],
+  ["M9", 207.480, 100.000],
+  ["M9", 207.480, 106.000],
+  ["M9", 202.080, 94.000],
+  ["M9", 202.080, 100.000],
+  ["M9", 202.080, 106.000],
+  ["M9", 196.680, 94.000],
+  ["M9", 196.680, 100.000],
+  ["M9", 196.680, 106.000],
+]

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Supply bumps on the M9 straps."""
+
+import argparse
+import re
+import sys
+
+# Bumps of each rail stand 50 um apart, VSS offset by half a pitch in x and
+# y from VDD. A bump's pad is 16 um wide, and every strap of its net under
+# the pad gets feed points along the pad.
+PITCH = 50.0
+PAD = 16.0
+ALONG = (-6.0, 0.0, 6.0)
+
+
+def read_straps(def_path):
+    """M9 straps by net: x of the centre line, y from and to, in um."""
+    units = None
+    straps = {}
+    net = None
+    in_special = False
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                in_special = False
+            elif in_special:
+                start = re.match(r"^\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                for width, x0, y0, x1, y1 in re.findall(
+                        r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", line):
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    if x0 == x1:
+                        straps.setdefault(net, []).append(
+                            (int(x0) / units, min(int(y0), int(y1)) / units, max(int(y0), int(y1)) / units))
+    if units is None:
+        sys.exit(f"power_sources: FAIL: {def_path} has no UNITS line")
+    return straps
+
+
+def bump_sites(width, height, offset):
+    sites = []
+    y = PITCH / 2 + offset
+    while y <= height - PITCH / 4:
+        x = PITCH / 2 + offset
+        while x <= width - PITCH / 4:
+            sites.append((x, y))
+            x += PITCH
+        y += PITCH
+    return sites
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="final DEF")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    args = parser.parse_args()
+
+    straps = read_straps(args.def_file)
+    for net, offset in (("VDD", 0.0), ("VSS", PITCH / 2)):
+        if net not in straps:
+            sys.exit(f"power_sources: FAIL: no M9 straps of {net} in {args.def_file}")
+        points = []
+        sites = bump_sites(args.die[0], args.die[1], offset)
+        for bump_x, bump_y in sites:
+            under = [s for s in straps[net] if abs(s[0] - bump_x) <= PAD / 2]
+            if not under:
+                sys.exit(f"power_sources: FAIL: no {net} strap under the bump at {bump_x} {bump_y}")
+            for x, low, high in under:
+                for step in ALONG:
+                    if low <= bump_y + step <= high:
+                        points.append(f'["M9", {x:.3f}, {bump_y + step:.3f}]')
+        print(f"# {net}: {len(sites)} bumps, {len(points)} feed points", file=sys.stderr)
+        print(f"sources.{net} = [")
+        for point in points:
+            print(f"  {point},")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
