@@ -22,8 +22,9 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
-        flow-cts flow-grt flow-route flow-final \
-        flow-image flow-check flow-check-fail flow-hooks-fail flow-early flow-clean
+        flow-cts flow-grt flow-route flow-final flow-clocks flow-scaled-timing \
+        flow-image flow-placement-image flow-all flow-check flow-check-fail flow-hooks-fail \
+        flow-early flow-clean
 
 # Netlist and constraints
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -51,7 +52,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Placement: global with the scan stitch, then resizing and detailed
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
@@ -59,7 +60,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.
 
 # Clock tree: root buffer at the centre, trunk rule, macro taps, then the
 # constraints again and the repair, all in the stage's hooks
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunk.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunk.tcl \
+                           flow/scan_order.tcl flow/scan_procs.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with its repair; detailed route and fill cells
@@ -116,6 +118,32 @@ flow-route: flow-netlist
 flow-final: flow-netlist
 	$(MAKE) --no-print-directory $(FLOW_WORK)/final/bti.def $(FLOW_WORK)/final/bti.gds
 
+# Clock skew and insertion delay by mode and corner, on the final database
+flow-clocks: flow-final
+	@for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
+	    CLOCK_DB=6_final.odb CLOCK_FLOW_SDC=6_final.sdc CLOCK_MODE=$$mode \
+	    CLOCK_SDC=$(CURDIR)/constraints/bti_$$mode.sdc \
+	    CLOCK_REPORT=$(FLOW_REPORTS)/clock_report_$$mode.txt > /dev/null || exit 1; \
+	  cat $(FLOW_REPORTS)/clock_report_$$mode.txt | sed -n '1,12p'; \
+	done
+
+# Routed timing with the kit's wire capacitance and with the kit update's
+# (1.10 on M2 to M5, 1.06 on M6 and M7), in the functional mode
+FLOW_SCALED_RULES = $(FLOW_WORK)/objects/rcx_patterns_scaled.rules
+$(FLOW_SCALED_RULES): scripts/scale_rcx_rules.py
+	@mkdir -p $(dir $@)
+	python3 scripts/scale_rcx_rules.py $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $@
+
+flow-scaled-timing: flow-final $(FLOW_SCALED_RULES)
+	@for label in kit scaled; do \
+	  rules=$$( [ $$label = kit ] && echo $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules || echo $(FLOW_SCALED_RULES) ); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scaled_cap_timing.tcl RUN_LOG_NAME_STEM=timing_$$label \
+	    SCALED_LABEL=$$label SCALED_RULES=$$rules SCALED_SDC=$(CURDIR)/constraints/bti_func.sdc \
+	    SCALED_REPORT=$(FLOW_REPORTS)/timing_$$label.txt > /dev/null || exit 1; \
+	  sed -n '1,4p' $(FLOW_REPORTS)/timing_$$label.txt; \
+	done
+
 # Slow-corner setup slack of the placed design
 flow-timing: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
@@ -128,8 +156,24 @@ build/placement.png: $(FLOW_WORK)/bti_placed.def scripts/placement_image.tcl
 	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
 	  RUN_SCRIPT=$(CURDIR)/scripts/placement_image.tcl RUN_LOG_NAME_STEM=placement_image
 
-flow-image: flow-def
+flow-placement-image: flow-def
 	$(MAKE) --no-print-directory build/placement.png
+
+# Layout picture from the final DEF
+build/layout.png: $(FLOW_WORK)/final/bti.def scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/$@ \
+	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+flow-image: flow-final
+	$(MAKE) --no-print-directory build/layout.png
+
+# Everything from a clean checkout: synthesis, layout to GDS, the checks,
+# the clock report, the timing under the kit update and the picture
+flow-all:
+	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory flow-check flow-clocks flow-scaled-timing flow-image
 
 # Floorplan and scan targets on the placed DEF
 flow-check: flow-def
