@@ -249,11 +249,16 @@ module bti_lookup #(
   assign member_waits = waits;
   assign member_generation = allocate ? ~generation[alloc_slot[INDEX-1:0]] : generation[hit_tag[INDEX-1:0]];
 
+  // Place the field in its member slot with constant slices. A part-select at a variable offset
+  // becomes a window on the 7-bit tag that starts below bit 0, and the simulator reads that window
+  // of the synthesized design as wholly undefined, which corrupts the parked tags.
   always_comb begin
     member_field = 36'd0;
-    member_field[9*c_member_q] = member_waits;
-    member_field[9*c_member_q+1 +: 7] = 7'(op_tag);
-    member_field[9*c_member_q+8] = member_generation;
+    for (int member = 0; member < 4; member++) begin
+      if (c_member_q == member[1:0]) begin
+        member_field[9*member +: 9] = {member_generation, 7'(op_tag), member_waits};
+      end
+    end
   end
 
   assign acc_parked = (c_first_q ? 1'b0 : term_parked_q) | waits;
