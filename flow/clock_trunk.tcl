@@ -40,6 +40,10 @@ if { [$block findNonDefaultRule clock_trunk] eq "NULL" } {
 }
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M5-M7 [get_nets [$net getName]]
 }
-puts "Clock trunk: [lmap net $trunk { $net getName }] on M5 to M7 at double spacing"
+
+# Keep the trunk on M5 to M7 where the router takes a layer range by net
+if { [info exists ::env(BTI_TRUNK_LAYERS_TCL)] } {
+  source $::env(BTI_TRUNK_LAYERS_TCL)
+}
+puts "Clock trunk: [lmap net $trunk { $net getName }] at double spacing"

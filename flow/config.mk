@@ -54,14 +54,11 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 export BTI_SCAN_BUFFER         = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 export POST_RESIZE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
-# Clock tree: root at the core centre, trunk rule and early macro clocks. The
-# hook reads the constraints again once the tree stands, so that the port
-# budgets follow it, and repairs timing then; the stage's own repair is off.
+# Clock tree: root at the core centre, trunk rule and early macro clocks
+# (the tree builder's own options are set with the tools). The hook reads
+# the constraints again once the tree stands, so that the port budgets
+# follow it, and repairs timing then; the stage's own repair is off.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
-export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx6f_ASAP7_75t_$(PRIMARY_VT_TAG) \
-                                  BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)} \
-                                -root_buf BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG) -apply_ndr none \
-                                -max_slew 60 -max_skew 25 -latency_as_skew
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export FLOW_DIR
