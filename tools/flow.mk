@@ -9,6 +9,12 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
 
+# laypnr's tree builder: buffer sizes, slew and skew aims, and the latency
+# asked of the macro clock pins built as skew. Its own per-net layer range
+# keeps the clock trunk on M5 to M7.
+FLOW_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none -max_slew 60 -max_skew 25 -latency_as_skew
+
 # The netlist comes from synthesis, not from the flow's Yosys step: -o keeps
 # make from rebuilding the copies, and each stage below is run by its do-
 # target once its own inputs change.
@@ -19,6 +25,8 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
   SDC_FILE=$(FLOW_SDC) \
   NUM_CORES=$(FLOW_THREADS) \
+  CTS_ARGS="$(FLOW_CTS_ARGS)" \
+  BTI_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
@@ -61,7 +69,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.
 # Clock tree: root buffer at the centre, trunk rule, macro taps, then the
 # constraints again and the repair, all in the stage's hooks
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunk.tcl \
-                           flow/scan_order.tcl flow/scan_procs.tcl
+                           flow/scan_order.tcl flow/scan_procs.tcl tools/trunk_layers.tcl tools/flow.mk
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with its repair; detailed route and fill cells
