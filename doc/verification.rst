@@ -277,6 +277,145 @@ the end, because with no mutant on, the runs do not pass on the RTL as the mutan
 reads it when unknown values are randomized (a parked term is replayed before its
 entries are filled). The RTL itself passes with the same settings.
 
+Scan and reset checks
+---------------------
+
+Two simulator checks cover what the bench leaves out. The scan shift check shows that every
+scan chain of the final netlist shifts, and the reset check shows that no control output
+is unknown after a reset. Netlists run from unknown values on cell models that
+``scripts/cell_models.py`` writes at run time from the kit's slow-corner Liberty, with the
+clock gate model in ``tb/cells`` and the macro models in ``tb/macros``. Its flip-flop
+models update by a nonblocking assignment, so that a clock tree without delays cannot race
+the data into the next flip-flop, however deep the tree is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``make scan-shift``
+     - Chain trace and shift of the final netlist (``SCAN_NETLIST``, by default
+       ``build/flow/results/asap7/bti/base/6_final.v``) in ``build/scan``
+   * - ``make scan-shift-fail``
+     - The same on two broken copies of that netlist, in ``build/scan/fail``
+   * - ``make xcheck``
+     - Reset check on the RTL and on the synthesized netlist (``XCHECK_NETLIST``, by
+       default ``build/synth/bti.v``) in ``build/xcheck``
+   * - ``make xcheck-fail``
+     - Reset check on an RTL copy with a reset removed, in ``build/xcheck/fail``
+
+The netlist is copied into the build folder before a run, so a layout that is rebuilt
+meanwhile does not change it.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/scan_chains.py`` traces each chain from its scan input to its scan output
+along the SI and QN pins, through any buffers and inverters, and writes the length and
+parity of each chain into ``chains.svh`` for the testbench. The trace fails when a chain
+breaks or forks, when a scan flip-flop is in no chain, or when the SE pin of a flip-flop
+or clock gate does not follow ``scan_en``. When the layout's chain list
+(``scan_chains.txt``) is present, each chain must match it flip-flop by flip-flop.
+
+``tests/scan/scan_shift_tb.sv`` holds ``scan_en`` high and pulses ``clk`` and ``ring_clk``
+together at the 10 ns shift period. It shifts a pseudo-random sequence from a 16-bit LFSR,
+seeded differently for each chain and 64 bits longer than the longest chain, into all nine
+chains at once. Each bit must appear at its scan output exactly as many edges later as the
+chain is long, inverted where the chain inverts, and an unknown value counts as a failure.
+Every bit passes through every flip-flop, so each flip-flop takes rising and falling
+transitions, and a flip-flop behind a clock gate shifts only if the gate passes the clock
+while ``scan_en`` is high.
+
+.. list-table:: Chains of the final netlist (15,201 scan flip-flops, 117 clock gates)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flip-flops
+     - Inverts
+     - Bits checked
+   * - core0, core2, core3, core4, core6, core7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1886
+     - no
+     - 1950 each
+   * - core1, core5
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1885
+     - yes
+     - 1950 each
+   * - ring
+     - ``scan_ring_in`` to ``scan_ring_out``
+     - 115
+     - yes
+     - 1950
+
+All nine traces matched the chain list, and the shift ran 3835 cycles with 17,550 bits
+passed and 0 failed. The simulation took 2.0 s, and the whole target 12 s with the trace
+and the cell models.
+
+Reset check
+~~~~~~~~~~~
+
+``tests/xcheck/xcheck_tb.sv`` instantiates ``bti`` with ``clk`` at 1.111 ns and
+``ring_clk`` at 10 ns. Both resets are asserted from the start for 12 ring cycles and
+released for 400 core cycles. Then ``rst_n`` alone is asserted for 16 cycles and released
+for 400, and ``ring_rst_n`` alone for 8 ring cycles and released for 40. The ready inputs
+are low while the core is in reset and random after it. The unit is offered term loads of
+random data in about a quarter of the cycles, and ``tload_data`` is unknown whenever
+``tload_valid`` is low. The other valid inputs stay low with their data unknown. Every
+control output (``tload_ready``, ``preq_valid``, ``presp_ready``, ``lrd_req_valid``,
+``lrd_resp_ready``, ``dispatch_valid`` and ``ring_out_valid``) is sampled in the middle of
+every cycle of its clock from the seventh cycle of the first reset on, and must be 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Checks passed
+     - Failed
+     - Simulation time
+   * - RTL
+     - 8202
+     - 0
+     - 0.15 s
+   * - Synthesized netlist
+     - 8202
+     - 0
+     - 0.8 s
+   * - Final netlist (``XCHECK_NETLIST`` set to it)
+     - 8202
+     - 0
+     - 1.1 s
+
+In these runs 303 term loads were offered, ``tload_ready``, ``presp_ready`` and
+``lrd_resp_ready`` were high in about 1220 checked cycles, and no step was started, so the
+request, dispatch and ring valid outputs stayed low.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+``tests/cases/scan_break.py`` and ``tests/cases/xcheck_break.py`` make the broken inputs at
+run time. The broken scan netlists are checked against the chain lengths of the good one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - SI nets of the 629th flip-flop of core0 and the 1258th of core3 exchanged
+     - Trace fails on core0 and core3 (3772 flip-flops in no chain), shift 15,351 bits
+       passed and 2199 failed
+   * - SI of the 58th flip-flop of the ring chain tied to 0
+     - Trace fails on the ring chain, shift 16,572 passed and 978 failed
+   * - ``rtl/bti_assembler.sv`` without the reset of ``dispatch_valid_q``
+     - 8099 passed and 103 failed, ``dispatch_valid`` unknown from the seventh cycle of
+       the first reset until ``dispatch_ready`` first clears it
+
+Neither check simulates a capture cycle with ``scan_en`` low, so the change-over between
+shift and capture is not checked, and neither uses delays, so the timing of shift paths is
+left to timing sign-off.
+
 What is not covered
 -------------------
 
@@ -296,6 +435,7 @@ What is not covered
 - The bench cannot see ``TRACKER_ENTRIES`` and takes tag 127 as beyond it.
 - Ring resets shorter than seven cycles are applied, but ``ring_out_valid`` is checked
   only from the seventh cycle of a reset.
-- Scan shift and the scan ports are not exercised here.
+- Scan shift and the scan ports are not exercised by the bench. They are covered by the
+  checks in Scan and reset checks.
 - The bench runs on RTL here. Gate-level runs, coverage and mutants are run by the sign-off
   command on the same runs.
