@@ -217,3 +217,35 @@ reason = "bits 511 to 489 of the dispatch word are zero by the interface specifi
 what = "unread_input"
 names = ["lrd_resp_data[116]", "lrd_resp_data[117]", "lrd_resp_data[118]", "lrd_resp_data[119]", "lrd_resp_data[120]", "lrd_resp_data[121]", "lrd_resp_data[122]", "lrd_resp_data[123]", "lrd_resp_data[124]", "lrd_resp_data[125]", "lrd_resp_data[126]", "lrd_resp_data[127]", "presp_data[127]"]
 reason = "reserved bits of the local and position responses, which the interface specification leaves unread"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_registers.cfg_ack", "config_registers.snap_ack", "ring_station.cfg_req", "ring_station.snap_req"]
+reason = "four-phase request and acknowledge of configuration writes and snapshots, each level synchronized by two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.pin_sync.stage"]
+reason = "asynchronous core reset pin, synchronized in the clk domain before the reset tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["config_registers.ring_reset_sync.stage", "ring_reset.pin_sync.stage"]
+reason = "asynchronous ring reset pin, synchronized in the ring_clk domain and, for the power-up clear of NODE, in the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_station.cfg_data", "ring_station.cfg_select"]
+reason = "held stable from the request's rise until the acknowledge is seen, and read only on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_station.snap_index"]
+reason = "held stable while the snapshot request is raised, and read only on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_registers.snap_data"]
+reason = "held stable while the snapshot acknowledge is raised, and sampled only while the synchronized acknowledge is high"
