@@ -2,13 +2,18 @@ Protocol models
 ===============
 
 The miss, merge, park, fill and release protocol of the position cache and
-the request tracker is checked in two small Murphi models before the cache,
-tracker and parked-queue RTL is written. The message model
+the request tracker is checked in two small Murphi models. They follow the
+protocol rules of the specification as the RTL implements them: a member
+holds nothing until its term parks, pin and waiter changes pass through the
+hold queue, a fill never starts on a set that a lookup or a queued change
+still uses, and a parked term is released on the pending state and
+generation of the entries it waits on. The message model
 (``protocol/messages.m``) moves whole messages and whole lookups one at a
 time, in any interleaving. The pipeline model (``protocol/pipeline.m``) steps
-the lookup pipeline one clock cycle at a time, with the tag word, the pin
-counts, the tracker, the allocation register, the fill engine and the
-admission credits. Both are checked with Rumur.
+the lookup pipeline one clock cycle at a time, with the address and compare
+stages, the tag word, the pin counts, the tracker, the hold queue, the fill
+engine, the parked queue and the admission credits. Both are checked with
+Rumur.
 
 Running the models
 ------------------
@@ -30,87 +35,120 @@ Message model
 -------------
 
 The tracker entries are free, pending or filled, and each holds an atom ID, a
-stamp, a waiter count and the returned position. A walked term has two remote
-members. Each member is looked up in turn: a live entry for the atom is
-merged (the member becomes a waiter and takes the data if the entry is
-filled), otherwise a current cache way is hit and pinned, otherwise an entry
-is allocated and a request is sent. A term with a member still waiting is
-parked and its positions are dropped. The queue head is released when none
-of its tracker members' entries is pending, and the replay looks every member
-up again. Complete terms are dispatched in any order.
+stamp, a waiter count, a generation bit and the returned position. A walked
+term has two remote members. Admission needs four tracker credits and keeps
+two, because the two absent members are refunded before the first lookup.
+Each member is looked up in turn: a live entry for the atom is merged (the
+member takes the data if the entry is filled), otherwise a current cache way
+is hit, otherwise an entry is allocated, its generation is toggled and a
+request is sent. Every lookup queues a tentative change in the hold queue: a
+waiter increment for a tracker member and a pin increment for a cache member.
 
-Requests and responses are merged into one set of messages in flight, and any
-message can arrive next. A response fills its entry only when the entry is
-pending with the same atom ID and stamp, and it is dropped otherwise. A fill
-chooses its victim, writes the way, adds the entry's waiter count to the
+After the last lookup the term is resolved. A term with a member that waits
+on a pending entry is parked: its changes are committed, its positions are
+dropped, and its record keeps the wait flag, tag and generation of each
+member. A term without such a member is complete, its tentative changes are
+removed and it holds nothing. Committed changes are applied one at a time, in
+order, in any interleaving with the other rules. The queue head is released
+when each entry it waits on is no longer pending or has a different
+generation. The replay looks every member up by atom ID, in the tracker and
+then in the cache, takes the data, and queues a committed decrement of what
+it found.
+
+Requests and responses are merged into one set of messages in flight, and
+any message can arrive next. A response fills its entry only when the entry
+is pending with the same atom ID and stamp, and it is dropped otherwise. A
+fill is allowed only while the hold queue is empty (the model has one set).
+It chooses its victim, writes the way, adds the entry's waiter count to the
 way's pin count and frees the entry. When both ways are pinned the fill is
-skipped. One core reset can happen at any point of a step. It clears the
-walker, tracker, queue, buffers, pins and cache tags, keeps every message in
-flight, and the step is restarted with the same stamp. After the first step
-the second step starts once the unit is idle.
+skipped, and the entry is freed once its waiter count is zero and the queue
+is empty. One core reset can happen at any point of a step. It clears the
+walker, tracker, generations, hold queue, parked queue, buffers, pins and
+cache tags, keeps every message in flight, and the step is restarted with the
+same stamp. After the first step the second step starts once the unit is
+idle.
 
-A state that a rule does not expect is an error: a release that finds its
-atom in a pending entry, a release or replay that finds the atom nowhere, a
-miss with no free entry although the term holds a credit, a full queue or
-network, and a fill of an atom that is already cached.
+A state that a rule does not expect is an error: a replay that finds its atom
+pending or nowhere, a miss with no free entry although the term holds a
+credit, a full parked queue, hold queue or network, and a fill of an atom
+that is already cached.
 
 Pipeline model
 --------------
 
 One rule is one clock cycle. Its inputs are the response that arrives in the
-cycle (at most one, for any pending entry), ``dispatch_ready``, and the atoms
-of the term the walker admits. Within a cycle the model acts in this order:
+cycle (at most one, for any pending entry), ``dispatch_ready``, a bubble
+ahead of a term's first remote lookup (a local member or the table read),
+and the atoms of the term the walker admits. Every register is updated from
+the values at the start of the cycle, as in the RTL. Within a cycle the model
+acts as follows:
 
-1. The allocation register writes its entry into the tracker. The compare in
-   the same cycle sees it, which is the bypass that lets a second miss to the
-   same atom one cycle later merge.
-2. The oldest complete term is dispatched when ``dispatch_ready`` is high,
-   and its members give back their waiter counts and pins.
-3. The compare stage matches the tracker, compares the tag word read in the
-   previous cycle and selects the way. A miss loads the allocation register.
-   After a term's last compare it is parked or kept complete, and its unused
-   credits return.
-4. A fill in its write cycle chooses the victim from the tag word and the pin
-   counts, writes the tag word and the way's data, adds the waiter count to
-   the pin count and frees the entry.
-5. The read stage reads the set of the member the sequencer issues. It stalls
-   in the fill's read cycle, and in the fill's write cycle when the set
-   differs. A read of the set being written gets the written word.
-6. The fill engine starts a fill for the lowest filled entry when it is idle.
+1. The address stage samples the tracker match of its atom and the tag word
+   and data of its set, for use in the compare stage of the next cycle.
+2. The oldest complete term is dispatched when ``dispatch_ready`` is high.
+   It gives back nothing.
+3. The change in the hold queue's issue register is applied. A pin change
+   waits while the fill engine holds the pin port.
+4. The walker term whose last compare was in the previous cycle is resolved.
+   A parked term commits its tentative changes, writes its record and frees
+   its buffer. A complete term's changes are rewound. The term's remote
+   count less its allocations is returned as credits.
+5. The compare stage takes the match (or the bypass from an allocation in the
+   previous cycle), compares the sampled tag word and pushes a change into
+   the hold queue: tentative for a walker lookup, committed for a replay. A
+   walker miss writes the next free entry at the end of the cycle, with its
+   generation toggled.
+6. The fill engine advances. It arms on the entry picked in the previous
+   cycle when no change of its set is queued, then starts only if no lookup
+   of the set is in the address or compare stage. It reads the tag word,
+   chooses the victim from the word and the pin counts, and writes the tag
+   word and the way's data while it adds the entry's waiter count to the pin
+   count and frees the entry. A skipped entry with no waiters is freed by the
+   arm cycle. A write can chain into the next fill under the same checks.
 7. The arriving response marks its entry filled.
-8. The sequencer, when free, starts the queue head's replay if the head is
-   ready and a term buffer is free, and otherwise admits the next term if
-   credits allow. Admission debits one tracker entry per remote member, one
-   parked slot and one term buffer.
+8. The sequencer sends the next remote member into the address stage,
+   unless the fill engine blocks all members (arm and choose cycles, and a
+   write that chains) or the member's set (read cycle), or the hold queue has
+   no room. When its term is done it starts the queue head's replay if the
+   head was ready in the previous cycle and a buffer is free, and otherwise
+   admits the next term if credits allow. Admission debits four tracker
+   credits, one parked slot and one term buffer, and two tracker credits are
+   refunded two cycles later.
 
-Timing of one lookup, counted from its read:
+Timing of one lookup, counted from its address stage:
 
 ========  =========================================================
 Cycle     Action
 ========  =========================================================
-t         tag word and both ways' data read (or forwarded)
-t+1       tracker match, tag compare, way select, pin or waiter count
-t+2       new entry written, visible to the compare at t+2
+t         tag word and both ways' data read, tracker matched by ID
+t+1       bypass, tag compare, way select, change pushed, entry written
+t+2       walker term resolved after its last member, changes committed
 ========  =========================================================
 
-A fill reads its set at cycle f and writes at f+1. The waiter count it
-transfers includes the releases made by a dispatch in cycle f+1.
+A fill that arms in cycle f reads its set at f+1, chooses at f+2 and writes
+at f+3. A fill of the set can therefore never see a lookup between the read
+of a tag word and the compare that uses it, so the written word is never
+forwarded.
 
 Sizes
 -----
 
-At two tracker entries and terms of two remote members, admission credits
-keep any two terms from holding live entries at the same time, so no merge
-and no fully pinned set can occur. A first run at that size passed with a
-fault in the merge and did not report it. The message model therefore uses
-three entries. In the pipeline model a second miss to the same atom one cycle
-later needs the next term admitted while the previous term still holds both
-of its credits, which takes four entries.
+Admission debits four tracker credits, so a second term can be admitted
+while the first one still holds an entry only with five entries or more. The
+message model uses five: a term that allocates one entry then leaves four
+credits, and the next term can merge onto that pending entry. In the pipeline
+model a second miss to the same atom one cycle later needs the next term
+admitted while the previous term still holds both of its credits, before its
+resolution, which takes six entries.
 
-Both models check two terms per step. The message model at three terms and
-three entries ran past the five-minute limit (15.5 million states at 300 s),
-and a pipeline run at three terms and four entries was stopped at 1.6
-million states after 130 s with its queue still growing.
+Both models check two terms per step. The pipeline model at two steps first
+ran past the five-minute limit (3.2 million states at 300 s). It fits after
+three reductions that do not change its behaviour: the first term of a step
+is chosen up to a renaming of the atoms of set 0, a new step starts with
+every way stale and the LRU bits cleared (a stale way and an invalid way
+behave alike, and an LRU bit is always written before it is read), and the
+generation of an entry that no parked record names is cleared. Bubbles are
+allowed only ahead of a term's first remote member.
 
 ============================  ==============  ===============
 Item                          Message model   Pipeline model
@@ -118,7 +156,9 @@ Item                          Message model   Pipeline model
 Atoms                         3               4
 Sets x ways                   1 x 2           2 x 2
 Atoms per set                 3               3 and 1
-Tracker entries               3               4
+Tracker entries               5               6
+Tracker credits per term      4               4
+Hold queue depth              8               8
 Parked slots                  2               2
 Term buffers                  2               2
 Terms per step                2               2
@@ -137,49 +177,61 @@ Property       How it is checked
 Data           Every position a member takes, and every dispatched
                position, is the one for its own atom at the current step.
 Ownership      An entry's waiter count, and a way's pin count, always equal
-               the number of live members that hold it (ghost state). An
-               entry is never freed while a member holds it. A release
-               must land on the entry or way the member holds, so a
-               reallocated entry never serves the old atom.
+               the number of members whose increment has been applied and
+               whose release has not (ghost state). Every applied change
+               must land on an entry or way that holds the member's atom,
+               and a release on the one the member holds. An entry is never
+               freed while a member holds it, except by a fill that moves
+               the holds to the way it writes.
 Coherence      No atom is held by a live entry and a current way at once.
 No miss        A replay that misses, or finds its atom pending, is an
                assertion failure.
+Ports          No lookup reads the tag word in a fill's read or write cycle,
+               and no compare shares the tracker read with a fill's choose
+               cycle (pipeline model).
 Order          The queue holds parked terms oldest first. A term is
                dispatched once, and a step ends only when every term of it
                was dispatched. Pins are zero at every step end.
 Deadlock       Liveness: from every reachable state the final step can
-               complete with the unit idle. Rumur's stuck-state check is
-               also on.
+               complete (message model), or a dispatch or the end of the
+               final step can be reached (pipeline model, equivalent because
+               dispatches are finite). Rumur's stuck-state check is also on.
 Reachability   Cover statements show that a skipped fill, a merge onto a
-               pending entry, a replay from a pinned way, a queue head
-               waiting on a reallocated entry, a stale response after
-               reset and a merge through the allocation register are all
-               reached.
+               pending entry, a replay from a way its entry was filled into,
+               a head released past an entry allocated again, a stale
+               response after reset, a merge through the bypass, a fill held
+               off by a lookup and by a queued change, and a rewind of
+               tentative changes are all reached.
 =============  ===========================================================
 
 Decisions
 ---------
 
-These points are left open by the specification and were decided for the
-models. The RTL must implement them as written here.
+These points are left open by the specification. The models decide them as
+the RTL does, and a change to any of them needs the models run again.
 
-* A member's waiter count or pin is given back by atom ID, in the tracker
-  first and then in the cache, both at dispatch and at a replay's read. The
-  entry recorded at lookup cannot be used, because a fill may have freed it
-  and moved its count to a way, and the entry may already serve another
-  atom. The late release queue must therefore carry the atom ID.
-* A release made in the fill's write cycle is included in the waiter count
-  that the fill moves to the pin count. Otherwise the decrement is lost and
-  the way stays pinned.
-* The queue head is ready when none of its tracker members' entries is
-  pending and none is still in the allocation register.
-* A parked term keeps no positions. Its replay looks every member up again,
-  with the same tracker-then-cache order for tracker and cache members.
-* A skipped fill is not retried. The entry stays filled until its waiter
-  count is zero and is then freed, so the atom is neither tracked nor cached
-  and its next lookup misses again.
-* The fill engine handles one entry at a time, lowest filled entry first. It
-  holds the cache ports in its read cycle and its write cycle.
+* A walker lookup queues its change at the compare, tentatively. The change
+  is committed when the term parks and rewound when it completes. A fill of
+  the set is held off from the compare to the change's issue, which closes
+  the gap between a lookup and its term's resolution.
+* A replay finds its release by atom ID, in the tracker first and then in
+  the cache, and queues it as a committed change. The entry recorded at park
+  cannot be used, because a fill may have freed it and moved its count to a
+  way.
+* A fill arms only when no change of its set is queued or issuing, and
+  starts only when no lookup of the set is in the address or compare stage.
+  The sequencer holds back every remote member in the arm and choose cycles,
+  and members of the set in the read cycle, so no lookup reads a set being
+  written.
+* The fill takes the waiter count in its write cycle. No change of its set
+  can be applied between the arm and the write, so none is lost.
+* A parked member records the entry's generation after its allocation. The
+  head is released when each waited entry is no longer pending or has
+  another generation, so a release is never held up by a later allocation of
+  the same entry.
+* A skipped fill is not retried. The fill engine frees the entry when its
+  waiter count is zero and its set has no change queued.
+* The fill engine handles one entry at a time, lowest filled entry first.
 * The victim is an unpinned invalid or stale way, else the LRU way if
   unpinned, else the other way if unpinned. A fill and a hit both make their
   way the most recently used.
@@ -189,116 +241,109 @@ models. The RTL must implement them as written here.
   the entry is then filled or free.
 * After a core reset the step is restarted with the same stamp, and messages
   in flight are not cleared.
-* The sequencer admits the next term in the cycle in which the previous
-  term's last member is read. Credits returned at a last compare can be used
-  by an admission in the same cycle, and a replay takes priority over the
-  walker.
-* The parked record is written at the last compare and can be released from
-  the following cycle on.
 
 Counterexamples and bench cases
 -------------------------------
 
-**Release before allocation.** The first pipeline run failed with "replay:
-entry still pending at release". A term whose last member misses is parked
-at that compare, but its entry is written one cycle later from the
-allocation register. With an empty queue and a free sequencer, the release
-check saw the entry still free, started the replay, and the replay found the
-entry pending. The sequence in the trace, with all members in set 0:
-
-1. Step 1, term 0 has atoms 1 and 2. Both miss, term 0 parks, both responses
-   arrive, and both fills write set 0. Term 0 is replayed and dispatched.
-2. Term 1 has atoms 1 and 3. Atom 1 hits its way and pins it. Atom 3 misses
-   on the term's last compare, so term 1 parks with an otherwise empty queue.
-3. In the next cycle the release of term 1 must not start. It starts only
-   after the response for atom 3 has filled the entry.
-
-The fix is the allocation-register term in the head's readiness, and
-``pipeline-release-before-allocation.patch`` reproduces the failure. The
-case needs three terms per step, because with two terms the first term of a
-step always misses on the cold or stale cache and parks ahead of the second.
-The patch therefore runs at three terms and two entries, where the failure
-was found, and drops the cover statements that this size cannot reach. The
-bench case runs this sequence and asserts that no replay finds its entry
-pending.
-
-**Checks without collisions.** At two tracker entries the message model
-passed with the merge fault applied, because credits made every merge
-unreachable. The bench needs the same care: a case for merges and for fully
-pinned sets must admit terms while earlier terms still hold entries, so it
-must run with spare tracker entries and a slow response path.
-
-The following cases come from the reachable collisions that the cover
-statements confirm, and the bench should run each of them:
+Neither model found a counterexample against the RTL's rules. The following
+cases come from the reachable collisions that the cover statements confirm,
+and the bench should run each of them:
 
 * Two terms share an atom, the second merges onto the pending entry, and
   both park. The response fills a way and the pin count becomes 2. Both
-  replays read the way and unpin it.
-* Two complete terms whose dispatch is held off (``dispatch_ready`` low) pin
-  both ways of a set, and a third atom of that set misses. Its fill is
-  skipped, the members take the position from the tracker, and the entry is
-  freed only after the last of them is replayed or dispatched.
+  replays find the atom in the way and unpin it.
+* Two parked terms pin both ways of a set, and a third atom of that set
+  misses. Its fill is skipped, the replays take the position from the
+  tracker, and the entry is freed only after the last replay's release.
 * A parked term waits on an entry that is filled into the cache and freed,
-  then reallocated to another atom before the release. The release waits
-  for the new atom's response, and the replay finds its own atom in the
-  pinned way.
+  then allocated again to another atom before the release. The head is
+  released on the changed generation, and the replay finds its own atom in
+  the pinned way.
 * A core reset with requests outstanding, then the same step restarted. The
   old responses arrive while entries with the same tags are pending for
   other atoms, and are dropped.
-* A miss to atom A in one cycle and a lookup of A in the next cycle. The
-  second lookup merges and no second request is sent.
-* A lookup read in the write cycle of a fill to the same set. The lookup
-  uses the written word, so it hits the filled atom and does not allocate.
-  ``pipeline-no-forwarding.patch`` shows the failure without forwarding.
+* A miss to atom A in one compare and a lookup of A in the next cycle. The
+  second lookup merges through the bypass and no second request is sent.
+* A response whose fill arms while a lookup of the same set is in the
+  address or compare stage, or while a change of the set is queued. The fill
+  waits, and starts once the set is clear.
+* A term that hits a way and then completes. Its tentative pin is rewound
+  and the way stays unpinned.
+
+``pipeline-fill-during-compare.patch`` lets a fill start with a lookup of its
+set in the compare stage. The first error found is "ownership: waiter change
+on an entry that does not track the atom", in this sequence (set 1 holds
+atom 4 only, so the second term must look up atom 1 of set 0):
+
+1. Step 1, term 0 has atoms 1 and 4. Both miss, term 0 parks, and its two
+   waiter increments are applied.
+2. The responses fill both entries, and the fill of atom 4 (set 1) starts.
+3. Term 1 has atoms 1 and 2. Its lookup of atom 1 reads set 0 in the fill's
+   choose cycle and is in the compare stage in the write cycle, where it
+   matches the filled entry of atom 1 and queues a waiter increment. The
+   write chains into the fill of atom 1 in the same cycle.
+4. The fill of atom 1 frees the entry and moves only term 0's count to the
+   way. Term 1 parks on atom 2, and its increment lands on the free entry.
+
+Without the ghost checks the lost count leaves atom 1's way with one pin for
+two parked members. A replay miss follows only when a third atom of the set
+evicts the way before term 1's replay, which needs a third term. A run by
+hand at three terms and three parked slots, with the ownership checks and
+count invariants removed from a copy, found no replay miss in 7.2 million
+states before a 540 s time-out stopped it, so the model reports this fault by the
+lost change and not by a miss.
+
+``pipeline-release-before-allocation.patch`` records the generation of a
+missed entry from before its allocation. The head then looks released at
+once, and the replay finds its entry pending ("replay: entry still pending
+at release").
 
 Results
 -------
 
-The figures below are from ``make -C protocol model`` with two threads.
+The figures below are from ``make -C protocol all`` with two threads.
 
 ==========  ==========  ============  ========  ========
 Model       States      Rules fired   Time      Result
 ==========  ==========  ============  ========  ========
-messages    1,282,515   4,205,958     32 s      no error
-pipeline    303,112     1,169,556     24 s      no error
+messages    2,432,295   8,739,102     91 s      no error
+pipeline    1,200,667   3,793,962     212 s     no error
 ==========  ==========  ============  ========  ========
-
-The pipeline model was also run once by hand at three terms and two
-entries, the size of the release-before-allocation case, from a copy with
-those two constants changed and the cover statements removed (the same
-``rumur`` and ``cc`` commands as the Makefile). It found no error in 323,398
-states and 27 s. This run is not part of ``make -C protocol model``.
 
 ``make -C protocol model-faults`` applies each deliberate fault and expects
 an error:
 
-==========================================  ==========================================================
+==========================================  ==================================================================
 Fault patch                                 Reported error
-==========================================  ==========================================================
+==========================================  ==================================================================
 messages-fill-drops-waiters                 invariant "pin count equals members holding the way"
-messages-merge-uncounted                    invariant "waiter count equals members holding the entry"
-pipeline-no-forwarding                      replay missed: atom in neither tracker nor cache
+messages-merge-uncounted                    ownership: release hit an entry the member does not hold
+pipeline-fill-during-compare                ownership: waiter change on an entry that does not track the atom
 pipeline-release-before-allocation          replay: entry still pending at release
-==========================================  ==========================================================
+==========================================  ==================================================================
 
 What the models leave out
 -------------------------
 
 * Local members, local reads and the steering of local responses. Every
-  modelled term has only remote members.
-* The term table, its read cycles and the dispatch register's timing. A
-  released term is issued from the cycle after the release.
-* The request queue and ``preq`` back-pressure. A request is in flight as
-  soon as its entry is allocated.
-* The late pin release queue. Pins and waiter counts are given back in the
-  cycle of the dispatch or replay read.
-* Scrubbing and stamp aliasing. Only two steps are modelled, from a cold
-  cache, so a stale way is always recognized by its stamp.
+  modelled term has two remote members, and local members appear only as
+  bubbles ahead of a term's first remote member.
+* The term table, its read latency and the sequencer's waiting entry. The
+  next term is admitted in the cycle of the previous term's last member
+  issue, and the refund arrives two cycles after admission.
+* The parked queue's register file. The head is released from the cycle
+  after its release check, without the fetch cycles. The check only becomes
+  true once and stays true, so a later release is covered.
+* The response register and the request queue with ``preq`` back-pressure.
+  A request is in flight as soon as its entry is allocated, and a response
+  marks its entry filled in the cycle it arrives.
+* Scrubbing, the sweep after reset and stamp aliasing. Only two steps are
+  modelled, so a stale way is always recognized by its stamp.
 * Core resets in the pipeline model, more than one core reset in the message
   model, and the ring and configuration rules.
 * Terms of three or four remote members, more than two terms per step, and
-  counters wider than the model needs.
-* Credit exhaustion in the pipeline model. At four entries and two terms the
-  credits never run short, and the message model covers that case.
-* The one-cycle merge in the message model, where a lookup is a single
-  step.
+  counters wider than the model needs. A fault whose effect needs a third
+  term in a step (such as an eviction before a replay) is only seen at the
+  change that goes wrong.
+* More than one set in the message model, and lookups that overlap in time
+  there, since each lookup is a single step.

@@ -2,7 +2,7 @@
 
 const
   ATOMS: 3;
-  ENTRIES: 3;
+  ENTRIES: 5;
   WAYS: 2;
   TERMS: 2;
   MEMBERS: 2;
@@ -11,6 +11,8 @@ const
   STEPS: 2;
   NETWORK: 4;
   RESETS: 1;
+  DEBIT: 4;
+  DEPTH: 8;
 
 type
   atom_t: 1..ATOMS;
@@ -23,7 +25,6 @@ type
 
   entry_state_t: enum { Free, Pending, Filled };
   term_state_t: enum { Unwalked, Lookup, Complete, Parked, Replay, Dispatched };
-  source_t: enum { NoSource, FromCache, FromTracker };
   hold_t: enum { HoldNone, HoldEntry, HoldWay };
 
   entry_r: record
@@ -34,6 +35,7 @@ type
     data_atom: atom_t;
     data_stamp: step_t;
     skipped: boolean;
+    generation: boolean;
   end;
 
   way_r: record
@@ -52,10 +54,21 @@ type
     stamp: step_t;
   end;
 
+  -- pin or waiter change, with the member it belongs to (ghost)
+  op_r: record
+    pin: boolean;
+    decrement: boolean;
+    index: 0..ENTRIES-1;
+    term: term_t;
+    member: member_t;
+  end;
+
+  -- waits, tag and generation form the parked record, hold and hold_index are ghost state
   member_r: record
     atom: atom_t;
-    source: source_t;
+    waits: boolean;
     tag: entry_t;
+    generation: boolean;
     has_data: boolean;
     data_atom: atom_t;
     data_stamp: step_t;
@@ -86,8 +99,11 @@ var
   park_credits: 0..SLOTS;
   buffers_free: 0..BUFFERS;
   resets_left: 0..RESETS;
+  ops: array [0..DEPTH-1] of op_r;
+  queued: 0..DEPTH;
+  committed: 0..DEPTH;
 
--- Helpers
+-- Shared functions
 
 function holders(kind: hold_t; index: 0..ENTRIES-1): count_t;
 var count: count_t;
@@ -95,7 +111,7 @@ begin
   count := 0;
   for t: term_t do
     for m: member_t do
-      if terms[t].state != Unwalked & terms[t].state != Dispatched
+      if terms[t].state != Unwalked
          & terms[t].members[m].hold = kind & terms[t].members[m].hold_index = index then
         count := count + 1;
       endif;
@@ -109,11 +125,26 @@ begin
   if holders(HoldEntry, e) > 0 then
     error "ownership: entry freed while a waiter still needs it";
   endif;
-  undefine tracker[e];
   tracker[e].state := Free;
+  undefine tracker[e].atom;
+  undefine tracker[e].stamp;
+  undefine tracker[e].data_atom;
+  undefine tracker[e].data_stamp;
   tracker[e].waiters := 0;
   tracker[e].skipped := false;
   tracker_credits := tracker_credits + 1;
+end;
+
+-- Queue a pin or waiter change, tentative until its term parks
+procedure push_op(pin: boolean; decrement: boolean; index: 0..ENTRIES-1; t: term_t; m: member_t);
+begin
+  assert queued < DEPTH "hold queue overflow";
+  ops[queued].pin := pin;
+  ops[queued].decrement := decrement;
+  ops[queued].index := index;
+  ops[queued].term := t;
+  ops[queued].member := m;
+  queued := queued + 1;
 end;
 
 function message_before(a: message_r; b: message_r): boolean;
@@ -170,8 +201,8 @@ begin
   return WAYS;
 end;
 
--- Give back what a member holds, found by atom ID: tracker first, then cache
-procedure release_hold(t: term_t; m: member_t; read_data: boolean);
+-- Find a replayed member's atom by ID, tracker first, and queue the release
+procedure release_hold(t: term_t; m: member_t);
 var a: atom_t; e: 0..ENTRIES; w: 0..WAYS;
 begin
   a := terms[t].members[m].atom;
@@ -181,59 +212,42 @@ begin
     if tracker[e].state != Filled then
       error "replay: entry still pending at release";
     endif;
-    if terms[t].members[m].hold != HoldEntry | terms[t].members[m].hold_index != e then
-      error "ownership: release hit an entry the member does not hold";
-    endif;
-    if read_data then
-      take_data(t, m, tracker[e].data_atom, tracker[e].data_stamp);
-    endif;
-    assert tracker[e].waiters > 0 "ownership: waiter count underflow";
-    tracker[e].waiters := tracker[e].waiters - 1;
-    if tracker[e].waiters = 0 & tracker[e].skipped then
-      terms[t].members[m].hold := HoldNone;
-      free_entry(e);
-    endif;
+    take_data(t, m, tracker[e].data_atom, tracker[e].data_stamp);
+    push_op(false, true, e, t, m);
   elsif w != WAYS then
-    if terms[t].members[m].hold != HoldWay | terms[t].members[m].hold_index != w then
-      error "ownership: release hit a way the member does not hold";
-    endif;
-    if read_data then
-      take_data(t, m, cache[w].data_atom, cache[w].data_stamp);
-    endif;
-    assert cache[w].pins > 0 "ownership: pin count underflow";
-    cache[w].pins := cache[w].pins - 1;
+    take_data(t, m, cache[w].data_atom, cache[w].data_stamp);
+    lru := 1 - w;
+    push_op(true, true, w, t, m);
   else
     error "replay missed: atom in neither tracker nor cache";
   endif;
-  terms[t].members[m].hold := HoldNone;
+  committed := queued;
 end;
 
--- First lookup of a walked member
+-- First lookup of a walked member, its hold is queued as tentative
 procedure lookup(t: term_t; m: member_t);
 var a: atom_t; e: 0..ENTRIES; w: 0..WAYS; chosen: 0..ENTRIES;
 begin
   a := terms[t].members[m].atom;
   e := live_entry(a);
   w := cache_way(a);
+  terms[t].members[m].waits := false;
 
   -- merge onto a live entry
   if e != ENTRIES then
-    tracker[e].waiters := tracker[e].waiters + 1;
-    terms[t].members[m].source := FromTracker;
-    terms[t].members[m].tag := e;
-    terms[t].members[m].hold := HoldEntry;
-    terms[t].members[m].hold_index := e;
+    push_op(false, false, e, t, m);
     if tracker[e].state = Filled then
       take_data(t, m, tracker[e].data_atom, tracker[e].data_stamp);
+    else
+      terms[t].members[m].waits := true;
+      terms[t].members[m].tag := e;
+      terms[t].members[m].generation := tracker[e].generation;
     endif;
 
-  -- hit and pin
+  -- hit
   elsif w != WAYS then
-    cache[w].pins := cache[w].pins + 1;
+    push_op(true, false, w, t, m);
     lru := 1 - w;
-    terms[t].members[m].source := FromCache;
-    terms[t].members[m].hold := HoldWay;
-    terms[t].members[m].hold_index := w;
     take_data(t, m, cache[w].data_atom, cache[w].data_stamp);
 
   -- allocate and request
@@ -249,13 +263,65 @@ begin
     tracker[chosen].state := Pending;
     tracker[chosen].atom := a;
     tracker[chosen].stamp := step;
-    tracker[chosen].waiters := 1;
+    tracker[chosen].waiters := 0;
     tracker[chosen].skipped := false;
+    tracker[chosen].generation := !tracker[chosen].generation;
     send(chosen, a);
-    terms[t].members[m].source := FromTracker;
+    push_op(false, false, chosen, t, m);
+    terms[t].members[m].waits := true;
     terms[t].members[m].tag := chosen;
-    terms[t].members[m].hold := HoldEntry;
-    terms[t].members[m].hold_index := chosen;
+    terms[t].members[m].generation := tracker[chosen].generation;
+  endif;
+end;
+
+-- Apply the change at the head of the hold queue
+procedure apply_op();
+var op: op_r; a: atom_t; t: term_t; m: member_t;
+begin
+  op := ops[0];
+  for i: 0..DEPTH-2 do
+    if i + 1 < queued then ops[i] := ops[i+1]; endif;
+  endfor;
+  queued := queued - 1;
+  committed := committed - 1;
+  undefine ops[queued];
+  t := op.term;
+  m := op.member;
+  a := terms[t].members[m].atom;
+  if !op.pin then
+    if tracker[op.index].state = Free | tracker[op.index].atom != a then
+      error "ownership: waiter change on an entry that does not track the atom";
+    endif;
+    if op.decrement then
+      if terms[t].members[m].hold != HoldEntry | terms[t].members[m].hold_index != op.index then
+        error "ownership: release hit an entry the member does not hold";
+      endif;
+      assert tracker[op.index].waiters > 0 "ownership: waiter count underflow";
+      tracker[op.index].waiters := tracker[op.index].waiters - 1;
+      terms[t].members[m].hold := HoldNone;
+      undefine terms[t].members[m].hold_index;
+    else
+      tracker[op.index].waiters := tracker[op.index].waiters + 1;
+      terms[t].members[m].hold := HoldEntry;
+      terms[t].members[m].hold_index := op.index;
+    endif;
+  else
+    if cache_way(a) != op.index then
+      error "ownership: pin change on a way that does not hold the atom";
+    endif;
+    if op.decrement then
+      if terms[t].members[m].hold != HoldWay | terms[t].members[m].hold_index != op.index then
+        error "ownership: release hit a way the member does not hold";
+      endif;
+      assert cache[op.index].pins > 0 "ownership: pin count underflow";
+      cache[op.index].pins := cache[op.index].pins - 1;
+      terms[t].members[m].hold := HoldNone;
+      undefine terms[t].members[m].hold_index;
+    else
+      cache[op.index].pins := cache[op.index].pins + 1;
+      terms[t].members[m].hold := HoldWay;
+      terms[t].members[m].hold_index := op.index;
+    endif;
   endif;
 end;
 
@@ -276,6 +342,7 @@ begin
     tracker[e].state := Free;
     tracker[e].waiters := 0;
     tracker[e].skipped := false;
+    tracker[e].generation := false;
   endfor;
   for w: way_t do
     undefine cache[w];
@@ -289,24 +356,48 @@ begin
   tracker_credits := ENTRIES;
   park_credits := SLOTS;
   buffers_free := BUFFERS;
+  undefine ops;
+  queued := 0;
+  committed := 0;
 end;
 
+-- The head is released when each entry it waits on is no longer pending or was allocated again
 function head_ready(): boolean;
-var t: term_t;
+var t: term_t; e: entry_t;
 begin
   t := queue[0];
   for m: member_t do
-    if terms[t].members[m].source = FromTracker
-       & tracker[terms[t].members[m].tag].state = Pending then
-      return false;
+    if terms[t].members[m].waits then
+      e := terms[t].members[m].tag;
+      if tracker[e].state = Pending & tracker[e].generation = terms[t].members[m].generation then
+        return false;
+      endif;
     endif;
   endfor;
   return true;
 end;
 
+-- Forget generations that no record can compare with
+procedure forget_generations();
+var referenced: boolean;
+begin
+  for e: entry_t do
+    referenced := false;
+    for t: term_t do
+      for m: member_t do
+        if (terms[t].state = Lookup | terms[t].state = Parked)
+           & terms[t].members[m].waits & terms[t].members[m].tag = e then
+          referenced := true;
+        endif;
+      endfor;
+    endfor;
+    if !referenced then tracker[e].generation := false; endif;
+  endfor;
+end;
+
 function idle(): boolean;
 begin
-  if walk < TERMS | parked > 0 | current < TERMS | buffers_free < BUFFERS then
+  if walk < TERMS | parked > 0 | current < TERMS | buffers_free < BUFFERS | queued > 0 then
     return false;
   endif;
   for e: entry_t do
@@ -332,12 +423,12 @@ begin
   clear_core();
 end;
 
--- Walker admits a term with credits
+-- Walker admits a term: four credits taken, those of the absent members refunded
 ruleset a0: atom_t; a1: atom_t do
   rule "admit term"
     current = TERMS & walk < TERMS & a0 != a1
     & !(parked > 0 & head_ready())
-    & tracker_credits >= MEMBERS & park_credits > 0 & buffers_free > 0
+    & tracker_credits >= DEBIT & park_credits > 0 & buffers_free > 0
   ==>
   begin
     tracker_credits := tracker_credits - MEMBERS;
@@ -349,7 +440,7 @@ ruleset a0: atom_t; a1: atom_t do
     terms[walk].members[0].atom := a0;
     terms[walk].members[1].atom := a1;
     for m: member_t do
-      terms[walk].members[m].source := NoSource;
+      terms[walk].members[m].waits := false;
       terms[walk].members[m].has_data := false;
       terms[walk].members[m].hold := HoldNone;
     endfor;
@@ -373,6 +464,7 @@ begin
   buffers_free := buffers_free - 1;
   terms[current].state := Replay;
   terms[current].next := 0;
+  forget_generations();
 end;
 
 -- Look up the next member of the term in the pipeline
@@ -386,11 +478,11 @@ begin
   if terms[t].state = Lookup then
     lookup(t, m);
   else
-    release_hold(t, m, true);
+    release_hold(t, m);
   endif;
   terms[t].next := terms[t].next + 1;
 
-  -- close the term after its last compare
+  -- resolve the term after its last compare
   if terms[t].next = MEMBERS then
     current := TERMS;
     waiting := false;
@@ -404,8 +496,9 @@ begin
       tracker_credits := tracker_credits + terms[t].credits;
       terms[t].credits := 0;
       if waiting then
-        -- parking drops every position already taken
+        -- parking commits the term's holds and drops every position already taken
         assert parked < SLOTS "parked queue overflow despite credit";
+        committed := queued;
         queue[parked] := t;
         parked := parked + 1;
         buffers_free := buffers_free + 1;
@@ -416,14 +509,33 @@ begin
         endfor;
         terms[t].state := Parked;
       else
+        -- a complete term holds nothing, its tentative holds are dropped
+        for k := committed to DEPTH - 1 do
+          if k < queued then undefine ops[k]; endif;
+        endfor;
+        queued := committed;
+        for k: member_t do
+          terms[t].members[k].waits := false;
+          undefine terms[t].members[k].tag;
+          undefine terms[t].members[k].generation;
+        endfor;
         park_credits := park_credits + 1;
         terms[t].state := Complete;
+        forget_generations();
       endif;
     endif;
   endif;
 end;
 
--- Dispatch a complete term and give back what its members hold
+-- Apply one committed pin or waiter change
+rule "hold change"
+  committed > 0
+==>
+begin
+  apply_op();
+end;
+
+-- Dispatch a complete term
 ruleset t: term_t do
   rule "dispatch"
     terms[t].state = Complete
@@ -434,9 +546,6 @@ ruleset t: term_t do
          | terms[t].members[m].data_atom != terms[t].members[m].atom
          | terms[t].members[m].data_stamp != step then
         error "data: dispatched position is not the atom's for this step";
-      endif;
-      if terms[t].members[m].hold != HoldNone then
-        release_hold(t, m, false);
       endif;
     endfor;
     terms[t].state := Dispatched;
@@ -470,10 +579,10 @@ ruleset i: 0..NETWORK-1 do
   end;
 endruleset;
 
--- Cache fill: invalid or stale way, then LRU, never pinned
+-- Cache fill: invalid or stale way, then LRU, never pinned, never with a change queued
 ruleset e: entry_t do
   rule "fill"
-    tracker[e].state = Filled & !tracker[e].skipped
+    tracker[e].state = Filled & !tracker[e].skipped & queued = 0
   ==>
   var victim: 0..WAYS;
   begin
@@ -488,7 +597,6 @@ ruleset e: entry_t do
 
     if victim = WAYS then
       tracker[e].skipped := true;
-      if tracker[e].waiters = 0 then free_entry(e); endif;
     else
       assert cache_way(tracker[e].atom) = WAYS "fill of an atom already cached";
       cache[victim].valid := true;
@@ -500,7 +608,7 @@ ruleset e: entry_t do
       lru := 1 - victim;
       for t: term_t do
         for m: member_t do
-          if terms[t].state != Unwalked & terms[t].state != Dispatched
+          if terms[t].state != Unwalked
              & terms[t].members[m].hold = HoldEntry & terms[t].members[m].hold_index = e then
             terms[t].members[m].hold := HoldWay;
             terms[t].members[m].hold_index := victim;
@@ -510,6 +618,16 @@ ruleset e: entry_t do
       tracker[e].waiters := 0;
       free_entry(e);
     endif;
+  end;
+endruleset;
+
+-- The fill engine frees a skipped entry once nothing waits on it
+ruleset e: entry_t do
+  rule "free skipped entry"
+    tracker[e].state = Filled & tracker[e].skipped & tracker[e].waiters = 0 & queued = 0
+  ==>
+  begin
+    free_entry(e);
   end;
 endruleset;
 
@@ -568,17 +686,21 @@ cover "fill skipped with both ways pinned"
   exists e: entry_t do tracker[e].state = Filled & tracker[e].skipped endexists;
 
 cover "replay of a member whose entry was filled into a pinned way"
-  exists t: term_t do terms[t].state = Replay & terms[t].members[0].hold = HoldWay
-    & terms[t].members[0].source = FromTracker endexists;
+  exists t: term_t do terms[t].state = Replay & terms[t].members[0].waits
+    & terms[t].members[0].hold = HoldWay endexists;
 
-cover "parked head waits on an entry reallocated to another atom"
-  parked > 0 & exists m: member_t do
-    terms[queue[0]].members[m].source = FromTracker
+cover "parked head released past an entry allocated again"
+  parked > 0 & head_ready() & exists m: member_t do
+    terms[queue[0]].members[m].waits
     & tracker[terms[queue[0]].members[m].tag].state = Pending
-    & tracker[terms[queue[0]].members[m].tag].atom != terms[queue[0]].members[m].atom endexists;
+    & tracker[terms[queue[0]].members[m].tag].generation != terms[queue[0]].members[m].generation
+  endexists;
 
 cover "stale response in flight after a core reset"
   resets_left = 0 & in_flight > 0;
 
 cover "member merges onto a pending entry"
   exists e: entry_t do tracker[e].state = Pending & tracker[e].waiters > 1 endexists;
+
+cover "fill held off by a queued change"
+  queued > 0 & exists e: entry_t do tracker[e].state = Filled & !tracker[e].skipped endexists;
