@@ -1,6 +1,6 @@
 # Synthesis, cell counts and equivalence
 
-.PHONY: synth cell-report cell-report-cases eqcheck
+.PHONY: synth cell-report cell-report-cases eqcheck equivalence
 
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
@@ -115,3 +115,6 @@ eqcheck: $(if $(NETLIST),,synth)
 
 comma := ,
 space := $(subst ,, )
+
+# Tool-neutral name for the equivalence check
+equivalence: eqcheck
