@@ -33,4 +33,4 @@ $(FLOW_WORK)/bti_placed.v: $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
 ci-equivalence:
 	$(MAKE) --no-print-directory flow-place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/bti_placed.v
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_WORK)/bti_placed.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_WORK)/bti_placed.v
