@@ -8,19 +8,23 @@ CI_THREADS ?= 8
 ci: ci-own ci-function ci-flow
 	@echo "ci: PASS"
 
-# Own checks, each also shown failing on its bad input
+# Own checks, each also shown failing on its bad input; the reset check runs the RTL and the synthesized netlist
 ci-own:
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory cell-report-cases
 	$(MAKE) --no-print-directory flow-check-fail
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-fail
 
 # Lock, design description, bench and mutants on the RTL
 ci-function:
 	signoff run signoff/bti.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
 
-# Flow through placement, then the early sign-off, the floorplan check and equivalence of the placed netlist
+# Flow through placement, then the early sign-off, equivalence, the floorplan check and the scan shift of the placed netlist
 ci-flow: ci-early ci-equivalence
 	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v
+	$(MAKE) --no-print-directory scan-shift-fail SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v
 
 ci-early:
 	$(MAKE) --no-print-directory flow-def
