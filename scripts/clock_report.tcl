@@ -67,8 +67,8 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set port_cells {}
-foreach cell [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
-                [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
   dict set port_cells [get_full_name $cell] 1
 }
 
@@ -122,6 +122,34 @@ foreach clock {clk ring_clk} {
     }
   }
 }
+
+# Hold at the macro inputs over all corners, and the hold buffers in front
+# of them
+set worst ""
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter {direction == input}] {
+    if { [get_property $pin is_clock] } {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack < 1e20 && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter {direction == output}] 0]
+    while { $driver ne "" && [string match hold* [get_full_name [$driver instance]]] } {
+      incr buffers
+      set input [lindex [get_pins -of_objects [$driver instance] -filter {direction == input}] 0]
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter {direction == output}] 0]
+    }
+  }
+}
+puts $out ""
+puts $out [format "macro inputs: worst hold slack %.1f ps, %d hold buffers in front of them" $worst $buffers]
+puts "Clock report: macro inputs, worst hold slack $worst ps, $buffers hold buffers"
 
 # The timer's own skew between registers joined by paths
 puts $out ""

@@ -12,6 +12,5 @@ save_image -width 1000 \
   -display_option {Layers/M9 false} \
   -display_option {Layers/V8 false} \
   -display_option {Layers/V7 false} \
-  -display_option {Misc/Instances/Physical/Fill cell false} \
   $::env(IMAGE_OUT)
 puts "Wrote $::env(IMAGE_OUT)"

@@ -59,6 +59,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="final DEF")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--vsrc", metavar="FOLDER",
+                        help="also write NET.vsrc there: each bump as one source of the pad's size")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
@@ -75,6 +77,11 @@ def main():
                 for step in ALONG:
                     if low <= bump_y + step <= high:
                         points.append(f'["M9", {x:.3f}, {bump_y + step:.3f}]')
+        if args.vsrc:
+            volts = 0.0 if net == "VSS" else 1.0
+            with open(f"{args.vsrc}/{net}.vsrc", "w") as vsrc:
+                for bump_x, bump_y in sites:
+                    vsrc.write(f"{bump_x:.3f}, {bump_y:.3f}, {PAD:.1f}, {volts}\n")
         print(f"# {net}: {len(sites)} bumps, {len(points)} feed points", file=sys.stderr)
         print(f"sources.{net} = [")
         for point in points:
