@@ -30,7 +30,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
-        flow-cts flow-grt flow-route flow-final flow-clocks flow-scaled-timing \
+        flow-cts flow-grt flow-route flow-final flow-clocks flow-scaled-timing flow-ir \
         flow-image flow-placement-image flow-all flow-check flow-check-fail flow-hooks-fail \
         flow-early flow-clean
 
@@ -152,6 +152,15 @@ flow-scaled-timing: flow-final $(FLOW_SCALED_RULES)
 	  sed -n '1,4p' $(FLOW_REPORTS)/timing_$$label.txt; \
 	done
 
+# Static drop at the supply bumps, with the macros' specified power
+flow-ir: flow-final
+	@mkdir -p $(FLOW_WORK)/objects/bumps
+	python3 scripts/power_sources.py $(FLOW_WORK)/final/bti.def --die $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *?= *//p' flow/config.mk)) \
+	  --vsrc $(FLOW_WORK)/objects/bumps > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
+	  IR_BUMPS=$(FLOW_WORK)/objects/bumps IR_REPORT=$(FLOW_REPORTS)/ir_drop.txt > /dev/null
+	@grep -E '^(slow|fast)' $(FLOW_REPORTS)/ir_drop.txt
+
 # Slow-corner setup slack of the placed design
 flow-timing: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
@@ -167,14 +176,16 @@ build/placement.png: $(FLOW_WORK)/bti_placed.def scripts/placement_image.tcl
 flow-placement-image: flow-def
 	$(MAKE) --no-print-directory build/placement.png
 
-# Layout picture from the final DEF
+# Layout picture from the final DEF, cut to 64 colours for doc/images
 build/layout.png: $(FLOW_WORK)/final/bti.def scripts/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/$@ \
+	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/build/layout_full.png \
 	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
 	  RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+	convert build/layout_full.png -resize 800x -colors 64 PNG8:$@
 
 flow-image: flow-final
 	$(MAKE) --no-print-directory build/layout.png
+	cp build/layout.png doc/images/layout.png
 
 # Everything from a clean checkout: synthesis, layout to GDS, the checks,
 # the clock report, the timing under the kit update and the picture
