@@ -13,6 +13,7 @@ ci-own:
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory cell-report-cases
 	$(MAKE) --no-print-directory flow-check-fail
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fail
 
