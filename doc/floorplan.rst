@@ -172,7 +172,24 @@ spacing.
 The macros' supply pins are horizontal M4 bars across the whole macro. Every M9 strap that
 crosses a macro drops a via stack to each bar of its net. With a strap of each net every
 5.4 um, even the narrowest macro (6.08 um) is crossed by both nets. The M9 straps are the
-block's supply pins. The static drop has not been analysed yet.
+block's supply pins.
+
+For the static drop, each rail is fed at supply bumps 50 um apart on a square grid, the
+VSS bumps half a pitch from the VDD ones in both directions (ten VDD and eight VSS bumps).
+A bump's pad is 16 um wide, and every M9 strap of its net under the pad is fed at three
+points along it. ``scripts/power_sources.py`` writes these points from the final DEF into
+the sign-off settings, and ``make flow-ir`` writes the same bumps as sources for the
+router's own drop analysis, with the macros at their specified power and the cells at a
+default switching activity of 0.1 per cycle.
+
+That analysis finds the grid too weak. At the slow corner the worst drop is 163 mV on
+VDD and 325 mV on VSS (26% and 52% of 0.63 V), against an average of 14 mV, and the
+worst points all lie in the cache block at the west edge, whose five macros draw 8.5 mW
+through the few M9 straps that cross them, 25 to 50 um from the nearest VSS bump.
+With M9 straps 1.6 um wide the drop fell to 46 mV and 96 mV (7% and 15%), still over
+the limit, and the router left eight M8 markers where the mesh straps meet the stacks at
+the east edge of the 256x64 macros, so the straps stay 0.32 um wide for now. Sign-off's
+own drop check has not run on this layout (see the run records).
 
 Placement and scan
 ------------------
@@ -196,6 +213,114 @@ are stitched by location:
 
 Because the scan flip-flops only have an inverted output, every chain inverts at each
 stage.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the south-centre pin. A root buffer at the core centre is
+placed before the tree is built, so that the trunk runs from the pin north to the centre
+and the tree fans out under it. The trunk nets are routed on M5 to M7
+at double spacing. A rule of double width is not kept there, because the router does not
+widen the cuts of these layers and writes such wires as taper. Tree buffers are LVT
+``BUFx4`` to ``BUFx12`` with a ``BUFx16f`` root, and the tree is estimated with M5's
+resistance, which is much lower than the platform's default for clock wires.
+
+The macro clock pins are asked to lead the registers by 105 ps at the slow corner, which
+the tree builds as skew. Buffer delays shrink by about 40% from the slow corner to the
+fast one, so this gives the 60 ps lead at the fast corner that the fakeram's 50 ps hold
+needs with the hold uncertainty. Setup paths into the macros carry the lead, and paths
+out of them gain it.
+
+The ``ring_clk`` tree is small (115 registers) and is delayed at its root until its mean
+latency at the slow corner is within 10 ps of the ``clk`` tree's. In scan shift both
+clocks time ``scan_en`` from the mean arrival of their own registers, so with a short
+ring tree the ``clk`` registers' SE pins would miss hold by up to 184 ps.
+
+Once the tree is built, the scan chains are ordered again by clock leaf: each chain keeps
+its flip-flops and ports, and a flip-flop stays right before its follower, but neighbours
+share a leaf wherever they can. Shift paths between registers on one leaf share their
+whole clock path, so they need no hold buffer. The constraints are then read again, so
+that the port budgets count from the built tree's mean arrival, and setup and hold are
+repaired with 40 ps of setup margin at the slow corner and 10 ps of hold margin at the
+fast corner.
+
+``make flow-clocks`` reports each clock at both corners from the extracted final
+database (the functional and shift modes give the same figures, since only the periods
+differ). Latency is the late arrival at the register clock pins; the port deviation is
+the largest distance of a register on a port path from the registers' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Latency (ps)
+     - Skew (ps)
+     - Port deviation (ps)
+     - Macro lead (ps)
+   * - ``clk``
+     - slow
+     - 15,086
+     - 299 to 321, mean 312
+     - 21.3
+     - 11.6
+     - 97.8 to 101.8
+   * - ``clk``
+     - fast
+     - 15,086
+     - 175 to 194, mean 185
+     - 19.3
+     - 9.1
+     - 57.2 to 61.8
+   * - ``ring_clk``
+     - slow
+     - 115
+     - 324, mean 324
+     - 0.9
+     - 0.5
+     -
+   * - ``ring_clk``
+     - fast
+     - 115
+     - 182, mean 182
+     - 0.6
+     - 0.3
+     -
+
+The worst hold slack at a macro input is 35.3 ps over all corners, and one hold buffer
+stands in front of the 771 macro inputs.
+
+Routing
+-------
+
+Signals route on M2 to M7 with the layers' capacity cut by 25% for global routing, and
+the supply uses M1 and M2 rails and M8 and M9 straps. After global routing the design is
+repaired once more with the same margins, then routed in detail, filled with filler
+cells and written as the final DEF and GDS (``make flow-final``). The fakeram macros have
+no layout in the platform and stay empty in the GDS.
+
+.. figure:: images/layout.png
+   :width: 100%
+
+   Routed design without the M8 and M9 straps, drawn from the final DEF by
+   ``make flow-image``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells (no taps or fill)
+     - 57,833, of which 5,730 timing-repair buffers and 2,184 clock buffers
+   * - Cell area
+     - 10,053 um2 (51.3% of the core with taps and macros)
+   * - Signal wire
+     - 497 mm, none on M1, M8 or M9
+   * - Router markers
+     - 0
+   * - Flow's setup and hold slack after extraction
+     - 75.1 ps and 8.1 ps
 
 Checks
 ------
