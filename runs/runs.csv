@@ -4,3 +4,14 @@ layout_place_first,2026-12-21,detailed placement,10.5,0.0,-13.2,0.0991,,10554.9,
 layout_place_new_netlist,2026-12-21,detailed placement,-12.4,-12.4,-12.2,0.0985,,10514.7,57859
 layout_place_repair,2026-12-21,detailed placement,62.2,0.0,-12.5,0.0985,,10486.1,57377
 layout_place_margin_netlist,2026-12-21,detailed placement,63.8,0.0,-14.0,0.0985,,10476.3,56933
+layout_place_48,2026-12-21,detailed placement,70.2,0.0,-13.4,,,9353.1,52001
+layout_cts_hold15,2026-12-21,clock tree,62.1,0.0,9.4,,,,
+layout_cts_hold5,2026-12-21,clock tree,62.1,0.0,6.4,,,,
+layout_route_grid_first,2026-12-21,detailed route,62.9,0.0,6.8,0,8098,,
+layout_route_grid_offset,2026-12-21,detailed route,63.3,0.0,6.4,0,4006,,
+layout_route_clean,2026-12-21,final,74.8,0.0,0.5,0,0,10658.1,64577
+layout_signoff_first,2026-12-21,sign-off layout items,88.4,0.0,-184.1,0,0,10658.1,64577
+layout_final_leaf_order,2026-12-21,final,75.1,0.0,8.1,0,0,10053.2,57833
+layout_signoff_full,2026-12-21,sign-off,106.9,0.0,0.7,0,0,10053.2,57833
+layout_scaled_cap,2026-12-21,final scaled capacitance,88.1,0.0,10.3,0,0,10053.2,57833
+layout_ir_wide_m9,2026-12-21,final,,,,0,8,,
