@@ -188,11 +188,11 @@ flow-image: flow-final
 	cp build/layout.png doc/images/layout.png
 
 # Everything from a clean checkout: synthesis, layout to GDS, the checks,
-# the clock report, the timing under the kit update and the picture
+# the clock report, the timing under the kit update, the drop and the picture
 flow-all:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-final
-	$(MAKE) --no-print-directory flow-check flow-clocks flow-scaled-timing flow-image
+	$(MAKE) --no-print-directory flow-check flow-clocks flow-scaled-timing flow-ir flow-image
 
 # Floorplan and scan targets on the placed DEF
 flow-check: flow-def
