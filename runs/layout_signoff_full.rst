@@ -67,9 +67,10 @@ What failed, and why:
   (local responses with no read outstanding). Equivalence proves all 15,201 registers'
   next states, clocks, resets and the 771 macro inputs of the final netlist equal to the
   synthesized netlist's, and the simulator collapses the clock tree into the clock pin,
-  so the layout adds no function. The cause was not found in this run; the simulation of
-  the final netlist (``build/signoff_full/gatesim/final``) is where it has to be traced.
-  Power and drop were therefore not analysed by sign-off.
+  so the layout adds no function. A rebuilt copy of that simulation with a monitor on
+  the dispatch register shows its gated clock firing once per term, with the next term's
+  word already at its input, so the shift arises upstream of the assembler. The cause was
+  not found in this run. Power and drop were therefore not analysed by sign-off.
 - ``structure`` (23 constant outputs such as ``dispatch_data[489]``, 13 unread inputs
   such as ``lrd_resp_data[116]``) and ``crossings`` (275 crossings without an entry):
   these need entries in the sign-off settings with their reasons, outside the layout.
