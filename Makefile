@@ -7,5 +7,5 @@ all: test
 model:
 	$(MAKE) -C protocol model
 
-include $(sort $(wildcard mk/*.mk))
 include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
