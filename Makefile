@@ -2,7 +2,9 @@
 
 .PHONY: all test model
 
-all: test
+all: ci
+
+test: ci
 
 model:
 	$(MAKE) -C protocol model
