@@ -27,6 +27,8 @@ module bti_network (
   int unsigned round_trip_min;
   int unsigned round_trip_max;
   int unsigned slow_round_trip;
+  logic [19:0] slow_mask;
+  logic [19:0] slow_match;
   bit reorder;
   int unsigned ready_percent;
   int unsigned withdraw_percent;
@@ -153,6 +155,8 @@ module bti_network (
     round_trip_min = 20;
     round_trip_max = 20;
     slow_round_trip = 0;
+    slow_mask = 20'h1_0000;
+    slow_match = 20'h1_0000;
     reorder = 0;
     ready_percent = 100;
     withdraw_percent = 0;
@@ -191,7 +195,7 @@ module bti_network (
       trip = round_trip_min;
       if (round_trip_max > round_trip_min)
         trip = round_trip_min + random32() % (round_trip_max - round_trip_min + 1);
-      if (slow_round_trip != 0 && preq_data[16])
+      if (slow_round_trip != 0 && (preq_data[19:0] & slow_mask) == slow_match)
         trip = slow_round_trip;
       response = '0;
       response.atom = preq_data[19:0];

@@ -240,8 +240,13 @@ module bti_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // Derive the ring phase here, because the other initial blocks may run later
   initial begin
+    int unsigned ring_seed;
     ring_clk = 0;
+    if (!$value$plusargs("seed=%d", ring_seed))
+      ring_seed = 1;
+    ring_offset_ns = 0.37 + real'(ring_seed % 7) * 1.13;
     #(ring_offset_ns);
     forever #5.0 ring_clk = ~ring_clk;
   end
@@ -890,6 +895,8 @@ module bti_tb;
       core_fall_time = $realtime;
     endtask
 
+    // Start a new epoch at every release, power-up included, because the models answer
+    // reads and requests that the unit took before its reset acted, and those count as stale
     static task release_core_reset();
       @(negedge clk);
       rst_n = 1;
@@ -953,8 +960,8 @@ module bti_tb;
       ring_rst_n = 0;
       repeat (6) @(negedge ring_clk);
       ring_rst_n = 1;
-      repeat (20) @(negedge clk);
-      rst_n = 1;
+      repeat (19) @(negedge clk);
+      release_core_reset();
       wait_ring_cycles(2);
       check_ring_registers();
       wait_sweep();
@@ -1565,6 +1572,7 @@ module bti_tb;
     static task test_conflicts();
       logic [19:0] atoms [6][16];
       logic [31:0] value;
+      logic [31:0] skipped;
       int count;
       memory.configure(1, 3, 100, 0);
       network.configure(150, 350, 1, 100, 0);
@@ -1612,6 +1620,69 @@ module bti_tb;
       finish_step(1);
       if (requests - value != 145)
         error($sformatf("%0d requests for 145 distinct atoms in a chain of shared members", requests - value));
+
+      // Pin both ways of one set under 40 terms that all wait on a slow atom of the same set,
+      // so that the atom's fill is skipped and its tracker entry serves 40 replays. The 38 slow
+      // misses ahead of it hold the lower entries, which moves the shared atom up to tag 38 in
+      // a tracker that allocates from the bottom.
+      network.configure(12, 12, 0, 100, 0);
+      network.slow_round_trip = 500;
+      network.slow_mask = 20'h0_0f00;
+      network.slow_match = 20'h0_0200;
+      count = 0;
+      stage[count++] = build_term(TYPE_ANGLE, 1, 20'hd_90d9, 20'hd_91d9, 0, 1);
+      for (int t = 0; t < 12; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 4, 0, 0, 0, 1);
+      for (int t = 0; t < 13; t++)
+        stage[count++] = build_term(t == 12 ? TYPE_ANGLE : TYPE_DIHEDRAL, 1, 20'h5_0200 + 20'(3 * t) * 20'h1001,
+                                    20'h5_0200 + 20'(3 * t + 1) * 20'h1001, 20'h5_0200 + 20'(3 * t + 2) * 20'h1001, 1);
+      for (int t = 0; t < 40; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 1, 20'hd_90d9, 20'hd_91d9, 20'hd_92d9, 1);
+      for (int t = 0; t < 8; t++)
+        stage[count++] = build_term(TYPE_BOND, 1, 20'h0_e000 + 20'(t), 0, 0, 1);
+      load_table(count);
+      snap(SNAP_REQUESTS, value);
+      snap(SNAP_FILLS_SKIPPED, skipped);
+      start_step(4'd14, count);
+      finish_step(1);
+      if (requests - value != 49)
+        error($sformatf("%0d requests for 49 distinct atoms around a pinned set", requests - value));
+      for (int i = 0; i < 128; i++)
+        if (tag_used[i] && tag_atom[i] == 20'hd_92d9)
+          $display("  the atom shared by 40 terms took tracker tag %0d", i);
+      snap(SNAP_FILLS_SKIPPED, value);
+      $display("  %0d fills skipped with 40 terms waiting on one atom of a pinned set", value - skipped);
+
+      // Park terms on a fast atom behind slow misses, then fill both ways of its set again
+      // while they wait. Their holds must keep the atom in the cache until they replay.
+      count = 0;
+      for (int t = 0; t < 6; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 1, 20'h3_0200 + 20'(3 * t) * 20'h1001,
+                                    20'h3_0200 + 20'(3 * t + 1) * 20'h1001, 20'h3_0200 + 20'(3 * t + 2) * 20'h1001, 1);
+      for (int t = 0; t < 4; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 4, 0, 0, 0, 1);
+      for (int t = 0; t < 8; t++)
+        stage[count++] = build_term(TYPE_BOND, 1, 20'hc_70c7, 0, 0, 1);
+      for (int t = 0; t < 12; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 4, 0, 0, 0, 1);
+      stage[count++] = build_term(TYPE_BOND, 1, 20'hc_71c7, 0, 0, 1);
+      for (int t = 0; t < 12; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 4, 0, 0, 0, 1);
+      stage[count++] = build_term(TYPE_BOND, 1, 20'hc_73c7, 0, 0, 1);
+      for (int t = 0; t < 4; t++)
+        stage[count++] = build_term(TYPE_DIHEDRAL, 4, 0, 0, 0, 1);
+      load_table(count);
+      snap(SNAP_REQUESTS, value);
+      start_step(4'd15, count);
+      finish_step(1);
+      if (requests - value != 21)
+        error($sformatf("%0d requests for 21 distinct atoms with a held set", requests - value));
+      for (int i = 0; i < 128; i++)
+        if (tag_used[i] && tag_atom[i] == 20'hc_70c7)
+          $display("  the atom held by 8 parked terms took tracker tag %0d", i);
+      network.slow_round_trip = 0;
+      network.slow_mask = 20'h1_0000;
+      network.slow_match = 20'h1_0000;
     endtask
 
     // A cold cache with a tracker that runs out, then shared and filled entries
@@ -1727,7 +1798,6 @@ module bti_tb;
     state = seed * 32'h9e37_79b9 + 32'h0bad_cafe;
     if (state == 0)
       state = 1;
-    ring_offset_ns = 0.37 + real'(seed % 7) * 1.13;
     memory.seed(seed + 11);
     network.seed(seed + 23);
     sink.seed(seed + 37);
