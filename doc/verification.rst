@@ -40,7 +40,10 @@ Positions depend on the full step number that the bench keeps, not only on the 4
 stamp. A position that the unit keeps from an older step therefore differs from the right
 one in every bit field the scoreboard compares, even when the stamps alias after 16 steps.
 The memory and the adapter answer with the position of the step in which the request was
-accepted.
+accepted. Like the real memory and network, they are not reset by ``rst_n``. A read or
+request that the unit takes before its reset has acted, at power-up too, is answered after
+``rst_n`` rises, and the unit must drop the answer. The bench starts a new epoch whenever
+``rst_n`` rises, so the counter check takes such answers as stale.
 
 Every term of a run is built by the bench. Local atoms have IDs from 0x80000 up and carry
 the unit's ``NODE`` as home. Remote atoms keep one home node, derived from the ID, in every
@@ -175,8 +178,13 @@ of a run is BENCH PASS or BENCH FAIL, and progress is printed as the run goes.
        ways of each set are filled, then pinned by parked terms while other atoms of the
        set miss (``FILLS_SKIPPED`` is printed). Then a chain of dihedrals without local
        members in which each term ends with the atom that starts the next, so the same atom
-       is looked up again one cycle later. Each atom must be requested once.
-     - R1
+       is looked up again one cycle later. Each atom must be requested once. Then 40
+       dihedrals share a slow atom whose set their other two members pin, so its fill is
+       skipped and its tracker entry serves 40 replays. The 38 slow misses ahead of them put
+       the shared atom on tag 38. Last, eight bonds park on a fast atom behind slow misses
+       while two more atoms of its set are filled, and the atom must still be cached when
+       they replay. Both steps must finish, with the unit idle and the exact request count.
+     - R1, tracker waiter count
      -
    * - ``tracker_full``
      - Core reset, then a step with a cold cache and a 350 to 450-cycle round trip, so the
@@ -258,7 +266,7 @@ To run one case by hand, build with Verilator and pass the plusargs yourself::
     build/tb/obj/Vbti_tb +test=core_reset +seed=2 +period_ns=1.111
 
 ``+trace`` adds the offer cycles of each measured term to the ``resident`` run. The build
-takes about 30 seconds and the twelve runs about 2.6 seconds of simulation together.
+takes about 30 seconds and the twelve runs about 2.4 seconds of simulation together.
 
 Bench procedures are static methods of a class in ``bti_tb``, because the simulator
 otherwise expands every task at each of its calls and the build grows to many minutes.
@@ -266,16 +274,95 @@ otherwise expands every task at each of its calls and the build grows to many mi
 Status
 ------
 
-On the RTL with ``TRACKER_ENTRIES`` at 48, all twelve runs pass under the sign-off bench
-check, and together they reach every line and every branch of the RTL in its coverage
-check. On the synthesized netlist every run passes from three random starts and from all
-ones. On the routed netlist every run fails from its first step: each dispatched word
-holds the entry that follows its table index, so the table reads one entry late. That
-netlist is simulated without delays through its clock tree, and whether the fault lies in
-the netlist or in that simulation has not been settled. The mutant check has not run to
-the end, because with no mutant on, the runs do not pass on the RTL as the mutant tool
-reads it when unknown values are randomized (a parked term is replayed before its
-entries are filled). The RTL itself passes with the same settings.
+The bench as it stands was run with these two commands. The first runs the structure
+checks, the bench on the RTL and the mutant check, the second the bench on the
+synthesized netlist (``build/synth/bti.v``, current with the RTL) and on the final
+netlist, each from three random starts and from all ones::
+
+    signoff run signoff/bti.toml --only design,bench,mutants --out build/bench_mutants -j 2
+    signoff run signoff/bti.toml --only gatesim --out build/bench_gatesim -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - Structure (``design``)
+     - Pass, 14 of 14 items
+     - 31 s
+   * - Bench on the RTL
+     - All twelve runs pass, figures as above
+     - 2.4 s of simulation, 191 s with the build
+   * - Mutants
+     - 27 of 30 caught (90 %), 20 of 20 in control logic (100 %)
+     - 699 s
+   * - Synthesized netlist
+     - All twelve runs pass from each of the four starts (48 of 48)
+     - About 29 s of simulation per start
+   * - Final netlist
+     - Every run fails from every start (0 of 48)
+     - About 10 s of simulation per start, each run stopping at 20 errors
+
+Coverage was not run again. Before this change the runs reached every line and every
+branch of the RTL, and the change only adds to what they drive.
+
+Gate-level runs from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the change, 20 of the 48 runs on the synthesized netlist failed, ten runs each from
+the first and the second random start, with ``local memory answered reads it never
+accepted``. From such a start the unit can offer a local read (``lrd_req_valid`` high) in
+the first cycles of the power-up reset, before its reset has acted, which the
+specification allows. The memory model took the read and answered it after ``rst_n``
+rose, and the unit dropped the answer as it should. The bench counted reads only while
+``rst_n`` was high and started no new epoch at power-up, so its counter check found an
+answer without a read. The power-up reset now ends through the same step as every other
+core reset, which starts a new epoch, and such answers count as stale. The checks that
+the outputs are low from the seventh cycle of a reset, and that nothing is accepted
+behind a port in reset, are unchanged. The phase of ``ring_clk`` is now set in the block
+that drives it, so that it no longer depends on the order in which initial blocks run.
+
+On the final netlist every run fails from its first step, from every start. Each
+dispatched word holds the entry that follows its table index, and the last term of a step
+holds an entry that was never loaded, so the table reads one entry late. In that
+simulation the table macros and the ungated flip-flops are clocked from the ``clk`` pin
+itself, as in the synthesized netlist, so a race through clock buffers is an unlikely
+cause. The fault was not traced further here.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The ``conflicts`` run now catches two mutants of the tracker's waiter count that no run
+reached before: bit 4 of the decrement stuck at 0 and the waiter select of entry 18
+inverted. Both are confined to one entry (38 and 18), so whether a run reaches them
+depends on which entries the tracker allocates, which the specification leaves free.
+Three mutants survive, and none of them can be reached from the ports, for these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``rtl/bti_tracker.sv:349``, a free of entry 4 no longer clears its waiter count
+     - An entry is freed only after its fill, when its waiters have become cache pins or
+       have fallen to zero. The count of a free entry is read by nothing, and the next
+       allocation of the entry clears it.
+   * - ``rtl/bti_core.sv:186``, bit 6 of the core's term count inverted
+     - The inverted bit is also what the register holds back, so the bit toggles in every
+       cycle while the count is held. The walker is its only reader and takes the count a
+       fixed 66 cycles after it is loaded (the step start and its 64-cycle scrub), where
+       the two inversions cancel.
+   * - ``rtl/bti_sram_256x128.sv:12``, bank 1 of the term table enabled in every cycle
+     - Writes still need the write enable, so the only change is that the bank's read
+       output holds a word where the model drives X in cycles without a read. The table's
+       output is used only in the cycle in which its read is valid.
+
+To back these three reasons, a copy of the bench that hashes every output port in every
+cycle (not kept in the repository) ran the twelve runs on the design as the mutant check
+reads it, with each of the three mutants on and with none. The hashes were equal for all
+three in every run, while in ``conflicts`` they differed for the two waiter mutants above.
 
 Scan and reset checks
 ---------------------
@@ -433,6 +520,9 @@ What is not covered
 - Stale local responses are drained well within the tag sweep after a core reset. A
   memory that holds a response across a reset and past the sweep is not modelled.
 - The bench cannot see ``TRACKER_ENTRIES`` and takes tag 127 as beyond it.
+- The order in which tracker entries are allocated is not specified. The 40-waiter part
+  of ``conflicts`` reaches tag 38 only because the RTL takes the lowest free entry, and it
+  prints the tag without requiring it.
 - Ring resets shorter than seven cycles are applied, but ``ring_out_valid`` is checked
   only from the seventh cycle of a reset.
 - Scan shift and the scan ports are not exercised by the bench. They are covered by the
