@@ -327,8 +327,11 @@ On the final netlist every run fails from its first step, from every start. Each
 dispatched word holds the entry that follows its table index, and the last term of a step
 holds an entry that was never loaded, so the table reads one entry late. In that
 simulation the table macros and the ungated flip-flops are clocked from the ``clk`` pin
-itself, as in the synthesized netlist, so a race through clock buffers is an unlikely
-cause. The fault was not traced further here.
+itself, as in the synthesized netlist, so a race through clock buffers is not the cause.
+The record Gate simulation of the final netlist traces it to the simulator, which
+evaluates the gate in front of the term table's load-valid register one edge late when
+the bench writes ``tload_valid`` from a class method, and proposes driving the unit's
+inputs from a module-scope process. That change has not been made or run here.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
