@@ -9,28 +9,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-
-# Put a VSS and a VDD strap in every 5.4 um, so that even the narrowest
-# macro (6.08 um) has both over its M4 supply pins.
-add_pdn_stripe -grid core -layer M9 -width 0.32 -spacing 2.38 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
-# M8 straps across the M9 ones, in a grid of their own: the grid builder
-# finds no path from the rails through M8 when both are in one grid. Each
-# strap is centred midway between two rails (the offset is to the centre
-# line), narrow enough to clear the M8 pads and V8 cuts of the rails' via
-# stacks on both sides. A strap over a rail would meet that rail's stacks
-# with vias of its own, whose cuts then break the V8 spacing.
-set row 0.27
-set width 0.08
+# Put a VSS and a VDD strap in every 3 um. Straps under 1 um wide need only
+# 0.5 um of spacing on M9, so 0.96 um straps cover 64% of the layer, and
+# every macro, the 6.08 um register files included, is crossed by at least
+# two straps of each net. The offset is to the centre line of the first
+# (VSS) strap.
+set strap_width 0.96
+set strap_pitch 3.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 0.84
+
+# Keep the stacks three cuts wide, as the signal layers they cross would
+# otherwise lose a strap's width of tracks on M3 to M5 at every rail.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3
+
+# M8 straps over every rail, in a grid of their own. They touch the M8 pads
+# of their rail's stacks, which tie them to the rail and to the M9 straps,
+# so the grid needs no vias of its own. Followpins stop with the rows, so
+# the M8 straps stay clear of the macros and their keep-outs.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $width -spacing [expr {10 * $row - $width}] \
-  -pitch 5.4 -offset [expr {10.5 * $row}]
-add_pdn_stripe -grid mesh -layer M9 -width 0.32 -spacing 2.38 -pitch 5.4 -offset 1.2
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+add_pdn_stripe -grid mesh -layer M8 -width 0.2 -followpins
 
-# Macros: M4 supply pins straight up to the M9 straps
+# Macros: M4 supply bars straight up to the M9 straps
 define_pdn_grid -macro -name macros -cells {fakeram.* fakeregfile.*} \
   -voltage_domains CORE -halo {0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
