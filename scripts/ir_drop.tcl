@@ -41,7 +41,9 @@ foreach corner {slow fast} {
     close $bumps
     close $source
     set_pdnsim_net_voltage -net $net -voltage $volts
-    with_output_to_variable text [list analyze_power_grid -net $net -corner $corner -vsrc $source_file]
+    set voltage_file [file join [file dirname $report] ir_${corner}_${net}_voltage.csv]
+    with_output_to_variable text [list analyze_power_grid -net $net -corner $corner -vsrc $source_file \
+                                    -voltage_file $voltage_file]
     puts $out $text
     if { [regexp {Worstcase IR drop:\s+(\S+)\s+V} $text -> drop] || [regexp {Worst.*IR drop[^0-9]*([0-9.eE+-]+)} $text -> drop] } {
       set line [format "%s %s: worst drop %.2f mV, %.2f%% of %.2f V" $corner $net \

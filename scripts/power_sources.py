@@ -5,10 +5,11 @@ import argparse
 import re
 import sys
 
-# Bumps of each rail stand 50 um apart, VSS offset by half a pitch in x and
-# y from VDD. A bump's pad is 16 um wide, and every strap of its net under
-# the pad gets feed points along the pad.
-PITCH = 50.0
+# Bumps stand in an array of 25 um pitch centred on the die, VDD and VSS
+# alternating like a chessboard, so each rail has a bump every 50 um along
+# every row and column of the array. A bump's pad is 16 um wide, and every
+# strap of its net under the pad gets feed points along the pad.
+PITCH = 25.0
 PAD = 16.0
 ALONG = (-6.0, 0.0, 6.0)
 
@@ -43,15 +44,17 @@ def read_straps(def_path):
     return straps
 
 
-def bump_sites(width, height, offset):
-    sites = []
-    y = PITCH / 2 + offset
-    while y <= height - PITCH / 4:
-        x = PITCH / 2 + offset
-        while x <= width - PITCH / 4:
-            sites.append((x, y))
-            x += PITCH
-        y += PITCH
+def bump_sites(width, height):
+    """Bump centres by net: the array fills the die with every pad inside it."""
+    columns = int((width - PAD) // PITCH) + 1
+    rows = int((height - PAD) // PITCH) + 1
+    x0 = (width - (columns - 1) * PITCH) / 2
+    y0 = (height - (rows - 1) * PITCH) / 2
+    sites = {"VDD": [], "VSS": []}
+    for row in range(rows):
+        for column in range(columns):
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            sites[net].append((x0 + column * PITCH, y0 + row * PITCH))
     return sites
 
 
@@ -64,11 +67,12 @@ def main():
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
-    for net, offset in (("VDD", 0.0), ("VSS", PITCH / 2)):
+    all_sites = bump_sites(args.die[0], args.die[1])
+    for net in ("VDD", "VSS"):
         if net not in straps:
             sys.exit(f"power_sources: FAIL: no M9 straps of {net} in {args.def_file}")
         points = []
-        sites = bump_sites(args.die[0], args.die[1], offset)
+        sites = all_sites[net]
         for bump_x, bump_y in sites:
             under = [s for s in straps[net] if abs(s[0] - bump_x) <= PAD / 2]
             if not under:
