@@ -152,14 +152,19 @@ flow-scaled-timing: flow-final $(FLOW_SCALED_RULES)
 	  sed -n '1,4p' $(FLOW_REPORTS)/timing_$$label.txt; \
 	done
 
-# Static drop at the supply bumps, with the macros' specified power
+# Static drop at the supply bumps, with the macros' specified power, and
+# the map of the slow corner's drop for doc/images (red at 2% of 0.63 V)
+FLOW_DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *?= *//p' flow/config.mk))
 flow-ir: flow-final
 	@mkdir -p $(FLOW_WORK)/objects/bumps
-	python3 scripts/power_sources.py $(FLOW_WORK)/final/bti.def --die $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *?= *//p' flow/config.mk)) \
+	python3 scripts/power_sources.py $(FLOW_WORK)/final/bti.def --die $(FLOW_DIE_SIZE) \
 	  --vsrc $(FLOW_WORK)/objects/bumps > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
 	  IR_BUMPS=$(FLOW_WORK)/objects/bumps IR_REPORT=$(FLOW_REPORTS)/ir_drop.txt > /dev/null
 	@grep -E '^(slow|fast)' $(FLOW_REPORTS)/ir_drop.txt
+	python3 scripts/drop_map.py $(FLOW_REPORTS)/ir_slow_VDD_voltage.csv $(FLOW_REPORTS)/ir_slow_VSS_voltage.csv \
+	  $(FLOW_REPORTS)/ir_drop.png --die $(FLOW_DIE_SIZE) --supply 0.63
+	cp $(FLOW_REPORTS)/ir_drop.png doc/images/ir_drop.png
 
 # Slow-corner setup slack of the placed design
 flow-timing: flow-place
