@@ -118,3 +118,24 @@ space := $(subst ,, )
 
 # Tool-neutral name for the equivalence check
 equivalence: eqcheck
+
+# Equivalence of a layout netlist (NETLIST) with the synthesized netlist, register by
+# register with scan held off. With the check of the synthesized netlist against the
+# RTL, it proves the layout netlist equal to the RTL.
+.PHONY: eqcheck-netlists equivalence-netlists
+eqcheck-netlists: synth
+	@set -e; test -n "$(NETLIST)" || { echo "eqcheck-netlists: FAIL: give NETLIST"; exit 1; }; \
+	 run=$$(realpath -m $(EQCHECK_DIR))/netlists_$(basename $(notdir $(NETLIST))); \
+	 rm -rf $$run; mkdir -p $$run/in; \
+	 python3 scripts/strip_netlist.py $(SYNTH_DIR)/bti.v $$run/in/golden.v $(addprefix --port ,$(EQCHECK_SCAN_OUTPUTS)); \
+	 python3 scripts/strip_netlist.py $(NETLIST) $$run/in/net.v $(addprefix --port ,$(EQCHECK_SCAN_OUTPUTS)); \
+	 cp tools/eqcheck_netlists.yml $$run/job.yml; \
+	 echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]" >> $$run/job.yml; \
+	 echo "eqcheck: proving $(NETLIST) against $(SYNTH_DIR)/bti.v"; \
+	 cd $$run; status=0; eqcheck --config job.yml > eqcheck.out 2>&1 || status=$$?; \
+	 grep -E 'Verdict|diagnosis' eqcheck.out | tail -20; \
+	 if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $$run/eqcheck.out"; exit 1; fi; \
+	 echo "eqcheck: PASS"
+
+# Tool-neutral name for the netlist comparison
+equivalence-netlists: eqcheck-netlists
