@@ -35,7 +35,10 @@ $(FLOW_WORK)/bti_placed.v: $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
 	  NETLIST_IN=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$@
 
+# The placed netlist equals the synthesized one register by register, and that
+# one equals the RTL, which the direct proof of the placed netlist took too long to show
 ci-equivalence:
 	$(MAKE) --no-print-directory flow-place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/bti_placed.v
-	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_WORK)/bti_placed.v
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence-netlists NETLIST=$(FLOW_WORK)/bti_placed.v
