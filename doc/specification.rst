@@ -162,9 +162,21 @@ queue, a round trip of about 400 cycles, the response register and the fill, abo
 cycles in all. Since a fill frees the entry whatever waits on it, shared atoms do not
 lengthen the life of an entry. With N entries the sustained interval between remote
 misses is therefore about 405 / N cycles, and the required one miss per 6.25 cycles needs
-N of at least 65. ``TRACKER_ENTRIES`` is chosen within 48 to 96 by the placed cell count;
-the chosen value and the coverage it gives are stated in the results section once trial
-synthesis has set them.
+N of at least 65. ``TRACKER_ENTRIES`` is chosen within 48 to 96 by the placed cell count.
+
+The first synthesis, at 64 entries, gave 52,301 cells, of which 17,338 were flip-flops,
+and each entry costs about 357 cells. Placement added about 10% and the clock tree and
+hold repair about 8% more, so no size in the range places as few as 50,000 cells, and 48
+entries is the nearest. At 48 entries synthesis gives 47,487 cells and the routed block
+57,833 (the first synthesis record and the final sign-off run give the details).
+
+At 48 entries the estimate above gives one remote miss every 8.4 cycles. The bench's
+sustained workload measures 10.93 cycles, and 11.33 when terms share atoms. The gap comes
+from the single tag port: each fill needs a read and a write of the tag macro, and during
+a burst of fills and parked-term releases no new request leaves for tens of cycles. Two
+fills in flight, or a second tag port, would close part of the gap, and neither is
+built. The one miss per 6.25 cycles that the requirements associate with 64 entries is
+therefore not reached at this size.
 
 Clocks, resets and test
 -----------------------
@@ -269,3 +281,9 @@ Floorplan
 ---------
 
 The floorplan, power grid and clock tree are derived in the floorplan document.
+
+RTL freeze
+----------
+
+The RTL is frozen. A change to it from now on needs a reason from a sign-off report, a
+review finding or a failing test, given in its commit.
