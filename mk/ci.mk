@@ -17,9 +17,9 @@ ci-own:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fail
 
-# Lock, design description, bench and mutants on the RTL
+# Lock, design description, bench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/bti.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
+	signoff run signoff/bti.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
 
 # Flow through placement, then the early sign-off, equivalence, the floorplan check and the scan shift of the placed netlist
 ci-flow: ci-early ci-equivalence
