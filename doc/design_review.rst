@@ -146,3 +146,76 @@ Second review
      - Nothing said where a second table load begins.
      - The load pointer returns to 0 on core reset and on every accepted step start.
      - Bench run ``review``
+
+Status
+------
+
+The table gives the outcome of each covering test or run on the design as it stands.
+Bench results are from the sign-off bench check on the RTL (twelve runs, all passing),
+and layout results from the full sign-off run recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - ID
+     - Outcome
+     - Evidence
+   * - R1
+     - covered, passes
+     - Pipeline model passes with pins and skipped fills; ``conflicts`` skips fills in
+       fully pinned sets and no replay-miss assertion fires
+   * - R2
+     - covered, passes
+     - Message model finds no deadlock; ``tracker_full`` passes
+   * - R3
+     - covered, passes
+     - Credits in both models; ``tracker_full`` starts a step with a cold cache
+   * - R4
+     - covered, passes
+     - Message model checks waiter counts; ``tracker_full`` parks a term that took data
+       from a filled entry
+   * - R5
+     - covered, passes
+     - ``resident_dispatch_latency`` is 10 cycles; ``stalls`` parks terms behind a slow
+       local memory
+   * - R6
+     - covered, passes
+     - ``core_reset`` resets with local reads outstanding and starts a step after it
+   * - R7
+     - covered, passes
+     - ``core_reset`` and ``ring_reset`` reset at each phase of a configuration write; the
+       ring unit test does the same at 26 phases
+   * - R8
+     - covered, passes
+     - The floorplan check passes; the block routes with no overflow and no DRC marker
+   * - R9
+     - covered, misses the estimate
+     - ``remote_miss_interval`` is 10.93 cycles at 48 entries against 8.4 estimated (see
+       the specification, Tracker size)
+   * - R10
+     - covered, passes
+     - Macro clock pins lead the registers by 57 to 62 ps at the fast corner; hold at the
+       fast corner passes on every macro input, worst +35 ps
+   * - R11
+     - covered, passes
+     - Under the scaled capacitance the slow-corner setup slack falls from +95.0 to
+       +88.1 ps, above the 40 ps margin
+   * - S1
+     - fixed, passes
+     - ``review`` holds local reads and dispatch back at the end of a step
+   * - S2
+     - fixed, passes
+     - ``core_reset`` restarts with stamp 0
+   * - S3
+     - fixed, passes
+     - ``core_reset`` raises a ``NODE`` write through a held reset and reads it back
+   * - S4
+     - fixed, measured
+     - Fills free their entries; the shared-atom interval is 11.33 cycles
+   * - S5
+     - fixed, passes
+     - ``resident_dispatch_latency`` with four local members is 10 cycles
+   * - S6
+     - fixed, passes
+     - ``review`` loads the table a second time after a step
