@@ -32,7 +32,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.2 -followpins
 
-# Macros: M4 supply bars straight up to the M9 straps
+# Macros: M4 supply bars straight up to the M9 straps, in stacks as narrow
+# as the rails' so that the patches the grid builder adds on M5 and M6 stay
+# short. The single V5 cut of every stack limits it anyway.
 define_pdn_grid -macro -name macros -cells {fakeram.* fakeregfile.*} \
   -voltage_domains CORE -halo {0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 3
