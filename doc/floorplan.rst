@@ -160,36 +160,61 @@ near the ring station.
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows. VSS and VDD straps on M9, 0.32 um wide, repeat every
-5.4 um and run north to south over the whole core, macros included. Each rail is joined
-to every strap of its net by a via stack from M2 to M9, and nothing but these stacks is
-placed on M3 to M7. Straps on M8, 0.08 um wide and 5.4 um apart, cross the M9 straps and
-join them into a mesh. Each M8 strap is centred midway between two rails, so that it clears
-the M8 pads and V8 cuts of both rails' stacks by 0.055 um. A strap laid over a rail would
-meet that rail's stacks with vias of its own, and the two sets of cuts break the V8
-spacing.
+Rails on M1 and M2 follow the rows. VSS and VDD straps on M9, 0.96 um wide, alternate
+every 1.5 um (one of each net in every 3 um) and run north to south over the whole core,
+macros included. Below 1 um of width M9 needs only 0.5 um of spacing, so the straps cover
+64% of the layer. Each rail is joined to every strap of its net by a via stack from M2 to
+M9, three cuts wide, and nothing but these stacks is placed on M3 to M7. The stacks' pads
+on M3 to M5 are 0.3 um wide, and those on M6 to M8 take the strap's width.
 
-The macros' supply pins are horizontal M4 bars across the whole macro. Every M9 strap that
-crosses a macro drops a via stack to each bar of its net. With a strap of each net every
-5.4 um, even the narrowest macro (6.08 um) is crossed by both nets. The M9 straps are the
-block's supply pins.
+M8 straps 0.2 um wide lie over every rail, following the rows. Each one merges with the
+M8 pads of its rail's stacks, which join it to the rail below and the M9 straps above, so
+the straps on M8 and M9 form one mesh over the rows. They end with the rows, so M8 keeps
+the macros' keep-outs clear.
 
-For the static drop, each rail is fed at supply bumps 50 um apart on a square grid, the
-VSS bumps half a pitch from the VDD ones in both directions (ten VDD and eight VSS bumps).
-A bump's pad is 16 um wide, and every M9 strap of its net under the pad is fed at three
-points along it. ``scripts/power_sources.py`` writes these points from the final DEF into
-the sign-off settings, and ``make flow-ir`` writes the same bumps as sources for the
-router's own drop analysis, with the macros at their specified power and the cells at a
-default switching activity of 0.1 per cycle.
+The macros' supply pins are horizontal M4 bars across the whole macro. Every M9 strap
+that crosses a macro drops a via stack, three cuts wide, to each bar of its net. The
+strap offset (0.84 um from the core edge to the first VSS strap's centre) puts every
+macro under at least two full straps of each net, so no macro hangs on one strap, nor on
+a strap that ends past its bars. The M9 straps are the block's supply pins.
 
-That analysis finds the grid too weak. At the slow corner the worst drop is 163 mV on
-VDD and 325 mV on VSS (26% and 52% of 0.63 V), against an average of 14 mV, and the
-worst points all lie in the cache block at the west edge, whose five macros draw 8.5 mW
-through the few M9 straps that cross them, 25 to 50 um from the nearest VSS bump.
-With M9 straps 1.6 um wide the drop fell to 46 mV and 96 mV (7% and 15%), still over
-the limit, and the router left eight M8 markers where the mesh straps meet the stacks at
-the east edge of the 256x64 macros, so the straps stay 0.32 um wide for now. Sign-off's
-own drop check has not run on this layout (see the run records).
+.. figure:: images/ir_drop.png
+   :width: 100%
+
+   Worst static drop per 1 um tile at the slow corner, VDD above and VSS below, red at
+   2% of 0.63 V. Each macro shows as one point, its supply node. Drawn by ``make
+   flow-ir``.
+
+For the static drop, each rail is fed at supply bumps in an array of 25 um pitch centred
+on the die, VDD and VSS alternating like a chessboard, so that each rail has a bump every
+50 um along every row and column (25 bumps per rail). A bump's pad is 16 um wide, and
+every M9 strap of its net under the pad is fed at three points along it.
+``scripts/power_sources.py`` writes these points from the final DEF into the sign-off
+settings, and ``make flow-ir`` writes the same bumps as sources for the router's own drop
+analysis, with the macros at their specified power (15.5 mW) and the cells at a default
+switching activity of 0.1 per cycle (43 mW at the slow corner, about 92 mA per rail).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - VDD drop (mV)
+     - VSS drop (mV)
+     - Limit (mV)
+   * - slow, 0.63 V
+     - 5.7
+     - 6.9
+     - 12.6
+   * - fast, 0.77 V
+     - 7.9
+     - 9.1
+     - 15.4
+
+The worst nodes are cells in the densest rows. The margin depends on the bump density:
+with one bump per rail every 2,500 um2 instead of 1,250 um2, the macros without a bump of
+their net nearby drop 16 to 33 mV, because a macro block is joined to the mesh only where
+its straps leave it for the rows. Sign-off's own drop check has not run on this layout
+(see the run records).
 
 Placement and scan
 ------------------
@@ -262,34 +287,34 @@ the largest distance of a register on a port path from the registers' mean arriv
    * - ``clk``
      - slow
      - 15,086
-     - 299 to 321, mean 312
-     - 21.3
-     - 11.6
-     - 97.8 to 101.8
+     - 309 to 332, mean 318
+     - 22.2
+     - 6.4
+     - 95.5 to 103.6
    * - ``clk``
      - fast
      - 15,086
-     - 175 to 194, mean 185
-     - 19.3
-     - 9.1
-     - 57.2 to 61.8
+     - 178 to 202, mean 188
+     - 23.8
+     - 7.9
+     - 56.6 to 61.6
    * - ``ring_clk``
      - slow
      - 115
-     - 324, mean 324
-     - 0.9
-     - 0.5
+     - 326 to 327, mean 327
+     - 0.8
+     - 0.4
      -
    * - ``ring_clk``
      - fast
      - 115
-     - 182, mean 182
-     - 0.6
-     - 0.3
+     - 182 to 183, mean 183
+     - 1.0
+     - 0.4
      -
 
-The worst hold slack at a macro input is 35.3 ps over all corners, and one hold buffer
-stands in front of the 771 macro inputs.
+The worst hold slack at a macro input is 36.9 ps over all corners, and 31 hold buffers
+stand in front of the 771 macro inputs.
 
 Routing
 -------
@@ -312,15 +337,15 @@ no layout in the platform and stay empty in the GDS.
    * - Figure
      - Value
    * - Placed cells (no taps or fill)
-     - 57,833, of which 5,730 timing-repair buffers and 2,184 clock buffers
+     - 57,509, of which 5,736 timing-repair buffers and 1,953 clock buffers
    * - Cell area
-     - 10,053 um2 (51.3% of the core with taps and macros)
+     - 10,022 um2 (51.2% of the core with taps and macros)
    * - Signal wire
-     - 497 mm, none on M1, M8 or M9
+     - 494 mm, none on M1, M8 or M9
    * - Router markers
      - 0
    * - Flow's setup and hold slack after extraction
-     - 75.1 ps and 8.1 ps
+     - 61.6 ps and 6.9 ps
 
 Checks
 ------
