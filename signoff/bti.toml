@@ -43,169 +43,815 @@ ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# Supply bumps on the M9 straps, 50 um apart on each rail and 16 um wide, fed at
-# every strap of their net under the pad; written by scripts/power_sources.py from
-# the final DEF
+# Supply bumps on the M9 straps: an array of 25 um pitch centred on the die, VDD
+# and VSS alternating like a chessboard (each rail every 50 um along rows and
+# columns), pads 16 um wide, fed at every strap of their net under the pad;
+# written by scripts/power_sources.py from the final DEF
 [power]
 sources.VDD = [
-  ["M9", 31.980, 19.000],
-  ["M9", 31.980, 25.000],
-  ["M9", 31.980, 31.000],
-  ["M9", 26.580, 19.000],
-  ["M9", 26.580, 25.000],
-  ["M9", 26.580, 31.000],
-  ["M9", 21.180, 19.000],
-  ["M9", 21.180, 25.000],
-  ["M9", 21.180, 31.000],
-  ["M9", 80.580, 19.000],
-  ["M9", 80.580, 25.000],
-  ["M9", 80.580, 31.000],
-  ["M9", 75.180, 19.000],
-  ["M9", 75.180, 25.000],
-  ["M9", 75.180, 31.000],
-  ["M9", 69.780, 19.000],
-  ["M9", 69.780, 25.000],
-  ["M9", 69.780, 31.000],
-  ["M9", 129.180, 19.000],
-  ["M9", 129.180, 25.000],
-  ["M9", 129.180, 31.000],
-  ["M9", 123.780, 19.000],
-  ["M9", 123.780, 25.000],
-  ["M9", 123.780, 31.000],
-  ["M9", 118.380, 19.000],
-  ["M9", 118.380, 25.000],
-  ["M9", 118.380, 31.000],
-  ["M9", 177.780, 19.000],
-  ["M9", 177.780, 25.000],
-  ["M9", 177.780, 31.000],
-  ["M9", 172.380, 19.000],
-  ["M9", 172.380, 25.000],
-  ["M9", 172.380, 31.000],
-  ["M9", 231.780, 19.000],
-  ["M9", 231.780, 25.000],
-  ["M9", 231.780, 31.000],
-  ["M9", 226.380, 19.000],
-  ["M9", 226.380, 25.000],
-  ["M9", 226.380, 31.000],
-  ["M9", 220.980, 19.000],
-  ["M9", 220.980, 25.000],
-  ["M9", 220.980, 31.000],
-  ["M9", 31.980, 69.000],
-  ["M9", 31.980, 75.000],
-  ["M9", 31.980, 81.000],
-  ["M9", 26.580, 69.000],
-  ["M9", 26.580, 75.000],
-  ["M9", 26.580, 81.000],
-  ["M9", 21.180, 69.000],
-  ["M9", 21.180, 75.000],
-  ["M9", 21.180, 81.000],
-  ["M9", 80.580, 69.000],
-  ["M9", 80.580, 75.000],
-  ["M9", 80.580, 81.000],
-  ["M9", 75.180, 69.000],
-  ["M9", 75.180, 75.000],
-  ["M9", 75.180, 81.000],
-  ["M9", 69.780, 69.000],
-  ["M9", 69.780, 75.000],
-  ["M9", 69.780, 81.000],
-  ["M9", 129.180, 69.000],
-  ["M9", 129.180, 75.000],
-  ["M9", 129.180, 81.000],
-  ["M9", 123.780, 69.000],
-  ["M9", 123.780, 75.000],
-  ["M9", 123.780, 81.000],
-  ["M9", 118.380, 69.000],
-  ["M9", 118.380, 75.000],
-  ["M9", 118.380, 81.000],
-  ["M9", 177.780, 69.000],
-  ["M9", 177.780, 75.000],
-  ["M9", 177.780, 81.000],
-  ["M9", 172.380, 69.000],
-  ["M9", 172.380, 75.000],
-  ["M9", 172.380, 81.000],
-  ["M9", 231.780, 69.000],
-  ["M9", 231.780, 75.000],
-  ["M9", 231.780, 81.000],
-  ["M9", 226.380, 69.000],
-  ["M9", 226.380, 75.000],
-  ["M9", 226.380, 81.000],
-  ["M9", 220.980, 69.000],
-  ["M9", 220.980, 75.000],
-  ["M9", 220.980, 81.000],
+  ["M9", 18.420, 6.640],
+  ["M9", 18.420, 12.640],
+  ["M9", 18.420, 18.640],
+  ["M9", 15.420, 6.640],
+  ["M9", 15.420, 12.640],
+  ["M9", 15.420, 18.640],
+  ["M9", 12.420, 6.640],
+  ["M9", 12.420, 12.640],
+  ["M9", 12.420, 18.640],
+  ["M9", 9.420, 6.640],
+  ["M9", 9.420, 12.640],
+  ["M9", 9.420, 18.640],
+  ["M9", 6.420, 6.640],
+  ["M9", 6.420, 12.640],
+  ["M9", 6.420, 18.640],
+  ["M9", 69.420, 6.640],
+  ["M9", 69.420, 12.640],
+  ["M9", 69.420, 18.640],
+  ["M9", 66.420, 6.640],
+  ["M9", 66.420, 12.640],
+  ["M9", 66.420, 18.640],
+  ["M9", 63.420, 6.640],
+  ["M9", 63.420, 12.640],
+  ["M9", 63.420, 18.640],
+  ["M9", 60.420, 6.640],
+  ["M9", 60.420, 12.640],
+  ["M9", 60.420, 18.640],
+  ["M9", 57.420, 6.640],
+  ["M9", 57.420, 12.640],
+  ["M9", 57.420, 18.640],
+  ["M9", 120.420, 6.640],
+  ["M9", 120.420, 12.640],
+  ["M9", 120.420, 18.640],
+  ["M9", 117.420, 6.640],
+  ["M9", 117.420, 12.640],
+  ["M9", 117.420, 18.640],
+  ["M9", 114.420, 6.640],
+  ["M9", 114.420, 12.640],
+  ["M9", 114.420, 18.640],
+  ["M9", 111.420, 6.640],
+  ["M9", 111.420, 12.640],
+  ["M9", 111.420, 18.640],
+  ["M9", 108.420, 6.640],
+  ["M9", 108.420, 12.640],
+  ["M9", 108.420, 18.640],
+  ["M9", 105.420, 6.640],
+  ["M9", 105.420, 12.640],
+  ["M9", 105.420, 18.640],
+  ["M9", 168.420, 6.640],
+  ["M9", 168.420, 12.640],
+  ["M9", 168.420, 18.640],
+  ["M9", 165.420, 6.640],
+  ["M9", 165.420, 12.640],
+  ["M9", 165.420, 18.640],
+  ["M9", 162.420, 6.640],
+  ["M9", 162.420, 12.640],
+  ["M9", 162.420, 18.640],
+  ["M9", 159.420, 6.640],
+  ["M9", 159.420, 12.640],
+  ["M9", 159.420, 18.640],
+  ["M9", 156.420, 6.640],
+  ["M9", 156.420, 12.640],
+  ["M9", 156.420, 18.640],
+  ["M9", 219.420, 6.640],
+  ["M9", 219.420, 12.640],
+  ["M9", 219.420, 18.640],
+  ["M9", 216.420, 6.640],
+  ["M9", 216.420, 12.640],
+  ["M9", 216.420, 18.640],
+  ["M9", 213.420, 6.640],
+  ["M9", 213.420, 12.640],
+  ["M9", 213.420, 18.640],
+  ["M9", 210.420, 6.640],
+  ["M9", 210.420, 12.640],
+  ["M9", 210.420, 18.640],
+  ["M9", 207.420, 6.640],
+  ["M9", 207.420, 12.640],
+  ["M9", 207.420, 18.640],
+  ["M9", 45.420, 31.640],
+  ["M9", 45.420, 37.640],
+  ["M9", 45.420, 43.640],
+  ["M9", 42.420, 31.640],
+  ["M9", 42.420, 37.640],
+  ["M9", 42.420, 43.640],
+  ["M9", 39.420, 31.640],
+  ["M9", 39.420, 37.640],
+  ["M9", 39.420, 43.640],
+  ["M9", 36.420, 31.640],
+  ["M9", 36.420, 37.640],
+  ["M9", 36.420, 43.640],
+  ["M9", 33.420, 31.640],
+  ["M9", 33.420, 37.640],
+  ["M9", 33.420, 43.640],
+  ["M9", 30.420, 31.640],
+  ["M9", 30.420, 37.640],
+  ["M9", 30.420, 43.640],
+  ["M9", 93.420, 31.640],
+  ["M9", 93.420, 37.640],
+  ["M9", 93.420, 43.640],
+  ["M9", 90.420, 31.640],
+  ["M9", 90.420, 37.640],
+  ["M9", 90.420, 43.640],
+  ["M9", 87.420, 31.640],
+  ["M9", 87.420, 37.640],
+  ["M9", 87.420, 43.640],
+  ["M9", 84.420, 31.640],
+  ["M9", 84.420, 37.640],
+  ["M9", 84.420, 43.640],
+  ["M9", 81.420, 31.640],
+  ["M9", 81.420, 37.640],
+  ["M9", 81.420, 43.640],
+  ["M9", 144.420, 31.640],
+  ["M9", 144.420, 37.640],
+  ["M9", 144.420, 43.640],
+  ["M9", 141.420, 31.640],
+  ["M9", 141.420, 37.640],
+  ["M9", 141.420, 43.640],
+  ["M9", 138.420, 31.640],
+  ["M9", 138.420, 37.640],
+  ["M9", 138.420, 43.640],
+  ["M9", 135.420, 31.640],
+  ["M9", 135.420, 37.640],
+  ["M9", 135.420, 43.640],
+  ["M9", 132.420, 31.640],
+  ["M9", 132.420, 37.640],
+  ["M9", 132.420, 43.640],
+  ["M9", 195.420, 31.640],
+  ["M9", 195.420, 37.640],
+  ["M9", 195.420, 43.640],
+  ["M9", 192.420, 31.640],
+  ["M9", 192.420, 37.640],
+  ["M9", 192.420, 43.640],
+  ["M9", 189.420, 31.640],
+  ["M9", 189.420, 37.640],
+  ["M9", 189.420, 43.640],
+  ["M9", 186.420, 31.640],
+  ["M9", 186.420, 37.640],
+  ["M9", 186.420, 43.640],
+  ["M9", 183.420, 31.640],
+  ["M9", 183.420, 37.640],
+  ["M9", 183.420, 43.640],
+  ["M9", 180.420, 31.640],
+  ["M9", 180.420, 37.640],
+  ["M9", 180.420, 43.640],
+  ["M9", 243.420, 31.640],
+  ["M9", 243.420, 37.640],
+  ["M9", 243.420, 43.640],
+  ["M9", 240.420, 31.640],
+  ["M9", 240.420, 37.640],
+  ["M9", 240.420, 43.640],
+  ["M9", 237.420, 31.640],
+  ["M9", 237.420, 37.640],
+  ["M9", 237.420, 43.640],
+  ["M9", 234.420, 31.640],
+  ["M9", 234.420, 37.640],
+  ["M9", 234.420, 43.640],
+  ["M9", 231.420, 31.640],
+  ["M9", 231.420, 37.640],
+  ["M9", 231.420, 43.640],
+  ["M9", 18.420, 56.640],
+  ["M9", 18.420, 62.640],
+  ["M9", 18.420, 68.640],
+  ["M9", 15.420, 56.640],
+  ["M9", 15.420, 62.640],
+  ["M9", 15.420, 68.640],
+  ["M9", 12.420, 56.640],
+  ["M9", 12.420, 62.640],
+  ["M9", 12.420, 68.640],
+  ["M9", 9.420, 56.640],
+  ["M9", 9.420, 62.640],
+  ["M9", 9.420, 68.640],
+  ["M9", 6.420, 56.640],
+  ["M9", 6.420, 62.640],
+  ["M9", 6.420, 68.640],
+  ["M9", 69.420, 56.640],
+  ["M9", 69.420, 62.640],
+  ["M9", 69.420, 68.640],
+  ["M9", 66.420, 56.640],
+  ["M9", 66.420, 62.640],
+  ["M9", 66.420, 68.640],
+  ["M9", 63.420, 56.640],
+  ["M9", 63.420, 62.640],
+  ["M9", 63.420, 68.640],
+  ["M9", 60.420, 56.640],
+  ["M9", 60.420, 62.640],
+  ["M9", 60.420, 68.640],
+  ["M9", 57.420, 56.640],
+  ["M9", 57.420, 62.640],
+  ["M9", 57.420, 68.640],
+  ["M9", 120.420, 56.640],
+  ["M9", 120.420, 62.640],
+  ["M9", 120.420, 68.640],
+  ["M9", 117.420, 56.640],
+  ["M9", 117.420, 62.640],
+  ["M9", 117.420, 68.640],
+  ["M9", 114.420, 56.640],
+  ["M9", 114.420, 62.640],
+  ["M9", 114.420, 68.640],
+  ["M9", 111.420, 56.640],
+  ["M9", 111.420, 62.640],
+  ["M9", 111.420, 68.640],
+  ["M9", 108.420, 56.640],
+  ["M9", 108.420, 62.640],
+  ["M9", 108.420, 68.640],
+  ["M9", 105.420, 56.640],
+  ["M9", 105.420, 62.640],
+  ["M9", 105.420, 68.640],
+  ["M9", 168.420, 56.640],
+  ["M9", 168.420, 62.640],
+  ["M9", 168.420, 68.640],
+  ["M9", 165.420, 56.640],
+  ["M9", 165.420, 62.640],
+  ["M9", 165.420, 68.640],
+  ["M9", 162.420, 56.640],
+  ["M9", 162.420, 62.640],
+  ["M9", 162.420, 68.640],
+  ["M9", 159.420, 56.640],
+  ["M9", 159.420, 62.640],
+  ["M9", 159.420, 68.640],
+  ["M9", 156.420, 56.640],
+  ["M9", 156.420, 62.640],
+  ["M9", 156.420, 68.640],
+  ["M9", 219.420, 56.640],
+  ["M9", 219.420, 62.640],
+  ["M9", 219.420, 68.640],
+  ["M9", 216.420, 56.640],
+  ["M9", 216.420, 62.640],
+  ["M9", 216.420, 68.640],
+  ["M9", 213.420, 56.640],
+  ["M9", 213.420, 62.640],
+  ["M9", 213.420, 68.640],
+  ["M9", 210.420, 56.640],
+  ["M9", 210.420, 62.640],
+  ["M9", 210.420, 68.640],
+  ["M9", 207.420, 56.640],
+  ["M9", 207.420, 62.640],
+  ["M9", 207.420, 68.640],
+  ["M9", 45.420, 81.640],
+  ["M9", 45.420, 87.640],
+  ["M9", 45.420, 93.640],
+  ["M9", 42.420, 81.640],
+  ["M9", 42.420, 87.640],
+  ["M9", 42.420, 93.640],
+  ["M9", 39.420, 81.640],
+  ["M9", 39.420, 87.640],
+  ["M9", 39.420, 93.640],
+  ["M9", 36.420, 81.640],
+  ["M9", 36.420, 87.640],
+  ["M9", 36.420, 93.640],
+  ["M9", 33.420, 81.640],
+  ["M9", 33.420, 87.640],
+  ["M9", 33.420, 93.640],
+  ["M9", 30.420, 81.640],
+  ["M9", 30.420, 87.640],
+  ["M9", 30.420, 93.640],
+  ["M9", 93.420, 81.640],
+  ["M9", 93.420, 87.640],
+  ["M9", 93.420, 93.640],
+  ["M9", 90.420, 81.640],
+  ["M9", 90.420, 87.640],
+  ["M9", 90.420, 93.640],
+  ["M9", 87.420, 81.640],
+  ["M9", 87.420, 87.640],
+  ["M9", 87.420, 93.640],
+  ["M9", 84.420, 81.640],
+  ["M9", 84.420, 87.640],
+  ["M9", 84.420, 93.640],
+  ["M9", 81.420, 81.640],
+  ["M9", 81.420, 87.640],
+  ["M9", 81.420, 93.640],
+  ["M9", 144.420, 81.640],
+  ["M9", 144.420, 87.640],
+  ["M9", 144.420, 93.640],
+  ["M9", 141.420, 81.640],
+  ["M9", 141.420, 87.640],
+  ["M9", 141.420, 93.640],
+  ["M9", 138.420, 81.640],
+  ["M9", 138.420, 87.640],
+  ["M9", 138.420, 93.640],
+  ["M9", 135.420, 81.640],
+  ["M9", 135.420, 87.640],
+  ["M9", 135.420, 93.640],
+  ["M9", 132.420, 81.640],
+  ["M9", 132.420, 87.640],
+  ["M9", 132.420, 93.640],
+  ["M9", 195.420, 81.640],
+  ["M9", 195.420, 87.640],
+  ["M9", 195.420, 93.640],
+  ["M9", 192.420, 81.640],
+  ["M9", 192.420, 87.640],
+  ["M9", 192.420, 93.640],
+  ["M9", 189.420, 81.640],
+  ["M9", 189.420, 87.640],
+  ["M9", 189.420, 93.640],
+  ["M9", 186.420, 81.640],
+  ["M9", 186.420, 87.640],
+  ["M9", 186.420, 93.640],
+  ["M9", 183.420, 81.640],
+  ["M9", 183.420, 87.640],
+  ["M9", 183.420, 93.640],
+  ["M9", 180.420, 81.640],
+  ["M9", 180.420, 87.640],
+  ["M9", 180.420, 93.640],
+  ["M9", 243.420, 81.640],
+  ["M9", 243.420, 87.640],
+  ["M9", 243.420, 93.640],
+  ["M9", 240.420, 81.640],
+  ["M9", 240.420, 87.640],
+  ["M9", 240.420, 93.640],
+  ["M9", 237.420, 81.640],
+  ["M9", 237.420, 87.640],
+  ["M9", 237.420, 93.640],
+  ["M9", 234.420, 81.640],
+  ["M9", 234.420, 87.640],
+  ["M9", 234.420, 93.640],
+  ["M9", 231.420, 81.640],
+  ["M9", 231.420, 87.640],
+  ["M9", 231.420, 93.640],
+  ["M9", 18.420, 106.640],
+  ["M9", 18.420, 112.640],
+  ["M9", 18.420, 118.640],
+  ["M9", 15.420, 106.640],
+  ["M9", 15.420, 112.640],
+  ["M9", 15.420, 118.640],
+  ["M9", 12.420, 106.640],
+  ["M9", 12.420, 112.640],
+  ["M9", 12.420, 118.640],
+  ["M9", 9.420, 106.640],
+  ["M9", 9.420, 112.640],
+  ["M9", 9.420, 118.640],
+  ["M9", 6.420, 106.640],
+  ["M9", 6.420, 112.640],
+  ["M9", 6.420, 118.640],
+  ["M9", 69.420, 106.640],
+  ["M9", 69.420, 112.640],
+  ["M9", 69.420, 118.640],
+  ["M9", 66.420, 106.640],
+  ["M9", 66.420, 112.640],
+  ["M9", 66.420, 118.640],
+  ["M9", 63.420, 106.640],
+  ["M9", 63.420, 112.640],
+  ["M9", 63.420, 118.640],
+  ["M9", 60.420, 106.640],
+  ["M9", 60.420, 112.640],
+  ["M9", 60.420, 118.640],
+  ["M9", 57.420, 106.640],
+  ["M9", 57.420, 112.640],
+  ["M9", 57.420, 118.640],
+  ["M9", 120.420, 106.640],
+  ["M9", 120.420, 112.640],
+  ["M9", 120.420, 118.640],
+  ["M9", 117.420, 106.640],
+  ["M9", 117.420, 112.640],
+  ["M9", 117.420, 118.640],
+  ["M9", 114.420, 106.640],
+  ["M9", 114.420, 112.640],
+  ["M9", 114.420, 118.640],
+  ["M9", 111.420, 106.640],
+  ["M9", 111.420, 112.640],
+  ["M9", 111.420, 118.640],
+  ["M9", 108.420, 106.640],
+  ["M9", 108.420, 112.640],
+  ["M9", 108.420, 118.640],
+  ["M9", 105.420, 106.640],
+  ["M9", 105.420, 112.640],
+  ["M9", 105.420, 118.640],
+  ["M9", 168.420, 106.640],
+  ["M9", 168.420, 112.640],
+  ["M9", 168.420, 118.640],
+  ["M9", 165.420, 106.640],
+  ["M9", 165.420, 112.640],
+  ["M9", 165.420, 118.640],
+  ["M9", 162.420, 106.640],
+  ["M9", 162.420, 112.640],
+  ["M9", 162.420, 118.640],
+  ["M9", 159.420, 106.640],
+  ["M9", 159.420, 112.640],
+  ["M9", 159.420, 118.640],
+  ["M9", 156.420, 106.640],
+  ["M9", 156.420, 112.640],
+  ["M9", 156.420, 118.640],
+  ["M9", 219.420, 106.640],
+  ["M9", 219.420, 112.640],
+  ["M9", 219.420, 118.640],
+  ["M9", 216.420, 106.640],
+  ["M9", 216.420, 112.640],
+  ["M9", 216.420, 118.640],
+  ["M9", 213.420, 106.640],
+  ["M9", 213.420, 112.640],
+  ["M9", 213.420, 118.640],
+  ["M9", 210.420, 106.640],
+  ["M9", 210.420, 112.640],
+  ["M9", 210.420, 118.640],
+  ["M9", 207.420, 106.640],
+  ["M9", 207.420, 112.640],
+  ["M9", 207.420, 118.640],
 ]
 sources.VSS = [
-  ["M9", 56.280, 44.000],
-  ["M9", 56.280, 50.000],
-  ["M9", 56.280, 56.000],
-  ["M9", 50.880, 44.000],
-  ["M9", 50.880, 50.000],
-  ["M9", 50.880, 56.000],
-  ["M9", 45.480, 44.000],
-  ["M9", 45.480, 50.000],
-  ["M9", 45.480, 56.000],
-  ["M9", 104.880, 44.000],
-  ["M9", 104.880, 50.000],
-  ["M9", 104.880, 56.000],
-  ["M9", 99.480, 44.000],
-  ["M9", 99.480, 50.000],
-  ["M9", 99.480, 56.000],
-  ["M9", 94.080, 44.000],
-  ["M9", 94.080, 50.000],
-  ["M9", 94.080, 56.000],
-  ["M9", 153.480, 44.000],
-  ["M9", 153.480, 50.000],
-  ["M9", 153.480, 56.000],
-  ["M9", 148.080, 44.000],
-  ["M9", 148.080, 50.000],
-  ["M9", 148.080, 56.000],
-  ["M9", 142.680, 44.000],
-  ["M9", 142.680, 50.000],
-  ["M9", 142.680, 56.000],
-  ["M9", 207.480, 44.000],
-  ["M9", 207.480, 50.000],
-  ["M9", 207.480, 56.000],
-  ["M9", 202.080, 44.000],
-  ["M9", 202.080, 50.000],
-  ["M9", 202.080, 56.000],
-  ["M9", 196.680, 44.000],
-  ["M9", 196.680, 50.000],
-  ["M9", 196.680, 56.000],
-  ["M9", 56.280, 94.000],
-  ["M9", 56.280, 100.000],
-  ["M9", 56.280, 106.000],
-  ["M9", 50.880, 94.000],
-  ["M9", 50.880, 100.000],
-  ["M9", 50.880, 106.000],
-  ["M9", 45.480, 94.000],
-  ["M9", 45.480, 100.000],
-  ["M9", 45.480, 106.000],
-  ["M9", 104.880, 94.000],
-  ["M9", 104.880, 100.000],
-  ["M9", 104.880, 106.000],
-  ["M9", 99.480, 94.000],
-  ["M9", 99.480, 100.000],
-  ["M9", 99.480, 106.000],
-  ["M9", 94.080, 94.000],
-  ["M9", 94.080, 100.000],
-  ["M9", 94.080, 106.000],
-  ["M9", 153.480, 94.000],
-  ["M9", 153.480, 100.000],
-  ["M9", 153.480, 106.000],
-  ["M9", 148.080, 94.000],
-  ["M9", 148.080, 100.000],
-  ["M9", 148.080, 106.000],
-  ["M9", 142.680, 94.000],
-  ["M9", 142.680, 100.000],
-  ["M9", 142.680, 106.000],
-  ["M9", 207.480, 94.000],
-  ["M9", 207.480, 100.000],
-  ["M9", 207.480, 106.000],
-  ["M9", 202.080, 94.000],
-  ["M9", 202.080, 100.000],
-  ["M9", 202.080, 106.000],
-  ["M9", 196.680, 94.000],
-  ["M9", 196.680, 100.000],
-  ["M9", 196.680, 106.000],
+  ["M9", 43.920, 6.640],
+  ["M9", 43.920, 12.640],
+  ["M9", 43.920, 18.640],
+  ["M9", 40.920, 6.640],
+  ["M9", 40.920, 12.640],
+  ["M9", 40.920, 18.640],
+  ["M9", 37.920, 6.640],
+  ["M9", 37.920, 12.640],
+  ["M9", 37.920, 18.640],
+  ["M9", 34.920, 6.640],
+  ["M9", 34.920, 12.640],
+  ["M9", 34.920, 18.640],
+  ["M9", 31.920, 6.640],
+  ["M9", 31.920, 12.640],
+  ["M9", 31.920, 18.640],
+  ["M9", 94.920, 6.640],
+  ["M9", 94.920, 12.640],
+  ["M9", 94.920, 18.640],
+  ["M9", 91.920, 6.640],
+  ["M9", 91.920, 12.640],
+  ["M9", 91.920, 18.640],
+  ["M9", 88.920, 6.640],
+  ["M9", 88.920, 12.640],
+  ["M9", 88.920, 18.640],
+  ["M9", 85.920, 6.640],
+  ["M9", 85.920, 12.640],
+  ["M9", 85.920, 18.640],
+  ["M9", 82.920, 6.640],
+  ["M9", 82.920, 12.640],
+  ["M9", 82.920, 18.640],
+  ["M9", 79.920, 6.640],
+  ["M9", 79.920, 12.640],
+  ["M9", 79.920, 18.640],
+  ["M9", 142.920, 6.640],
+  ["M9", 142.920, 12.640],
+  ["M9", 142.920, 18.640],
+  ["M9", 139.920, 6.640],
+  ["M9", 139.920, 12.640],
+  ["M9", 139.920, 18.640],
+  ["M9", 136.920, 6.640],
+  ["M9", 136.920, 12.640],
+  ["M9", 136.920, 18.640],
+  ["M9", 133.920, 6.640],
+  ["M9", 133.920, 12.640],
+  ["M9", 133.920, 18.640],
+  ["M9", 130.920, 6.640],
+  ["M9", 130.920, 12.640],
+  ["M9", 130.920, 18.640],
+  ["M9", 193.920, 6.640],
+  ["M9", 193.920, 12.640],
+  ["M9", 193.920, 18.640],
+  ["M9", 190.920, 6.640],
+  ["M9", 190.920, 12.640],
+  ["M9", 190.920, 18.640],
+  ["M9", 187.920, 6.640],
+  ["M9", 187.920, 12.640],
+  ["M9", 187.920, 18.640],
+  ["M9", 184.920, 6.640],
+  ["M9", 184.920, 12.640],
+  ["M9", 184.920, 18.640],
+  ["M9", 181.920, 6.640],
+  ["M9", 181.920, 12.640],
+  ["M9", 181.920, 18.640],
+  ["M9", 244.920, 6.640],
+  ["M9", 244.920, 12.640],
+  ["M9", 244.920, 18.640],
+  ["M9", 241.920, 6.640],
+  ["M9", 241.920, 12.640],
+  ["M9", 241.920, 18.640],
+  ["M9", 238.920, 6.640],
+  ["M9", 238.920, 12.640],
+  ["M9", 238.920, 18.640],
+  ["M9", 235.920, 6.640],
+  ["M9", 235.920, 12.640],
+  ["M9", 235.920, 18.640],
+  ["M9", 232.920, 6.640],
+  ["M9", 232.920, 12.640],
+  ["M9", 232.920, 18.640],
+  ["M9", 229.920, 6.640],
+  ["M9", 229.920, 12.640],
+  ["M9", 229.920, 18.640],
+  ["M9", 19.920, 31.640],
+  ["M9", 19.920, 37.640],
+  ["M9", 19.920, 43.640],
+  ["M9", 16.920, 31.640],
+  ["M9", 16.920, 37.640],
+  ["M9", 16.920, 43.640],
+  ["M9", 13.920, 31.640],
+  ["M9", 13.920, 37.640],
+  ["M9", 13.920, 43.640],
+  ["M9", 10.920, 31.640],
+  ["M9", 10.920, 37.640],
+  ["M9", 10.920, 43.640],
+  ["M9", 7.920, 31.640],
+  ["M9", 7.920, 37.640],
+  ["M9", 7.920, 43.640],
+  ["M9", 4.920, 31.640],
+  ["M9", 4.920, 37.640],
+  ["M9", 4.920, 43.640],
+  ["M9", 67.920, 31.640],
+  ["M9", 67.920, 37.640],
+  ["M9", 67.920, 43.640],
+  ["M9", 64.920, 31.640],
+  ["M9", 64.920, 37.640],
+  ["M9", 64.920, 43.640],
+  ["M9", 61.920, 31.640],
+  ["M9", 61.920, 37.640],
+  ["M9", 61.920, 43.640],
+  ["M9", 58.920, 31.640],
+  ["M9", 58.920, 37.640],
+  ["M9", 58.920, 43.640],
+  ["M9", 55.920, 31.640],
+  ["M9", 55.920, 37.640],
+  ["M9", 55.920, 43.640],
+  ["M9", 118.920, 31.640],
+  ["M9", 118.920, 37.640],
+  ["M9", 118.920, 43.640],
+  ["M9", 115.920, 31.640],
+  ["M9", 115.920, 37.640],
+  ["M9", 115.920, 43.640],
+  ["M9", 112.920, 31.640],
+  ["M9", 112.920, 37.640],
+  ["M9", 112.920, 43.640],
+  ["M9", 109.920, 31.640],
+  ["M9", 109.920, 37.640],
+  ["M9", 109.920, 43.640],
+  ["M9", 106.920, 31.640],
+  ["M9", 106.920, 37.640],
+  ["M9", 106.920, 43.640],
+  ["M9", 169.920, 31.640],
+  ["M9", 169.920, 37.640],
+  ["M9", 169.920, 43.640],
+  ["M9", 166.920, 31.640],
+  ["M9", 166.920, 37.640],
+  ["M9", 166.920, 43.640],
+  ["M9", 163.920, 31.640],
+  ["M9", 163.920, 37.640],
+  ["M9", 163.920, 43.640],
+  ["M9", 160.920, 31.640],
+  ["M9", 160.920, 37.640],
+  ["M9", 160.920, 43.640],
+  ["M9", 157.920, 31.640],
+  ["M9", 157.920, 37.640],
+  ["M9", 157.920, 43.640],
+  ["M9", 154.920, 31.640],
+  ["M9", 154.920, 37.640],
+  ["M9", 154.920, 43.640],
+  ["M9", 217.920, 31.640],
+  ["M9", 217.920, 37.640],
+  ["M9", 217.920, 43.640],
+  ["M9", 214.920, 31.640],
+  ["M9", 214.920, 37.640],
+  ["M9", 214.920, 43.640],
+  ["M9", 211.920, 31.640],
+  ["M9", 211.920, 37.640],
+  ["M9", 211.920, 43.640],
+  ["M9", 208.920, 31.640],
+  ["M9", 208.920, 37.640],
+  ["M9", 208.920, 43.640],
+  ["M9", 205.920, 31.640],
+  ["M9", 205.920, 37.640],
+  ["M9", 205.920, 43.640],
+  ["M9", 43.920, 56.640],
+  ["M9", 43.920, 62.640],
+  ["M9", 43.920, 68.640],
+  ["M9", 40.920, 56.640],
+  ["M9", 40.920, 62.640],
+  ["M9", 40.920, 68.640],
+  ["M9", 37.920, 56.640],
+  ["M9", 37.920, 62.640],
+  ["M9", 37.920, 68.640],
+  ["M9", 34.920, 56.640],
+  ["M9", 34.920, 62.640],
+  ["M9", 34.920, 68.640],
+  ["M9", 31.920, 56.640],
+  ["M9", 31.920, 62.640],
+  ["M9", 31.920, 68.640],
+  ["M9", 94.920, 56.640],
+  ["M9", 94.920, 62.640],
+  ["M9", 94.920, 68.640],
+  ["M9", 91.920, 56.640],
+  ["M9", 91.920, 62.640],
+  ["M9", 91.920, 68.640],
+  ["M9", 88.920, 56.640],
+  ["M9", 88.920, 62.640],
+  ["M9", 88.920, 68.640],
+  ["M9", 85.920, 56.640],
+  ["M9", 85.920, 62.640],
+  ["M9", 85.920, 68.640],
+  ["M9", 82.920, 56.640],
+  ["M9", 82.920, 62.640],
+  ["M9", 82.920, 68.640],
+  ["M9", 79.920, 56.640],
+  ["M9", 79.920, 62.640],
+  ["M9", 79.920, 68.640],
+  ["M9", 142.920, 56.640],
+  ["M9", 142.920, 62.640],
+  ["M9", 142.920, 68.640],
+  ["M9", 139.920, 56.640],
+  ["M9", 139.920, 62.640],
+  ["M9", 139.920, 68.640],
+  ["M9", 136.920, 56.640],
+  ["M9", 136.920, 62.640],
+  ["M9", 136.920, 68.640],
+  ["M9", 133.920, 56.640],
+  ["M9", 133.920, 62.640],
+  ["M9", 133.920, 68.640],
+  ["M9", 130.920, 56.640],
+  ["M9", 130.920, 62.640],
+  ["M9", 130.920, 68.640],
+  ["M9", 193.920, 56.640],
+  ["M9", 193.920, 62.640],
+  ["M9", 193.920, 68.640],
+  ["M9", 190.920, 56.640],
+  ["M9", 190.920, 62.640],
+  ["M9", 190.920, 68.640],
+  ["M9", 187.920, 56.640],
+  ["M9", 187.920, 62.640],
+  ["M9", 187.920, 68.640],
+  ["M9", 184.920, 56.640],
+  ["M9", 184.920, 62.640],
+  ["M9", 184.920, 68.640],
+  ["M9", 181.920, 56.640],
+  ["M9", 181.920, 62.640],
+  ["M9", 181.920, 68.640],
+  ["M9", 244.920, 56.640],
+  ["M9", 244.920, 62.640],
+  ["M9", 244.920, 68.640],
+  ["M9", 241.920, 56.640],
+  ["M9", 241.920, 62.640],
+  ["M9", 241.920, 68.640],
+  ["M9", 238.920, 56.640],
+  ["M9", 238.920, 62.640],
+  ["M9", 238.920, 68.640],
+  ["M9", 235.920, 56.640],
+  ["M9", 235.920, 62.640],
+  ["M9", 235.920, 68.640],
+  ["M9", 232.920, 56.640],
+  ["M9", 232.920, 62.640],
+  ["M9", 232.920, 68.640],
+  ["M9", 229.920, 56.640],
+  ["M9", 229.920, 62.640],
+  ["M9", 229.920, 68.640],
+  ["M9", 19.920, 81.640],
+  ["M9", 19.920, 87.640],
+  ["M9", 19.920, 93.640],
+  ["M9", 16.920, 81.640],
+  ["M9", 16.920, 87.640],
+  ["M9", 16.920, 93.640],
+  ["M9", 13.920, 81.640],
+  ["M9", 13.920, 87.640],
+  ["M9", 13.920, 93.640],
+  ["M9", 10.920, 81.640],
+  ["M9", 10.920, 87.640],
+  ["M9", 10.920, 93.640],
+  ["M9", 7.920, 81.640],
+  ["M9", 7.920, 87.640],
+  ["M9", 7.920, 93.640],
+  ["M9", 4.920, 81.640],
+  ["M9", 4.920, 87.640],
+  ["M9", 4.920, 93.640],
+  ["M9", 67.920, 81.640],
+  ["M9", 67.920, 87.640],
+  ["M9", 67.920, 93.640],
+  ["M9", 64.920, 81.640],
+  ["M9", 64.920, 87.640],
+  ["M9", 64.920, 93.640],
+  ["M9", 61.920, 81.640],
+  ["M9", 61.920, 87.640],
+  ["M9", 61.920, 93.640],
+  ["M9", 58.920, 81.640],
+  ["M9", 58.920, 87.640],
+  ["M9", 58.920, 93.640],
+  ["M9", 55.920, 81.640],
+  ["M9", 55.920, 87.640],
+  ["M9", 55.920, 93.640],
+  ["M9", 118.920, 81.640],
+  ["M9", 118.920, 87.640],
+  ["M9", 118.920, 93.640],
+  ["M9", 115.920, 81.640],
+  ["M9", 115.920, 87.640],
+  ["M9", 115.920, 93.640],
+  ["M9", 112.920, 81.640],
+  ["M9", 112.920, 87.640],
+  ["M9", 112.920, 93.640],
+  ["M9", 109.920, 81.640],
+  ["M9", 109.920, 87.640],
+  ["M9", 109.920, 93.640],
+  ["M9", 106.920, 81.640],
+  ["M9", 106.920, 87.640],
+  ["M9", 106.920, 93.640],
+  ["M9", 169.920, 81.640],
+  ["M9", 169.920, 87.640],
+  ["M9", 169.920, 93.640],
+  ["M9", 166.920, 81.640],
+  ["M9", 166.920, 87.640],
+  ["M9", 166.920, 93.640],
+  ["M9", 163.920, 81.640],
+  ["M9", 163.920, 87.640],
+  ["M9", 163.920, 93.640],
+  ["M9", 160.920, 81.640],
+  ["M9", 160.920, 87.640],
+  ["M9", 160.920, 93.640],
+  ["M9", 157.920, 81.640],
+  ["M9", 157.920, 87.640],
+  ["M9", 157.920, 93.640],
+  ["M9", 154.920, 81.640],
+  ["M9", 154.920, 87.640],
+  ["M9", 154.920, 93.640],
+  ["M9", 217.920, 81.640],
+  ["M9", 217.920, 87.640],
+  ["M9", 217.920, 93.640],
+  ["M9", 214.920, 81.640],
+  ["M9", 214.920, 87.640],
+  ["M9", 214.920, 93.640],
+  ["M9", 211.920, 81.640],
+  ["M9", 211.920, 87.640],
+  ["M9", 211.920, 93.640],
+  ["M9", 208.920, 81.640],
+  ["M9", 208.920, 87.640],
+  ["M9", 208.920, 93.640],
+  ["M9", 205.920, 81.640],
+  ["M9", 205.920, 87.640],
+  ["M9", 205.920, 93.640],
+  ["M9", 43.920, 106.640],
+  ["M9", 43.920, 112.640],
+  ["M9", 43.920, 118.640],
+  ["M9", 40.920, 106.640],
+  ["M9", 40.920, 112.640],
+  ["M9", 40.920, 118.640],
+  ["M9", 37.920, 106.640],
+  ["M9", 37.920, 112.640],
+  ["M9", 37.920, 118.640],
+  ["M9", 34.920, 106.640],
+  ["M9", 34.920, 112.640],
+  ["M9", 34.920, 118.640],
+  ["M9", 31.920, 106.640],
+  ["M9", 31.920, 112.640],
+  ["M9", 31.920, 118.640],
+  ["M9", 94.920, 106.640],
+  ["M9", 94.920, 112.640],
+  ["M9", 94.920, 118.640],
+  ["M9", 91.920, 106.640],
+  ["M9", 91.920, 112.640],
+  ["M9", 91.920, 118.640],
+  ["M9", 88.920, 106.640],
+  ["M9", 88.920, 112.640],
+  ["M9", 88.920, 118.640],
+  ["M9", 85.920, 106.640],
+  ["M9", 85.920, 112.640],
+  ["M9", 85.920, 118.640],
+  ["M9", 82.920, 106.640],
+  ["M9", 82.920, 112.640],
+  ["M9", 82.920, 118.640],
+  ["M9", 79.920, 106.640],
+  ["M9", 79.920, 112.640],
+  ["M9", 79.920, 118.640],
+  ["M9", 142.920, 106.640],
+  ["M9", 142.920, 112.640],
+  ["M9", 142.920, 118.640],
+  ["M9", 139.920, 106.640],
+  ["M9", 139.920, 112.640],
+  ["M9", 139.920, 118.640],
+  ["M9", 136.920, 106.640],
+  ["M9", 136.920, 112.640],
+  ["M9", 136.920, 118.640],
+  ["M9", 133.920, 106.640],
+  ["M9", 133.920, 112.640],
+  ["M9", 133.920, 118.640],
+  ["M9", 130.920, 106.640],
+  ["M9", 130.920, 112.640],
+  ["M9", 130.920, 118.640],
+  ["M9", 193.920, 106.640],
+  ["M9", 193.920, 112.640],
+  ["M9", 193.920, 118.640],
+  ["M9", 190.920, 106.640],
+  ["M9", 190.920, 112.640],
+  ["M9", 190.920, 118.640],
+  ["M9", 187.920, 106.640],
+  ["M9", 187.920, 112.640],
+  ["M9", 187.920, 118.640],
+  ["M9", 184.920, 106.640],
+  ["M9", 184.920, 112.640],
+  ["M9", 184.920, 118.640],
+  ["M9", 181.920, 106.640],
+  ["M9", 181.920, 112.640],
+  ["M9", 181.920, 118.640],
+  ["M9", 244.920, 106.640],
+  ["M9", 244.920, 112.640],
+  ["M9", 244.920, 118.640],
+  ["M9", 241.920, 106.640],
+  ["M9", 241.920, 112.640],
+  ["M9", 241.920, 118.640],
+  ["M9", 238.920, 106.640],
+  ["M9", 238.920, 112.640],
+  ["M9", 238.920, 118.640],
+  ["M9", 235.920, 106.640],
+  ["M9", 235.920, 112.640],
+  ["M9", 235.920, 118.640],
+  ["M9", 232.920, 106.640],
+  ["M9", 232.920, 112.640],
+  ["M9", 232.920, 118.640],
+  ["M9", 229.920, 106.640],
+  ["M9", 229.920, 112.640],
+  ["M9", 229.920, 118.640],
 ]
 
 [[allow]]
