@@ -50,8 +50,10 @@ the unit's ``NODE`` as home. Remote atoms keep one home node, derived from the I
 entry that names them. The fields of members beyond a term's type are filled with random
 values, so a unit that reads them fails the scoreboard.
 
-Inputs are driven at the falling edge of ``clk`` (``ring_clk`` for the ring), so the unit
-samples them half a cycle later in RTL and in zero-delay netlists alike. ``clk`` runs at
+The bench changes the resets and the term-load port at the falling edge of their clock
+(``ring_clk`` for ``ring_rst_n``), so the unit samples them half a cycle later in RTL and
+in zero-delay netlists alike. The models drive the other inputs by a nonblocking
+assignment at the rising edge, and the unit samples them at the next one. ``clk`` runs at
 ``+period_ns`` (1.111 ns as passed by sign-off) and ``ring_clk`` at 10 ns, with a phase
 offset that depends on the seed. ``scan_en``, ``scan_in`` and ``scan_ring_in`` are held at 0.
 
@@ -270,17 +272,29 @@ takes about 30 seconds and the twelve runs about 2.4 seconds of simulation toget
 
 Bench procedures are static methods of a class in ``bti_tb``, because the simulator
 otherwise expands every task at each of its calls and the build grows to many minutes.
+These methods never write a unit input. To change ``rst_n``, ``ring_rst_n`` or the
+term-load port, a method sets a bench variable (``rst_n_level``, ``ring_rst_n_level``,
+``tload_valid_level``, ``tload_data_level``) and triggers the pin's event, and an always
+block at module scope copies the variable to the pin in the same time step. The pins
+therefore change at the same instants as before. A pin written from a class method makes
+every run fail on the final netlist, as explained in Final netlist below. Keep to this
+rule when you add a run.
 
 Status
 ------
 
-The bench as it stands was run with these two commands. The first runs the structure
-checks, the bench on the RTL and the mutant check, the second the bench on the
-synthesized netlist (``build/synth/bti.v``, current with the RTL) and on the final
-netlist, each from three random starts and from all ones::
+The bench as it stands was run with these three commands. The first runs the structure
+checks and the bench on the RTL, the second the bench on the synthesized netlist
+(``build/synth/bti.v``, current with the RTL) and on the final netlist, each from three
+random starts and from all ones, and the third the mutant check::
 
-    signoff run signoff/bti.toml --only design,bench,mutants --out build/bench_mutants -j 2
-    signoff run signoff/bti.toml --only gatesim --out build/bench_gatesim -j 2
+    signoff run signoff/bti.toml --only design,bench --out build/bench2_bench -j 4
+    signoff run signoff/bti.toml --only gatesim --out build/bench2_gatesim -j 4
+    signoff run signoff/bti.toml --only mutants --out build/bench2_mutants -j 4
+
+The final netlist is the one that the sign-off command builds from
+``build/flow/final/bti.def``. Its SHA-256 began with 15702e68 and did not change during
+the gate-level run.
 
 .. list-table::
    :header-rows: 1
@@ -290,27 +304,31 @@ netlist, each from three random starts and from all ones::
      - Time
    * - Structure (``design``)
      - Pass, 14 of 14 items
-     - 31 s
+     - 29 s
    * - Bench on the RTL
      - All twelve runs pass, figures as above
-     - 2.4 s of simulation, 191 s with the build
-   * - Mutants
-     - 27 of 30 caught (90 %), 20 of 20 in control logic (100 %)
-     - 699 s
+     - 2.6 s of simulation, 42 s with the build
    * - Synthesized netlist
      - All twelve runs pass from each of the four starts (48 of 48)
-     - About 29 s of simulation per start
+     - 20 to 24 s of simulation per start
    * - Final netlist
-     - Every run fails from every start (0 of 48)
-     - About 10 s of simulation per start, each run stopping at 20 errors
+     - All twelve runs pass from each of the four starts (48 of 48)
+     - 65 to 70 s of simulation per start
+   * - Mutants
+     - 27 of 30 caught (90 %), 20 of 20 in control logic (100 %)
+     - 405 s
 
-Coverage was not run again. Before this change the runs reached every line and every
-branch of the RTL, and the change only adds to what they drive.
+On the RTL, and on the synthesized netlist from every start, each run prints the same
+lines as with the pins written from the class, cycle for cycle, so the change moves no
+input. From the all-ones start the runs on the final netlist print the same lines as on
+the RTL. From a random start the drop counts can differ, because the unit may offer reads
+and requests before its reset has acted (see below). Coverage was not run again, because
+the RTL runs are unchanged.
 
 Gate-level runs from a random start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before the change, 20 of the 48 runs on the synthesized netlist failed, ten runs each from
+An earlier bench failed 20 of the 48 runs on the synthesized netlist, ten runs each from
 the first and the second random start, with ``local memory answered reads it never
 accepted``. From such a start the unit can offer a local read (``lrd_req_valid`` high) in
 the first cycles of the power-up reset, before its reset has acted, which the
@@ -320,23 +338,42 @@ rose, and the unit dropped the answer as it should. The bench counted reads only
 answer without a read. The power-up reset now ends through the same step as every other
 core reset, which starts a new epoch, and such answers count as stale. The checks that
 the outputs are low from the seventh cycle of a reset, and that nothing is accepted
-behind a port in reset, are unchanged. The phase of ``ring_clk`` is now set in the block
-that drives it, so that it no longer depends on the order in which initial blocks run.
+behind a port in reset, are unchanged. The phase of ``ring_clk`` is set in the block
+that drives it, so that it does not depend on the order in which initial blocks run.
 
-On the final netlist every run fails from its first step, from every start. Each
-dispatched word holds the entry that follows its table index, and the last term of a step
-holds an entry that was never loaded, so the table reads one entry late. In that
-simulation the table macros and the ungated flip-flops are clocked from the ``clk`` pin
-itself, as in the synthesized netlist, so a race through clock buffers is not the cause.
-The record Gate simulation of the final netlist traces it to the simulator, which
-evaluates the gate in front of the term table's load-valid register one edge late when
-the bench writes ``tload_valid`` from a class method, and proposes driving the unit's
-inputs from a module-scope process. That change has not been made or run here.
+Final netlist
+~~~~~~~~~~~~~
+
+With the pins written from class methods, every run failed on the final netlist from its
+first step, from every start. Each dispatched word held the entry that follows its table
+index, because each entry was written with the data of the next load. The record Gate simulation of the final
+netlist traces this to the simulator. It evaluates the logic that computes gated clocks
+in a pass of its own, and in the scan-stitched netlist nearly all logic falls in that
+pass. A pin written from a class method does not wake that logic, so the gate
+``tload_valid & ~reset`` in front of the load-valid register is evaluated one edge late.
+The design is not at fault, and the bench now writes every pin from module scope as
+described in Running the bench.
+
+.. list-table:: Same synthesized and final netlists, four starts each
+   :header-rows: 1
+
+   * - Testbench
+     - Synthesized netlist
+     - Final netlist
+   * - Pins written from class methods
+     - 48 of 48 runs pass
+     - 0 of 48 runs pass
+   * - Pins written by module-scope processes
+     - 48 of 48 runs pass
+     - 48 of 48 runs pass
+
+The first row was run from the previous revision of the bench (4c73ddd), with the same
+command and the same netlists.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The ``conflicts`` run now catches two mutants of the tracker's waiter count that no run
+The ``conflicts`` run catches two mutants of the tracker's waiter count that no run
 reached before: bit 4 of the decrement stuck at 0 and the waiter select of entry 18
 inverted. Both are confined to one entry (38 and 18), so whether a run reaches them
 depends on which entries the tracker allocates, which the specification leaves free.

@@ -149,6 +149,30 @@ module bti_tb;
   bti_handshake_check #(.WIDTH(512), .NAME("dispatch")) dispatch_check (
     .clk(clk), .active(rst_n), .valid(dispatch_valid), .ready(dispatch_ready), .data(dispatch_data));
 
+  // Drive the resets and the term-load port
+  // The class sets these variables and triggers the pin's event, and the processes below
+  // copy them to the pins in the same time step. No class method writes a unit input,
+  // because the simulator does not re-evaluate its clock-gate logic after such a write,
+  // and in the final netlist that logic includes the gate in front of the load register.
+  logic rst_n_level;
+  logic ring_rst_n_level;
+  logic tload_valid_level;
+  logic [127:0] tload_data_level;
+  event rst_n_drive;
+  event ring_rst_n_drive;
+  event tload_drive;
+
+  always @(rst_n_drive)
+    rst_n = rst_n_level;
+
+  always @(ring_rst_n_drive)
+    ring_rst_n = ring_rst_n_level;
+
+  always @(tload_drive) begin
+    tload_valid = tload_valid_level;
+    tload_data = tload_data_level;
+  end
+
   // Run state
   string test_name;
   int unsigned seed;
@@ -496,6 +520,23 @@ module bti_tb;
   // once instead of expanding it at every call.
   class Harness;
 
+    // Set the pins through the module's processes
+    static function void drive_rst_n(input logic level);
+      rst_n_level = level;
+      -> rst_n_drive;
+    endfunction
+
+    static function void drive_ring_rst_n(input logic level);
+      ring_rst_n_level = level;
+      -> ring_rst_n_drive;
+    endfunction
+
+    static function void drive_tload(input logic valid, input logic [127:0] data);
+      tload_valid_level = valid;
+      tload_data_level = data;
+      -> tload_drive;
+    endfunction
+
     // Build terms
     static function logic [19:0] new_local_atom();
       local_counter = local_counter + 1;
@@ -585,11 +626,10 @@ module bti_tb;
       @(negedge clk);
       for (int i = 0; i < count; i++) begin
         if (tload_noise && below(4) == 0) begin
-          tload_valid = 0;
+          drive_tload(0, tload_data_level);
           repeat (1 + below(3)) @(negedge clk);
         end
-        tload_valid = 1;
-        tload_data = stage[i];
+        drive_tload(1, stage[i]);
         target = loads_seen + 1;
         waited = 0;
         while (loads_seen < target) begin
@@ -597,20 +637,17 @@ module bti_tb;
           waited++;
           if (waited > 2000) begin
             error($sformatf("term load %0d not accepted within 2000 cycles", i));
-            tload_valid = 0;
+            drive_tload(0, tload_data_level);
             return;
           end
           if (loads_seen < target && tload_noise && below(8) == 0) begin
-            tload_valid = 0;
-            tload_data = {random32(), random32(), random32(), random32()};
+            drive_tload(0, {random32(), random32(), random32(), random32()});
             @(negedge clk);
-            tload_valid = 1;
-            tload_data = stage[i];
+            drive_tload(1, stage[i]);
           end
         end
       end
-      tload_valid = 0;
-      tload_data = {random32(), random32(), random32(), random32()};
+      drive_tload(0, {random32(), random32(), random32(), random32()});
       if (load_pointer != start + count)
         error($sformatf("load pointer at %0d after loading %0d entries from %0d", load_pointer, count, start));
     endtask
@@ -891,7 +928,7 @@ module bti_tb;
     // Pulse the core reset
     static task assert_core_reset();
       @(negedge clk);
-      rst_n = 0;
+      drive_rst_n(0);
       core_fall_time = $realtime;
     endtask
 
@@ -899,7 +936,7 @@ module bti_tb;
     // reads and requests that the unit took before its reset acted, and those count as stale
     static task release_core_reset();
       @(negedge clk);
-      rst_n = 1;
+      drive_rst_n(1);
       core_rise_time = $realtime;
       memory.epoch = memory.epoch + 1;
       network.epoch = network.epoch + 1;
@@ -921,9 +958,9 @@ module bti_tb;
 
     static task ring_reset(input int unsigned low);
       @(negedge ring_clk);
-      ring_rst_n = 0;
+      drive_ring_rst_n(0);
       repeat (low) @(negedge ring_clk);
-      ring_rst_n = 1;
+      drive_ring_rst_n(1);
       posted_writes = 0;
       $display("  ring reset for %0d ring cycles at cycle %0d", low, cycle);
     endtask
@@ -956,10 +993,10 @@ module bti_tb;
     // Bring the unit up from power-on
     static task power_up();
       logic [31:0] value;
-      rst_n = 0;
-      ring_rst_n = 0;
+      drive_rst_n(0);
+      drive_ring_rst_n(0);
       repeat (6) @(negedge ring_clk);
-      ring_rst_n = 1;
+      drive_ring_rst_n(1);
       repeat (19) @(negedge clk);
       release_core_reset();
       wait_ring_cycles(2);
@@ -1179,10 +1216,9 @@ module bti_tb;
         stage[i] = i < 16 ? build_term(below(4), 4, 0, 0, 0, 1) : random_term(20'h0_0100, 300, 20);
       load_table(TABLE_ENTRIES);
       @(negedge clk);
-      tload_valid = 1;
-      tload_data = {random32(), random32(), random32(), random32()};
+      drive_tload(1, {random32(), random32(), random32(), random32()});
       repeat (300) @(negedge clk);
-      tload_valid = 0;
+      drive_tload(0, tload_data_level);
       $display("  table full, an extra entry was refused");
 
       // Hold each part of the drain in turn
@@ -1252,12 +1288,11 @@ module bti_tb;
           int unsigned target;
           repeat (CORE_RESET_SETTLE + 2) @(negedge clk);
           stage[0] = build_term(TYPE_DIHEDRAL, 2, 20'h0_1001, 20'h0_1002, 0, 1);
-          tload_valid = 1;
-          tload_data = stage[0];
+          drive_tload(1, stage[0]);
           target = loads_seen + 1;
           while (loads_seen < target)
             @(negedge clk);
-          tload_valid = 0;
+          drive_tload(0, tload_data_level);
           if (last_load_cycle != tload_ready_rise)
             error("first term load after core reset was not taken in its first ready cycle");
         end
@@ -1862,6 +1897,10 @@ module bti_tb;
       tag_atom[i] = '0;
       tag_stamp[i] = '0;
     end
+    tload_valid_level = 0;
+    tload_data_level = '0;
+    rst_n_level = 0;
+    ring_rst_n_level = 0;
     tload_valid = 0;
     tload_data = '0;
     scan_en = 0;
