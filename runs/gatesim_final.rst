@@ -73,3 +73,48 @@ Both testbenches were taken from the committed tree. The copy on the pins was tr
 in the scratch copy under ``build/gs_debug/tb_fix``, and the repository testbench is
 unchanged. It was not run on the synthesized netlist, from seeds 2 and 3, or under the
 sign-off command.
+
+Outcome
+-------
+
+The testbench now writes every unit input from module scope. The class methods set a
+bench variable for ``rst_n``, ``ring_rst_n`` or the term-load port and trigger that pin's
+event, and an always block copies the variable to the pin in the same time step. The pins
+change at the same instants as before, rather than a quarter period later as in the
+scratch copy. Every run on the RTL, and on the synthesized netlist from every start,
+prints the same lines as before, cycle for cycle.
+
+Both testbenches were run under the sign-off command on the same netlists: the
+synthesized netlist and the final netlist built from the current
+``build/flow/final/bti.def`` (SHA-256 beginning 15702e68), which is a later layout than
+the one traced above and did not change during the runs::
+
+    signoff run signoff/bti.toml --only gatesim --out build/bench2_gatesim -j 4
+
+The previous revision of the testbench (4c73ddd) was run with the same command from a
+copy of that revision, into ``build/bench2/head_gatesim``.
+
+.. list-table:: Runs passed, twelve runs from seeds 1 to 3 and from all ones
+   :header-rows: 1
+
+   * - Testbench
+     - Synthesized netlist
+     - Final netlist
+   * - Pins written from class methods (4c73ddd)
+     - 48 of 48
+     - 0 of 48
+   * - Pins written by module-scope processes
+     - 48 of 48
+     - 48 of 48
+
+Before the change, the ``resident`` run from all ones failed as in the trace, with the
+first wrong word at cycle 1216:
+
+.. code-block:: text
+
+   ERROR: term 7 dispatch word differs (got/want): x0=697205c3/d336588d ... (cycle 1216, 1353000)
+
+With the change, the runs on the final netlist from the all-ones start print the same
+lines as on the RTL. The bench on the RTL and the mutant check were run again with the
+change and give the same results as before: twelve of twelve runs pass, and 27 of 30
+mutants are caught, 20 of 20 in control logic, with the same three survivors. The design and the layout flow were not changed.
