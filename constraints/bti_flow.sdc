@@ -14,3 +14,9 @@ source $func_sdc
 # their path from clk stays under the 1 ns crossing bound. A copy on ring_clk would count the
 # ring tree's latency into that bound.
 unset_case_analysis [get_ports scan_en]
+
+# Give scan_en a hold-only copy on ring_clk, from the ring registers' mean arrival as in scan
+# shift. The hold cut between the clocks hides its path to the ring station's SE pins, which
+# scan shift times, so hold repair would leave it short. Without -max the copy adds no setup
+# path and nothing to the crossing bound.
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]

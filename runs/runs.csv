@@ -17,3 +17,4 @@ layout_scaled_cap,2026-12-21,final scaled capacitance,88.1,0.0,10.3,0,0,10053.2,
 layout_ir_wide_m9,2026-12-21,final,,,,0,8,,
 layout_grid_ir_first,2026-12-21,final,72.1,0.0,8.4,0,0,10101.6,58367
 layout_grid_ir,2026-12-21,final,61.6,0.0,6.9,0,0,10021.8,57509
+layout_shift_hold,2026-12-21,final,73.7,0.0,6.8,0,0,10015.6,57559
