@@ -42,7 +42,7 @@ Results
 -------
 
 ``signoff run signoff/bti.toml --only slack,clocks,electrical,routing,drc --out
-build/signoff_hold -j 8`` on the rebuilt layout:
+build/signoff_hold -j 8`` on the rebuilt layout (27 minutes):
 
 .. code-block:: text
 
@@ -50,6 +50,7 @@ build/signoff_hold -j 8`` on the rebuilt layout:
    PASS  slack        36 of 36 items passed, 454 s
    PASS  routing      6 of 6 items passed, 655 s
    PASS  drc          3 of 3 items passed, 925 s
+   PASS  clocks       16 of 16 items passed, 1638 s
 
 DRC found no marker beyond the 92,651 of the classes that stock blocks show (68 of 338
 windows).
