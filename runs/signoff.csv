@@ -1,0 +1,18 @@
+name,figure,value
+bti,bench_remote_miss_interval,10.93
+bti,bench_remote_miss_interval_shared,11.33
+bti,bench_resident_dihedral_interval,4
+bti,bench_resident_dispatch_latency,10
+bti,cell_area_um2,10015.6
+bti,core_area_um2,30583
+bti,die_area_um2,31390.2
+bti,excepted_endpoints,386
+bti,exceptions,13
+bti,hold_slack_ns,0.004231
+bti,max_delays_ns,1
+bti,period_ns,1.111
+bti,power_mw,56.1148
+bti,setup_slack_ns,0.092557
+bti,synth_cells,47487
+bti,timed_endpoints,78884
+bti,wire_length_um,495100
