@@ -9,37 +9,48 @@ SRAM macros.
 
 <img src="doc/images/layout.png" alt="Routed layout" width="480">
 
-The block is **not signed off**. The list of open items is below and in `signoff/pending`.
+The block is **not signed off**. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the full sign-off run `layout_signoff_full` (runs/layout_signoff_full.rst)
-unless the row names another run. Paths into and out of the SRAM macros rest on their
-typical-only timing views, so slack figures are estimates.
+Figures are from the final sign-off run (runs/layout_signoff_final.rst, `signoff run
+signoff/bti.toml --record`) unless the row names another run. Paths into and out of the
+SRAM macros rest on their typical-only timing views, so slack figures are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.111 ns (900 MHz) | setup slack +107 ps func SS, hold slack +0.7 ps (shift SS) | layout_signoff_full |
-| Ring clock and scan shift | 10 ns | setup slack +359 ps shift SS | layout_signoff_full |
-| Placed cells | about 50,000 (ceiling 100,000) | 57,833 placed, 47,487 synthesized | layout_signoff_full |
-| SLVT share | at most 28% of cells | 1.6% (synthesis) | synth_first |
-| Outline | 2:1, 50% starting utilization | 250.56 x 125.28 um die, 51.3% | layout_signoff_full |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | layout_signoff_full |
-| Static IR drop | 2% per rail | not measured (needs the workload on the final netlist) | layout_signoff_full |
-| Resident dihedral interval | at most 4 cycles | 4 | bench on RTL |
-| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | bench on RTL |
-| Remote-miss interval, 400-cycle round trip | 405 / 48 = 8.4 cycles estimated | 10.93 (11.33 with shared atoms) | bench on RTL |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | layout_signoff_full |
-| Coverage | 90% lines and branches | 100% and 100% | layout_signoff_full |
-| Mutants | 85% and 70% | 86.7% and 100% | layout_signoff_full |
+| Core clock, setup | 1.111 ns (900 MHz), 3% uncertainty, 5% OCV | +92.6 ps func SS | layout_signoff_final |
+| Hold, every mode and corner | 8 ps uncertainty | +6.7 ps func FF, +4.2 ps shift SS | layout_signoff_final |
+| Ring clock and scan shift | 10 ns | +358 ps shift SS | layout_signoff_final |
+| Kit update's wire capacitance | 40 ps setup margin kept | +88.1 ps at SS | layout_scaled_cap |
+| Placed cells | about 50,000 (ceiling 100,000) | 57,559 placed, 47,487 synthesized | layout_signoff_final |
+| SLVT share | at most 28% of cells | 3.6% of the routed netlist | cell report of the final netlist |
+| Outline | 2:1, 50% starting utilization | 250.56 x 125.28 um die, 51.1% | layout_signoff_final |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | layout_signoff_final |
+| Static IR drop | 2% per rail | **3.9% VDD, 4.7% VSS** at the queue macros (cells under 1%) | layout_signoff_final |
+| Resident dihedral interval | at most 4 cycles | 4 | bench, run resident |
+| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | bench, run resident |
+| Remote-miss interval, 400-cycle round trip | 8.4 cycles estimated at 48 entries | **10.93** (11.33 with shared atoms) | bench, run workload |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | layout_signoff_final |
+| Coverage | 90% of lines and branches | 100% and 100% | layout_signoff_final |
+| Mutants | 85% overall, 70% in control | 90% and 100% | layout_signoff_final |
+| Gate-level bench | synthesized and final netlist | 24 of 24 | layout_signoff_final |
+| Power at the workload | | 56.1 mW | layout_signoff_final |
 
-## Open items
+## Status
 
-- The bench fails on the final routed netlist in the gate-level simulation, which also
-  stops the power and IR-drop checks that run the workload on it.
+The RTL is frozen (see the specification, RTL freeze). Every sign-off check of the frozen
+block passes except the static IR drop. Open items:
+
+- The drop reaches 3.9% and 4.7% at the two `fakeregfile_32x46` queue macros, while the
+  flow's own analysis of the same grid gives 0.9% and 1.2%. The macros' connection to the
+  grid is the suspect and is not yet fixed (`signoff/pending`).
 - The sustained remote-miss interval is 10.93 cycles at 48 tracker entries, against the
   8.4 that the specification estimates, because fills and parked-term releases hold the
   cache tag port in bursts.
+- The ECO level `bti_eco` for the kit update is not built yet. Its limits are in
+  `signoff/bti_eco.limits.toml`.
+- Hold in scan shift at the slow corner passes by 4.2 ps only.
 
 ## Using the repository
 
