@@ -51,6 +51,9 @@ block passes except the static IR drop. Open items:
 - The ECO level `bti_eco` for the kit update is not built yet. Its limits are in
   `signoff/bti_eco.limits.toml`.
 - Hold in scan shift at the slow corner passes by 4.2 ps only.
+- The hand-off views (LEF, Liberty and SPEF written for integration) have no make target
+  yet. The GDS, the final DEF and netlist and the constraints are in `build/flow` and
+  `constraints/`.
 
 ## Using the repository
 
@@ -64,7 +67,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make ci` | The test command: own checks, bench and mutants, the flow through placement, early sign-off, equivalence, floorplan and scan checks |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
 `build/` is where everything is written. Make it a link to a folder outside the checkout
