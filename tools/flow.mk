@@ -205,15 +205,16 @@ flow-check: flow-def
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DEF=$(FLOW_WORK)/bti_placed.def CHECK_CONFIG=$(CURDIR)/flow/config.mk
 
-# The same check on a bad placement kept in tests/cases: it must run to
+# The same check on a bad placement written by tests/cases: it must run to
 # the end and fail in each of these sections
 FLOW_BAD_SECTIONS = outline utilization macros pins layers scan settings
 flow-check-fail:
 	@mkdir -p $(FLOW_WORK)
 	@rm -f $(FLOW_LOGS)/check_floorplan_bad.log
+	python3 tests/cases/floorplan_bad.py $(FLOW_WORK)/floorplan_bad.def
 	-$(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	  CHECK_DEF=$(CURDIR)/tests/cases/floorplan_bad.def \
+	  CHECK_DEF=$(FLOW_WORK)/floorplan_bad.def \
 	  CHECK_CONFIG=$(CURDIR)/tests/cases/floorplan_bad.mk
 	@log=$(FLOW_LOGS)/check_floorplan_bad.log; missing=""; \
 	for section in $(FLOW_BAD_SECTIONS); do \
