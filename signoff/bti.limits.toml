@@ -127,3 +127,12 @@ max = 4.0
 [[goal]]
 figure = "bench_max_resident_dispatch_latency"
 max = 10.0
+
+# outline at 50% starting utilization: synthesized standard cells with their
+# scan flip-flops (8,861 um2 at 48 tracker entries) and the nine macros
+# (5,495 um2) fill half of the core, 28,713 um2; with a 1.08 um margin
+# round the core, a 2:1 die is 243.0 x 121.5 um, 29,525 um2, and the bar
+# leaves room for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 29600.0
