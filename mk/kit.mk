@@ -1,0 +1,13 @@
+# Kit update: banned cells with their replacements, and the scaled wire capacitance
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+KIT_UPDATE_DIR ?= build/kit_update
+KIT_UPDATE_ARGS = --liberty $(KIT_PLATFORM)/lib/NLDM --corner SS \
+  --rules $(KIT_PLATFORM)/rcx_patterns.rules --layer-rc $(KIT_PLATFORM)/setRC.tcl \
+  --upper-layer-rc flow/upper_layer_rc.tcl
+
+.PHONY: kit-update
+
+kit-update:
+	python3 scripts/kit_update.py $(KIT_UPDATE_ARGS) --out $(KIT_UPDATE_DIR)
