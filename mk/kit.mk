@@ -7,7 +7,14 @@ KIT_UPDATE_ARGS = --liberty $(KIT_PLATFORM)/lib/NLDM --corner SS \
   --rules $(KIT_PLATFORM)/rcx_patterns.rules --layer-rc $(KIT_PLATFORM)/setRC.tcl \
   --upper-layer-rc flow/upper_layer_rc.tcl
 
-.PHONY: kit-update
+.PHONY: kit-update kit-update-doc kit-update-doc-check
 
 kit-update:
 	python3 scripts/kit_update.py $(KIT_UPDATE_ARGS) --out $(KIT_UPDATE_DIR)
+
+# Banned list of the specification
+kit-update-doc:
+	python3 scripts/kit_update.py $(KIT_UPDATE_ARGS) --doc doc/specification.rst --write-doc
+
+kit-update-doc-check:
+	python3 scripts/kit_update.py $(KIT_UPDATE_ARGS) --doc doc/specification.rst --check-doc
