@@ -137,17 +137,17 @@ flow-clocks: flow-final
 	done
 
 # Routed timing with the kit's wire capacitance and with the kit update's
-# (1.10 on M2 to M5, 1.06 on M6 and M7), in the functional mode
-FLOW_SCALED_RULES = $(FLOW_WORK)/objects/rcx_patterns_scaled.rules
-$(FLOW_SCALED_RULES): scripts/scale_rcx_rules.py
-	@mkdir -p $(dir $@)
-	python3 scripts/scale_rcx_rules.py $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $@
+# (1.10 on M2 to M5, 1.06 on M6 and M7), in the functional mode; the scaled
+# rules and layer estimates are those that make kit-update writes
+FLOW_SCALED_RULES = $(CURDIR)/$(KIT_UPDATE_DIR)/rcx_patterns_scaled.rules
+FLOW_SCALED_LAYER_RC = $(CURDIR)/$(KIT_UPDATE_DIR)/layer_rc_scaled.tcl
 
-flow-scaled-timing: flow-final $(FLOW_SCALED_RULES)
+flow-scaled-timing: flow-final kit-update
 	@for label in kit scaled; do \
 	  rules=$$( [ $$label = kit ] && echo $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules || echo $(FLOW_SCALED_RULES) ); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scaled_cap_timing.tcl RUN_LOG_NAME_STEM=timing_$$label \
-	    SCALED_LABEL=$$label SCALED_RULES=$$rules SCALED_SDC=$(CURDIR)/constraints/bti_func.sdc \
+	    SCALED_LABEL=$$label SCALED_RULES=$$rules SCALED_LAYER_RC=$(FLOW_SCALED_LAYER_RC) \
+	    SCALED_SDC=$(CURDIR)/constraints/bti_func.sdc \
 	    SCALED_REPORT=$(FLOW_REPORTS)/timing_$$label.txt > /dev/null || exit 1; \
 	  sed -n '1,4p' $(FLOW_REPORTS)/timing_$$label.txt; \
 	done
