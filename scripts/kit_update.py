@@ -686,13 +686,13 @@ def scaled_layer_rc(kit_path, upper_path):
             raise KitError(f"{layer} has no resistance in {kit_path} or {upper_path}")
         factor = CAPACITANCE_FACTORS.get(int(layer[1:]), 1.0)
         if "capacitance" in source:
-            lines.append(f"set_layer_rc -layer {layer} -resistance {source['resistance']:.6g} "
-                         f"-capacitance {source['capacitance'] * factor:.6g}")
+            lines.append(f"set_layer_rc -layer {layer} -resistance {source['resistance']:.10g} "
+                         f"-capacitance {source['capacitance'] * factor:.10g}")
         elif factor != 1.0:
             raise KitError(f"{layer} has no capacitance estimate in {kit_path} to scale")
         else:
             # Supply layers: the kit gives no capacitance and no signal uses them
-            lines.append(f"set_layer_rc -layer {layer} -resistance {source['resistance']:.6g}")
+            lines.append(f"set_layer_rc -layer {layer} -resistance {source['resistance']:.10g}")
     return lines
 
 
