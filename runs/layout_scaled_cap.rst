@@ -27,7 +27,9 @@ The worst paths stay the tracker's service selection, 6.9 ps worse:
 
 The design review feared 35 to 40 ps on the compare-cycle path. No endpoint falls under
 40 ps after scaling at either corner, so that path keeps more than 40 ps wherever it lies.
-The worst paths are deep logic with short wires, which lose little to wire capacitance. The scaled script was seen to fail on a file without capacitance tables.
+The worst paths are deep logic with short wires, which lose little to wire capacitance. The scaled script was seen to fail on a file without capacitance tables. The scaled rules are now
+written by ``make kit-update`` (``scripts/kit_update.py``), whose rules file is the same as
+this run's byte for byte, and whose layer estimates carry the same products.
 
 Not checked: the shift mode and the typical corner under the scaled capacitance, and the
 banned cells of the update, which are the ECO's.

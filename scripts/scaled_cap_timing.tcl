@@ -5,17 +5,9 @@ load_design 6_final.odb 6_final.sdc
 set label $::env(SCALED_LABEL)
 set report $::env(SCALED_REPORT)
 
-# Scale the estimate's layer capacitance as the update does
+# Read the update's layer estimates
 if { $label eq "scaled" } {
-  set factors {M2 1.10 M3 1.10 M4 1.10 M5 1.10 M6 1.06 M7 1.06}
-  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-  foreach line [split [read $rc_file] "\n"] {
-    if { [regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance] } {
-      set_layer_rc -layer $layer -resistance $resistance \
-        -capacitance [expr {$capacitance * [dict get $factors $layer]}]
-    }
-  }
-  close $rc_file
+  source $::env(SCALED_LAYER_RC)
 }
 
 # Extract, read the functional constraints against the built tree, then
