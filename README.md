@@ -67,6 +67,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make ci` | The test command: own checks, bench and mutants, the flow through placement, early sign-off, equivalence, floorplan and scan checks |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
+| `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
 | `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
