@@ -639,7 +639,7 @@ def scale_rules(lines, path):
         fields = line.split()
         if factor != 1.0 and len(fields) == 4 and not line.startswith(("DIST", "WIDTH", "END")):
             try:
-                distance, coupling, fringe, resistance = (float(field) for field in fields)
+                _, coupling, fringe, _ = (float(field) for field in fields)
             except ValueError:
                 raise KitError(f"{path}:{number}: cannot read the row '{line.strip()}'")
             out.append(f"{fields[0]} {coupling * factor:.6g} {fringe * factor:.6g} {fields[3]}\n")
@@ -785,6 +785,8 @@ def main():
     parser.add_argument("--check-doc", action="store_true", help="fail if the document's list differs")
     parser.add_argument("--write-doc", action="store_true", help="rewrite the document's list")
     args = parser.parse_args()
+    if bool(args.doc) != (args.check_doc or args.write_doc):
+        parser.error("--doc goes with --check-doc or --write-doc")
 
     try:
         # Scale the wire capacitance
