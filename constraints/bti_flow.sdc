@@ -15,8 +15,20 @@ source $func_sdc
 # ring tree's latency into that bound.
 unset_case_analysis [get_ports scan_en]
 
-# Give scan_en a hold-only copy on ring_clk, from the ring registers' mean arrival as in scan
-# shift. The hold cut between the clocks hides its path to the ring station's SE pins, which
-# scan shift times, so hold repair would leave it short. Without -max the copy adds no setup
-# path and nothing to the crossing bound.
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
+# Give scan_en a hold-only copy on ring_clk. The hold cut between the clocks hides its path to the
+# ring station's SE pins, which scan shift times from both clocks' mean arrivals. The copy starts at
+# the earlier of the two at every corner, so the repair covers the clk copy too and its margin does
+# not depend on where the ring tree's delay buffers stop. Without -max it adds no setup path and
+# nothing to the crossing bound.
+proc scan_en_ring_lead {} {
+    set lead 0.0
+    foreach corner $::env(CORNERS) {
+        set core_mean [mean_clock_arrival clk $corner]
+        set ring_mean [mean_clock_arrival ring_clk $corner]
+        set lead [expr {min($lead, $core_mean - $ring_mean)}]
+    }
+    return $lead
+}
+set scan_en_lead [scan_en_ring_lead]
+puts "scan_en ring copy starts [format %.1f $scan_en_lead] ps from the ring registers' mean arrival"
+set_input_delay {*}[at_mean_arrival ring_clk] -min $scan_en_lead -add_delay [get_ports scan_en]
