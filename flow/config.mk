@@ -22,9 +22,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: 2:1 die from the first synthesis, scan swap, pins
-export DIE_AREA           ?= 0 0 250.56 125.28
-export CORE_AREA          ?= 1.08 1.08 249.48 124.20
+# Floorplan: 2:1 die at half utilization, scan swap, pins
+export DIE_AREA           ?= 0 0 243.00 121.50
+export CORE_AREA          ?= 1.08 1.08 241.92 120.42
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H         = M4
@@ -39,6 +39,7 @@ export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export BTI_MACRO_CHANNEL    = 8.64
+export BTI_QUEUE_RISE      ?= 13.77
 
 # Taps and power grid
 export TAPCELL_TCL  = $(FLOW_DIR)/tapcell.tcl

@@ -83,12 +83,14 @@ foreach name [lsort -decreasing -dictionary [macros_of fakeram_256x128]] {
   set x [expr {$x - $channel - $table_w}]
 }
 
-# Parked-term queue, centre south: back to back, pins west and east
+# Parked-term queue, centre south: back to back, pins west and east. Rows
+# stay under the pair, so that the supply straps over it are fed from both ends.
 lassign [master_size fakeregfile_32x46] queue_w queue_h
 set queue_x [expr {$core_x0 + 0.42 * ($core_x1 - $core_x0) - $queue_w - $halo / 2.0}]
+set queue_y [expr {$core_y0 + $::env(BTI_QUEUE_RISE)}]
 set orientation R0
 foreach name [macros_of fakeregfile_32x46] {
-  put_macro $name $queue_x $core_y0 $orientation
+  put_macro $name $queue_x $queue_y $orientation
   set queue_x [expr {$queue_x + $queue_w + $halo}]
   set orientation MY
 }

@@ -34,7 +34,11 @@ add_pdn_stripe -grid mesh -layer M8 -width 0.2 -followpins
 
 # Macros: M4 supply bars straight up to the M9 straps, in stacks as narrow
 # as the rails' so that the patches the grid builder adds on M5 and M6 stay
-# short. The single V5 cut of every stack limits it anyway.
-define_pdn_grid -macro -name macros -cells {fakeram.* fakeregfile.*} \
-  -voltage_domains CORE -halo {0 0}
+# short over the memories that signals cross.
+define_pdn_grid -macro -name macros -cells {fakeram.*} -voltage_domains CORE -halo {0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 3
+
+# The queue register files draw about 5 mW each from their clock alone, on
+# 6 um of width. Give their stacks the strap's full width.
+define_pdn_grid -macro -name queue -cells {fakeregfile.*} -voltage_domains CORE -halo {0 0}
+add_pdn_connect -grid queue -layers {M4 M9} -cut_pitch 0.114
