@@ -62,11 +62,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="final DEF")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--toml", metavar="FILE",
+                        help="replace the source lists under [power] in this sign-off configuration")
     parser.add_argument("--vsrc", metavar="FOLDER",
                         help="also write NET.vsrc there: each bump as one source of the pad's size")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
+    lists = []
     all_sites = bump_sites(args.die[0], args.die[1])
     for net in ("VDD", "VSS"):
         if net not in straps:
@@ -87,10 +90,33 @@ def main():
                 for bump_x, bump_y in sites:
                     vsrc.write(f"{bump_x:.3f}, {bump_y:.3f}, {PAD:.1f}, {volts}\n")
         print(f"# {net}: {len(sites)} bumps, {len(points)} feed points", file=sys.stderr)
-        print(f"sources.{net} = [")
-        for point in points:
-            print(f"  {point},")
-        print("]")
+        lists.append(f"sources.{net} = [\n" + "".join(f"  {point},\n" for point in points) + "]\n")
+    if args.toml:
+        replace_sources(args.toml, lists)
+    else:
+        sys.stdout.write("".join(lists))
+
+
+def replace_sources(path, lists):
+    """Swap the source lists that follow [power] for new ones."""
+    with open(path) as source:
+        lines = source.readlines()
+    try:
+        start = lines.index("[power]\n") + 1
+    except ValueError:
+        sys.exit(f"power_sources: FAIL: {path} has no [power] table")
+    end = start
+    for net in ("VDD", "VSS"):
+        if not lines[end].startswith(f"sources.{net} = ["):
+            sys.exit(f"power_sources: FAIL: {path} line {end + 1} is not the start of sources.{net}")
+        while lines[end] != "]\n":
+            end += 1
+            if end == len(lines):
+                sys.exit(f"power_sources: FAIL: sources.{net} in {path} never ends")
+        end += 1
+    with open(path, "w") as target:
+        target.writelines(lines[:start] + lists + lines[end:])
+    print(f"power_sources: rewrote the sources under [power] in {path}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -49,809 +49,812 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # written by scripts/power_sources.py from the final DEF
 [power]
 sources.VDD = [
-  ["M9", 18.420, 6.640],
-  ["M9", 18.420, 12.640],
-  ["M9", 18.420, 18.640],
-  ["M9", 15.420, 6.640],
-  ["M9", 15.420, 12.640],
-  ["M9", 15.420, 18.640],
-  ["M9", 12.420, 6.640],
-  ["M9", 12.420, 12.640],
-  ["M9", 12.420, 18.640],
-  ["M9", 9.420, 6.640],
-  ["M9", 9.420, 12.640],
-  ["M9", 9.420, 18.640],
-  ["M9", 6.420, 6.640],
-  ["M9", 6.420, 12.640],
-  ["M9", 6.420, 18.640],
-  ["M9", 69.420, 6.640],
-  ["M9", 69.420, 12.640],
-  ["M9", 69.420, 18.640],
-  ["M9", 66.420, 6.640],
-  ["M9", 66.420, 12.640],
-  ["M9", 66.420, 18.640],
-  ["M9", 63.420, 6.640],
-  ["M9", 63.420, 12.640],
-  ["M9", 63.420, 18.640],
-  ["M9", 60.420, 6.640],
-  ["M9", 60.420, 12.640],
-  ["M9", 60.420, 18.640],
-  ["M9", 57.420, 6.640],
-  ["M9", 57.420, 12.640],
-  ["M9", 57.420, 18.640],
-  ["M9", 120.420, 6.640],
-  ["M9", 120.420, 12.640],
-  ["M9", 120.420, 18.640],
-  ["M9", 117.420, 6.640],
-  ["M9", 117.420, 12.640],
-  ["M9", 117.420, 18.640],
-  ["M9", 114.420, 6.640],
-  ["M9", 114.420, 12.640],
-  ["M9", 114.420, 18.640],
-  ["M9", 111.420, 6.640],
-  ["M9", 111.420, 12.640],
-  ["M9", 111.420, 18.640],
-  ["M9", 108.420, 6.640],
-  ["M9", 108.420, 12.640],
-  ["M9", 108.420, 18.640],
-  ["M9", 105.420, 6.640],
-  ["M9", 105.420, 12.640],
-  ["M9", 105.420, 18.640],
-  ["M9", 168.420, 6.640],
-  ["M9", 168.420, 12.640],
-  ["M9", 168.420, 18.640],
-  ["M9", 165.420, 6.640],
-  ["M9", 165.420, 12.640],
-  ["M9", 165.420, 18.640],
-  ["M9", 162.420, 6.640],
-  ["M9", 162.420, 12.640],
-  ["M9", 162.420, 18.640],
-  ["M9", 159.420, 6.640],
-  ["M9", 159.420, 12.640],
-  ["M9", 159.420, 18.640],
-  ["M9", 156.420, 6.640],
-  ["M9", 156.420, 12.640],
-  ["M9", 156.420, 18.640],
-  ["M9", 219.420, 6.640],
-  ["M9", 219.420, 12.640],
-  ["M9", 219.420, 18.640],
-  ["M9", 216.420, 6.640],
-  ["M9", 216.420, 12.640],
-  ["M9", 216.420, 18.640],
-  ["M9", 213.420, 6.640],
-  ["M9", 213.420, 12.640],
-  ["M9", 213.420, 18.640],
-  ["M9", 210.420, 6.640],
-  ["M9", 210.420, 12.640],
-  ["M9", 210.420, 18.640],
-  ["M9", 207.420, 6.640],
-  ["M9", 207.420, 12.640],
-  ["M9", 207.420, 18.640],
-  ["M9", 45.420, 31.640],
-  ["M9", 45.420, 37.640],
-  ["M9", 45.420, 43.640],
-  ["M9", 42.420, 31.640],
-  ["M9", 42.420, 37.640],
-  ["M9", 42.420, 43.640],
-  ["M9", 39.420, 31.640],
-  ["M9", 39.420, 37.640],
-  ["M9", 39.420, 43.640],
-  ["M9", 36.420, 31.640],
-  ["M9", 36.420, 37.640],
-  ["M9", 36.420, 43.640],
-  ["M9", 33.420, 31.640],
-  ["M9", 33.420, 37.640],
-  ["M9", 33.420, 43.640],
-  ["M9", 30.420, 31.640],
-  ["M9", 30.420, 37.640],
-  ["M9", 30.420, 43.640],
-  ["M9", 93.420, 31.640],
-  ["M9", 93.420, 37.640],
-  ["M9", 93.420, 43.640],
-  ["M9", 90.420, 31.640],
-  ["M9", 90.420, 37.640],
-  ["M9", 90.420, 43.640],
-  ["M9", 87.420, 31.640],
-  ["M9", 87.420, 37.640],
-  ["M9", 87.420, 43.640],
-  ["M9", 84.420, 31.640],
-  ["M9", 84.420, 37.640],
-  ["M9", 84.420, 43.640],
-  ["M9", 81.420, 31.640],
-  ["M9", 81.420, 37.640],
-  ["M9", 81.420, 43.640],
-  ["M9", 144.420, 31.640],
-  ["M9", 144.420, 37.640],
-  ["M9", 144.420, 43.640],
-  ["M9", 141.420, 31.640],
-  ["M9", 141.420, 37.640],
-  ["M9", 141.420, 43.640],
-  ["M9", 138.420, 31.640],
-  ["M9", 138.420, 37.640],
-  ["M9", 138.420, 43.640],
-  ["M9", 135.420, 31.640],
-  ["M9", 135.420, 37.640],
-  ["M9", 135.420, 43.640],
-  ["M9", 132.420, 31.640],
-  ["M9", 132.420, 37.640],
-  ["M9", 132.420, 43.640],
-  ["M9", 195.420, 31.640],
-  ["M9", 195.420, 37.640],
-  ["M9", 195.420, 43.640],
-  ["M9", 192.420, 31.640],
-  ["M9", 192.420, 37.640],
-  ["M9", 192.420, 43.640],
-  ["M9", 189.420, 31.640],
-  ["M9", 189.420, 37.640],
-  ["M9", 189.420, 43.640],
-  ["M9", 186.420, 31.640],
-  ["M9", 186.420, 37.640],
-  ["M9", 186.420, 43.640],
-  ["M9", 183.420, 31.640],
-  ["M9", 183.420, 37.640],
-  ["M9", 183.420, 43.640],
-  ["M9", 180.420, 31.640],
-  ["M9", 180.420, 37.640],
-  ["M9", 180.420, 43.640],
-  ["M9", 243.420, 31.640],
-  ["M9", 243.420, 37.640],
-  ["M9", 243.420, 43.640],
-  ["M9", 240.420, 31.640],
-  ["M9", 240.420, 37.640],
-  ["M9", 240.420, 43.640],
-  ["M9", 237.420, 31.640],
-  ["M9", 237.420, 37.640],
-  ["M9", 237.420, 43.640],
-  ["M9", 234.420, 31.640],
-  ["M9", 234.420, 37.640],
-  ["M9", 234.420, 43.640],
-  ["M9", 231.420, 31.640],
-  ["M9", 231.420, 37.640],
-  ["M9", 231.420, 43.640],
-  ["M9", 18.420, 56.640],
-  ["M9", 18.420, 62.640],
-  ["M9", 18.420, 68.640],
-  ["M9", 15.420, 56.640],
-  ["M9", 15.420, 62.640],
-  ["M9", 15.420, 68.640],
-  ["M9", 12.420, 56.640],
-  ["M9", 12.420, 62.640],
-  ["M9", 12.420, 68.640],
-  ["M9", 9.420, 56.640],
-  ["M9", 9.420, 62.640],
-  ["M9", 9.420, 68.640],
-  ["M9", 6.420, 56.640],
-  ["M9", 6.420, 62.640],
-  ["M9", 6.420, 68.640],
-  ["M9", 69.420, 56.640],
-  ["M9", 69.420, 62.640],
-  ["M9", 69.420, 68.640],
-  ["M9", 66.420, 56.640],
-  ["M9", 66.420, 62.640],
-  ["M9", 66.420, 68.640],
-  ["M9", 63.420, 56.640],
-  ["M9", 63.420, 62.640],
-  ["M9", 63.420, 68.640],
-  ["M9", 60.420, 56.640],
-  ["M9", 60.420, 62.640],
-  ["M9", 60.420, 68.640],
-  ["M9", 57.420, 56.640],
-  ["M9", 57.420, 62.640],
-  ["M9", 57.420, 68.640],
-  ["M9", 120.420, 56.640],
-  ["M9", 120.420, 62.640],
-  ["M9", 120.420, 68.640],
-  ["M9", 117.420, 56.640],
-  ["M9", 117.420, 62.640],
-  ["M9", 117.420, 68.640],
-  ["M9", 114.420, 56.640],
-  ["M9", 114.420, 62.640],
-  ["M9", 114.420, 68.640],
-  ["M9", 111.420, 56.640],
-  ["M9", 111.420, 62.640],
-  ["M9", 111.420, 68.640],
-  ["M9", 108.420, 56.640],
-  ["M9", 108.420, 62.640],
-  ["M9", 108.420, 68.640],
-  ["M9", 105.420, 56.640],
-  ["M9", 105.420, 62.640],
-  ["M9", 105.420, 68.640],
-  ["M9", 168.420, 56.640],
-  ["M9", 168.420, 62.640],
-  ["M9", 168.420, 68.640],
-  ["M9", 165.420, 56.640],
-  ["M9", 165.420, 62.640],
-  ["M9", 165.420, 68.640],
-  ["M9", 162.420, 56.640],
-  ["M9", 162.420, 62.640],
-  ["M9", 162.420, 68.640],
-  ["M9", 159.420, 56.640],
-  ["M9", 159.420, 62.640],
-  ["M9", 159.420, 68.640],
-  ["M9", 156.420, 56.640],
-  ["M9", 156.420, 62.640],
-  ["M9", 156.420, 68.640],
-  ["M9", 219.420, 56.640],
-  ["M9", 219.420, 62.640],
-  ["M9", 219.420, 68.640],
-  ["M9", 216.420, 56.640],
-  ["M9", 216.420, 62.640],
-  ["M9", 216.420, 68.640],
-  ["M9", 213.420, 56.640],
-  ["M9", 213.420, 62.640],
-  ["M9", 213.420, 68.640],
-  ["M9", 210.420, 56.640],
-  ["M9", 210.420, 62.640],
-  ["M9", 210.420, 68.640],
-  ["M9", 207.420, 56.640],
-  ["M9", 207.420, 62.640],
-  ["M9", 207.420, 68.640],
-  ["M9", 45.420, 81.640],
-  ["M9", 45.420, 87.640],
-  ["M9", 45.420, 93.640],
-  ["M9", 42.420, 81.640],
-  ["M9", 42.420, 87.640],
-  ["M9", 42.420, 93.640],
-  ["M9", 39.420, 81.640],
-  ["M9", 39.420, 87.640],
-  ["M9", 39.420, 93.640],
-  ["M9", 36.420, 81.640],
-  ["M9", 36.420, 87.640],
-  ["M9", 36.420, 93.640],
-  ["M9", 33.420, 81.640],
-  ["M9", 33.420, 87.640],
-  ["M9", 33.420, 93.640],
-  ["M9", 30.420, 81.640],
-  ["M9", 30.420, 87.640],
-  ["M9", 30.420, 93.640],
-  ["M9", 93.420, 81.640],
-  ["M9", 93.420, 87.640],
-  ["M9", 93.420, 93.640],
-  ["M9", 90.420, 81.640],
-  ["M9", 90.420, 87.640],
-  ["M9", 90.420, 93.640],
-  ["M9", 87.420, 81.640],
-  ["M9", 87.420, 87.640],
-  ["M9", 87.420, 93.640],
-  ["M9", 84.420, 81.640],
-  ["M9", 84.420, 87.640],
-  ["M9", 84.420, 93.640],
-  ["M9", 81.420, 81.640],
-  ["M9", 81.420, 87.640],
-  ["M9", 81.420, 93.640],
-  ["M9", 144.420, 81.640],
-  ["M9", 144.420, 87.640],
-  ["M9", 144.420, 93.640],
-  ["M9", 141.420, 81.640],
-  ["M9", 141.420, 87.640],
-  ["M9", 141.420, 93.640],
-  ["M9", 138.420, 81.640],
-  ["M9", 138.420, 87.640],
-  ["M9", 138.420, 93.640],
-  ["M9", 135.420, 81.640],
-  ["M9", 135.420, 87.640],
-  ["M9", 135.420, 93.640],
-  ["M9", 132.420, 81.640],
-  ["M9", 132.420, 87.640],
-  ["M9", 132.420, 93.640],
-  ["M9", 195.420, 81.640],
-  ["M9", 195.420, 87.640],
-  ["M9", 195.420, 93.640],
-  ["M9", 192.420, 81.640],
-  ["M9", 192.420, 87.640],
-  ["M9", 192.420, 93.640],
-  ["M9", 189.420, 81.640],
-  ["M9", 189.420, 87.640],
-  ["M9", 189.420, 93.640],
-  ["M9", 186.420, 81.640],
-  ["M9", 186.420, 87.640],
-  ["M9", 186.420, 93.640],
-  ["M9", 183.420, 81.640],
-  ["M9", 183.420, 87.640],
-  ["M9", 183.420, 93.640],
-  ["M9", 180.420, 81.640],
-  ["M9", 180.420, 87.640],
-  ["M9", 180.420, 93.640],
-  ["M9", 243.420, 81.640],
-  ["M9", 243.420, 87.640],
-  ["M9", 243.420, 93.640],
-  ["M9", 240.420, 81.640],
-  ["M9", 240.420, 87.640],
-  ["M9", 240.420, 93.640],
-  ["M9", 237.420, 81.640],
-  ["M9", 237.420, 87.640],
-  ["M9", 237.420, 93.640],
-  ["M9", 234.420, 81.640],
-  ["M9", 234.420, 87.640],
-  ["M9", 234.420, 93.640],
-  ["M9", 231.420, 81.640],
-  ["M9", 231.420, 87.640],
-  ["M9", 231.420, 93.640],
-  ["M9", 18.420, 106.640],
-  ["M9", 18.420, 112.640],
-  ["M9", 18.420, 118.640],
-  ["M9", 15.420, 106.640],
-  ["M9", 15.420, 112.640],
-  ["M9", 15.420, 118.640],
-  ["M9", 12.420, 106.640],
-  ["M9", 12.420, 112.640],
-  ["M9", 12.420, 118.640],
-  ["M9", 9.420, 106.640],
-  ["M9", 9.420, 112.640],
-  ["M9", 9.420, 118.640],
-  ["M9", 6.420, 106.640],
-  ["M9", 6.420, 112.640],
-  ["M9", 6.420, 118.640],
-  ["M9", 69.420, 106.640],
-  ["M9", 69.420, 112.640],
-  ["M9", 69.420, 118.640],
-  ["M9", 66.420, 106.640],
-  ["M9", 66.420, 112.640],
-  ["M9", 66.420, 118.640],
-  ["M9", 63.420, 106.640],
-  ["M9", 63.420, 112.640],
-  ["M9", 63.420, 118.640],
-  ["M9", 60.420, 106.640],
-  ["M9", 60.420, 112.640],
-  ["M9", 60.420, 118.640],
-  ["M9", 57.420, 106.640],
-  ["M9", 57.420, 112.640],
-  ["M9", 57.420, 118.640],
-  ["M9", 120.420, 106.640],
-  ["M9", 120.420, 112.640],
-  ["M9", 120.420, 118.640],
-  ["M9", 117.420, 106.640],
-  ["M9", 117.420, 112.640],
-  ["M9", 117.420, 118.640],
-  ["M9", 114.420, 106.640],
-  ["M9", 114.420, 112.640],
-  ["M9", 114.420, 118.640],
-  ["M9", 111.420, 106.640],
-  ["M9", 111.420, 112.640],
-  ["M9", 111.420, 118.640],
-  ["M9", 108.420, 106.640],
-  ["M9", 108.420, 112.640],
-  ["M9", 108.420, 118.640],
-  ["M9", 105.420, 106.640],
-  ["M9", 105.420, 112.640],
-  ["M9", 105.420, 118.640],
-  ["M9", 168.420, 106.640],
-  ["M9", 168.420, 112.640],
-  ["M9", 168.420, 118.640],
-  ["M9", 165.420, 106.640],
-  ["M9", 165.420, 112.640],
-  ["M9", 165.420, 118.640],
-  ["M9", 162.420, 106.640],
-  ["M9", 162.420, 112.640],
-  ["M9", 162.420, 118.640],
-  ["M9", 159.420, 106.640],
-  ["M9", 159.420, 112.640],
-  ["M9", 159.420, 118.640],
-  ["M9", 156.420, 106.640],
-  ["M9", 156.420, 112.640],
-  ["M9", 156.420, 118.640],
-  ["M9", 219.420, 106.640],
-  ["M9", 219.420, 112.640],
-  ["M9", 219.420, 118.640],
-  ["M9", 216.420, 106.640],
-  ["M9", 216.420, 112.640],
-  ["M9", 216.420, 118.640],
-  ["M9", 213.420, 106.640],
-  ["M9", 213.420, 112.640],
-  ["M9", 213.420, 118.640],
-  ["M9", 210.420, 106.640],
-  ["M9", 210.420, 112.640],
-  ["M9", 210.420, 118.640],
-  ["M9", 207.420, 106.640],
-  ["M9", 207.420, 112.640],
-  ["M9", 207.420, 118.640],
+  ["M9", 15.420, 4.750],
+  ["M9", 15.420, 10.750],
+  ["M9", 15.420, 16.750],
+  ["M9", 12.420, 4.750],
+  ["M9", 12.420, 10.750],
+  ["M9", 12.420, 16.750],
+  ["M9", 9.420, 4.750],
+  ["M9", 9.420, 10.750],
+  ["M9", 9.420, 16.750],
+  ["M9", 6.420, 4.750],
+  ["M9", 6.420, 10.750],
+  ["M9", 6.420, 16.750],
+  ["M9", 3.420, 4.750],
+  ["M9", 3.420, 10.750],
+  ["M9", 3.420, 16.750],
+  ["M9", 66.420, 4.750],
+  ["M9", 66.420, 10.750],
+  ["M9", 66.420, 16.750],
+  ["M9", 63.420, 4.750],
+  ["M9", 63.420, 10.750],
+  ["M9", 63.420, 16.750],
+  ["M9", 60.420, 4.750],
+  ["M9", 60.420, 10.750],
+  ["M9", 60.420, 16.750],
+  ["M9", 57.420, 4.750],
+  ["M9", 57.420, 10.750],
+  ["M9", 57.420, 16.750],
+  ["M9", 54.420, 4.750],
+  ["M9", 54.420, 10.750],
+  ["M9", 54.420, 16.750],
+  ["M9", 51.420, 4.750],
+  ["M9", 51.420, 10.750],
+  ["M9", 51.420, 16.750],
+  ["M9", 114.420, 4.750],
+  ["M9", 114.420, 10.750],
+  ["M9", 114.420, 16.750],
+  ["M9", 111.420, 4.750],
+  ["M9", 111.420, 10.750],
+  ["M9", 111.420, 16.750],
+  ["M9", 108.420, 4.750],
+  ["M9", 108.420, 10.750],
+  ["M9", 108.420, 16.750],
+  ["M9", 105.420, 4.750],
+  ["M9", 105.420, 10.750],
+  ["M9", 105.420, 16.750],
+  ["M9", 102.420, 4.750],
+  ["M9", 102.420, 10.750],
+  ["M9", 102.420, 16.750],
+  ["M9", 165.420, 4.750],
+  ["M9", 165.420, 10.750],
+  ["M9", 165.420, 16.750],
+  ["M9", 162.420, 4.750],
+  ["M9", 162.420, 10.750],
+  ["M9", 162.420, 16.750],
+  ["M9", 159.420, 4.750],
+  ["M9", 159.420, 10.750],
+  ["M9", 159.420, 16.750],
+  ["M9", 156.420, 4.750],
+  ["M9", 156.420, 10.750],
+  ["M9", 156.420, 16.750],
+  ["M9", 153.420, 4.750],
+  ["M9", 153.420, 10.750],
+  ["M9", 153.420, 16.750],
+  ["M9", 216.420, 4.750],
+  ["M9", 216.420, 10.750],
+  ["M9", 216.420, 16.750],
+  ["M9", 213.420, 4.750],
+  ["M9", 213.420, 10.750],
+  ["M9", 213.420, 16.750],
+  ["M9", 210.420, 4.750],
+  ["M9", 210.420, 10.750],
+  ["M9", 210.420, 16.750],
+  ["M9", 207.420, 4.750],
+  ["M9", 207.420, 10.750],
+  ["M9", 207.420, 16.750],
+  ["M9", 204.420, 4.750],
+  ["M9", 204.420, 10.750],
+  ["M9", 204.420, 16.750],
+  ["M9", 201.420, 4.750],
+  ["M9", 201.420, 10.750],
+  ["M9", 201.420, 16.750],
+  ["M9", 39.420, 29.750],
+  ["M9", 39.420, 35.750],
+  ["M9", 39.420, 41.750],
+  ["M9", 36.420, 29.750],
+  ["M9", 36.420, 35.750],
+  ["M9", 36.420, 41.750],
+  ["M9", 33.420, 29.750],
+  ["M9", 33.420, 35.750],
+  ["M9", 33.420, 41.750],
+  ["M9", 30.420, 29.750],
+  ["M9", 30.420, 35.750],
+  ["M9", 30.420, 41.750],
+  ["M9", 27.420, 29.750],
+  ["M9", 27.420, 35.750],
+  ["M9", 27.420, 41.750],
+  ["M9", 90.420, 29.750],
+  ["M9", 90.420, 35.750],
+  ["M9", 90.420, 41.750],
+  ["M9", 87.420, 29.750],
+  ["M9", 87.420, 35.750],
+  ["M9", 87.420, 41.750],
+  ["M9", 84.420, 29.750],
+  ["M9", 84.420, 35.750],
+  ["M9", 84.420, 41.750],
+  ["M9", 81.420, 29.750],
+  ["M9", 81.420, 35.750],
+  ["M9", 81.420, 41.750],
+  ["M9", 78.420, 29.750],
+  ["M9", 78.420, 35.750],
+  ["M9", 78.420, 41.750],
+  ["M9", 141.420, 29.750],
+  ["M9", 141.420, 35.750],
+  ["M9", 141.420, 41.750],
+  ["M9", 138.420, 29.750],
+  ["M9", 138.420, 35.750],
+  ["M9", 138.420, 41.750],
+  ["M9", 135.420, 29.750],
+  ["M9", 135.420, 35.750],
+  ["M9", 135.420, 41.750],
+  ["M9", 132.420, 29.750],
+  ["M9", 132.420, 35.750],
+  ["M9", 132.420, 41.750],
+  ["M9", 129.420, 29.750],
+  ["M9", 129.420, 35.750],
+  ["M9", 129.420, 41.750],
+  ["M9", 126.420, 29.750],
+  ["M9", 126.420, 35.750],
+  ["M9", 126.420, 41.750],
+  ["M9", 189.420, 29.750],
+  ["M9", 189.420, 35.750],
+  ["M9", 189.420, 41.750],
+  ["M9", 186.420, 29.750],
+  ["M9", 186.420, 35.750],
+  ["M9", 186.420, 41.750],
+  ["M9", 183.420, 29.750],
+  ["M9", 183.420, 35.750],
+  ["M9", 183.420, 41.750],
+  ["M9", 180.420, 29.750],
+  ["M9", 180.420, 35.750],
+  ["M9", 180.420, 41.750],
+  ["M9", 177.420, 29.750],
+  ["M9", 177.420, 35.750],
+  ["M9", 177.420, 41.750],
+  ["M9", 240.420, 29.750],
+  ["M9", 240.420, 35.750],
+  ["M9", 240.420, 41.750],
+  ["M9", 237.420, 29.750],
+  ["M9", 237.420, 35.750],
+  ["M9", 237.420, 41.750],
+  ["M9", 234.420, 29.750],
+  ["M9", 234.420, 35.750],
+  ["M9", 234.420, 41.750],
+  ["M9", 231.420, 29.750],
+  ["M9", 231.420, 35.750],
+  ["M9", 231.420, 41.750],
+  ["M9", 228.420, 29.750],
+  ["M9", 228.420, 35.750],
+  ["M9", 228.420, 41.750],
+  ["M9", 15.420, 54.750],
+  ["M9", 15.420, 60.750],
+  ["M9", 15.420, 66.750],
+  ["M9", 12.420, 54.750],
+  ["M9", 12.420, 60.750],
+  ["M9", 12.420, 66.750],
+  ["M9", 9.420, 54.750],
+  ["M9", 9.420, 60.750],
+  ["M9", 9.420, 66.750],
+  ["M9", 6.420, 54.750],
+  ["M9", 6.420, 60.750],
+  ["M9", 6.420, 66.750],
+  ["M9", 3.420, 54.750],
+  ["M9", 3.420, 60.750],
+  ["M9", 3.420, 66.750],
+  ["M9", 66.420, 54.750],
+  ["M9", 66.420, 60.750],
+  ["M9", 66.420, 66.750],
+  ["M9", 63.420, 54.750],
+  ["M9", 63.420, 60.750],
+  ["M9", 63.420, 66.750],
+  ["M9", 60.420, 54.750],
+  ["M9", 60.420, 60.750],
+  ["M9", 60.420, 66.750],
+  ["M9", 57.420, 54.750],
+  ["M9", 57.420, 60.750],
+  ["M9", 57.420, 66.750],
+  ["M9", 54.420, 54.750],
+  ["M9", 54.420, 60.750],
+  ["M9", 54.420, 66.750],
+  ["M9", 51.420, 54.750],
+  ["M9", 51.420, 60.750],
+  ["M9", 51.420, 66.750],
+  ["M9", 114.420, 54.750],
+  ["M9", 114.420, 60.750],
+  ["M9", 114.420, 66.750],
+  ["M9", 111.420, 54.750],
+  ["M9", 111.420, 60.750],
+  ["M9", 111.420, 66.750],
+  ["M9", 108.420, 54.750],
+  ["M9", 108.420, 60.750],
+  ["M9", 108.420, 66.750],
+  ["M9", 105.420, 54.750],
+  ["M9", 105.420, 60.750],
+  ["M9", 105.420, 66.750],
+  ["M9", 102.420, 54.750],
+  ["M9", 102.420, 60.750],
+  ["M9", 102.420, 66.750],
+  ["M9", 165.420, 54.750],
+  ["M9", 165.420, 60.750],
+  ["M9", 165.420, 66.750],
+  ["M9", 162.420, 54.750],
+  ["M9", 162.420, 60.750],
+  ["M9", 162.420, 66.750],
+  ["M9", 159.420, 54.750],
+  ["M9", 159.420, 60.750],
+  ["M9", 159.420, 66.750],
+  ["M9", 156.420, 54.750],
+  ["M9", 156.420, 60.750],
+  ["M9", 156.420, 66.750],
+  ["M9", 153.420, 54.750],
+  ["M9", 153.420, 60.750],
+  ["M9", 153.420, 66.750],
+  ["M9", 216.420, 54.750],
+  ["M9", 216.420, 60.750],
+  ["M9", 216.420, 66.750],
+  ["M9", 213.420, 54.750],
+  ["M9", 213.420, 60.750],
+  ["M9", 213.420, 66.750],
+  ["M9", 210.420, 54.750],
+  ["M9", 210.420, 60.750],
+  ["M9", 210.420, 66.750],
+  ["M9", 207.420, 54.750],
+  ["M9", 207.420, 60.750],
+  ["M9", 207.420, 66.750],
+  ["M9", 204.420, 54.750],
+  ["M9", 204.420, 60.750],
+  ["M9", 204.420, 66.750],
+  ["M9", 201.420, 54.750],
+  ["M9", 201.420, 60.750],
+  ["M9", 201.420, 66.750],
+  ["M9", 39.420, 79.750],
+  ["M9", 39.420, 85.750],
+  ["M9", 39.420, 91.750],
+  ["M9", 36.420, 79.750],
+  ["M9", 36.420, 85.750],
+  ["M9", 36.420, 91.750],
+  ["M9", 33.420, 79.750],
+  ["M9", 33.420, 85.750],
+  ["M9", 33.420, 91.750],
+  ["M9", 30.420, 79.750],
+  ["M9", 30.420, 85.750],
+  ["M9", 30.420, 91.750],
+  ["M9", 27.420, 79.750],
+  ["M9", 27.420, 85.750],
+  ["M9", 27.420, 91.750],
+  ["M9", 90.420, 79.750],
+  ["M9", 90.420, 85.750],
+  ["M9", 90.420, 91.750],
+  ["M9", 87.420, 79.750],
+  ["M9", 87.420, 85.750],
+  ["M9", 87.420, 91.750],
+  ["M9", 84.420, 79.750],
+  ["M9", 84.420, 85.750],
+  ["M9", 84.420, 91.750],
+  ["M9", 81.420, 79.750],
+  ["M9", 81.420, 85.750],
+  ["M9", 81.420, 91.750],
+  ["M9", 78.420, 79.750],
+  ["M9", 78.420, 85.750],
+  ["M9", 78.420, 91.750],
+  ["M9", 141.420, 79.750],
+  ["M9", 141.420, 85.750],
+  ["M9", 141.420, 91.750],
+  ["M9", 138.420, 79.750],
+  ["M9", 138.420, 85.750],
+  ["M9", 138.420, 91.750],
+  ["M9", 135.420, 79.750],
+  ["M9", 135.420, 85.750],
+  ["M9", 135.420, 91.750],
+  ["M9", 132.420, 79.750],
+  ["M9", 132.420, 85.750],
+  ["M9", 132.420, 91.750],
+  ["M9", 129.420, 79.750],
+  ["M9", 129.420, 85.750],
+  ["M9", 129.420, 91.750],
+  ["M9", 126.420, 79.750],
+  ["M9", 126.420, 85.750],
+  ["M9", 126.420, 91.750],
+  ["M9", 189.420, 79.750],
+  ["M9", 189.420, 85.750],
+  ["M9", 189.420, 91.750],
+  ["M9", 186.420, 79.750],
+  ["M9", 186.420, 85.750],
+  ["M9", 186.420, 91.750],
+  ["M9", 183.420, 79.750],
+  ["M9", 183.420, 85.750],
+  ["M9", 183.420, 91.750],
+  ["M9", 180.420, 79.750],
+  ["M9", 180.420, 85.750],
+  ["M9", 180.420, 91.750],
+  ["M9", 177.420, 79.750],
+  ["M9", 177.420, 85.750],
+  ["M9", 177.420, 91.750],
+  ["M9", 240.420, 79.750],
+  ["M9", 240.420, 85.750],
+  ["M9", 240.420, 91.750],
+  ["M9", 237.420, 79.750],
+  ["M9", 237.420, 85.750],
+  ["M9", 237.420, 91.750],
+  ["M9", 234.420, 79.750],
+  ["M9", 234.420, 85.750],
+  ["M9", 234.420, 91.750],
+  ["M9", 231.420, 79.750],
+  ["M9", 231.420, 85.750],
+  ["M9", 231.420, 91.750],
+  ["M9", 228.420, 79.750],
+  ["M9", 228.420, 85.750],
+  ["M9", 228.420, 91.750],
+  ["M9", 15.420, 104.750],
+  ["M9", 15.420, 110.750],
+  ["M9", 15.420, 116.750],
+  ["M9", 12.420, 104.750],
+  ["M9", 12.420, 110.750],
+  ["M9", 12.420, 116.750],
+  ["M9", 9.420, 104.750],
+  ["M9", 9.420, 110.750],
+  ["M9", 9.420, 116.750],
+  ["M9", 6.420, 104.750],
+  ["M9", 6.420, 110.750],
+  ["M9", 6.420, 116.750],
+  ["M9", 3.420, 104.750],
+  ["M9", 3.420, 110.750],
+  ["M9", 3.420, 116.750],
+  ["M9", 66.420, 104.750],
+  ["M9", 66.420, 110.750],
+  ["M9", 66.420, 116.750],
+  ["M9", 63.420, 104.750],
+  ["M9", 63.420, 110.750],
+  ["M9", 63.420, 116.750],
+  ["M9", 60.420, 104.750],
+  ["M9", 60.420, 110.750],
+  ["M9", 60.420, 116.750],
+  ["M9", 57.420, 104.750],
+  ["M9", 57.420, 110.750],
+  ["M9", 57.420, 116.750],
+  ["M9", 54.420, 104.750],
+  ["M9", 54.420, 110.750],
+  ["M9", 54.420, 116.750],
+  ["M9", 51.420, 104.750],
+  ["M9", 51.420, 110.750],
+  ["M9", 51.420, 116.750],
+  ["M9", 114.420, 104.750],
+  ["M9", 114.420, 110.750],
+  ["M9", 114.420, 116.750],
+  ["M9", 111.420, 104.750],
+  ["M9", 111.420, 110.750],
+  ["M9", 111.420, 116.750],
+  ["M9", 108.420, 104.750],
+  ["M9", 108.420, 110.750],
+  ["M9", 108.420, 116.750],
+  ["M9", 105.420, 104.750],
+  ["M9", 105.420, 110.750],
+  ["M9", 105.420, 116.750],
+  ["M9", 102.420, 104.750],
+  ["M9", 102.420, 110.750],
+  ["M9", 102.420, 116.750],
+  ["M9", 165.420, 104.750],
+  ["M9", 165.420, 110.750],
+  ["M9", 165.420, 116.750],
+  ["M9", 162.420, 104.750],
+  ["M9", 162.420, 110.750],
+  ["M9", 162.420, 116.750],
+  ["M9", 159.420, 104.750],
+  ["M9", 159.420, 110.750],
+  ["M9", 159.420, 116.750],
+  ["M9", 156.420, 104.750],
+  ["M9", 156.420, 110.750],
+  ["M9", 156.420, 116.750],
+  ["M9", 153.420, 104.750],
+  ["M9", 153.420, 110.750],
+  ["M9", 153.420, 116.750],
+  ["M9", 216.420, 104.750],
+  ["M9", 216.420, 110.750],
+  ["M9", 216.420, 116.750],
+  ["M9", 213.420, 104.750],
+  ["M9", 213.420, 110.750],
+  ["M9", 213.420, 116.750],
+  ["M9", 210.420, 104.750],
+  ["M9", 210.420, 110.750],
+  ["M9", 210.420, 116.750],
+  ["M9", 207.420, 104.750],
+  ["M9", 207.420, 110.750],
+  ["M9", 207.420, 116.750],
+  ["M9", 204.420, 104.750],
+  ["M9", 204.420, 110.750],
+  ["M9", 204.420, 116.750],
+  ["M9", 201.420, 104.750],
+  ["M9", 201.420, 110.750],
+  ["M9", 201.420, 116.750],
 ]
 sources.VSS = [
-  ["M9", 43.920, 6.640],
-  ["M9", 43.920, 12.640],
-  ["M9", 43.920, 18.640],
-  ["M9", 40.920, 6.640],
-  ["M9", 40.920, 12.640],
-  ["M9", 40.920, 18.640],
-  ["M9", 37.920, 6.640],
-  ["M9", 37.920, 12.640],
-  ["M9", 37.920, 18.640],
-  ["M9", 34.920, 6.640],
-  ["M9", 34.920, 12.640],
-  ["M9", 34.920, 18.640],
-  ["M9", 31.920, 6.640],
-  ["M9", 31.920, 12.640],
-  ["M9", 31.920, 18.640],
-  ["M9", 94.920, 6.640],
-  ["M9", 94.920, 12.640],
-  ["M9", 94.920, 18.640],
-  ["M9", 91.920, 6.640],
-  ["M9", 91.920, 12.640],
-  ["M9", 91.920, 18.640],
-  ["M9", 88.920, 6.640],
-  ["M9", 88.920, 12.640],
-  ["M9", 88.920, 18.640],
-  ["M9", 85.920, 6.640],
-  ["M9", 85.920, 12.640],
-  ["M9", 85.920, 18.640],
-  ["M9", 82.920, 6.640],
-  ["M9", 82.920, 12.640],
-  ["M9", 82.920, 18.640],
-  ["M9", 79.920, 6.640],
-  ["M9", 79.920, 12.640],
-  ["M9", 79.920, 18.640],
-  ["M9", 142.920, 6.640],
-  ["M9", 142.920, 12.640],
-  ["M9", 142.920, 18.640],
-  ["M9", 139.920, 6.640],
-  ["M9", 139.920, 12.640],
-  ["M9", 139.920, 18.640],
-  ["M9", 136.920, 6.640],
-  ["M9", 136.920, 12.640],
-  ["M9", 136.920, 18.640],
-  ["M9", 133.920, 6.640],
-  ["M9", 133.920, 12.640],
-  ["M9", 133.920, 18.640],
-  ["M9", 130.920, 6.640],
-  ["M9", 130.920, 12.640],
-  ["M9", 130.920, 18.640],
-  ["M9", 193.920, 6.640],
-  ["M9", 193.920, 12.640],
-  ["M9", 193.920, 18.640],
-  ["M9", 190.920, 6.640],
-  ["M9", 190.920, 12.640],
-  ["M9", 190.920, 18.640],
-  ["M9", 187.920, 6.640],
-  ["M9", 187.920, 12.640],
-  ["M9", 187.920, 18.640],
-  ["M9", 184.920, 6.640],
-  ["M9", 184.920, 12.640],
-  ["M9", 184.920, 18.640],
-  ["M9", 181.920, 6.640],
-  ["M9", 181.920, 12.640],
-  ["M9", 181.920, 18.640],
-  ["M9", 244.920, 6.640],
-  ["M9", 244.920, 12.640],
-  ["M9", 244.920, 18.640],
-  ["M9", 241.920, 6.640],
-  ["M9", 241.920, 12.640],
-  ["M9", 241.920, 18.640],
-  ["M9", 238.920, 6.640],
-  ["M9", 238.920, 12.640],
-  ["M9", 238.920, 18.640],
-  ["M9", 235.920, 6.640],
-  ["M9", 235.920, 12.640],
-  ["M9", 235.920, 18.640],
-  ["M9", 232.920, 6.640],
-  ["M9", 232.920, 12.640],
-  ["M9", 232.920, 18.640],
-  ["M9", 229.920, 6.640],
-  ["M9", 229.920, 12.640],
-  ["M9", 229.920, 18.640],
-  ["M9", 19.920, 31.640],
-  ["M9", 19.920, 37.640],
-  ["M9", 19.920, 43.640],
-  ["M9", 16.920, 31.640],
-  ["M9", 16.920, 37.640],
-  ["M9", 16.920, 43.640],
-  ["M9", 13.920, 31.640],
-  ["M9", 13.920, 37.640],
-  ["M9", 13.920, 43.640],
-  ["M9", 10.920, 31.640],
-  ["M9", 10.920, 37.640],
-  ["M9", 10.920, 43.640],
-  ["M9", 7.920, 31.640],
-  ["M9", 7.920, 37.640],
-  ["M9", 7.920, 43.640],
-  ["M9", 4.920, 31.640],
-  ["M9", 4.920, 37.640],
-  ["M9", 4.920, 43.640],
-  ["M9", 67.920, 31.640],
-  ["M9", 67.920, 37.640],
-  ["M9", 67.920, 43.640],
-  ["M9", 64.920, 31.640],
-  ["M9", 64.920, 37.640],
-  ["M9", 64.920, 43.640],
-  ["M9", 61.920, 31.640],
-  ["M9", 61.920, 37.640],
-  ["M9", 61.920, 43.640],
-  ["M9", 58.920, 31.640],
-  ["M9", 58.920, 37.640],
-  ["M9", 58.920, 43.640],
-  ["M9", 55.920, 31.640],
-  ["M9", 55.920, 37.640],
-  ["M9", 55.920, 43.640],
-  ["M9", 118.920, 31.640],
-  ["M9", 118.920, 37.640],
-  ["M9", 118.920, 43.640],
-  ["M9", 115.920, 31.640],
-  ["M9", 115.920, 37.640],
-  ["M9", 115.920, 43.640],
-  ["M9", 112.920, 31.640],
-  ["M9", 112.920, 37.640],
-  ["M9", 112.920, 43.640],
-  ["M9", 109.920, 31.640],
-  ["M9", 109.920, 37.640],
-  ["M9", 109.920, 43.640],
-  ["M9", 106.920, 31.640],
-  ["M9", 106.920, 37.640],
-  ["M9", 106.920, 43.640],
-  ["M9", 169.920, 31.640],
-  ["M9", 169.920, 37.640],
-  ["M9", 169.920, 43.640],
-  ["M9", 166.920, 31.640],
-  ["M9", 166.920, 37.640],
-  ["M9", 166.920, 43.640],
-  ["M9", 163.920, 31.640],
-  ["M9", 163.920, 37.640],
-  ["M9", 163.920, 43.640],
-  ["M9", 160.920, 31.640],
-  ["M9", 160.920, 37.640],
-  ["M9", 160.920, 43.640],
-  ["M9", 157.920, 31.640],
-  ["M9", 157.920, 37.640],
-  ["M9", 157.920, 43.640],
-  ["M9", 154.920, 31.640],
-  ["M9", 154.920, 37.640],
-  ["M9", 154.920, 43.640],
-  ["M9", 217.920, 31.640],
-  ["M9", 217.920, 37.640],
-  ["M9", 217.920, 43.640],
-  ["M9", 214.920, 31.640],
-  ["M9", 214.920, 37.640],
-  ["M9", 214.920, 43.640],
-  ["M9", 211.920, 31.640],
-  ["M9", 211.920, 37.640],
-  ["M9", 211.920, 43.640],
-  ["M9", 208.920, 31.640],
-  ["M9", 208.920, 37.640],
-  ["M9", 208.920, 43.640],
-  ["M9", 205.920, 31.640],
-  ["M9", 205.920, 37.640],
-  ["M9", 205.920, 43.640],
-  ["M9", 43.920, 56.640],
-  ["M9", 43.920, 62.640],
-  ["M9", 43.920, 68.640],
-  ["M9", 40.920, 56.640],
-  ["M9", 40.920, 62.640],
-  ["M9", 40.920, 68.640],
-  ["M9", 37.920, 56.640],
-  ["M9", 37.920, 62.640],
-  ["M9", 37.920, 68.640],
-  ["M9", 34.920, 56.640],
-  ["M9", 34.920, 62.640],
-  ["M9", 34.920, 68.640],
-  ["M9", 31.920, 56.640],
-  ["M9", 31.920, 62.640],
-  ["M9", 31.920, 68.640],
-  ["M9", 94.920, 56.640],
-  ["M9", 94.920, 62.640],
-  ["M9", 94.920, 68.640],
-  ["M9", 91.920, 56.640],
-  ["M9", 91.920, 62.640],
-  ["M9", 91.920, 68.640],
-  ["M9", 88.920, 56.640],
-  ["M9", 88.920, 62.640],
-  ["M9", 88.920, 68.640],
-  ["M9", 85.920, 56.640],
-  ["M9", 85.920, 62.640],
-  ["M9", 85.920, 68.640],
-  ["M9", 82.920, 56.640],
-  ["M9", 82.920, 62.640],
-  ["M9", 82.920, 68.640],
-  ["M9", 79.920, 56.640],
-  ["M9", 79.920, 62.640],
-  ["M9", 79.920, 68.640],
-  ["M9", 142.920, 56.640],
-  ["M9", 142.920, 62.640],
-  ["M9", 142.920, 68.640],
-  ["M9", 139.920, 56.640],
-  ["M9", 139.920, 62.640],
-  ["M9", 139.920, 68.640],
-  ["M9", 136.920, 56.640],
-  ["M9", 136.920, 62.640],
-  ["M9", 136.920, 68.640],
-  ["M9", 133.920, 56.640],
-  ["M9", 133.920, 62.640],
-  ["M9", 133.920, 68.640],
-  ["M9", 130.920, 56.640],
-  ["M9", 130.920, 62.640],
-  ["M9", 130.920, 68.640],
-  ["M9", 193.920, 56.640],
-  ["M9", 193.920, 62.640],
-  ["M9", 193.920, 68.640],
-  ["M9", 190.920, 56.640],
-  ["M9", 190.920, 62.640],
-  ["M9", 190.920, 68.640],
-  ["M9", 187.920, 56.640],
-  ["M9", 187.920, 62.640],
-  ["M9", 187.920, 68.640],
-  ["M9", 184.920, 56.640],
-  ["M9", 184.920, 62.640],
-  ["M9", 184.920, 68.640],
-  ["M9", 181.920, 56.640],
-  ["M9", 181.920, 62.640],
-  ["M9", 181.920, 68.640],
-  ["M9", 244.920, 56.640],
-  ["M9", 244.920, 62.640],
-  ["M9", 244.920, 68.640],
-  ["M9", 241.920, 56.640],
-  ["M9", 241.920, 62.640],
-  ["M9", 241.920, 68.640],
-  ["M9", 238.920, 56.640],
-  ["M9", 238.920, 62.640],
-  ["M9", 238.920, 68.640],
-  ["M9", 235.920, 56.640],
-  ["M9", 235.920, 62.640],
-  ["M9", 235.920, 68.640],
-  ["M9", 232.920, 56.640],
-  ["M9", 232.920, 62.640],
-  ["M9", 232.920, 68.640],
-  ["M9", 229.920, 56.640],
-  ["M9", 229.920, 62.640],
-  ["M9", 229.920, 68.640],
-  ["M9", 19.920, 81.640],
-  ["M9", 19.920, 87.640],
-  ["M9", 19.920, 93.640],
-  ["M9", 16.920, 81.640],
-  ["M9", 16.920, 87.640],
-  ["M9", 16.920, 93.640],
-  ["M9", 13.920, 81.640],
-  ["M9", 13.920, 87.640],
-  ["M9", 13.920, 93.640],
-  ["M9", 10.920, 81.640],
-  ["M9", 10.920, 87.640],
-  ["M9", 10.920, 93.640],
-  ["M9", 7.920, 81.640],
-  ["M9", 7.920, 87.640],
-  ["M9", 7.920, 93.640],
-  ["M9", 4.920, 81.640],
-  ["M9", 4.920, 87.640],
-  ["M9", 4.920, 93.640],
-  ["M9", 67.920, 81.640],
-  ["M9", 67.920, 87.640],
-  ["M9", 67.920, 93.640],
-  ["M9", 64.920, 81.640],
-  ["M9", 64.920, 87.640],
-  ["M9", 64.920, 93.640],
-  ["M9", 61.920, 81.640],
-  ["M9", 61.920, 87.640],
-  ["M9", 61.920, 93.640],
-  ["M9", 58.920, 81.640],
-  ["M9", 58.920, 87.640],
-  ["M9", 58.920, 93.640],
-  ["M9", 55.920, 81.640],
-  ["M9", 55.920, 87.640],
-  ["M9", 55.920, 93.640],
-  ["M9", 118.920, 81.640],
-  ["M9", 118.920, 87.640],
-  ["M9", 118.920, 93.640],
-  ["M9", 115.920, 81.640],
-  ["M9", 115.920, 87.640],
-  ["M9", 115.920, 93.640],
-  ["M9", 112.920, 81.640],
-  ["M9", 112.920, 87.640],
-  ["M9", 112.920, 93.640],
-  ["M9", 109.920, 81.640],
-  ["M9", 109.920, 87.640],
-  ["M9", 109.920, 93.640],
-  ["M9", 106.920, 81.640],
-  ["M9", 106.920, 87.640],
-  ["M9", 106.920, 93.640],
-  ["M9", 169.920, 81.640],
-  ["M9", 169.920, 87.640],
-  ["M9", 169.920, 93.640],
-  ["M9", 166.920, 81.640],
-  ["M9", 166.920, 87.640],
-  ["M9", 166.920, 93.640],
-  ["M9", 163.920, 81.640],
-  ["M9", 163.920, 87.640],
-  ["M9", 163.920, 93.640],
-  ["M9", 160.920, 81.640],
-  ["M9", 160.920, 87.640],
-  ["M9", 160.920, 93.640],
-  ["M9", 157.920, 81.640],
-  ["M9", 157.920, 87.640],
-  ["M9", 157.920, 93.640],
-  ["M9", 154.920, 81.640],
-  ["M9", 154.920, 87.640],
-  ["M9", 154.920, 93.640],
-  ["M9", 217.920, 81.640],
-  ["M9", 217.920, 87.640],
-  ["M9", 217.920, 93.640],
-  ["M9", 214.920, 81.640],
-  ["M9", 214.920, 87.640],
-  ["M9", 214.920, 93.640],
-  ["M9", 211.920, 81.640],
-  ["M9", 211.920, 87.640],
-  ["M9", 211.920, 93.640],
-  ["M9", 208.920, 81.640],
-  ["M9", 208.920, 87.640],
-  ["M9", 208.920, 93.640],
-  ["M9", 205.920, 81.640],
-  ["M9", 205.920, 87.640],
-  ["M9", 205.920, 93.640],
-  ["M9", 43.920, 106.640],
-  ["M9", 43.920, 112.640],
-  ["M9", 43.920, 118.640],
-  ["M9", 40.920, 106.640],
-  ["M9", 40.920, 112.640],
-  ["M9", 40.920, 118.640],
-  ["M9", 37.920, 106.640],
-  ["M9", 37.920, 112.640],
-  ["M9", 37.920, 118.640],
-  ["M9", 34.920, 106.640],
-  ["M9", 34.920, 112.640],
-  ["M9", 34.920, 118.640],
-  ["M9", 31.920, 106.640],
-  ["M9", 31.920, 112.640],
-  ["M9", 31.920, 118.640],
-  ["M9", 94.920, 106.640],
-  ["M9", 94.920, 112.640],
-  ["M9", 94.920, 118.640],
-  ["M9", 91.920, 106.640],
-  ["M9", 91.920, 112.640],
-  ["M9", 91.920, 118.640],
-  ["M9", 88.920, 106.640],
-  ["M9", 88.920, 112.640],
-  ["M9", 88.920, 118.640],
-  ["M9", 85.920, 106.640],
-  ["M9", 85.920, 112.640],
-  ["M9", 85.920, 118.640],
-  ["M9", 82.920, 106.640],
-  ["M9", 82.920, 112.640],
-  ["M9", 82.920, 118.640],
-  ["M9", 79.920, 106.640],
-  ["M9", 79.920, 112.640],
-  ["M9", 79.920, 118.640],
-  ["M9", 142.920, 106.640],
-  ["M9", 142.920, 112.640],
-  ["M9", 142.920, 118.640],
-  ["M9", 139.920, 106.640],
-  ["M9", 139.920, 112.640],
-  ["M9", 139.920, 118.640],
-  ["M9", 136.920, 106.640],
-  ["M9", 136.920, 112.640],
-  ["M9", 136.920, 118.640],
-  ["M9", 133.920, 106.640],
-  ["M9", 133.920, 112.640],
-  ["M9", 133.920, 118.640],
-  ["M9", 130.920, 106.640],
-  ["M9", 130.920, 112.640],
-  ["M9", 130.920, 118.640],
-  ["M9", 193.920, 106.640],
-  ["M9", 193.920, 112.640],
-  ["M9", 193.920, 118.640],
-  ["M9", 190.920, 106.640],
-  ["M9", 190.920, 112.640],
-  ["M9", 190.920, 118.640],
-  ["M9", 187.920, 106.640],
-  ["M9", 187.920, 112.640],
-  ["M9", 187.920, 118.640],
-  ["M9", 184.920, 106.640],
-  ["M9", 184.920, 112.640],
-  ["M9", 184.920, 118.640],
-  ["M9", 181.920, 106.640],
-  ["M9", 181.920, 112.640],
-  ["M9", 181.920, 118.640],
-  ["M9", 244.920, 106.640],
-  ["M9", 244.920, 112.640],
-  ["M9", 244.920, 118.640],
-  ["M9", 241.920, 106.640],
-  ["M9", 241.920, 112.640],
-  ["M9", 241.920, 118.640],
-  ["M9", 238.920, 106.640],
-  ["M9", 238.920, 112.640],
-  ["M9", 238.920, 118.640],
-  ["M9", 235.920, 106.640],
-  ["M9", 235.920, 112.640],
-  ["M9", 235.920, 118.640],
-  ["M9", 232.920, 106.640],
-  ["M9", 232.920, 112.640],
-  ["M9", 232.920, 118.640],
-  ["M9", 229.920, 106.640],
-  ["M9", 229.920, 112.640],
-  ["M9", 229.920, 118.640],
+  ["M9", 40.920, 4.750],
+  ["M9", 40.920, 10.750],
+  ["M9", 40.920, 16.750],
+  ["M9", 37.920, 4.750],
+  ["M9", 37.920, 10.750],
+  ["M9", 37.920, 16.750],
+  ["M9", 34.920, 4.750],
+  ["M9", 34.920, 10.750],
+  ["M9", 34.920, 16.750],
+  ["M9", 31.920, 4.750],
+  ["M9", 31.920, 10.750],
+  ["M9", 31.920, 16.750],
+  ["M9", 28.920, 4.750],
+  ["M9", 28.920, 10.750],
+  ["M9", 28.920, 16.750],
+  ["M9", 91.920, 4.750],
+  ["M9", 91.920, 10.750],
+  ["M9", 91.920, 16.750],
+  ["M9", 88.920, 4.750],
+  ["M9", 88.920, 10.750],
+  ["M9", 88.920, 16.750],
+  ["M9", 85.920, 4.750],
+  ["M9", 85.920, 10.750],
+  ["M9", 85.920, 16.750],
+  ["M9", 82.920, 4.750],
+  ["M9", 82.920, 10.750],
+  ["M9", 82.920, 16.750],
+  ["M9", 79.920, 4.750],
+  ["M9", 79.920, 10.750],
+  ["M9", 79.920, 16.750],
+  ["M9", 76.920, 4.750],
+  ["M9", 76.920, 10.750],
+  ["M9", 76.920, 16.750],
+  ["M9", 139.920, 4.750],
+  ["M9", 139.920, 10.750],
+  ["M9", 139.920, 16.750],
+  ["M9", 136.920, 4.750],
+  ["M9", 136.920, 10.750],
+  ["M9", 136.920, 16.750],
+  ["M9", 133.920, 4.750],
+  ["M9", 133.920, 10.750],
+  ["M9", 133.920, 16.750],
+  ["M9", 130.920, 4.750],
+  ["M9", 130.920, 10.750],
+  ["M9", 130.920, 16.750],
+  ["M9", 127.920, 4.750],
+  ["M9", 127.920, 10.750],
+  ["M9", 127.920, 16.750],
+  ["M9", 190.920, 4.750],
+  ["M9", 190.920, 10.750],
+  ["M9", 190.920, 16.750],
+  ["M9", 187.920, 4.750],
+  ["M9", 187.920, 10.750],
+  ["M9", 187.920, 16.750],
+  ["M9", 184.920, 4.750],
+  ["M9", 184.920, 10.750],
+  ["M9", 184.920, 16.750],
+  ["M9", 181.920, 4.750],
+  ["M9", 181.920, 10.750],
+  ["M9", 181.920, 16.750],
+  ["M9", 178.920, 4.750],
+  ["M9", 178.920, 10.750],
+  ["M9", 178.920, 16.750],
+  ["M9", 241.920, 4.750],
+  ["M9", 241.920, 10.750],
+  ["M9", 241.920, 16.750],
+  ["M9", 238.920, 4.750],
+  ["M9", 238.920, 10.750],
+  ["M9", 238.920, 16.750],
+  ["M9", 235.920, 4.750],
+  ["M9", 235.920, 10.750],
+  ["M9", 235.920, 16.750],
+  ["M9", 232.920, 4.750],
+  ["M9", 232.920, 10.750],
+  ["M9", 232.920, 16.750],
+  ["M9", 229.920, 4.750],
+  ["M9", 229.920, 10.750],
+  ["M9", 229.920, 16.750],
+  ["M9", 226.920, 4.750],
+  ["M9", 226.920, 10.750],
+  ["M9", 226.920, 16.750],
+  ["M9", 16.920, 29.750],
+  ["M9", 16.920, 35.750],
+  ["M9", 16.920, 41.750],
+  ["M9", 13.920, 29.750],
+  ["M9", 13.920, 35.750],
+  ["M9", 13.920, 41.750],
+  ["M9", 10.920, 29.750],
+  ["M9", 10.920, 35.750],
+  ["M9", 10.920, 41.750],
+  ["M9", 7.920, 29.750],
+  ["M9", 7.920, 35.750],
+  ["M9", 7.920, 41.750],
+  ["M9", 4.920, 29.750],
+  ["M9", 4.920, 35.750],
+  ["M9", 4.920, 41.750],
+  ["M9", 1.920, 29.750],
+  ["M9", 1.920, 35.750],
+  ["M9", 1.920, 41.750],
+  ["M9", 64.920, 29.750],
+  ["M9", 64.920, 35.750],
+  ["M9", 64.920, 41.750],
+  ["M9", 61.920, 29.750],
+  ["M9", 61.920, 35.750],
+  ["M9", 61.920, 41.750],
+  ["M9", 58.920, 29.750],
+  ["M9", 58.920, 35.750],
+  ["M9", 58.920, 41.750],
+  ["M9", 55.920, 29.750],
+  ["M9", 55.920, 35.750],
+  ["M9", 55.920, 41.750],
+  ["M9", 52.920, 29.750],
+  ["M9", 52.920, 35.750],
+  ["M9", 52.920, 41.750],
+  ["M9", 115.920, 29.750],
+  ["M9", 115.920, 35.750],
+  ["M9", 115.920, 41.750],
+  ["M9", 112.920, 29.750],
+  ["M9", 112.920, 35.750],
+  ["M9", 112.920, 41.750],
+  ["M9", 109.920, 29.750],
+  ["M9", 109.920, 35.750],
+  ["M9", 109.920, 41.750],
+  ["M9", 106.920, 29.750],
+  ["M9", 106.920, 35.750],
+  ["M9", 106.920, 41.750],
+  ["M9", 103.920, 29.750],
+  ["M9", 103.920, 35.750],
+  ["M9", 103.920, 41.750],
+  ["M9", 166.920, 29.750],
+  ["M9", 166.920, 35.750],
+  ["M9", 166.920, 41.750],
+  ["M9", 163.920, 29.750],
+  ["M9", 163.920, 35.750],
+  ["M9", 163.920, 41.750],
+  ["M9", 160.920, 29.750],
+  ["M9", 160.920, 35.750],
+  ["M9", 160.920, 41.750],
+  ["M9", 157.920, 29.750],
+  ["M9", 157.920, 35.750],
+  ["M9", 157.920, 41.750],
+  ["M9", 154.920, 29.750],
+  ["M9", 154.920, 35.750],
+  ["M9", 154.920, 41.750],
+  ["M9", 151.920, 29.750],
+  ["M9", 151.920, 35.750],
+  ["M9", 151.920, 41.750],
+  ["M9", 214.920, 29.750],
+  ["M9", 214.920, 35.750],
+  ["M9", 214.920, 41.750],
+  ["M9", 211.920, 29.750],
+  ["M9", 211.920, 35.750],
+  ["M9", 211.920, 41.750],
+  ["M9", 208.920, 29.750],
+  ["M9", 208.920, 35.750],
+  ["M9", 208.920, 41.750],
+  ["M9", 205.920, 29.750],
+  ["M9", 205.920, 35.750],
+  ["M9", 205.920, 41.750],
+  ["M9", 202.920, 29.750],
+  ["M9", 202.920, 35.750],
+  ["M9", 202.920, 41.750],
+  ["M9", 40.920, 54.750],
+  ["M9", 40.920, 60.750],
+  ["M9", 40.920, 66.750],
+  ["M9", 37.920, 54.750],
+  ["M9", 37.920, 60.750],
+  ["M9", 37.920, 66.750],
+  ["M9", 34.920, 54.750],
+  ["M9", 34.920, 60.750],
+  ["M9", 34.920, 66.750],
+  ["M9", 31.920, 54.750],
+  ["M9", 31.920, 60.750],
+  ["M9", 31.920, 66.750],
+  ["M9", 28.920, 54.750],
+  ["M9", 28.920, 60.750],
+  ["M9", 28.920, 66.750],
+  ["M9", 91.920, 54.750],
+  ["M9", 91.920, 60.750],
+  ["M9", 91.920, 66.750],
+  ["M9", 88.920, 54.750],
+  ["M9", 88.920, 60.750],
+  ["M9", 88.920, 66.750],
+  ["M9", 85.920, 54.750],
+  ["M9", 85.920, 60.750],
+  ["M9", 85.920, 66.750],
+  ["M9", 82.920, 54.750],
+  ["M9", 82.920, 60.750],
+  ["M9", 82.920, 66.750],
+  ["M9", 79.920, 54.750],
+  ["M9", 79.920, 60.750],
+  ["M9", 79.920, 66.750],
+  ["M9", 76.920, 54.750],
+  ["M9", 76.920, 60.750],
+  ["M9", 76.920, 66.750],
+  ["M9", 139.920, 54.750],
+  ["M9", 139.920, 60.750],
+  ["M9", 139.920, 66.750],
+  ["M9", 136.920, 54.750],
+  ["M9", 136.920, 60.750],
+  ["M9", 136.920, 66.750],
+  ["M9", 133.920, 54.750],
+  ["M9", 133.920, 60.750],
+  ["M9", 133.920, 66.750],
+  ["M9", 130.920, 54.750],
+  ["M9", 130.920, 60.750],
+  ["M9", 130.920, 66.750],
+  ["M9", 127.920, 54.750],
+  ["M9", 127.920, 60.750],
+  ["M9", 127.920, 66.750],
+  ["M9", 190.920, 54.750],
+  ["M9", 190.920, 60.750],
+  ["M9", 190.920, 66.750],
+  ["M9", 187.920, 54.750],
+  ["M9", 187.920, 60.750],
+  ["M9", 187.920, 66.750],
+  ["M9", 184.920, 54.750],
+  ["M9", 184.920, 60.750],
+  ["M9", 184.920, 66.750],
+  ["M9", 181.920, 54.750],
+  ["M9", 181.920, 60.750],
+  ["M9", 181.920, 66.750],
+  ["M9", 178.920, 54.750],
+  ["M9", 178.920, 60.750],
+  ["M9", 178.920, 66.750],
+  ["M9", 241.920, 54.750],
+  ["M9", 241.920, 60.750],
+  ["M9", 241.920, 66.750],
+  ["M9", 238.920, 54.750],
+  ["M9", 238.920, 60.750],
+  ["M9", 238.920, 66.750],
+  ["M9", 235.920, 54.750],
+  ["M9", 235.920, 60.750],
+  ["M9", 235.920, 66.750],
+  ["M9", 232.920, 54.750],
+  ["M9", 232.920, 60.750],
+  ["M9", 232.920, 66.750],
+  ["M9", 229.920, 54.750],
+  ["M9", 229.920, 60.750],
+  ["M9", 229.920, 66.750],
+  ["M9", 226.920, 54.750],
+  ["M9", 226.920, 60.750],
+  ["M9", 226.920, 66.750],
+  ["M9", 16.920, 79.750],
+  ["M9", 16.920, 85.750],
+  ["M9", 16.920, 91.750],
+  ["M9", 13.920, 79.750],
+  ["M9", 13.920, 85.750],
+  ["M9", 13.920, 91.750],
+  ["M9", 10.920, 79.750],
+  ["M9", 10.920, 85.750],
+  ["M9", 10.920, 91.750],
+  ["M9", 7.920, 79.750],
+  ["M9", 7.920, 85.750],
+  ["M9", 7.920, 91.750],
+  ["M9", 4.920, 79.750],
+  ["M9", 4.920, 85.750],
+  ["M9", 4.920, 91.750],
+  ["M9", 1.920, 79.750],
+  ["M9", 1.920, 85.750],
+  ["M9", 1.920, 91.750],
+  ["M9", 64.920, 79.750],
+  ["M9", 64.920, 85.750],
+  ["M9", 64.920, 91.750],
+  ["M9", 61.920, 79.750],
+  ["M9", 61.920, 85.750],
+  ["M9", 61.920, 91.750],
+  ["M9", 58.920, 79.750],
+  ["M9", 58.920, 85.750],
+  ["M9", 58.920, 91.750],
+  ["M9", 55.920, 79.750],
+  ["M9", 55.920, 85.750],
+  ["M9", 55.920, 91.750],
+  ["M9", 52.920, 79.750],
+  ["M9", 52.920, 85.750],
+  ["M9", 52.920, 91.750],
+  ["M9", 115.920, 79.750],
+  ["M9", 115.920, 85.750],
+  ["M9", 115.920, 91.750],
+  ["M9", 112.920, 79.750],
+  ["M9", 112.920, 85.750],
+  ["M9", 112.920, 91.750],
+  ["M9", 109.920, 79.750],
+  ["M9", 109.920, 85.750],
+  ["M9", 109.920, 91.750],
+  ["M9", 106.920, 79.750],
+  ["M9", 106.920, 85.750],
+  ["M9", 106.920, 91.750],
+  ["M9", 103.920, 79.750],
+  ["M9", 103.920, 85.750],
+  ["M9", 103.920, 91.750],
+  ["M9", 166.920, 79.750],
+  ["M9", 166.920, 85.750],
+  ["M9", 166.920, 91.750],
+  ["M9", 163.920, 79.750],
+  ["M9", 163.920, 85.750],
+  ["M9", 163.920, 91.750],
+  ["M9", 160.920, 79.750],
+  ["M9", 160.920, 85.750],
+  ["M9", 160.920, 91.750],
+  ["M9", 157.920, 79.750],
+  ["M9", 157.920, 85.750],
+  ["M9", 157.920, 91.750],
+  ["M9", 154.920, 79.750],
+  ["M9", 154.920, 85.750],
+  ["M9", 154.920, 91.750],
+  ["M9", 151.920, 79.750],
+  ["M9", 151.920, 85.750],
+  ["M9", 151.920, 91.750],
+  ["M9", 214.920, 79.750],
+  ["M9", 214.920, 85.750],
+  ["M9", 214.920, 91.750],
+  ["M9", 211.920, 79.750],
+  ["M9", 211.920, 85.750],
+  ["M9", 211.920, 91.750],
+  ["M9", 208.920, 79.750],
+  ["M9", 208.920, 85.750],
+  ["M9", 208.920, 91.750],
+  ["M9", 205.920, 79.750],
+  ["M9", 205.920, 85.750],
+  ["M9", 205.920, 91.750],
+  ["M9", 202.920, 79.750],
+  ["M9", 202.920, 85.750],
+  ["M9", 202.920, 91.750],
+  ["M9", 40.920, 104.750],
+  ["M9", 40.920, 110.750],
+  ["M9", 40.920, 116.750],
+  ["M9", 37.920, 104.750],
+  ["M9", 37.920, 110.750],
+  ["M9", 37.920, 116.750],
+  ["M9", 34.920, 104.750],
+  ["M9", 34.920, 110.750],
+  ["M9", 34.920, 116.750],
+  ["M9", 31.920, 104.750],
+  ["M9", 31.920, 110.750],
+  ["M9", 31.920, 116.750],
+  ["M9", 28.920, 104.750],
+  ["M9", 28.920, 110.750],
+  ["M9", 28.920, 116.750],
+  ["M9", 91.920, 104.750],
+  ["M9", 91.920, 110.750],
+  ["M9", 91.920, 116.750],
+  ["M9", 88.920, 104.750],
+  ["M9", 88.920, 110.750],
+  ["M9", 88.920, 116.750],
+  ["M9", 85.920, 104.750],
+  ["M9", 85.920, 110.750],
+  ["M9", 85.920, 116.750],
+  ["M9", 82.920, 104.750],
+  ["M9", 82.920, 110.750],
+  ["M9", 82.920, 116.750],
+  ["M9", 79.920, 104.750],
+  ["M9", 79.920, 110.750],
+  ["M9", 79.920, 116.750],
+  ["M9", 76.920, 104.750],
+  ["M9", 76.920, 110.750],
+  ["M9", 76.920, 116.750],
+  ["M9", 139.920, 104.750],
+  ["M9", 139.920, 110.750],
+  ["M9", 139.920, 116.750],
+  ["M9", 136.920, 104.750],
+  ["M9", 136.920, 110.750],
+  ["M9", 136.920, 116.750],
+  ["M9", 133.920, 104.750],
+  ["M9", 133.920, 110.750],
+  ["M9", 133.920, 116.750],
+  ["M9", 130.920, 104.750],
+  ["M9", 130.920, 110.750],
+  ["M9", 130.920, 116.750],
+  ["M9", 127.920, 104.750],
+  ["M9", 127.920, 110.750],
+  ["M9", 127.920, 116.750],
+  ["M9", 190.920, 104.750],
+  ["M9", 190.920, 110.750],
+  ["M9", 190.920, 116.750],
+  ["M9", 187.920, 104.750],
+  ["M9", 187.920, 110.750],
+  ["M9", 187.920, 116.750],
+  ["M9", 184.920, 104.750],
+  ["M9", 184.920, 110.750],
+  ["M9", 184.920, 116.750],
+  ["M9", 181.920, 104.750],
+  ["M9", 181.920, 110.750],
+  ["M9", 181.920, 116.750],
+  ["M9", 178.920, 104.750],
+  ["M9", 178.920, 110.750],
+  ["M9", 178.920, 116.750],
+  ["M9", 241.920, 104.750],
+  ["M9", 241.920, 110.750],
+  ["M9", 241.920, 116.750],
+  ["M9", 238.920, 104.750],
+  ["M9", 238.920, 110.750],
+  ["M9", 238.920, 116.750],
+  ["M9", 235.920, 104.750],
+  ["M9", 235.920, 110.750],
+  ["M9", 235.920, 116.750],
+  ["M9", 232.920, 104.750],
+  ["M9", 232.920, 110.750],
+  ["M9", 232.920, 116.750],
+  ["M9", 229.920, 104.750],
+  ["M9", 229.920, 110.750],
+  ["M9", 229.920, 116.750],
+  ["M9", 226.920, 104.750],
+  ["M9", 226.920, 110.750],
+  ["M9", 226.920, 116.750],
 ]
 
 [[allow]]
