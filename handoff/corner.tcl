@@ -34,8 +34,9 @@ foreach line [split $text "\n"] {
 close $sdc
 read_sdc $model_sdc
 
-# Report the corner's worst slack, then write the model
-puts [format "Hand-off: %s setup %.1f ps, hold %.1f ps" $corner \
+# Report the corner's worst slack, which at the ports is set by the
+# ideal input edges, then write the model
+puts [format "Hand-off: %s setup %.1f ps, hold %.1f ps, inputs without a driving cell" $corner \
         [worst_slack -max] [worst_slack -min]]
 write_timing_model -library_name bti_$corner -cell_name bti $out/bti_$corner.lib
 puts "Hand-off: wrote $out/bti_$corner.lib"
