@@ -23,7 +23,7 @@ def main():
     parser.add_argument("--sources", required=True,
                         help="file of role, path and the copy the views were made from, one source a line")
     parser.add_argument("--optional", action="append", default=[], metavar="ROLE=PATTERN",
-                        help="optional source, listed as absent when no file matches")
+                        help="optional source, listed as absent when no file matches; empty when not for this level")
     args = parser.parse_args()
 
     # List the sources by the copies that the views were made from, then
@@ -38,9 +38,9 @@ def main():
                 rows.append((role, path, str(os.path.getsize(copy)), sha256(copy)))
     for option in args.optional:
         role, pattern = option.split("=", 1)
-        matches = sorted(glob.glob(pattern))
+        matches = sorted(glob.glob(pattern)) if pattern else []
         if not matches:
-            rows.append((role, pattern, "absent", "-"))
+            rows.append((role, pattern or "-", "absent" if pattern else "not for this level", "-"))
         for path in matches:
             rows.append((role, path, str(os.path.getsize(path)), sha256(path)))
     with open(os.path.join(args.folder, "sources.tsv"), "w") as out:
@@ -61,9 +61,9 @@ def main():
             path = os.path.join(args.folder, name)
             out.write(f"{name}\t{os.path.getsize(path)}\t{sha256(path)}\n")
             print(f"{name:28s} {os.path.getsize(path):>12d}")
-    absent = [row[0] for row in rows if row[2] == "absent"]
+    absent = [row[0] for row in rows if row[3] == "-"]
     print(f"Manifest: {len(names)} files in {args.folder}"
-          + (f"; absent optional sources: {', '.join(absent)}" if absent else ""))
+          + (f"; optional sources not handed off: {', '.join(absent)}" if absent else ""))
 
 
 if __name__ == "__main__":
