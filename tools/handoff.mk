@@ -10,6 +10,8 @@ ifeq ($(HANDOFF_LEVEL),bti_eco)
 HANDOFF_FLOW    ?= $(CURDIR)/build/eco
 HANDOFF_NETLIST ?= $(HANDOFF_FLOW)/results/asap7/bti/base/6_final.v
 HANDOFF_RULES   ?= $(CURDIR)/build/kit_update/rcx_patterns_scaled.rules
+HANDOFF_BANNED  ?= $(CURDIR)/build/kit_update/banned_cells.txt
+HANDOFF_CHANGED ?= $(CURDIR)/build/eco/changed_instances
 else
 HANDOFF_FLOW    ?= $(FLOW_WORK)
 HANDOFF_NETLIST ?= $(CURDIR)/build/synth/bti.v
@@ -22,15 +24,8 @@ HANDOFF_SDC_DIR ?= $(CURDIR)/constraints
 HANDOFF_MODES   ?= func shift
 HANDOFF_MODEL_MODE ?= func
 HANDOFF_CORNERS ?= slow typical fast
-HANDOFF_BANNED  ?= $(CURDIR)/build/kit_update/banned_cells.txt
-HANDOFF_CHANGED ?= $(CURDIR)/build/eco/changed_instances
 HANDOFF_THREADS ?= 2
 
-ifeq ($(HANDOFF_LEVEL),bti)
-HANDOFF_ABSENT = the frozen block is on today's kit and has no ECO
-else
-HANDOFF_ABSENT = WARNING: the $(HANDOFF_LEVEL) level should hand it off
-endif
 
 HANDOFF_DIR  = $(CURDIR)/build/handoff/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(CURDIR)/build/handoff/work/$(HANDOFF_LEVEL)
@@ -117,19 +112,26 @@ $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_IN)/bti.def $(HANDOFF_IN)/
 	if [ -n "$$failed" ]; then echo "FAIL: hand-off checks:$$failed"; exit 1; fi; \
 	cp $(HANDOFF_WORK)/checks.txt $@
 
-# Optional files of the kit update and the ECO, then the manifest
+# Optional files of the kit update and the ECO, then the manifest. The
+# frozen block is on today's kit and has no ECO, so by default it has neither.
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_DIR)/checks.txt $(HANDOFF_WORK)/sources.txt scripts/handoff_manifest.py FORCE
 	@rm -f $(HANDOFF_DIR)/banned_cells.txt $(HANDOFF_DIR)/changed_instances.*
-	@if [ -s $(HANDOFF_BANNED) ]; then cp $(HANDOFF_BANNED) $(HANDOFF_DIR)/banned_cells.txt; \
-	  echo "Hand-off: took the banned-cell list $(HANDOFF_BANNED)"; \
-	else echo "Hand-off: no banned-cell list at $(HANDOFF_BANNED), so none is handed off ($(HANDOFF_ABSENT))"; fi
-	@found=""; for file in $(HANDOFF_CHANGED).*; do \
-	  if [ -s $$file ]; then cp $$file $(HANDOFF_DIR)/; found="$$found $$file"; fi; \
-	done; \
-	if [ -n "$$found" ]; then echo "Hand-off: took the changed-instance count$$found"; \
-	else echo "Hand-off: no changed-instance count at $(HANDOFF_CHANGED).*, so none is handed off ($(HANDOFF_ABSENT))"; fi
+	@if [ -z "$(HANDOFF_BANNED)" ]; then \
+	  echo "Hand-off: no banned-cell list for level $(HANDOFF_LEVEL), which is on today's kit (HANDOFF_BANNED names one)"; \
+	elif [ -s "$(HANDOFF_BANNED)" ]; then \
+	  cp $(HANDOFF_BANNED) $(HANDOFF_DIR)/banned_cells.txt; echo "Hand-off: took the banned-cell list $(HANDOFF_BANNED)"; \
+	else echo "Hand-off: WARNING: no banned-cell list at $(HANDOFF_BANNED) yet, so none is handed off"; fi
+	@if [ -z "$(HANDOFF_CHANGED)" ]; then \
+	  echo "Hand-off: no changed-instance count for level $(HANDOFF_LEVEL), which has no ECO (HANDOFF_CHANGED names one)"; \
+	else \
+	  found=""; for file in $(HANDOFF_CHANGED).*; do \
+	    if [ -s "$$file" ]; then cp $$file $(HANDOFF_DIR)/; found="$$found $$file"; fi; \
+	  done; \
+	  if [ -n "$$found" ]; then echo "Hand-off: took the changed-instance count$$found"; \
+	  else echo "Hand-off: WARNING: no changed-instance count at $(HANDOFF_CHANGED).* yet, so none is handed off"; fi; \
+	fi
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --sources $(HANDOFF_WORK)/sources.txt \
-	  --optional banned_cells=$(HANDOFF_BANNED) --optional changed_instances='$(HANDOFF_CHANGED).*'
+	  --optional 'banned_cells=$(HANDOFF_BANNED)' --optional 'changed_instances=$(if $(HANDOFF_CHANGED),$(HANDOFF_CHANGED).*)'
 
 FORCE:
 
