@@ -51,9 +51,9 @@ block passes except the static IR drop. Open items:
 - The ECO level `bti_eco` for the kit update is not built yet. Its limits are in
   `signoff/bti_eco.limits.toml`.
 - Hold in scan shift at the slow corner passes by 4.2 ps only.
-- The hand-off views (LEF, Liberty and SPEF written for integration) have no make target
-  yet. The GDS, the final DEF and netlist and the constraints are in `build/flow` and
-  `constraints/`.
+- The hand-off views are written from the current outline's database (run record
+  *Hand-off views of the frozen block*) and must be written again once the new outline
+  is routed.
 
 ## Using the repository
 
@@ -68,6 +68,8 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
+| `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO |
+| `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
 `build/` is where everything is written. Make it a link to a folder outside the checkout
@@ -77,6 +79,7 @@ if you want the results to survive a fresh clone.
 
 - [Specification](doc/specification.rst) and [interface](doc/interface.rst)
 - [Floorplan](doc/floorplan.rst)
+- [Chip integration guide](doc/integration.rst)
 - [Protocol models](doc/protocol.rst)
 - [Verification](doc/verification.rst)
 - [Design review](doc/design_review.rst)
