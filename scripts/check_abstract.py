@@ -222,7 +222,7 @@ def main():
     if macro["size"] != die_size:
         fail("size", f"LEF SIZE {fmt(macro['size'], units)} against the DEF die {fmt(die_size, units)} um")
 
-    # Every port on both sides
+    # Match the ports both ways
     lef_pins = macro["pins"]
     missing = sorted(set(def_pins) - set(lef_pins))
     extra = sorted(set(lef_pins) - set(def_pins))
@@ -231,7 +231,7 @@ def main():
     if extra:
         fail("pins", f"{len(extra)} LEF pins not in the DEF: {' '.join(extra[:20])}")
 
-    # Direction, use and shapes of each common pin, the LEF counted from the die's corner
+    # Compare direction, use and shapes of each pin, the LEF counted from the die's corner
     for name in sorted(set(def_pins) & set(lef_pins)):
         want = def_pins[name]
         have = lef_pins[name]
