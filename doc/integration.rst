@@ -8,7 +8,8 @@ scan.
 
 The block is being floorplanned again at a new outline. Every figure that depends on the
 layout names the run it comes from, and is taken from the current layout (run
-``layout_shift_hold``, signed off as ``layout_signoff_final``, 250.56 x 125.28 um).
+``layout_shift_hold``, 250.56 x 125.28 um) and its final sign-off run
+``layout_signoff_final``.
 Refresh these figures from the runs listed in the last section once the new outline is
 signed off. The frozen pin orders, the budgets, the clocks and the resets do not change
 with the outline.
@@ -170,9 +171,10 @@ DEF. If the chip's bumps are sparser, the drop grows quickly: the run record *Po
 for a 2% static drop* gives 16.0 mV on ``VDD`` and 30.3 mV on ``VSS`` at the slow corner
 with 14 bumps per net (run ``layout_grid_ir``).
 
-The specification gives the block 2% of the supply on each net, counted from its bumps.
-The chip's own budget for the package and bumps is not set in the project's documents,
-so the table gives each drop as a share of the block's 2% only.
+The specification allows the block a static drop of 2% of the supply on each net, and
+both analyses below measure it from the bump model above. The chip's own budget, with the
+package and the bumps, is not set in the project's documents, so the table gives each
+drop as a share of the block's 2% only.
 
 .. list-table:: Static drop from the bumps
    :header-rows: 1
@@ -204,7 +206,7 @@ so the table gives each drop as a share of the block's 2% only.
 
 Sign-off's drop exceeds the limit only at the two ``fakeregfile_32x46`` queue macros,
 while every cell stays under 1%. The macros' connection to the grid is the suspect, and
-the item is open (see the last sections).
+the item is open (see Known limits).
 
 Clocks
 ------
@@ -289,7 +291,7 @@ channel at the same arrival, and their own clock-to-output and wires must fit wi
 budget. A register there that is clocked earlier or later than the block's mean moves the
 budget by the difference.
 
-.. list-table::
+.. list-table:: Budgets in ``func``, and the one budget of ``shift``
    :header-rows: 1
 
    * - Ports
@@ -363,7 +365,7 @@ none.
      - ``tload_ready``, ``presp_ready``, ``lrd_resp_ready``, ``preq_valid``,
        ``lrd_req_valid`` and ``dispatch_valid`` are low. The walker, tracker,
        parked-term queue, term buffers, dispatch register, load pointer and counters
-       clear; ``NODE`` and the term table are kept.
+       clear. ``NODE`` and the term table are kept.
      - ``lrd_resp_ready`` and ``presp_ready`` rise from the first cycle. The cache tags
        are swept for 256 cycles before a step can start.
    * - ``ring_rst_n``
@@ -394,7 +396,7 @@ Test
 The block is fully scanned with mux-D flip-flops in eight core chains on ``clk`` and one
 ring chain on ``ring_clk``. In ``shift``, hold ``scan_en`` high and pulse both clocks
 together at 10 ns. ``scan_en`` also enables the clock gates' test input. In ``func`` hold
-``scan_en`` at 0; the scan outputs then carry no meaning.
+``scan_en`` at 0, and the scan outputs then carry no meaning.
 
 .. list-table:: Chains, run ``layout_shift_hold``
    :header-rows: 1
@@ -422,7 +424,7 @@ together at 10 ns. ``scan_en`` also enables the clock gates' test input. In ``fu
 
 The scan flip-flops have only an inverted output, so a chain of odd length inverts. The
 chains are stitched by place after global placement, and their lengths and membership
-change with every layout; the chain list is ``scan_chains.txt`` in the flow's results.
+change with every layout. The chain list is ``scan_chains.txt`` in the flow's results.
 The Verification document, section Scan shift, shows a pattern shifted through all nine
 chains of the final netlist.
 
@@ -447,8 +449,8 @@ Known limits
 - The sustained remote-miss interval is 10.93 cycles at 48 tracker entries, against the
   8.4 that the specification estimates.
 - The SRAM macros have typical timing only, so every path into or out of them is an
-  estimate, and the fakeram macros have no layout: they are empty cells in the GDS.
-- The abstract has no antenna figures; the ASAP7 kit has no antenna rules.
+  estimate. The fakeram macros have no layout and are empty cells in the GDS.
+- The abstract has no antenna figures, as the ASAP7 kit has no antenna rules.
 - The ECO for the kit update is not built yet, so ``build/handoff/bti_eco`` does not
   exist.
 
@@ -456,7 +458,7 @@ Refreshing the figures
 ----------------------
 
 After the new outline is routed, ``make flow-final`` and then ``make handoff`` write new
-views; the pin checks and the manifest are redone with them. Take the pin positions from
+views, and the checks and the manifest are redone with them. Take the pin positions from
 the new ``bti.lef``, the latencies from ``make flow-clocks``, the router's drop from
 ``make flow-ir`` (with ``scripts/power_sources.py`` for the bumps), the chain lengths from
 the new ``scan_chains.txt``, and the sign-off drop, power and slack from the next sign-off
