@@ -46,6 +46,7 @@ def read_def(path):
                            max(points[0], points[2]), max(points[1], points[3]))
                 elif words[0] == "PINS":
                     in_pins = True
+                    declared = int(words[1])
                 continue
             if words[:2] == ["END", "PINS"]:
                 break
@@ -58,6 +59,8 @@ def read_def(path):
             raise ReadError(f"{path}: no complete PINS section")
     if design is None or units is None or die is None:
         raise ReadError(f"{path}: DESIGN, UNITS or DIEAREA missing before PINS")
+    if not pins or len(pins) != declared:
+        raise ReadError(f"{path}: read {len(pins)} pins of the {declared} that PINS declares")
     return design, units, die, pins
 
 

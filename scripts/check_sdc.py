@@ -187,10 +187,12 @@ def check(path):
             if value is None or not NUMBER.match(value):
                 fail("budgets", f"line {number} gives the delay as {value}, not as a number")
 
-    # Report the sections without a failure
-    if parsed and clocks == 0:
+    # Report the sections without a failure; a file without commands fails
+    if not parsed and "parse" not in failures:
+        fail("parse", "no command")
+    if clocks == 0:
         fail("clocks", "no create_clock")
-    if parsed and delays == 0:
+    if delays == 0:
         fail("budgets", "no set_input_delay or set_output_delay")
     for section, message in (
             ("source", "no command sources a file"),
