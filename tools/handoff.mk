@@ -97,7 +97,7 @@ $(HANDOFF_DIR)/bti_%.lib $(HANDOFF_DIR)/bti_%.spef: $(HANDOFF_DIR)/bti_$(HANDOFF
 
 # The views against each other, once; every check runs, and any failure stops the hand-off
 $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_IN)/bti.def $(HANDOFF_IN)/netlist.v \
-                           scripts/check_abstract.py scripts/check_liberty.py
+                           scripts/check_abstract.py scripts/check_liberty.py scripts/check_sdc.py
 	@rm -f $@; failed=""; \
 	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/bti.lef --def $(HANDOFF_IN)/bti.def \
 	  > $(HANDOFF_WORK)/check_abstract.txt || failed="$$failed abstract"; \
@@ -106,8 +106,10 @@ $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_IN)/bti.def $(HANDOFF_IN)/
 	  > $(HANDOFF_WORK)/check_ports.txt || failed="$$failed ports"; \
 	python3 scripts/check_liberty.py corners $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/bti_$(corner).lib) \
 	  > $(HANDOFF_WORK)/check_corners.txt || failed="$$failed corners"; \
+	python3 scripts/check_sdc.py $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bti_$(mode).sdc) \
+	  > $(HANDOFF_WORK)/check_sdc.txt || failed="$$failed constraints"; \
 	cat $(HANDOFF_WORK)/check_abstract.txt $(HANDOFF_WORK)/check_ports.txt $(HANDOFF_WORK)/check_corners.txt \
-	  > $(HANDOFF_WORK)/checks.txt; \
+	  $(HANDOFF_WORK)/check_sdc.txt > $(HANDOFF_WORK)/checks.txt; \
 	cat $(HANDOFF_WORK)/checks.txt; \
 	if [ -n "$$failed" ]; then echo "FAIL: hand-off checks:$$failed"; exit 1; fi; \
 	cp $(HANDOFF_WORK)/checks.txt $@
