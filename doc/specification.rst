@@ -280,6 +280,13 @@ in all. The static IR drop on each rail must stay within 2% of the supply.
 Floorplan
 ---------
 
+The die is a 2:1 rectangle with its wide edge north, and its core lies 1.08 um inside each
+edge. The core is sized for 50% starting utilization: the synthesized standard cells with
+their scan flip-flops and the nine macros fill half of it. The keep-out around the macros
+is not counted as used area. At 48 tracker entries the cells take 8,861 um2 and the macros
+5,495 um2, so the core is 28,713 um2 and the die about 243.0 x 121.5 um. The die area
+must not exceed 29,600 um2, which leaves room for rounding to whole rows and sites.
+
 The floorplan, power grid and clock tree are derived in the floorplan document.
 
 RTL freeze
