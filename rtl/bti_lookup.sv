@@ -121,6 +121,7 @@ module bti_lookup #(
   logic                 present;
   logic                 member_waits;
   logic                 member_generation;
+  logic [2**INDEX-1:0]  generation_padded;
 
   // Term accumulator
   logic                 term_parked_q;
@@ -247,7 +248,12 @@ module bti_lookup #(
   // Record the entry each waiting member waits on, with the entry's generation so that a
   // release is not held up by a later allocation of the same entry
   assign member_waits = waits;
-  assign member_generation = allocate ? ~generation[alloc_slot[INDEX-1:0]] : generation[hit_tag[INDEX-1:0]];
+
+  // Pad the generations to every tag value, so that a read never passes the end when the
+  // tracker size is no power of 2
+  assign generation_padded = (2**INDEX)'(generation);
+  assign member_generation = allocate ? ~generation_padded[alloc_slot[INDEX-1:0]]
+                                      : generation_padded[hit_tag[INDEX-1:0]];
 
   // Place the field in its member slot with constant slices. A part-select at a variable offset
   // becomes a window on the 7-bit tag that starts below bit 0, and the simulator reads that window

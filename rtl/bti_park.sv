@@ -45,6 +45,8 @@ module bti_park #(
   logic [44:0]  head_q;
   logic         head_ready_q;
   logic [3:0]   member_clear;
+  logic [2**INDEX-1:0] pending_padded;
+  logic [2**INDEX-1:0] generation_padded;
   logic         fetch;
 
   // Write parked records in order
@@ -101,7 +103,11 @@ module bti_park #(
   end
 
   // Release the head once every entry it waited on has been filled, which shows as an entry
-  // that is no longer pending or has been allocated again since
+  // that is no longer pending or has been allocated again since. The entry flags are padded to
+  // every tag value, so that a read never passes the end when the tracker size is no power of 2.
+  assign pending_padded = (2**INDEX)'(pending);
+  assign generation_padded = (2**INDEX)'(generation);
+
   for (genvar member = 0; member < 4; member++) begin : members
     logic       waits;
     logic [6:0] tag;
@@ -110,8 +116,8 @@ module bti_park #(
     assign waits = head_q[9+9*member];
     assign tag = head_q[10+9*member +: 7];
     assign generation_then = head_q[17+9*member];
-    assign member_clear[member] = ~waits | ({25'd0, tag} >= ENTRIES) | ~pending[tag[INDEX-1:0]]
-                                | (generation[tag[INDEX-1:0]] != generation_then);
+    assign member_clear[member] = ~waits | ({25'd0, tag} >= ENTRIES) | ~pending_padded[tag[INDEX-1:0]]
+                                | (generation_padded[tag[INDEX-1:0]] != generation_then);
   end
 
   always_ff @(posedge clk) begin

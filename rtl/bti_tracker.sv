@@ -175,7 +175,16 @@ module bti_tracker #(
     end
   end
 
-  assign fill_waiters = waiters_q[fill_tag[INDEX-1:0]];
+  // Select the fill entry by comparing tags, so that a tag past the last entry reads 0 when
+  // the tracker size is no power of 2
+  always_comb begin
+    fill_waiters = 7'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (fill_tag[INDEX-1:0] == INDEX'(entry)) begin
+        fill_waiters = waiters_q[entry];
+      end
+    end
+  end
 
   // Keep the next free entry ready for allocation
   always_comb begin
@@ -229,8 +238,19 @@ module bti_tracker #(
   assign response_take = response_valid_q & response_ready_seen_q;
   assign response_tag = response_q[116 +: TAG_WIDTH];
   assign response_in_range = ({25'd0, response_q[122:116]} < ENTRIES);
-  assign response_entry_id = id_q[response_tag[INDEX-1:0]];
-  assign response_entry_pending = pending[response_tag[INDEX-1:0]];
+
+  // Read the named entry, where a tag past the last one reads as free
+  always_comb begin
+    response_entry_id = 20'd0;
+    response_entry_pending = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (response_tag[INDEX-1:0] == INDEX'(entry)) begin
+        response_entry_id = id_q[entry];
+        response_entry_pending = pending[entry];
+      end
+    end
+  end
+
   assign response_accept = response_take & response_in_range & response_entry_pending
                          & (response_entry_id == response_q[115:96]) & (response_q[126:123] == stamp);
 
