@@ -170,6 +170,17 @@ hold repair about 8% more, so no size in the range places as few as 50,000 cells
 entries is the nearest. At 48 entries synthesis gives 47,487 cells and the routed block
 57,833 (the first synthesis record and the final sign-off run give the details).
 
+At 48 entries the 7-bit tag can also name entries 48 to 127, which do not exist, and every
+read by tag stays inside the entry arrays. The tracker selects an entry by comparing the
+low six bits of the tag with each entry number, and the lookup pipeline and the
+parked-term queue read the entry flags padded with zeros to 64 entries. A tag from 48 to
+63 therefore reads as a free entry, and the range check refuses every tag from 48 up, so a
+response that carries one is dropped and counted (rule 2). No read gives an unknown value,
+and the synthesized netlist is proved equal to the RTL without any allowance for unknown
+values (see the verification document, Equivalence with the RTL). The selects add 230
+cells to synthesis, which gives 47,717 cells. The layout figures in this section come from
+the netlist before that change.
+
 At 48 entries the estimate above gives one remote miss every 8.4 cycles. The bench's
 sustained workload measures 10.93 cycles, and 11.33 when terms share atoms. The gap comes
 from the single tag port: each fill needs a read and a write of the tag macro, and during

@@ -325,6 +325,41 @@ the RTL. From a random start the drop counts can differ, because the unit may of
 and requests before its reset has acted (see below). Coverage was not run again, because
 the RTL runs are unchanged.
 
+RTL with every tracker read in range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change that keeps every read by tracker tag inside the entry arrays (see the
+specification, Tracker size) was checked on the RTL with this command, on three threads::
+
+    signoff run signoff/bti.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff_fn
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - Structure (``design``)
+     - Pass, 14 of 14 items
+     - 19 s
+   * - Bench on the RTL
+     - All twelve runs pass, figures as above
+     - 83 s
+   * - Coverage
+     - 100 % of lines (969 of 969) and 100 % of branches (434 of 434)
+     - 78 s
+   * - Mutants
+     - 27 of 30 caught (90 %), 20 of 20 in control logic (100 %)
+     - 474 s
+
+The lock check had nothing to compare and did not apply. The same three mutants survive
+as before (see Mutant survivors). The control draw now takes one mutant from the new
+response check of the tracker (line 247, the pending flag that it reads stuck at 1),
+which ``bad_response`` catches, and no longer the one of the parked-term queue's fetch. The
+unit test of the ring station and configuration (``make unit``) passed 1038 checks with
+0 failures, and the reset check (``make xcheck``) passed 8202 checks on the RTL and on
+the synthesized netlist. The gate-level runs were not repeated.
+
 Gate-level runs from a random start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -385,7 +420,7 @@ Three mutants survive, and none of them can be reached from the ports, for these
 
    * - Mutant
      - Why no port shows it
-   * - ``rtl/bti_tracker.sv:349``, a free of entry 4 no longer clears its waiter count
+   * - ``rtl/bti_tracker.sv:369``, a free of entry 4 no longer clears its waiter count
      - An entry is freed only after its fill, when its waiters have become cache pins or
        have fallen to zero. The count of a free entry is read by nothing, and the next
        allocation of the entry clears it.
@@ -542,6 +577,32 @@ run time. The broken scan netlists are checked against the chain lengths of the 
 Neither check simulates a capture cycle with ``scan_en`` low, so the change-over between
 shift and capture is not checked, and neither uses delays, so the timing of shift paths is
 left to timing sign-off.
+
+Equivalence with the RTL
+------------------------
+
+``make equivalence`` proves the synthesized netlist equal to the RTL with ``scan_en`` held
+at 0. The netlist must agree with the RTL whatever value an unknown of the RTL takes, so
+the proof allows nothing for unknown values. This relies on every read by tracker tag
+staying inside the entry arrays. Before that change, tags 48 to 63 read past the end of
+the tracker's arrays at the default of 48 entries, and the RTL gave unknown values there.
+
+.. list-table:: Synthesized netlist against the RTL at 48 entries, no allowance for unknown values
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Time
+   * - Previous revision (f0b5f85), reads past the end for tags 48 to 63
+     - No answer when its time budget of 400 s ran out
+     - 393 s
+   * - Every read in range
+     - Equivalent
+     - 24 s
+
+Both runs used three threads, and the second is ``make equivalence`` on this RTL. The first
+was cut to 400 s for this comparison, so it shows only that the proof did not close in that
+time.
 
 What is not covered
 -------------------

@@ -51,6 +51,11 @@ block passes except the static IR drop. Open items:
 - The ECO level `bti_eco` for the kit update is not built yet. Its limits are in
   `signoff/bti_eco.limits.toml`.
 - Hold in scan shift at the slow corner passes by 4.2 ps only.
+- Every read by tracker tag now stays inside the entry arrays, and the synthesized netlist
+  is proved equal to the RTL without any allowance for unknown values (Verification,
+  section Equivalence with the RTL). The change adds 230 cells to synthesis (47,717).
+  The layout and the sign-off figures above come from the RTL before it and have not been
+  rebuilt.
 - The hand-off views (LEF, Liberty and SPEF written for integration) have no make target
   yet. The GDS, the final DEF and netlist and the constraints are in `build/flow` and
   `constraints/`.
