@@ -54,6 +54,11 @@ block passes except the static IR drop. Open items:
 - The hand-off views are written from the current outline's database (run record
   *Hand-off views of the frozen block*) and must be written again once the new outline
   is routed.
+- Every read by tracker tag now stays inside the entry arrays, and the synthesized netlist
+  is proved equal to the RTL without any allowance for unknown values (Verification,
+  section Equivalence with the RTL). The change adds 230 cells to synthesis (47,717).
+  The layout and the sign-off figures above come from the RTL before it and have not been
+  rebuilt.
 
 ## Using the repository
 
