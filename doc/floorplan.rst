@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a 250.56 x 125.28 um rectangle with its wide edge north. Every wide channel
+The block is a 243.00 x 121.50 um rectangle with its wide edge north. Every wide channel
 leaves the north edge, and clocks, resets, scan and the register ring leave the south edge.
 The cache macros stand in three columns at the west edge, the two term-table banks at the
 east edge, and the two parked-term queue macros in the south, a little west of the middle.
@@ -18,9 +18,9 @@ design.
 Outline
 -------
 
-The core is sized from the synthesis at 48 tracker entries (47,438 standard cells, 15,201
-registers), so that its cells with their scan flip-flops, the macros and the keep-out
-around the macros fill half of it.
+The core is sized from the synthesis at 48 tracker entries (47,717 standard cells, 15,201
+registers), so that its cells with their scan flip-flops and the macros fill half of it.
+The keep-out around the macros is not counted as used area.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ around the macros fill half of it.
      - Area (um2)
      - Source
    * - Standard cells
-     - 7,753.2
+     - 7,715.7
      - synthesized netlist, macros taken out
    * - Scan flip-flops
      - 1,108.2
@@ -37,21 +37,18 @@ around the macros fill half of it.
    * - Macros
      - 5,495.0
      - two 256x128, two 256x64, two 256x32, one 256x34, two 32x46
-   * - Keep-out
-     - 900 (790 measured)
-     - 1.08 um rings round the macros, where no row is placed
    * - Sum
-     - 15,256
+     - 14,318.9
      -
    * - Core at 50%
-     - 30,513
+     - 28,637.8
      -
 
-A 2:1 die whose core lies 1.08 um inside each edge then needs a height of about 125.1 um.
-Rounded to whole rows (0.27 um), the die is 464 rows high, 125.28 um, and 250.56 um wide,
-which is a whole number of sites (0.054 um). The core is 248.40 x 123.12 um, or
-30,583 um2. The placed design uses 48.6% of it, counting taps and the buffers that
-placement adds.
+A 2:1 die whose core lies 1.08 um inside each edge then needs a height of about 121.4 um.
+Rounded to whole rows (0.27 um), the die is 450 rows high, 121.50 um, and 243.00 um wide,
+which is a whole number of sites (0.054 um). The die takes 29,524.5 um2 and the core
+240.84 x 119.34 um, or 28,742 um2. The keep-out rings round the macros take another
+790 um2 of the core, where no row is placed.
 
 Macros
 ------
