@@ -7,7 +7,8 @@ SIGNOFF_THREADS ?= 8
 signoff: signoff-own signoff-bti
 
 # Own scripts on the final layout: clock report, timing under the kit update's
-# wire capacitance, drop analysis, scan shift, reset check and cell counts
+# wire capacitance, drop analysis, scan shift, reset check and cell counts, then
+# the output comparison of the surviving mutants, which is too long for ci
 signoff-own:
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-clocks
@@ -16,6 +17,7 @@ signoff-own:
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory cell-report NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory mutant-outputs
 
 # The sign-off command on the frozen block
 signoff-bti:
