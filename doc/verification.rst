@@ -377,7 +377,9 @@ The ``conflicts`` run catches two mutants of the tracker's waiter count that no 
 reached before: bit 4 of the decrement stuck at 0 and the waiter select of entry 18
 inverted. Both are confined to one entry (38 and 18), so whether a run reaches them
 depends on which entries the tracker allocates, which the specification leaves free.
-Three mutants survive, and none of them can be reached from the ports, for these reasons.
+Three mutants survive the mutant check. The table gives each as the check names it and
+the reason why no port shows it. The reasons are an argument from the RTL, and the output
+comparison below tests them by simulation.
 
 .. list-table::
    :header-rows: 1
@@ -399,10 +401,138 @@ Three mutants survive, and none of them can be reached from the ports, for these
        output holds a word where the model drives X in cycles without a read. The table's
        output is used only in the cycle in which its read is valid.
 
-To back these three reasons, a copy of the bench that hashes every output port in every
-cycle (not kept in the repository) ran the twelve runs on the design as the mutant check
-reads it, with each of the three mutants on and with none. The hashes were equal for all
-three in every run, while in ``conflicts`` they differed for the two waiter mutants above.
+Output comparison
+^^^^^^^^^^^^^^^^^
+
+``make mutant-outputs`` builds the bench on the RTL and on a mutated copy of the RTL for
+each survivor, runs every design on the same runs, and compares what the unit does at its
+ports. It runs in ``build/mutants`` on two threads and writes ``build/mutants/report.txt``.
+
+``tests/mutants/mutate.py`` copies the sources listed in ``design.json`` into
+``build/mutants/NAME/src`` and applies the edits of one mutant from
+``tests/mutants/survivors.json``. Each edit names its file, its line and the exact
+original text. The text must be found exactly once, wherever the line has moved to, or the
+script stops with ``mutate: FAIL``. The edits model the check's mutants in the source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Name
+     - Mutant
+     - Edit
+   * - ``waiters4``
+     - ``rtl/bti_tracker.sv:349``
+     - The clear of ``waiters_q`` takes ``free_here && entry != 4`` in place of
+       ``free_here``.
+   * - ``count6``
+     - ``rtl/bti_core.sv:186``
+     - Bit 6 of ``count_q`` is inverted where the walker reads it (line 252) and in the
+       register's hold path (after line 195), so that it toggles while held, as the check
+       inverts the register's output.
+   * - ``table1``
+     - ``rtl/bti_sram_256x128.sv:12``
+     - ``rtl/bti_table.sv:112`` ties the enable of bank 1's macro to 1.
+
+The bench is built with Verilator as in the bench check, with the unknowns of the RTL and
+the macro models set at run time, and without the RTL's assertions, as the mutant check
+reads the RTL. Two files are added to the bench and change none of its inputs.
+``tests/mutants/port_log.sv`` is bound into ``bti`` and prints every transfer on each
+port (``tload``, ``lrd_req``, ``lrd_resp``, ``preq``, ``presp``, ``dispatch`` and each
+valid ring word) with its cycle and data, and every change of every output at each edge of
+its clock. ``tests/mutants/probes.sv`` counts how often the runs reach each mutant. The
+output log of each run must be identical to the RTL's, line for line, and the script
+reports the first line that differs.
+
+Each design runs 64 runs from three starts, 192 runs in all. The starts set every
+uninitialized variable to all ones (as the mutant check runs), to zeros, or to random
+values. Each start also has its own simulator seed, which draws the value of every X that
+the RTL or a macro model assigns, so the unknown word that bank 1 gives in the RTL between
+reads takes three different values. The runs are the twelve bench runs and 52 more with
+seeds that the bench does not list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Runs
+     - Why
+   * - ``random``, seeds 1 to 30 but 3 and 8
+     - Term counts of 50 to 249, with bit 6 set in about three steps of five, and random
+       timing on every port
+   * - ``tracker_full``, seeds 2 to 6
+     - The tracker runs out, so every entry is freed and allocated again, with waiters
+       on shared atoms
+   * - ``conflicts``, seeds 2 to 6
+     - Skipped fills and long waiter counts on one entry
+   * - ``stalls``, seeds 2 to 6
+     - Slow memory and network, with many parked terms
+   * - ``core_reset``, seeds 2 to 4
+     - Core resets at many phases of a step start, so that walks are cut in their scrub
+   * - ``review``, seeds 2 and 3
+     - Reloads from entry 0, steps that read older entries, and a full table
+   * - ``bad_response``, seeds 2 to 4
+     - Bad and duplicate responses while entries are freed
+   * - ``workload``, seed 2
+     - A full table of 512 terms
+
+The target also runs two failing inputs from ``tests/cases``. ``mutant_missing.json`` is an
+edit whose original text is not in the RTL, and ``mutate.py`` must refuse it.
+``mutant_visible.json`` inverts the waiter select of tracker entry 18, a mutant that the
+``conflicts`` run catches, and its outputs must differ from the RTL's. The target fails
+when a survivor's outputs differ in any run, when the visible mutant's do not, when the
+bench fails on the RTL, or when a build or a run of the RTL fails. With the visible mutant
+listed as equal, the script ends with ``FAIL: waiter18 differ, expected equal``.
+
+Results
+^^^^^^^
+
+These are the figures of ``make mutant-outputs`` on the RTL of f0b5f85, which took 264 s
+at two threads (122 s to build the five designs and 141 s to run them). Because that is
+longer than ``make ci`` allows, the target runs in ``make signoff-own``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mutant
+     - Outputs
+     - Reach in the 192 runs
+   * - ``waiters4``
+     - equal in 192 of 192
+     - Entry 4 was freed 5358 times, 5262 of them with a nonzero count or a waiter
+       update in the same cycle. The mutant left a count on the free entry in 1,543,512
+       cycles. The fill read it in none of them, and 5046 allocations cleared it.
+   * - ``count6``
+     - equal in 192 of 192
+     - 999 term counts were loaded, 309 of them with bit 6 set. All 930 walks that
+       started took the count 66 cycles after its load. The other loads were cut by a
+       core reset.
+   * - ``table1``
+     - equal in 192 of 192
+     - Bank 1 was idle in 2,914,905 cycles, where the mutant reads a word and the RTL
+       gives its unknown. The table's output was taken from bank 1 in 88,671 reads.
+   * - ``waiter18`` (failing input)
+     - differ in 51 of 192
+     - The bench fails in 24 of these runs (every ``conflicts`` run and two
+       ``tracker_full`` seeds). In the other 27 it passes, and the first difference is a
+       transfer that moves by a cycle or changes places with another, a request with
+       another tag, or a word read over the ring.
+
+The bench passes on every survivor in all 192 runs, as it does in the mutant check. An
+earlier run of the same comparison with the RTL's assertions left in, and the first two
+starts on one seed, fired no assertion on the survivors.
+
+This is evidence and not a proof. It shows that the three survivors give the same outputs,
+cycle for cycle, as the RTL on these 192 runs, while each is reached thousands of times.
+It does not show that no other input sequence can tell them apart, and for such inputs
+only the argument in the first table applies. The comparison runs the RTL only, at the
+default ``TRACKER_ENTRIES`` of 48, and the simulator has two states, so an unknown is
+tried as a value and not carried as X. The edits are taken to match the check's mutants
+because the check names the same place and change, and the bench passes on both. The
+check's own netlists are not compared with them. The mutant check still counts the three
+as survivors (27 of 30 caught), because no bench run can catch a mutant that changes no
+output.
 
 Scan and reset checks
 ---------------------

@@ -68,6 +68,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
+| `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
 `build/` is where everything is written. Make it a link to a folder outside the checkout
