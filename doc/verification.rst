@@ -487,9 +487,10 @@ listed as equal, the script ends with ``FAIL: waiter18 differ, expected equal``.
 Results
 ^^^^^^^
 
-These are the figures of ``make mutant-outputs`` on the RTL of f0b5f85, which took 264 s
-at two threads (122 s to build the five designs and 141 s to run them). Because that is
-longer than ``make ci`` allows, the target runs in ``make signoff-own``.
+These are the figures of ``make mutant-outputs`` on the RTL of f0b5f85. Two runs of the
+target gave the same figures and took 232 s and 264 s at two threads (112 to 122 s to
+build the five designs and 119 to 141 s to run them). Because that is longer than
+``make ci`` allows, the target runs in ``make signoff-own``.
 
 .. list-table::
    :header-rows: 1
