@@ -76,6 +76,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
 | `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
+| `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
 `build/` is where everything is written. Make it a link to a folder outside the checkout
