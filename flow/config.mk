@@ -39,7 +39,11 @@ export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export BTI_MACRO_CHANNEL    = 8.64
-export BTI_QUEUE_RISE      ?= 13.77
+
+# Supply bumps of the drop analysis (scripts/power_sources.py), which the
+# queue macros are placed by
+export BTI_BUMP_PITCH = 25.0
+export BTI_BUMP_PAD   = 16.0
 
 # Taps and power grid
 export TAPCELL_TCL  = $(FLOW_DIR)/tapcell.tcl

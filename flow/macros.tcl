@@ -83,11 +83,26 @@ foreach name [lsort -decreasing -dictionary [macros_of fakeram_256x128]] {
   set x [expr {$x - $channel - $table_w}]
 }
 
-# Parked-term queue, centre south: back to back, pins west and east. Rows
-# stay under the pair, so that the supply straps over it are fed from both ends.
+# Parked-term queue, back to back with pins west and east. The pair draws the
+# block's densest supply current, about 8 mA each from its clock alone, so it
+# is centred on the bump column nearest 0.42 of the core width and midway
+# between the first two bump rows, where one VDD and one VSS pad feed the
+# straps over it directly. The bump array is the one of the drop analysis.
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double($dbu)}]
+set die_h [expr {[$die yMax] / double($dbu)}]
+set bump_pitch $::env(BTI_BUMP_PITCH)
+set bump_pad $::env(BTI_BUMP_PAD)
+set columns [expr {int(($die_w - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_h - $bump_pad) / $bump_pitch) + 1}]
+set column0 [expr {($die_w - ($columns - 1) * $bump_pitch) / 2.0}]
+set row0 [expr {($die_h - ($rows - 1) * $bump_pitch) / 2.0}]
+set planned [expr {$core_x0 + 0.42 * ($core_x1 - $core_x0)}]
+set queue_centre [expr {$column0 + round(($planned - $column0) / $bump_pitch) * $bump_pitch}]
+
 lassign [master_size fakeregfile_32x46] queue_w queue_h
-set queue_x [expr {$core_x0 + 0.42 * ($core_x1 - $core_x0) - $queue_w - $halo / 2.0}]
-set queue_y [expr {$core_y0 + $::env(BTI_QUEUE_RISE)}]
+set queue_x [expr {$queue_centre - $queue_w - $halo / 2.0}]
+set queue_y [expr {$row0 + $bump_pitch / 2.0 - $queue_h / 2.0}]
 set orientation R0
 foreach name [macros_of fakeregfile_32x46] {
   put_macro $name $queue_x $queue_y $orientation

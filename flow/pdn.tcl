@@ -38,7 +38,33 @@ add_pdn_stripe -grid mesh -layer M8 -width 0.2 -followpins
 define_pdn_grid -macro -name macros -cells {fakeram.*} -voltage_domains CORE -halo {0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 3
 
-# The queue register files draw about 5 mW each from their clock alone, on
-# 6 um of width. Give their stacks the strap's full width.
-define_pdn_grid -macro -name queue -cells {fakeregfile.*} -voltage_domains CORE -halo {0 0}
-add_pdn_connect -grid queue -layers {M4 M9} -cut_pitch 0.114
+# Queue register files: each draws about 8 mA on 6 um of width, more than
+# the stacks of a plain macro grid carry, because every stack has a single
+# V5 cut (the M5 landing over a 96 nm bar is too short for more) and the
+# current runs down the M9 straps alone. Their grid puts an M5 strap
+# under every M9 strap that crosses them and an M6 strap over every supply
+# bar, so that each bar is tied to M5 along its length, V5 gets wide cuts
+# and the M6 straps carry the current to short M6-M9 stacks. Each strap is
+# aligned to the core grid's M9 strap above it, so every instance needs a
+# grid of its own. M5 stays under its 480 nm width limit, M6 straps lie on
+# the bars' 1.536 um pitch, and the M6-M9 stacks keep three columns and
+# plain cuts so that their M7 pads stay under M7's 640 nm width limit.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set first_vss_strap [expr {[[$block getCoreArea] xMin] / double($dbu) + 0.84}]
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set offset [expr {$first_vss_strap + ceil(($x0 - $first_vss_strap) / $strap_pitch) * $strap_pitch - $x0}]
+  set grid queue_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  define_pdn_grid -macro -name $grid -instances [list [regsub -all {[][\\.]} [$inst getName] {\\&}]] \
+    -voltage_domains CORE -halo {0 0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.408 -spacing [expr {$strap_pitch / 2 - 0.408}] \
+    -pitch $strap_pitch -offset [format %.3f $offset]
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.48 -pitch 1.536 -offset 0.096
+  add_pdn_connect -grid $grid -layers {M4 M5} -cut_pitch 0.114
+  add_pdn_connect -grid $grid -layers {M5 M6} -cut_pitch 0.114
+  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114 -max_columns 3 -dont_use_vias {.*widePWR.*}
+}

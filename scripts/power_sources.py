@@ -9,6 +9,8 @@ import sys
 # alternating like a chessboard, so each rail has a bump every 50 um along
 # every row and column of the array. A bump's pad is 16 um wide, and every
 # strap of its net under the pad gets feed points along the pad.
+# The queue macros are placed by the same array (BTI_BUMP_PITCH and
+# BTI_BUMP_PAD in flow/config.mk).
 PITCH = 25.0
 PAD = 16.0
 ALONG = (-6.0, 0.0, 6.0)
