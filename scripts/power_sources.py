@@ -17,7 +17,7 @@ ALONG = (-6.0, 0.0, 6.0)
 
 
 def read_straps(def_path):
-    """M9 straps by net: x of the centre line, y from and to, in um."""
+    """M9 straps by net: x of the centre line, y from and to, and width, in um."""
     units = None
     straps = {}
     net = None
@@ -40,7 +40,8 @@ def read_straps(def_path):
                     y1 = y0 if y1 == "*" else y1
                     if x0 == x1:
                         straps.setdefault(net, []).append(
-                            (int(x0) / units, min(int(y0), int(y1)) / units, max(int(y0), int(y1)) / units))
+                            (int(x0) / units, min(int(y0), int(y1)) / units, max(int(y0), int(y1)) / units,
+                             int(width) / units))
     if units is None:
         sys.exit(f"power_sources: FAIL: {def_path} has no UNITS line")
     return straps
@@ -67,7 +68,7 @@ def main():
     parser.add_argument("--toml", metavar="FILE",
                         help="replace the source lists under [power] in this sign-off configuration")
     parser.add_argument("--vsrc", metavar="FOLDER",
-                        help="also write NET.vsrc there: each bump as one source of the pad's size")
+                        help="also write NET.vsrc there: each feed point as a source square as wide as its strap")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
@@ -82,17 +83,17 @@ def main():
             under = [s for s in straps[net] if abs(s[0] - bump_x) <= PAD / 2]
             if not under:
                 sys.exit(f"power_sources: FAIL: no {net} strap under the bump at {bump_x} {bump_y}")
-            for x, low, high in under:
+            for x, low, high, width in under:
                 for step in ALONG:
                     if low <= bump_y + step <= high:
-                        points.append(f'["M9", {x:.3f}, {bump_y + step:.3f}]')
+                        points.append((x, bump_y + step, width))
         if args.vsrc:
             volts = 0.0 if net == "VSS" else 1.0
             with open(f"{args.vsrc}/{net}.vsrc", "w") as vsrc:
-                for bump_x, bump_y in sites:
-                    vsrc.write(f"{bump_x:.3f}, {bump_y:.3f}, {PAD:.1f}, {volts}\n")
+                for x, y, width in points:
+                    vsrc.write(f"{x:.3f}, {y:.3f}, {width:.3f}, {volts}\n")
         print(f"# {net}: {len(sites)} bumps, {len(points)} feed points", file=sys.stderr)
-        lists.append(f"sources.{net} = [\n" + "".join(f"  {point},\n" for point in points) + "]\n")
+        lists.append(f"sources.{net} = [\n" + "".join(f'  ["M9", {x:.3f}, {y:.3f}],\n' for x, y, _ in points) + "]\n")
     if args.toml:
         replace_sources(args.toml, lists)
     else:
