@@ -1,11 +1,16 @@
 # Static drop of the routed block
 
-# Read the block with one corner's Liberty and no corner defined. A corner
-# would bring the platform's layer resistances along, and the analysis
-# then takes M1 to M7 and the cuts from those instead of the tech layers.
+# Read the final DEF in OpenROAD, the engine of the sign-off drop check, with
+# one corner's Liberty and no corner defined. A corner would bring the
+# platform's layer resistances along, and the analysis then takes M1 to M7
+# and the cuts from those instead of the tech layers.
 set corner $::env(IR_CORNER)
 set supply [dict get {slow 0.63 fast 0.77} $corner]
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IR_DEF)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
