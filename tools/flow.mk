@@ -152,8 +152,10 @@ flow-scaled-timing: flow-final kit-update
 	  sed -n '1,4p' $(FLOW_REPORTS)/timing_$$label.txt; \
 	done
 
-# Static drop at sign-off's feed points, each corner in a session of its own
-# with no corner defined, and the map of the slow corner's drop for
+# Static drop at sign-off's feed points, in OpenROAD from the final DEF as
+# sign-off computes it (laypnr's analysis of the same grid and powers read a
+# third less at the queue macros), each corner in a session of its own with
+# no corner defined, and the map of the slow corner's drop for
 # doc/images (red at 2% of 0.63 V)
 FLOW_DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *?= *//p' flow/config.mk))
 flow-ir: flow-final
@@ -161,8 +163,9 @@ flow-ir: flow-final
 	python3 scripts/power_sources.py $(FLOW_WORK)/final/bti.def --die $(FLOW_DIE_SIZE) \
 	  --vsrc $(FLOW_WORK)/objects/bumps > /dev/null
 	@for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop_$$corner \
-	    IR_CORNER=$$corner IR_BUMPS=$(FLOW_WORK)/objects/bumps \
+	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
+	    RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop_$$corner \
+	    IR_CORNER=$$corner IR_BUMPS=$(FLOW_WORK)/objects/bumps IR_DEF=$(FLOW_WORK)/final/bti.def \
 	    IR_REPORT=$(FLOW_REPORTS)/ir_drop_$$corner.txt > /dev/null || exit 1; \
 	done
 	cat $(FLOW_REPORTS)/ir_drop_slow.txt $(FLOW_REPORTS)/ir_drop_fast.txt > $(FLOW_REPORTS)/ir_drop.txt
