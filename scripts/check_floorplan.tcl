@@ -334,7 +334,32 @@ foreach net [$block getNets] {
     }
   }
 }
+# The queue register files carry M5 and M6 supply straps of their own, up to
+# a keep-out's width past their outline
+set queue_areas {}
+set halo [lindex [setting MACRO_PLACE_HALO] 0]
+if { $halo eq "" } {
+  set halo 0.0
+}
+foreach inst [$block getInsts] {
+  if { [string match fakeregfile* [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    lappend queue_areas [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+                           [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+  }
+}
+proc in_queue_area { shape } {
+  foreach area $::queue_areas {
+    lassign $area x0 y0 x1 y1
+    if { [um [$shape xMin]] >= $x0 && [um [$shape yMin]] >= $y0 && [um [$shape xMax]] <= $x1 && [um [$shape yMax]] <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set supply_shapes 0
+set queue_straps 0
 set strap_layers {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -350,6 +375,10 @@ foreach net_name {VDD VSS} {
       incr supply_shapes
       set layer [[$shape getTechLayer] getName]
       set long [expr {max([um [$shape getDX]], [um [$shape getDY]])}]
+      if { $layer in {M5 M6} && $long > 0.5 && [in_queue_area $shape] } {
+        incr queue_straps
+        continue
+      }
       if { $layer in {M3 M4 M5 M6 M7} && $long > 0.5 } {
         fail layers [format "%s has a %.2f um wire on %s, where only via stacks may be" $net_name $long $layer]
         break
@@ -363,7 +392,7 @@ foreach net_name {VDD VSS} {
 if { [lsort [dict keys $strap_layers]] ne {M1 M2 M8 M9} } {
   fail layers "supply rails and straps lie on [lsort [dict keys $strap_layers]], the plan has M1 M2 M8 M9"
 }
-pass layers "signals M2 to M7, supply on M1 M2 M8 M9 with only via stacks between ($supply_shapes shapes)"
+pass layers "signals M2 to M7, supply on M1 M2 M8 M9 with only via stacks between ($supply_shapes shapes), and $queue_straps M5 and M6 straps over the queue macros"
 
 # ---------------------------------------------------------------------------
 # Scan chains, traced through the netlist

@@ -11,8 +11,9 @@ DESIGN bti ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1800 BY 1 STEP 54 0 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - cache_ram fakeram_256x64 + FIXED ( 20000 20000 ) W ;
+    - queue_ram fakeregfile_32x46 + FIXED ( 70000 60000 ) N ;
     - flop_a SDFHx1_ASAP7_75t_L + PLACED ( 60000 1080 ) N ;
     - flop_b SDFHx1_ASAP7_75t_L + PLACED ( 62160 1080 ) N ;
 END COMPONENTS
@@ -41,6 +42,12 @@ NETS 5 ;
     - chain_break ( flop_b SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ;
 END NETS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M6 288 + SHAPE STRIPE ( 70000 60500 ) ( 76000 60500 )
+      NEW M6 288 + SHAPE STRIPE ( 10000 90000 ) ( 40000 90000 ) ;
+    - VSS ( * VSS ) + USE GROUND ;
+END SPECIALNETS
 END DESIGN
 """
 
