@@ -4,7 +4,8 @@ Floorplan
 The block is a 243.00 x 121.50 um rectangle with its wide edge north. Every wide channel
 leaves the north edge, and clocks, resets, scan and the register ring leave the south edge.
 The cache macros stand in three columns at the west edge, the two term-table banks at the
-east edge, and the two parked-term queue macros in the south, a little west of the middle.
+east edge, and the two parked-term queue macros in the south, a little west of the middle,
+with rows below them.
 Standard cells fill the rest at about half density. The layout settings are in
 ``flow/config.mk`` and the scripts beside it, and ``make flow-place`` builds the placed
 design.
@@ -84,13 +85,14 @@ the RTL wrappers do not matter.
      - west
    * - ``fakeregfile_32x46`` (parked-term queue)
      - 2
-     - south, back to back, at 0.42 of the core width
+     - south, back to back, centred on the bump column nearest 0.42 of the core width,
+       13.8 um above the core edge
      - west and east
 
 Macros stacked in one column stand 0.192 um (four M4 pitches) apart, because the supply
 bars along their edges break the M4 spacing when they abut. The two stacked columns make a
 cache block 84 um tall and about 44 um wide in the south-west
-corner. The 44 um of rows above it hold the local-read logic under its pins, and positions
+corner. The 35 um of rows above it hold the local-read logic under its pins, and positions
 flow east out of the block into the assembler. The term-table banks stand at the south end
 of the east edge, and the channels between and in front of them open north under the
 term-load pins. Every macro sits with its lower edge on a multiple of 0.048 um, so that its
@@ -115,7 +117,9 @@ Pins
 ----
 
 The north edge holds 968 signal pins on M5, five tracks (0.24 um) apart, in one row centred
-on the edge. West to east, the windows are:
+on the edge. The row is 232.08 um long and leaves 5.46 um at each end of the 243.00 um
+edge, and four free M5 tracks lie between neighbouring pins. West to east, the windows
+are:
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +132,20 @@ on the edge. West to east, the windows are:
      - 152
      - ``lrd_req_valid``, ``lrd_req_ready``, ``lrd_req_data[0..19]``, ``lrd_resp_valid``,
        ``lrd_resp_ready``, ``lrd_resp_data[0..127]``
-     - 9.23 to 45.47
+     - 5.48 to 41.68
    * - Dispatch
      - 514
      - ``dispatch_data[0..511]``, ``dispatch_valid``, ``dispatch_ready``
-     - 45.71 to 168.83
+     - 41.92 to 165.08
    * - Adapter
      - 172
      - ``preq_valid``, ``preq_ready``, ``preq_data[0..39]``, ``presp_valid``,
        ``presp_ready``, ``presp_data[0..127]``
-     - 169.07 to 210.11
+     - 165.32 to 206.36
    * - Term load
      - 130
      - ``tload_valid``, ``tload_ready``, ``tload_data[0..127]``
-     - 210.35 to 241.31
+     - 206.60 to 237.56
 
 The dispatch and adapter orders are the neighbours' frozen orders and must never change;
 ``flow/pins.tcl`` writes them as the project's pin constraint, placing each pin at its own
@@ -170,10 +174,57 @@ the straps on M8 and M9 form one mesh over the rows. They end with the rows, so 
 the macros' keep-outs clear.
 
 The macros' supply pins are horizontal M4 bars across the whole macro. Every M9 strap
-that crosses a macro drops a via stack, three cuts wide, to each bar of its net. The
-strap offset (0.84 um from the core edge to the first VSS strap's centre) puts every
-macro under at least two full straps of each net, so no macro hangs on one strap, nor on
-a strap that ends past its bars. The M9 straps are the block's supply pins.
+that crosses a cache or term-table macro drops a via stack, three cuts wide, to each bar
+of its net. The strap offset (0.84 um from the core edge to the first VSS strap's centre)
+puts every macro under at least two full straps of each net, so no macro hangs on one
+strap, nor on a strap that ends past its bars. The M9 straps are the block's supply pins.
+
+The two queue register files (``fakeregfile_32x46``) need more. Each draws about 5 mW,
+nearly all of it clock-driven internal power, which is 7.8 mA on a macro 6.08 um wide,
+and only two straps of each net cross it. Plain stacks left them at 3.2% (VDD) and 3.4%
+(VSS) of drop in the sign-off check, against 2% allowed. The currents in the check's own
+files show the macro's current leaving its bars at the two strap crossings of each bar
+and running along the straps to where they leave the macro. The same analysis, run again
+in OpenROAD with the check's resistances and instance powers and with one layer made
+ideal at a time (``make drop-layers``), gives each layer's share. At the worse macro, on
+VSS (23.3 mV), they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer made ideal
+     - Drop left (mV)
+     - Reason
+   * - none
+     - 23.3
+     -
+   * - M9
+     - 8.8
+     - the macro's current runs down two straps from their ends, outside any bump pad
+   * - V4 to V8
+     - 14.7
+     - every stack has a single V5 cut (11.8 ohm), because the M5 landing over a 96 nm bar
+       is too short for a second one; V5 alone leaves 18.3
+   * - M8
+     - 18.5
+     - the mesh feeds the straps only where they leave the macro
+   * - M4
+     - 20.8
+     - the current flows along the bars to the two strap crossings
+   * - M1 to M3
+     - 21.3
+     -
+
+The queue macros therefore get a grid of their own. Under every M9 strap that crosses
+one lies an M5 strap, 0.408 um wide (M5 allows 480 nm), tied to every bar of its net
+along its length. Over every supply bar lies an M6 strap, 0.288 um wide, which crosses the
+M5 straps with wide V5 cuts and the M9 straps with stacks three columns wide, so that the
+M7 pads stay under M7's 640 nm width limit. The straps are aligned to the core grid's M9
+straps, which gives every instance a grid of its own in ``flow/pdn.tcl``. The queue pair
+is also centred on the bump column nearest its planned place (0.42 of the core width)
+and midway between the first two bump rows, so that one VDD and one VSS pad lie over the
+straps that feed it. The macros' routing is unchanged, and signals still cross them on
+M5 and M6 between the straps and on M7.
 
 .. figure:: images/ir_drop.png
    :width: 100%
