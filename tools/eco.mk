@@ -47,7 +47,7 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
   ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
   GDS_ALLOW_EMPTY="fake.*"
 
-.PHONY: eco eco-stages eco-clean
+.PHONY: eco eco-stages eco-patch eco-cells eco-clean
 
 # Kit update first, then the stages from the frozen database
 eco:
@@ -58,6 +58,8 @@ ECO_RESULTS = $(ECO_DIR)/flow/results/asap7/bti/base
 ECO_FINAL   = $(addprefix $(ECO_DIR)/final/bti_eco.,def gds v spef)
 
 eco-stages: $(ECO_FINAL)
+	$(MAKE) --no-print-directory eco-patch
+	@cat $(ECO_DIR)/slack.txt $(ECO_DIR)/seconds.txt
 
 # Swap: each banned instance for an allowed cell of its function
 $(ECO_DIR)/1_swap.odb: $(ECO_START) eco/swap.tcl $(ECO_COMMON)
@@ -82,6 +84,31 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/3_route.odb
 $(ECO_DIR)/final/bti_eco.%: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $(ECO_RESULTS)/6_final.$* $@
+
+# Instance lists of the frozen database and of each step's
+$(ECO_DIR)/cells/frozen.tsv: $(ECO_START) eco/cells.tcl
+	@mkdir -p $(dir $@)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/cells.tcl RUN_LOG_NAME_STEM=eco_cells_frozen \
+	  ECO_DB_IN=$< ECO_CELLS_OUT=$@ > /dev/null
+
+$(ECO_DIR)/cells/%.tsv: $(ECO_DIR)/%.odb eco/cells.tcl
+	@mkdir -p $(dir $@)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/cells.tcl RUN_LOG_NAME_STEM=eco_cells_$* \
+	  ECO_DB_IN=$< ECO_CELLS_OUT=$@ > /dev/null
+
+ECO_CELL_LISTS = $(addprefix $(ECO_DIR)/cells/,frozen.tsv 1_swap.tsv 2_repair.tsv 3_route.tsv)
+eco-cells: $(ECO_CELL_LISTS)
+
+# Patch files of each step and of the whole ECO, committed in eco/
+eco-patch: eco-cells
+	python3 scripts/eco_patch.py $(ECO_DIR)/cells/frozen.tsv $(ECO_DIR)/cells/1_swap.tsv \
+	  --out eco/swap.patch --title "swap, frozen database to 1_swap.odb"
+	python3 scripts/eco_patch.py $(ECO_DIR)/cells/1_swap.tsv $(ECO_DIR)/cells/2_repair.tsv \
+	  --out eco/repair.patch --title "repair, 1_swap.odb to 2_repair.odb"
+	python3 scripts/eco_patch.py $(ECO_DIR)/cells/2_repair.tsv $(ECO_DIR)/cells/3_route.tsv \
+	  --out eco/route.patch --title "route, 2_repair.odb to 3_route.odb"
+	python3 scripts/eco_patch.py $(ECO_DIR)/cells/frozen.tsv $(ECO_DIR)/cells/3_route.tsv \
+	  --out eco/total.patch --title "whole ECO, frozen database to 3_route.odb"
 
 eco-clean:
 	rm -rf $(ECO_DIR)
