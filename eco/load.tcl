@@ -20,15 +20,15 @@ if { [dict size $::eco_banned] == 0 } {
   error "ECO: no banned cell in $::env(ECO_BANNED)"
 }
 set_dont_use $::env(DONT_USE_CELLS)
-set known_banned {}
-foreach name [dict keys $::eco_banned] {
-  set master [[ord::get_db] findMaster $name]
-  if { $master ne "NULL" && ![$master isFiller] } {
-    lappend known_banned $name
-  }
+set dont_use_file [open $::env(ECO_DONT_USE)]
+set patterns [lsearch -all -inline -not -regexp [split [string trim [read $dont_use_file]] "\n"] {^#|^$}]
+close $dont_use_file
+set barred [get_lib_cells -quiet $patterns]
+if { [llength $barred] == 0 } {
+  error "ECO: no library cell matches the patterns of $::env(ECO_DONT_USE)"
 }
-set_dont_use [get_lib_cells $known_banned]
-puts "ECO: [dict size $::eco_banned] banned cells, [llength $known_banned] of them timed cells in the loaded libraries"
+set_dont_use $barred
+puts "ECO: [dict size $::eco_banned] banned cells, [llength $barred] library cells barred from repair"
 
 # Wire values of the update for estimates; extraction takes the scaled rules
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -8,78 +8,29 @@ set slvt_slack $::env(ECO_SLVT_SLACK)
 eco_extract 0_frozen
 eco_report_slack frozen
 
-# Split a master's name into family, drive and flavour
-proc cell_parts { name } {
-  if { [regexp {^(.+?)(x(?:p[0-9]+|[0-9]+(?:p[0-9]+)?)f?)_ASAP7_75t_([A-Z]+)$} $name -> family drive flavor] } {
-    return [list $family $drive $flavor]
-  }
-  return {}
-}
-
-proc drive_value { drive } {
-  set digits [string trimright [string range $drive 1 end] f]
-  if { [string index $digits 0] eq "p" } {
-    return [expr {double("0.[string range $digits 1 end]")}]
-  }
-  return [expr {double([string map {p .} $digits])}]
-}
-
-# A cell may replace a banned one unless the update bans it too, or the
-# platform bars its fractional drive
-proc allowed { name } {
-  if { [dict exists $::eco_banned $name] || [[ord::get_db] findMaster $name] eq "NULL" } {
-    return 0
-  }
-  return [expr {![string match *x1p*_ASAP7* $name] && ![string match *xp*_ASAP7* $name]}]
-}
-
-# Drives of each family and flavour in the loaded libraries
-set ::drives [dict create]
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    set parts [cell_parts [$master getName]]
-    if { $parts ne "" } {
-      lassign $parts family drive flavor
-      dict lappend ::drives $family,$flavor [list [drive_value $drive] [$master getName]]
-    }
+# Kit update's replacement of each banned cell, and the pin map of those
+# whose pins differ
+set replacements [dict create]
+set table [open $::env(ECO_REPLACEMENTS)]
+foreach line [split [read $table] "\n"] {
+  if { $line ne "" && [string index $line 0] ne "#" } {
+    lassign [split $line "\t"] banned rule replacement pin_map
+    dict set replacements $banned [list $rule $replacement $pin_map]
   }
 }
+close $table
 
-# Next allowed drive of a family in one flavour; of two equal drives the
-# plain one before the f variant
-proc next_drive { family drive flavor } {
-  if { ![dict exists $::drives $family,$flavor] } {
-    return ""
-  }
-  set value [drive_value $drive]
-  foreach entry [lsort -real -index 0 [lsort -dictionary -index 1 [dict get $::drives $family,$flavor]]] {
-    lassign $entry other name
-    if { $other > $value && [allowed $name] } {
-      return $name
-    }
-  }
-  return ""
-}
-
-# Replacement of one cell: on a path under the slack bound the next SLVT
-# drive, elsewhere the same drive in LVT, which has the same footprint
+# A lowest-drive SLVT cell on a path under the slack bound takes the kit
+# update's replacement, the next SLVT drive. Elsewhere it takes the same
+# drive in LVT, which has the same footprint and stays in place.
 proc replacement { name slack } {
-  if { [allowed $name] } {
-    return $name
-  }
-  lassign [cell_parts $name] family drive flavor
-  set same_lvt ${family}${drive}_ASAP7_75t_L
-  set next_slvt [next_drive $family $drive SL]
-  if { $flavor eq "SL" && $slack < $::slvt_slack && $next_slvt ne "" } {
-    return $next_slvt
-  }
-  if { [allowed $same_lvt] } {
+  lassign [dict get $::replacements $name] rule suggested
+  set same_lvt [string map {_ASAP7_75t_SL _ASAP7_75t_L} $name]
+  if { $rule eq "lowest_drive" && $slack >= $::slvt_slack && $same_lvt ne $name
+       && ![dict exists $::eco_banned $same_lvt] && [[ord::get_db] findMaster $same_lvt] ne "NULL" } {
     return $same_lvt
   }
-  if { $next_slvt ne "" } {
-    return $next_slvt
-  }
-  return [next_drive $family $drive L]
+  return $suggested
 }
 
 # Worst setup slack at a cell's outputs, in ps
@@ -101,39 +52,36 @@ proc output_slack { inst } {
 remove_fillers
 set nets_before [eco_net_state]
 
-# Choose each banned instance's replacement. A three-input AOI or OAI
-# becomes the two-pair cell of its flavour and drive, its B pin wired to
-# both B1 and B2: B1 & B2 = B and B1 | B2 = B, so no tie cell is added.
+# Choose each banned instance's replacement. A three-input AOI or OAI cell
+# becomes the two-pair cell of its flavour and drive with B on both B1 and
+# B2: B1 & B2 = B and B1 | B2 = B, so no tie cell is added.
 set swaps {}
 foreach inst [$::eco_block getInsts] {
   set old [[$inst getMaster] getName]
   if { ![dict exists $::eco_banned $old] } {
     continue
   }
+  if { ![dict exists $replacements $old] } {
+    error "ECO: no replacement for $old ([$inst getName])"
+  }
   set slack [output_slack $inst]
-  if { [regexp {^(AOI|OAI)21(.*)$} $old -> kind rest] } {
-    set new [replacement ${kind}22$rest $slack]
-    set rule three_input
-  } else {
-    set new [replacement $old $slack]
-    set rule slvt_lowest_drive
+  set new [replacement $old $slack]
+  if { [$db findMaster $new] eq "NULL" } {
+    error "ECO: replacement $new of $old is not in the loaded LEFs"
   }
-  if { $new eq "" } {
-    error "ECO: no allowed replacement for $old ([$inst getName])"
-  }
-  lappend swaps [list $inst $old $new $rule $slack]
+  lappend swaps [list $inst $old $new [lindex [dict get $replacements $old] 2] $slack]
 }
 puts "ECO: [llength $swaps] banned instances"
 
-# Swap like pins in place; rebuild the two-pair cells under the same name
+# Swap like pins in place; rebuild the others under the same name
 set listing [open $::env(ECO_DIR)/swap.tsv w]
-puts $listing "# instance\told master\tnew master\trule\tslack ps"
+puts $listing "# instance\told master\tnew master\tslack ps"
 set changed {}
 foreach swap $swaps {
-  lassign $swap inst old new rule slack
+  lassign $swap inst old new pin_map slack
   set name [$inst getName]
   set master [$db findMaster $new]
-  if { $rule eq "slvt_lowest_drive" } {
+  if { $pin_map eq "-" } {
     $inst swapMaster $master
   } else {
     set nets [dict create]
@@ -149,13 +97,23 @@ foreach swap $swaps {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    foreach {pin net} [list A1 [dict get $nets A1] A2 [dict get $nets A2] B1 [dict get $nets B] \
-                         B2 [dict get $nets B] Y [dict get $nets Y]] {
-      [$inst findITerm $pin] connect $net
+    set pins [string map {= " "} $pin_map]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set old_pin [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : $pin}]
+      if { [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { ![dict exists $nets $old_pin] } {
+        error "ECO: pin $pin of $new has no pin of $old to take its net from ($name)"
+      }
+      if { [dict get $nets $old_pin] ne "NULL" } {
+        $iterm connect [dict get $nets $old_pin]
+      }
     }
   }
   lappend changed $inst
-  puts $listing [format "%s\t%s\t%s\t%s\t%.1f" $name $old $new $rule $slack]
+  puts $listing [format "%s\t%s\t%s\t%.1f" $name $old $new $slack]
 }
 close $listing
 global_connect
