@@ -23,7 +23,8 @@ ECO_HOLD_ARGS    ?= -skip_cell_moves
 # Rounds of repair and route after the first, while the routed block misses
 ECO_REPAIR_ROUNDS ?= 2
 
-ECO_KIT_FILES = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/rcx_patterns_scaled.rules $(KIT_DIR)/layer_rc_scaled.tcl
+ECO_KIT_FILES = $(addprefix $(KIT_DIR)/,banned_cells.txt banned_cells.json dont_use.txt \
+  rcx_patterns_scaled.rules layer_rc_scaled.tcl)
 ECO_COMMON    = eco/load.tcl $(ECO_KIT_FILES) constraints/bti_flow.sdc constraints/bti_func.sdc tools/eco.mk
 
 ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -35,6 +36,8 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
   ECO_DIR=$(ECO_DIR) \
   ECO_SCRIPTS=$(CURDIR)/eco \
   ECO_BANNED=$(KIT_DIR)/banned_cells.txt \
+  ECO_DONT_USE=$(KIT_DIR)/dont_use.txt \
+  ECO_REPLACEMENTS=$(ECO_DIR)/replacements.tsv \
   ECO_RULES=$(KIT_DIR)/rcx_patterns_scaled.rules \
   ECO_LAYER_RC=$(KIT_DIR)/layer_rc_scaled.tcl \
   ECO_SDC=$(CURDIR)/constraints/bti_flow.sdc \
@@ -61,9 +64,13 @@ eco-stages: $(ECO_FINAL)
 	$(MAKE) --no-print-directory eco-patch
 	@cat $(ECO_DIR)/slack.txt $(ECO_DIR)/seconds.txt
 
-# Swap: each banned instance for an allowed cell of its function
-$(ECO_DIR)/1_swap.odb: $(ECO_START) eco/swap.tcl $(ECO_COMMON)
+# Replacement of each banned cell, from the kit update
+$(ECO_DIR)/replacements.tsv: $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/banned_cells.json scripts/eco_replacements.py
 	@mkdir -p $(ECO_DIR)
+	python3 scripts/eco_replacements.py $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/banned_cells.json --out $@
+
+# Swap: each banned instance for an allowed cell of its function
+$(ECO_DIR)/1_swap.odb: $(ECO_START) $(ECO_DIR)/replacements.tsv eco/swap.tcl $(ECO_COMMON)
 	rm -f $(ECO_DIR)/slack.txt $(ECO_DIR)/seconds.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=eco_1_swap ECO_DB_IN=$(ECO_START)
 
