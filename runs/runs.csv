@@ -19,3 +19,4 @@ layout_grid_ir_first,2026-12-21,final,72.1,0.0,8.4,0,0,10101.6,58367
 layout_grid_ir,2026-12-21,final,61.6,0.0,6.9,0,0,10021.8,57509
 layout_shift_hold,2026-12-21,final,73.7,0.0,6.8,0,0,10015.6,57559
 layout_signoff_final,2026-12-21,sign-off,92.6,0.0,4.2,0,0,10016.0,57559
+eco_kit_update,2026-12-21,sign-off,45.5,0.0,8.6,,0,10061.2,57765

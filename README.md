@@ -48,8 +48,9 @@ block passes except the static IR drop. Open items:
 - The sustained remote-miss interval is 10.93 cycles at 48 tracker entries, against the
   8.4 that the specification estimates, because fills and parked-term releases hold the
   cache tag port in bursts.
-- The ECO level `bti_eco` for the kit update is not built yet. Its limits are in
-  `signoff/bti_eco.limits.toml`.
+- The ECO level `bti_eco` for the kit update has been run only on a stand-in for the frozen
+  database, where its timing and frozen checks pass under the scaled extraction
+  (runs/eco_kit_update.rst). It is to be run again on the frozen database at the new outline.
 - Hold in scan shift at the slow corner passes by 4.2 ps only.
 - The hand-off views (LEF, Liberty and SPEF written for integration) have no make target
   yet. The GDS, the final DEF and netlist and the constraints are in `build/flow` and
@@ -68,6 +69,8 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
+| `make eco` | The kit update as an ECO on the database of `make flow-final`: swap, repair, incremental route and fill, GDS, in `build/eco`, and the patch files in `eco/` |
+| `make signoff-eco` | The ECO, its own checks (banned cells, changed cells, macros, SLVT share, scan chains), then the sign-off command on `signoff/bti_eco.toml` |
 | `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
