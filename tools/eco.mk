@@ -3,7 +3,6 @@
 ECO_DIR        ?= $(CURDIR)/build/eco
 KIT_DIR        ?= $(CURDIR)/build/kit_update
 ECO_START      ?= $(CURDIR)/build/flow/results/asap7/bti/base/6_final.odb
-ECO_START_DEF  ?= $(CURDIR)/build/flow/final/bti.def
 ECO_THREADS    ?= 3
 ECO_KIT_TARGET ?= kit-update
 
