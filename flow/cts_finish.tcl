@@ -22,30 +22,42 @@ proc mean_latency { clock corner step } {
   return [expr {$sum / $count}]
 }
 
-# Delay the ring_clk tree to the clk tree's latency. In scan shift both
-# clocks time scan_en from the mean arrival of their registers, so a short
-# ring tree would leave the clk registers' SE pins 150 ps short of hold.
+# Delay the ring_clk tree until it is 5 ps or more behind the clk tree at each
+# corner. In scan shift both clocks time scan_en from the mean arrival of
+# their registers, and sign-off checks each copy's hold at every SE pin. A
+# ring tree that ends early would start the ring copy ahead of the clk
+# registers' own, which the flow's hold cut between the clocks hides, so
+# the later tree is the ring's. The ring registers' SE pins then see the
+# earlier clk copy, which the constraints give the repair.
 set block [ord::get_db_block]
 set ring_pin [$block findBTerm ring_clk]
 set pin_box [$ring_pin getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set delay_y 3.0
+proc ring_lag {} {
+  set lag 1e9
+  foreach corner {slow fast} {
+    set lag [expr {min($lag, [mean_latency ring_clk $corner 1] - [mean_latency clk $corner 10])}]
+  }
+  return $lag
+}
 estimate_parasitics -placement
-set core_latency [mean_latency clk slow 10]
-set ring_latency [mean_latency ring_clk slow 1]
+set lag [ring_lag]
 set delays 0
-while { $ring_latency < $core_latency - 10.0 && $delays < 30 } {
+while { $lag < 5.0 && $delays < 30 } {
   set ring_net [get_full_name [get_nets -of_objects [get_ports ring_clk]]]
   set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net $ring_net \
                -location [list $delay_x $delay_y] -buffer_name ring_clk_delay -net_name ring_clk_delay]
   set_dont_touch $delay
   incr delays
   estimate_parasitics -placement
-  set ring_latency [mean_latency ring_clk slow 1]
+  set lag [ring_lag]
 }
-puts [format "Clock tree: ring_clk delayed by %d buffers to %.1f ps, clk at %.1f ps (slow)" \
-        $delays $ring_latency $core_latency]
+foreach corner {slow fast} {
+  puts [format "Clock tree: ring_clk at %.1f ps, clk at %.1f ps (%s), after %d delay buffers" \
+          [mean_latency ring_clk $corner 1] [mean_latency clk $corner 10] $corner $delays]
+}
 
 # Reorder the scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_order.tcl
