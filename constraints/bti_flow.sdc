@@ -32,3 +32,9 @@ proc scan_en_ring_lead {} {
 set scan_en_lead [scan_en_ring_lead]
 puts "scan_en ring copy starts [format %.1f $scan_en_lead] ps from the ring registers' mean arrival"
 set_input_delay {*}[at_mean_arrival ring_clk] -min $scan_en_lead -add_delay [get_ports scan_en]
+
+# Leave the clk copy of scan_en out of the 1 ns bound into the ring registers. The path exists
+# only here: the functional mode holds scan_en at 0, and scan shift times the ring registers'
+# SE pins against the ring clock's own copy with 4 ns of budget. With the bound, the hold delay
+# that those pins need is refused for its setup margin.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]

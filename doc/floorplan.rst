@@ -305,9 +305,13 @@ needs with the hold uncertainty. Setup paths into the macros carry the lead, and
 out of them gain it.
 
 The ``ring_clk`` tree is small (115 registers) and is delayed at its root until its mean
-latency at the slow corner is within 10 ps of the ``clk`` tree's. In scan shift both
-clocks time ``scan_en`` from the mean arrival of their own registers, so with a short
-ring tree the ``clk`` registers' SE pins would miss hold by up to 184 ps.
+latency is at least 5 ps behind the ``clk`` tree's at both corners. In scan shift both
+clocks time ``scan_en`` from the mean arrival of their own registers, and each copy is
+checked for hold at every SE pin. A ring tree that ends early would start the ring copy
+ahead of the ``clk`` registers' own, where the flow's hold cut between the clocks hides
+it. With the later ring tree, only the 115 ring registers see an earlier copy (the
+``clk`` one), and the layout constraints start their hold-only copy of ``scan_en`` at the
+earlier of the two mean arrivals, so that the repair covers it whatever the gap.
 
 Once the tree is built, the scan chains are ordered again by clock leaf: each chain keeps
 its flip-flops and ports, and a flip-flop stays right before its follower, but neighbours
