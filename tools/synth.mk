@@ -7,6 +7,7 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR ?= build/synth
 EQCHECK_DIR ?= build/eqcheck
 TRACKER_ENTRIES ?=
+SYNTH_THREADS ?= 4
 NETLIST ?=
 
 # Slow-corner views: LVT and SLVT cells, then the macros
@@ -47,7 +48,7 @@ synth:
 	 if [ -f $(SYNTH_DIR)/bti.v ]; then cp -p $(SYNTH_DIR)/bti.v $(SYNTH_DIR)/bti.v.previous; fi; \
 	 echo "synth: synthesizing into $(SYNTH_DIR) $(SYNTH_PARAMS)"; \
 	 start=$$(date +%s); \
-	 TMPDIR=/tmp gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) \
+	 TMPDIR=/tmp gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) threads=$(SYNTH_THREADS) \
 	   $(addprefix lib=,$(SYNTH_LIBS)) $(addprefix lef=,$(SYNTH_LEFS)) $(addprefix param=,$(SYNTH_PARAMS)) \
 	   $$(sed 's/^/include=/' $(SYNTH_DIR)/include.f) > $(SYNTH_DIR)/synth.log 2>&1; \
 	 status=$$?; seconds=$$(( $$(date +%s) - start )); \

@@ -49,7 +49,10 @@ set_reset_inputs {rst_n ring_rst_n}
 # The tracker and term buffers are register arrays of some 10,000 bits each.
 set_memory_limit 65536
 
-set_thread_count 4
+# Take the thread count from the command line, four unless given
+set threads 4
+if {[info exists option(threads)]} { set threads $option(threads) }
+set_thread_count $threads
 
 # Read the design
 set files {}
