@@ -92,8 +92,11 @@ These checks run in every run, whatever it drives.
        leave with the hop count decreased, responses and data words unchanged, and empty
        slots stay empty. A request addressed to the station comes back as its response with
        the same address and sequence number, and a write response carries the written
-       data. ``ring_out_valid`` is low from the seventh cycle of a ring reset, and the
-       station answers again within 16 cycles of the reset ending.
+       data. ``ring_out_valid`` is low from the seventh cycle of a ring reset. After the
+       reset the station must answer the first frame whose header enters from the
+       seventh cycle after ``ring_rst_n`` rises and follows an empty slot. Frames before
+       it are not judged, and a register access lost among them is sent again without
+       counting against its three tries.
    * - Registers
      - ``IDENT`` reads 0x4254_0001. Reads of ``NODE``, ``STEP`` and unused addresses give 0
        and are not accepted, writes to read-only addresses are not accepted.

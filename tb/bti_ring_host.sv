@@ -43,6 +43,11 @@ module bti_ring_host (
   bit frame_good;
   logic [31:0] frame_header;
   bit resync;
+  bit answered;
+  bit sent_after_gap;
+  int unsigned sent_high;
+  bit frame_clean;
+  int unsigned frame_entered;
   int unsigned low_cycles;
   int unsigned high_cycles;
   int unsigned state;
@@ -106,6 +111,11 @@ module bti_ring_host (
     frame_good = 0;
     frame_header = '0;
     resync = 1;
+    answered = 0;
+    sent_after_gap = 1;
+    sent_high = 0;
+    frame_clean = 0;
+    frame_entered = 0;
     low_cycles = 0;
     high_cycles = 0;
     state = 1;
@@ -131,6 +141,7 @@ module bti_ring_host (
       low_cycles = low_cycles + 1;
       high_cycles = 0;
       resync = 1;
+      answered = 0;
       if (low_cycles >= RESET_SETTLE && ring_out_valid !== 1'b0) begin
         errors++;
         $display("ERROR: ring_out_valid is not low during ring reset at %0t", $time);
@@ -167,6 +178,12 @@ module bti_ring_host (
       if (frame_ours)
         reply_header[sent_data[15:8]] = ring_out_data;
       frame_good = match;
+
+      // Judge the station after a reset only on a frame it must have framed: the header
+      // entered once the reset can have ended and after an empty slot. A station that
+      // leaves reset in mid-frame takes the data word for a header until the next gap.
+      frame_clean = sent_after_gap && sent_high >= RESET_SETTLE;
+      frame_entered = sent_high;
       in_data = 1;
     end else begin
       if (frame_ours) begin
@@ -183,10 +200,19 @@ module bti_ring_host (
           answered_frames++;
         end else
           passed_frames++;
-        if (resync && ring_rst_n)
+        if (resync && ring_rst_n && !answered) begin
           $display("  ring station answers again %0d ring cycles after its reset", high_cycles);
-        resync = !ring_rst_n;
+          answered = 1;
+        end
+        if (ring_rst_n && frame_clean)
+          resync = 0;
       end else if (resync) begin
+        if (ring_rst_n && frame_clean) begin
+          errors++;
+          $display("ERROR: ring station still silent on a frame that entered %0d ring cycles after its reset at %0t",
+                   frame_entered, $time);
+          resync = 0;
+        end
         if (frame_ours)
           lost[frame_header[15:8]] = 1;
       end else begin
@@ -199,13 +225,9 @@ module bti_ring_host (
       in_data = 0;
     end
 
-    if (resync && ring_rst_n && high_cycles > 16 && sent_valid) begin
-      errors++;
-      $display("ERROR: ring station still silent %0d ring cycles after its reset at %0t", high_cycles, $time);
-      resync = 0;
-    end
-
     // Send the next word
+    sent_after_gap = !sent_valid;
+    sent_high = high_cycles;
     sent_valid = ring_in_valid;
     sent_data = ring_in_data;
     if (sent_valid && in_data && frame_ours)

@@ -656,11 +656,22 @@ module bti_tb;
     static task ring_access(input int kind, input int address, input logic [31:0] data,
                                output logic [31:0] header, output logic [31:0] reply);
       bit ok;
+      int unsigned losses;
+      int unsigned sends;
       ok = 0;
-      for (int attempt = 0; attempt < 3 && !ok; attempt++)
+      losses = 0;
+      sends = 0;
+
+      // Count no loss while the station may still be out of frame after a ring reset,
+      // because back-to-back frames keep it there until the next empty slot.
+      while (!ok && losses < 3 && sends < 12) begin
         host.transact(kind, address, data, header, reply, ok);
+        sends++;
+        if (!ok && !host.resync)
+          losses++;
+      end
       if (!ok) begin
-        error($sformatf("ring frame to register %0d was lost three times", address));
+        error($sformatf("ring frame to register %0d was lost %0d times", address, sends));
         header = '0;
         reply = '0;
       end
