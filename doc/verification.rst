@@ -408,6 +408,94 @@ described in Running the bench.
 The first row was run from the previous revision of the bench (4c73ddd), with the same
 command and the same netlists.
 
+Ring station after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sign-off run on the RTL with every tracker read in range failed ``ring_reset`` at gate
+level, on the synthesized netlist from random start 3 and on the final netlist from random
+starts 1 and 2, with ``ERROR: ring station still silent 24 ring cycles after its reset``
+(18 on the final netlist). All three failures follow the eight-cycle ring reset in step 8.
+A trace of the synthesized netlist from start 3 shows ``ring_rst_n`` rising before the edge
+at 9696.5 ns and the host then offering no word from 9706.5 to 9906.5 ns, because only
+background traffic at 30 % was due. The next header entered at 9916.5 ns and passed
+unchanged (``ring_out_valid`` high at 9926.5 ns, the words equal). The check fired at that
+edge, one cycle before the frame's data word came back, also unchanged. The station's
+reset (``ring_reset.tree[0].copy``) fell after the edge at 9726.5 ns, four edges after the
+pin as in the RTL, ``ring_station.expect_data`` stayed low until that header, and
+``cfg_req``, ``snap_req`` and their synchronized acknowledges stayed low throughout.
+
+The old check counted ring cycles after the reset and fired on the first word offered after
+16 of them, whether or not a frame had entered before. The Interface specification promises
+only that a reset's effect ends up to six cycles after the pin changes (Clocks and resets)
+and that each word leaves one cycle after it enters (Register ring). A station that leaves
+its reset in mid-frame takes the data word for a header and stays out of frame until the
+next empty slot, so the host also lost frames and could end its resynchronization on a
+frame that passes unchanged by chance. On the RTL the same bench failed ``ring_reset`` for
+17 of the bench seeds 1 to 400: 7 silent stations, 7 bad responses and 3 register accesses
+lost three times.
+
+The gate-level runs failed and the RTL runs did not because the timing of a run depends on
+its start. From a random start the unit may offer requests before its reset has acted, as
+described above. From start 3 the network model took such a request and answered it at
+22.8 ns, so step 7 took 5199 cycles in place of 6332 and the host's traffic met the ring
+reset at another point. The RTL takes 6332 cycles from the zero start of the sign-off
+bench and from every random start that passes power-up (see below), and so do both
+netlists from all ones. The synthesized netlist of the previous RTL has the same 15,201
+flip-flops, but 768 of them (cache pin counts) now carry their reset in their data logic
+and every flip-flop is numbered afresh in the flattened netlist, so the same starts draw
+other values. The previous netlists passed from those starts, twice with the first answer
+only 14 ring cycles after the reset.
+
+The host now judges the station on the first frame whose header enters from the seventh
+cycle after ``ring_rst_n`` rises and follows an empty slot, reports a station that does not
+answer it, and ends the resynchronization only on such a frame. A register access lost
+before then is sent again without counting against its three tries, up to twelve sends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Old check
+     - New check
+   * - Gate level, synthesized netlist, twelve runs from four starts
+     - 47 of 48 pass
+     - 48 of 48 pass
+   * - Gate level, final netlist, twelve runs from four starts
+     - 46 of 48 pass
+     - 48 of 48 pass
+   * - RTL, ``ring_reset`` with bench seeds 1 to 400
+     - 383 of 400 pass
+     - 400 of 400 pass
+   * - RTL, eleven runs with bench seeds 1 to 30 each
+     - 328 of 330 pass
+     - 330 of 330 pass
+   * - ``signoff run signoff/bti.toml --only bench -j 3``
+     - Pass
+     - Pass, 16 of 16 items, the twelve runs line for line as before
+   * - ``signoff run signoff/bti.toml --only coverage,mutants -j 3``
+     - 100 % lines and branches, 27 of 30 and 20 of 20
+     - 100 % of lines (969 of 969) and of branches (434 of 434), 27 of 30 and 20 of 20,
+       the same three survivors, in 42 s and 298 s
+
+The old-check column of the last two rows is the run in RTL with every tracker read in
+range. The gate-level rows were not run by the sign-off command. The bench was built on the
+flattened netlists of the failing sign-off run with its build options, and run with its
+plusargs. ``make synth`` at three threads gave a netlist equal byte for byte to the one
+that run flattened, and the layout flow was not run again. The RTL was not changed, so
+equivalence was not checked again.
+
+``make ring-silent-fail`` shows the new check failing. It builds the bench on a ring
+station that keeps ``ring_out_valid`` low for 16 ring cycles after its reset
+(``tests/cases/ring_silent.json``) and passes only when ``ring_reset`` reports
+``ring station still silent on a frame that entered 9 ring cycles after its reset``, as it
+does after the power-up reset. The build and run take 14 s on three threads.
+
+From a random start on the RTL, 13 of 30 ``ring_reset`` runs stop at 1 ns on an assertion
+of the local read queue, the tracker or the parked-term queue. The reset tree has not yet
+delivered its reset in that cycle, and these assertions are off only while ``rst`` is
+high. The sign-off bench runs the RTL from the zero start and does not meet this. It was
+not changed here.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
@@ -760,6 +848,9 @@ What is not covered
   prints the tag without requiring it.
 - Ring resets shorter than seven cycles are applied, but ``ring_out_valid`` is checked
   only from the seventh cycle of a reset.
+- After a ring reset, the station is judged only from the first frame that enters from the
+  seventh cycle and follows an empty slot. A station that stays out of frame through
+  back-to-back frames is reported only at the next empty slot.
 - Scan shift and the scan ports are not exercised by the bench. They are covered by the
   checks in Scan and reset checks.
 - The bench runs on RTL here. Gate-level runs, coverage and mutants are run by the sign-off
