@@ -439,11 +439,11 @@ its start. From a random start the unit may offer requests before its reset has 
 described above. From start 3 the network model took such a request and answered it at
 22.8 ns, so step 7 took 5199 cycles in place of 6332 and the host's traffic met the ring
 reset at another point. The RTL takes 6332 cycles from the zero start of the sign-off
-bench and from every random start that passes power-up (see below), and so do both
-netlists from all ones. The synthesized netlist of the previous RTL has the same 15,201
-flip-flops, but 768 of them (cache pin counts) now carry their reset in their data logic
-and every flip-flop is numbered afresh in the flattened netlist, so the same starts draw
-other values. The previous netlists passed from those starts, twice with the first answer
+bench and from each of the 17 of 30 random starts that pass power-up (see below), and so
+do both netlists from all ones. The synthesized netlist of the previous RTL has the same
+15,201 flip-flops, but 768 of them (cache pin counts) now carry their reset in their data
+logic and every flip-flop is numbered afresh in the flattened netlist, so the same starts
+draw other values. The previous netlists passed from those starts, twice with the first answer
 only 14 ring cycles after the reset.
 
 The host now judges the station on the first frame whose header enters from the seventh
