@@ -151,6 +151,21 @@ puts $out ""
 puts $out [format "macro inputs: worst hold slack %.1f ps, %d hold buffers in front of them" $worst $buffers]
 puts "Clock report: macro inputs, worst hold slack $worst ps, $buffers hold buffers"
 
+# Hold of the paths from scan_en at each corner in scan shift, both copies of
+# it together; the functional mode holds it at 0
+puts $out ""
+foreach corner [expr {$mode eq "shift" ? {slow fast} : {}}] {
+  set path [lindex [find_timing_paths -path_delay min -from [get_ports scan_en] -corner $corner \
+                      -group_path_count 1 -sort_by_slack] 0]
+  if { $path eq "" } {
+    utl::error FLW 592 "No hold path from scan_en at the $corner corner."
+  }
+  set line [format "scan_en hold, %s corner: %.1f ps to %s" $corner [get_property $path slack] \
+              [get_full_name [get_property $path endpoint]]]
+  puts $out $line
+  puts "Clock report: $line"
+}
+
 # The timer's own skew between registers joined by paths
 puts $out ""
 foreach corner {slow fast} {
