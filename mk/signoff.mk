@@ -6,11 +6,12 @@ SIGNOFF_THREADS ?= 8
 
 signoff: signoff-own signoff-bti
 
-# Own scripts on the final layout: clock report, timing under the kit update's
+# Own scripts on the final layout: the frozen block's digests, clock report, timing under the kit update's
 # wire capacitance, drop analysis, scan shift, reset check and cell counts, then
 # the output comparison of the surviving mutants, which is too long for ci
 signoff-own:
-	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory frozen
+	$(MAKE) --no-print-directory frozen-check-fail
 	$(MAKE) --no-print-directory flow-clocks
 	$(MAKE) --no-print-directory flow-scaled-timing
 	$(MAKE) --no-print-directory flow-ir
@@ -97,3 +98,26 @@ signoff/bti_eco_power.toml: $(ECO_DIR)/final/bti_eco.def scripts/power_sources.p
 .PHONY: eco-power-sources
 eco-power-sources:
 	$(MAKE) --no-print-directory -W $(ECO_DIR)/final/bti_eco.def signoff/bti_eco_power.toml
+
+# The frozen block: the layout at the pinned thread count, checked against
+# the digests of the frozen database's DEF, GDS and netlist
+FROZEN_THREADS  = 8
+FROZEN_MANIFEST = signoff/frozen.sha256
+FROZEN_VIEWS    = $(FLOW_WORK)/final/bti.def $(FLOW_WORK)/final/bti.gds $(FLOW_RESULTS)/6_final.v
+
+.PHONY: frozen frozen-manifest frozen-check-fail
+frozen:
+	$(MAKE) --no-print-directory flow-final FLOW_THREADS=$(FROZEN_THREADS)
+	python3 scripts/frozen_digest.py $(FROZEN_MANIFEST) $(FROZEN_VIEWS)
+
+frozen-manifest:
+	$(MAKE) --no-print-directory flow-final FLOW_THREADS=$(FROZEN_THREADS)
+	python3 scripts/frozen_digest.py --write $(FROZEN_MANIFEST) $(FROZEN_VIEWS)
+
+# The same check against a manifest with one digest changed: it must fail
+frozen-check-fail:
+	@mkdir -p build/frozen_bad
+	python3 tests/cases/frozen_bad.py $(FROZEN_MANIFEST) build/frozen_bad/frozen.sha256
+	@if python3 scripts/frozen_digest.py build/frozen_bad/frozen.sha256 $(FROZEN_VIEWS); then \
+	  echo "FAIL: the frozen check passed a changed digest"; exit 1; fi
+	@echo "PASS: the frozen check refused the changed digest"
