@@ -1,10 +1,12 @@
 # Sign-off of every level from a clean checkout
 
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?= --release --record
 
 .PHONY: signoff signoff-own signoff-bti
 
-signoff: signoff-own signoff-bti
+# Both levels with the release bars, each run recorded in runs/signoff.csv
+signoff: signoff-own signoff-bti signoff-eco
 
 # Own scripts on the final layout: the frozen block's digests, clock report, timing under the kit update's
 # wire capacitance, drop analysis, scan shift, reset check and cell counts, then
@@ -23,7 +25,7 @@ signoff-own:
 # The sign-off command on the frozen block
 signoff-bti:
 	$(MAKE) --no-print-directory flow-final
-	signoff run signoff/bti.toml --out build/signoff/bti -j $(SIGNOFF_THREADS)
+	signoff run signoff/bti.toml $(SIGNOFF_FLAGS) --out build/signoff/bti -j $(SIGNOFF_THREADS)
 
 # Share of each layer in the drop at the macros: the sign-off check's
 # analysis again in OpenROAD, with the powers of a sign-off run, one layer
@@ -59,7 +61,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-check-fail
 	$(MAKE) --no-print-directory cell-report NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=build/scan_eco
-	signoff run signoff/bti_eco.toml --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS); status=$$?; \
+	signoff run signoff/bti_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS); status=$$?; \
 	  $(MAKE) --no-print-directory eco-check || status=1; \
 	  exit $$status
 

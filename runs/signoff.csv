@@ -3,16 +3,16 @@ bti,bench_remote_miss_interval,10.93
 bti,bench_remote_miss_interval_shared,11.33
 bti,bench_resident_dihedral_interval,4
 bti,bench_resident_dispatch_latency,10
-bti,cell_area_um2,10015.6
-bti,core_area_um2,30583
-bti,die_area_um2,31390.2
+bti,cell_area_um2,10042.9
+bti,core_area_um2,28741.8
+bti,die_area_um2,29524.5
 bti,excepted_endpoints,386
 bti,exceptions,13
-bti,hold_slack_ns,0.004231
+bti,hold_slack_ns,0.003979
 bti,max_delays_ns,1
 bti,period_ns,1.111
-bti,power_mw,56.1148
-bti,setup_slack_ns,0.092557
-bti,synth_cells,47487
+bti,power_mw,56.42
+bti,setup_slack_ns,0.067935
+bti,synth_cells,47717
 bti,timed_endpoints,78884
-bti,wire_length_um,495100
+bti,wire_length_um,488404
