@@ -236,33 +236,38 @@ M5 and M6 between the straps and on M7.
 For the static drop, each rail is fed at supply bumps in an array of 25 um pitch centred
 on the die, VDD and VSS alternating like a chessboard, so that each rail has a bump every
 50 um along every row and column (25 bumps per rail). A bump's pad is 16 um wide, and
-every M9 strap of its net under the pad is fed at three points along it.
-``scripts/power_sources.py`` writes these points from the final DEF into the sign-off
-settings, and ``make flow-ir`` writes the same bumps as sources for the router's own drop
-analysis, with the macros at their specified power (15.5 mW) and the cells at a default
-switching activity of 0.1 per cycle (43 mW at the slow corner, about 92 mA per rail).
+every M9 strap of its net under the pad is fed at three points along it (399 points for
+VDD and 405 for VSS). ``scripts/power_sources.py`` writes these points from the final DEF
+into the sign-off settings. ``make flow-ir`` runs the same analysis as the sign-off check
+in OpenROAD, with the check's resistances and feed points, one corner at a time. It
+differs from the check in two ways: its cells switch at a default activity of 0.1 per
+cycle (45 mW at the slow corner, against about 13 mW of cells at the workload), and it
+works at the slow and fast supplies rather than the typical one.
 
-.. list-table::
+.. list-table:: Worst static drop, run ``layout_signoff_frozen`` and ``make flow-ir`` on the frozen block
    :header-rows: 1
 
-   * - Corner
-     - VDD drop (mV)
-     - VSS drop (mV)
-     - Limit (mV)
-   * - slow, 0.63 V
-     - 5.7
-     - 6.9
-     - 12.6
-   * - fast, 0.77 V
-     - 7.9
-     - 9.1
-     - 15.4
+   * - Analysis
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - Sign-off, typical, 0.7 V, workload activity
+     - 7.2 mV (1.03%), queue macro
+     - 7.84 mV (1.12%), queue macro
+     - 14 mV
+   * - Flow, slow, 0.63 V, default activity
+     - 7.56 mV (1.20%), queue macro
+     - 8.15 mV (1.29%), queue macro
+     - 12.6 mV
+   * - Flow, fast, 0.77 V, default activity
+     - 8.98 mV (1.17%), cell
+     - 9.67 mV (1.26%), cell
+     - 15.4 mV
 
-The worst nodes are cells in the densest rows. The margin depends on the bump density:
-with one bump per rail every 2,500 um2 instead of 1,250 um2, the macros without a bump of
-their net nearby drop 16 to 33 mV, because a macro block is joined to the mesh only where
-its straps leave it for the rows. Sign-off's own drop check has not run on this layout
-(see the run records).
+The margin depends on the bump density: with one bump per rail every 2,500 um2 instead
+of 1,250 um2, the first outline's macros without a bump of their net nearby dropped 16 to
+33 mV, because a macro block is joined to the mesh only where its straps leave it for
+the rows.
 
 Placement and scan
 ------------------
@@ -324,7 +329,8 @@ fast corner.
 ``make flow-clocks`` reports each clock at both corners from the extracted final
 database (the functional and shift modes give the same figures, since only the periods
 differ). Latency is the late arrival at the register clock pins; the port deviation is
-the largest distance of a register on a port path from the registers' mean arrival.
+the largest distance of a register on a port path from the registers' mean arrival. The
+figures below are from the frozen block.
 
 .. list-table::
    :header-rows: 1
@@ -339,34 +345,35 @@ the largest distance of a register on a port path from the registers' mean arriv
    * - ``clk``
      - slow
      - 15,086
-     - 309 to 332, mean 318
-     - 22.2
-     - 6.4
-     - 95.5 to 103.6
+     - 314 to 338, mean 326
+     - 23.2
+     - 9.7
+     - 102.1 to 107.2
    * - ``clk``
      - fast
      - 15,086
-     - 178 to 202, mean 188
-     - 23.8
-     - 7.9
-     - 56.6 to 61.6
+     - 183 to 206, mean 192
+     - 22.4
+     - 7.8
+     - 57.8 to 63.9
    * - ``ring_clk``
      - slow
      - 115
-     - 326 to 327, mean 327
+     - 359, mean 359
      - 0.8
      - 0.4
      -
    * - ``ring_clk``
      - fast
      - 115
-     - 182 to 183, mean 183
-     - 1.0
+     - 202, mean 202
+     - 0.9
      - 0.4
      -
 
-The worst hold slack at a macro input is 36.9 ps over all corners, and 31 hold buffers
-stand in front of the 771 macro inputs.
+The worst hold slack at a macro input is 40.9 ps over all corners, with one hold buffer
+in front of the 771 macro inputs. In scan shift, the worst hold slack of a path from
+``scan_en`` is 61.5 ps at the slow corner and 34.4 ps at the fast one.
 
 Routing
 -------
@@ -389,15 +396,15 @@ no layout in the platform and stay empty in the GDS.
    * - Figure
      - Value
    * - Placed cells (no taps or fill)
-     - 57,509, of which 5,736 timing-repair buffers and 1,953 clock buffers
+     - 58,303, of which 3,958 hold buffers and 2,014 clock buffers
    * - Cell area
-     - 10,022 um2 (51.2% of the core with taps and macros)
+     - 10,043 um2 (54.5% of the core with macros)
    * - Signal wire
-     - 494 mm, none on M1, M8 or M9
+     - 488 mm, none on M1, M8 or M9
    * - Router markers
      - 0
-   * - Flow's setup and hold slack after extraction
-     - 61.6 ps and 6.9 ps
+   * - Flow's setup slack after extraction
+     - 58.2 ps
 
 Checks
 ------
@@ -418,7 +425,8 @@ small bad placement kept in ``tests/cases``.
    * - Outline
      - 2:1 die, wide edge north
    * - Utilization
-     - cells, taps and macros over the core, 45% to 62% once placed
+     - cells, taps and macros over the core, 45% to 62% once placed (52.1% on the frozen
+       block)
    * - Halos
      - no cell within 1.08 um of a macro
    * - Macros

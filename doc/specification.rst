@@ -286,7 +286,10 @@ Power
 
 The SRAM macros draw 3 mW per ``fakeram_256x128``, 2 mW per ``fakeram_256x64``, 1.5 mW per
 ``fakeram7_256x32`` and ``fakeram7_256x34``, and 0.5 mW per ``fakeregfile_32x46``, 15.5 mW
-in all. The static IR drop on each rail must stay within 2% of the supply.
+in all. The sign-off check adds these figures to the macros' Liberty power. At the
+workload each ``fakeregfile_32x46`` then draws about 5.5 mW, nearly all of it the clock's
+internal power in its Liberty view, so the two queue macros are the densest loads of the
+supply grid. The static IR drop on each rail must stay within 2% of the supply.
 
 Floorplan
 ---------
@@ -305,6 +308,34 @@ RTL freeze
 
 The RTL is frozen. A change to it from now on needs a reason from a sign-off report, a
 review finding or a failing test, given in its commit.
+
+Frozen block
+------------
+
+The block is frozen at commit 17069ed. Its database is what ``make frozen`` builds from
+the committed files: synthesis and the layout flow at eight threads, checked against the
+digests in ``signoff/frozen.sha256`` (the DEF, the final netlist, and the GDS without its
+write times). Two clean rebuilds gave the same three views. The frozen block passed the
+sign-off command on its own (run record *Sign-off of the frozen block*), and the kit
+update's ECO starts from it. The RTL stays frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 243.00 x 121.50 um (29,524.5 um2)
+   * - Synthesized and placed cells
+     - 47,717 and 58,303
+   * - Setup slack, functional, SS
+     - +67.9 ps (+44.6 ps under the kit update's wire capacitance, flow extraction)
+   * - Hold slack, worst of both modes and all corners
+     - +4.0 ps (FF)
+   * - Static drop
+     - 1.03% (VDD), 1.12% (VSS)
+   * - Power at the workload
+     - 56.4 mW
 
 Kit update
 ----------
