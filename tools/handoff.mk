@@ -8,10 +8,13 @@
 HANDOFF_LEVEL   ?= bti
 ifeq ($(HANDOFF_LEVEL),bti_eco)
 HANDOFF_FLOW    ?= $(CURDIR)/build/eco
-HANDOFF_NETLIST ?= $(HANDOFF_FLOW)/results/asap7/bti/base/6_final.v
+HANDOFF_DB      ?= $(HANDOFF_FLOW)/3_route.odb
+HANDOFF_DEF     ?= $(HANDOFF_FLOW)/final/bti_eco.def
+HANDOFF_GDS     ?= $(HANDOFF_FLOW)/final/bti_eco.gds
+HANDOFF_NETLIST ?= $(HANDOFF_FLOW)/final/bti_eco.v
 HANDOFF_RULES   ?= $(CURDIR)/build/kit_update/rcx_patterns_scaled.rules
 HANDOFF_BANNED  ?= $(CURDIR)/build/kit_update/banned_cells.txt
-HANDOFF_CHANGED ?= $(CURDIR)/build/eco/changed_instances
+HANDOFF_CHANGED ?= $(CURDIR)/eco/total.patch
 else
 HANDOFF_FLOW    ?= $(FLOW_WORK)
 HANDOFF_NETLIST ?= $(CURDIR)/build/synth/bti.v
