@@ -6,13 +6,11 @@ Vanuatu-BTI (top module ``bti``) is a hard block for the ASAP7 kit. It runs its 
 SRAM macros inside, and is timed in two modes: ``func`` for operation and ``shift`` for
 scan.
 
-The block is being floorplanned again at a new outline. Every figure that depends on the
-layout names the run it comes from, and is taken from the current layout (run
-``layout_shift_hold``, 250.56 x 125.28 um) and its final sign-off run
-``layout_signoff_final``.
-Refresh these figures from the runs listed in the last section once the new outline is
-signed off. The frozen pin orders, the budgets, the clocks and the resets do not change
-with the outline.
+The block is frozen at 243.00 x 121.50 um and passed sign-off, with 27 checks passed and
+seven not applicable (run ``layout_signoff_frozen``). Every figure that depends on the
+layout names its source: that sign-off run, or the final DEF, the flow's reports
+(``make flow-clocks``, ``make flow-ir``) or the hand-off views (``make handoff``) of the
+same frozen layout, whose DEF has the digest that sign-off read.
 
 Views
 -----
@@ -68,9 +66,9 @@ macros' own delays by 10% each way for this, and the models were written with th
 derates.
 
 The kit's extraction rules hold one RC corner, so the three SPEF files carry the same
-wires. Each was extracted in its corner's session, and they differ in a few coupling
-values (run ``handoff_frozen``). The ECO's views use the kit update's scaled rules
-instead.
+wires. Each was extracted in its corner's session, and they differ in a few hundred
+coupling entries (``make handoff`` on the frozen layout). The ECO's views use the kit
+update's scaled rules instead.
 
 The models hold the ``func`` mode only. ``scan_en`` has no arc in them, because the mode
 holds it at 0, so time scan shift flat, with ``bti.v``, the SPEF and ``bti_shift.sdc``.
@@ -81,14 +79,19 @@ block and are signed off there.
 Outline and pins
 ----------------
 
-The block is a rectangle, wide edge north, with its origin at the lower left corner. Every
-signal pin is an M5 rectangle 0.024 um wide and 0.084 um deep at the die edge, centred on
-an M5 track (pitch 0.048 um, offset 0.012 um). The wide channels leave the north edge,
-and clocks, resets, scan and the register ring leave the south edge. Pins are placed by
-``flow/pins.tcl``, and the Floorplan document, section Pins, gives the reasons.
+The block is a rectangle of 243.00 x 121.50 um (29,524.5 um2), wide edge north, with its
+origin at the lower left corner, and its core lies 1.08 um inside each edge (run
+``layout_signoff_frozen``). Every signal pin is an M5 rectangle 0.024 um wide and
+0.084 um deep at the die edge, centred on an M5 track (pitch 0.048 um, offset 0.012 um).
+The wide channels leave the north edge, and clocks, resets, scan and the register ring
+leave the south edge. Pins are placed by ``flow/pins.tcl``, and the Floorplan document,
+section Pins, gives the reasons.
 
 North edge, west to east, in one row with 0.24 um (five tracks) between neighbours,
-centred on the edge:
+centred on the edge. The row starts half a track off the grid, so rounding to the track
+leaves four gaps of 0.192 or 0.288 um, after ``lrd_resp_data[31]``, ``dispatch_data[0]``,
+``dispatch_data[128]`` and ``dispatch_data[486]``. Take each pin's exact place from
+``bti.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -97,33 +100,33 @@ centred on the edge:
      - Pins
      - Order, west to east
      - Order frozen
-     - x of pin centres (um), run ``layout_shift_hold``
+     - x of pin centres (um), final DEF
    * - Local read
      - 152
      - ``lrd_req_valid``, ``lrd_req_ready``, ``lrd_req_data[0..19]``, ``lrd_resp_valid``,
        ``lrd_resp_ready``, ``lrd_resp_data[0..127]``
      - no
-     - 9.228 to 45.468
+     - 5.484 to 41.676
    * - Dispatch
      - 514
      - ``dispatch_data[0..511]``, ``dispatch_valid``, ``dispatch_ready``
      - yes
-     - 45.708 to 168.828
+     - 41.916 to 165.084
    * - Adapter
      - 172
      - ``preq_valid``, ``preq_ready``, ``preq_data[0..39]``, ``presp_valid``,
        ``presp_ready``, ``presp_data[0..127]``
      - yes
-     - 169.068 to 210.108
+     - 165.324 to 206.364
    * - Term load
      - 130
      - ``tload_valid``, ``tload_ready``, ``tload_data[0..127]``
      - no
-     - 210.348 to 241.308
+     - 206.604 to 237.564
 
 The dispatch and adapter orders are those of the neighbouring force pipeline and network
-adapter, and never change. The local-read and term-load orders may still change, and
-every window moves with the die width, because the row is centred.
+adapter, and never change. The local-read and term-load orders are the block's own
+choice and are fixed by the frozen layout.
 
 South edge, 89 pins:
 
@@ -132,22 +135,22 @@ South edge, 89 pins:
 
    * - Pins
      - Place
-     - x (um), run ``layout_shift_hold``
+     - x (um), final DEF
    * - ``clk``
      - middle of the edge
-     - 125.292
+     - 121.500
    * - ``rst_n``, ``scan_en``
      - 2.4 and 3.6 um west of the middle
-     - 122.892, 121.692
+     - 119.100, 117.900
    * - ``scan_in[i]``, ``scan_out[i]``
      - side by side, 0.48 um apart, under the middle of the i-th eighth of the die
-     - 15.420 and 15.900 for i = 0, then about every 31.32 (an eighth of the die)
+     - 14.940 and 15.420 for i = 0, then about every 30.38 (an eighth of the die)
    * - ``ring_clk``, ``ring_rst_n``, ``scan_ring_in``, ``scan_ring_out``,
        ``ring_in_valid``, ``ring_in_data[0..31]``, ``ring_out_valid``,
        ``ring_out_data[0..31]``
      - one group in this order, 0.24 um apart, from 9% of the die width east of the
        middle
-     - 147.852 to 164.412
+     - 143.388 to 159.948
 
 The ports, their directions and their protocols are specified in the interface
 specification.
@@ -156,20 +159,21 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 0.96 um wide, running north to south over
-the whole core (y = 1.07 to 124.21 um). The nets alternate every 1.5 um, so each has a
-strap every 3 um: 83 straps each on the current outline, the first ``VSS`` strap 1.44 um
-and the first ``VDD`` strap 2.94 um from the west edge. Connect the chip's supply to the
-straps from above, through V9. The block has no other supply pin, no well or bias
-pin and a single supply domain.
+the whole core, from y = 1.07 to 120.43 um (``VDD``) and to 120.46 um (``VSS``, most of
+them from 1.04 um). The nets alternate every 1.5 um, so each has a strap every 3 um: 80
+``VDD`` and 81 ``VSS`` straps, the first ``VSS`` strap centred 1.92 um and the first
+``VDD`` strap 3.42 um from the west edge (final DEF). Connect the chip's supply to the
+straps from above, through V9. The block has no other supply pin, no well or bias pin and
+a single supply domain.
 
 The drop inside the block was analysed with a bump model: bumps in an array of 25 um
 pitch centred on the die, ``VDD`` and ``VSS`` alternating like a chessboard, so that each
-net has a bump every 50 um along every row and column (25 bumps per net on the current
-outline). A bump's pad is 16 um wide, and every strap of its net under the pad is fed at
-three points, 6 um apart. ``scripts/power_sources.py`` writes these points from the final
-DEF. If the chip's bumps are sparser, the drop grows quickly: the run record *Power grid
-for a 2% static drop* gives 16.0 mV on ``VDD`` and 30.3 mV on ``VSS`` at the slow corner
-with 14 bumps per net (run ``layout_grid_ir``).
+net has a bump every 50 um along every row and column (25 bumps per net, one per
+1,250 um2). A bump's pad is 16 um wide, and every strap of its net under the pad is fed
+at three points, 6 um apart, which gives 399 feed points on ``VDD`` and 405 on ``VSS``.
+``scripts/power_sources.py`` writes these points from the final DEF. The drop with
+sparser bumps was not measured on the frozen layout, so the figures below hold only if
+the chip places bumps of each net over the block at least this densely.
 
 The specification allows the block a static drop of 2% of the supply on each net, and
 both analyses below measure it from the bump model above. The chip's own budget, with the
@@ -185,28 +189,31 @@ drop as a share of the block's 2% only.
      - ``VSS``
      - Share of the block's 2%
      - Run
-   * - Router's drop analysis
-     - slow, cells at activity 0.1 and macros as specified
-     - 5.84 mV (0.93%)
-     - 7.79 mV (1.24%)
-     - 46% and 62%
-     - ``layout_shift_hold``
-   * - Router's drop analysis
-     - fast, as above
-     - 7.95 mV (1.03%)
-     - 10.30 mV (1.34%)
-     - 52% and 67%
-     - ``layout_shift_hold``
+   * - Flow's drop analysis
+     - slow, cells at the default activity (45.2 mW) and macros at their Liberty power
+       (27.9 mW)
+     - 7.56 mV (1.20%)
+     - 8.15 mV (1.29%)
+     - 60% and 65%
+     - ``make flow-ir`` on the frozen layout
+   * - Flow's drop analysis
+     - fast, as above (cells 71.8 mW, macros 27.9 mW)
+     - 8.98 mV (1.17%)
+     - 9.67 mV (1.26%)
+     - 58% and 63%
+     - ``make flow-ir`` on the frozen layout
    * - Sign-off
      - typical, power at the workload
-     - 27.3 mV (3.9%)
-     - 32.7 mV (4.7%)
-     - 195% and 233%
-     - ``layout_signoff_final``
+     - 7.2 mV (1.03%)
+     - 7.84 mV (1.12%)
+     - 51% and 56%
+     - ``layout_signoff_frozen``
 
-Sign-off's drop exceeds the limit only at the two ``fakeregfile_32x46`` queue macros,
-while every cell stays under 1%. The macros' connection to the grid is the suspect, and
-the item is open (see Known limits).
+Sign-off and the flow's slow corner find the worst node on both nets at the two
+``fakeregfile_32x46`` queue macros, and at the fast corner the worst nodes are standard
+cells. The queue macros are fed by a grid of their own, with an M5 strap under every M9
+strap that crosses them and an M6 strap over every supply bar, and the pair is centred
+under a bump column (Floorplan document, section Power grid).
 
 Clocks
 ------
@@ -234,11 +241,13 @@ Clocks
      - 8 ps
 
 The two clocks are asynchronous to each other. Each has its own tree inside the block,
-built from its port, and the ``ring_clk`` tree is delayed at its root to match the
-``clk`` tree's latency. The clock report of the final database (``make flow-clocks``,
-which gives the same figures in both modes) has, for the current layout:
+built from its port. The ``ring_clk`` tree is delayed at its root until its mean latency
+is at least 5 ps behind the ``clk`` tree's at both corners, so that in ``shift`` the
+``ring_clk`` copy of ``scan_en`` never reaches the ``clk`` registers first. The clock
+report of the final database (``make flow-clocks``, which gives the same figures in both
+modes) has, for the frozen layout:
 
-.. list-table:: Clock latency at the register clock pins (ps), run ``layout_shift_hold``
+.. list-table:: Clock latency at the register clock pins (ps), ``make flow-clocks``
    :header-rows: 1
 
    * - Clock
@@ -247,39 +256,81 @@ which gives the same figures in both modes) has, for the current layout:
      - Latency
      - Mean
      - Skew
+     - Port deviation
      - Macro clock pins lead by
    * - ``clk``
      - slow
      - 15,086
-     - 309.6 to 329.8
-     - 317.5
-     - 20.2
-     - 94.6 to 101.9
+     - 314.4 to 337.6
+     - 325.8
+     - 23.2
+     - 9.7
+     - 102.1 to 107.2
    * - ``clk``
      - fast
      - 15,086
-     - 177.5 to 199.6
-     - 187.8
-     - 22.2
-     - 57.1 to 60.1
+     - 183.2 to 205.6
+     - 192.2
+     - 22.4
+     - 7.8
+     - 57.8 to 63.9
    * - ``ring_clk``
      - slow
      - 115
-     - 324.6 to 325.8
-     - 325.3
-     - 1.1
+     - 358.5 to 359.4
+     - 359.0
+     - 0.8
+     - 0.4
      -
    * - ``ring_clk``
      - fast
      - 115
-     - 181.2 to 182.2
-     - 181.7
+     - 201.5 to 202.4
+     - 201.9
      - 0.9
+     - 0.4
      -
 
-Latency is the late arrival from the port, with the constraints' derates. The timing
-models carry the trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
-clock pins, so a chip tree balanced against the models sees them.
+Latency is the late arrival from the port, with the constraints' derates. The port
+deviation is the largest distance of a register on a port path from its clock's mean
+arrival. The ``ring_clk`` tree ends 33.2 ps behind the ``clk`` tree at the slow corner
+and 9.7 ps at the fast one. The ring ports' budgets count from the ring registers' own
+mean arrival, so the gap does not shorten them. Sign-off, which has the typical corner
+too, puts the mean arrival of ``clk`` at 302.4, 223.8 and 180.0 ps and that of
+``ring_clk`` at 333.4, 242.2 and 188.7 ps at the slow, typical and fast corners (run
+``layout_signoff_frozen``).
+
+The timing models carry the trees as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on the clock pins, so a chip tree balanced against the models sees them:
+
+.. list-table:: Clock tree latency in the timing models (ps), ``make handoff``
+   :header-rows: 1
+
+   * - Clock
+     - Transition
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - rise
+     - 308.8
+     - 232.3
+     - 189.3
+   * - ``clk``
+     - fall
+     - 327.0
+     - 243.9
+     - 197.7
+   * - ``ring_clk``
+     - rise
+     - 336.9
+     - 244.4
+     - 190.2
+   * - ``ring_clk``
+     - fall
+     - 374.8
+     - 258.9
+     - 195.7
 
 Port budgets
 ------------
@@ -337,8 +388,8 @@ with a ``BUFx2_ASAP7_75t_L`` and load the outputs with 4 fF, and ``preq_valid`` 
 
 In ``bti_func.sdc`` and ``bti_shift.sdc`` the mean arrival stands as a reference pin: the
 register whose arrival lies nearest the mean at both the slow and the fast corner
-(``core.tracker.entries[4].data_here[47]$_DFF_P_/CLK`` for ``clk`` and
-``ring_station.snap_value[22]$_SDFFE_PP0P_/CLK`` for ``ring_clk`` on the current layout).
+(``core.assembler.buffers[1].slots[2].position_here[46]$_DFF_P_/CLK`` for ``clk`` and
+``ring_station.ring_out_data[5]$_DFF_P_/CLK`` for ``ring_clk`` on the frozen layout).
 These files therefore hold only with the block's own netlist, and change with every
 layout. They source nothing and refer to no file outside them.
 
@@ -398,7 +449,7 @@ ring chain on ``ring_clk``. In ``shift``, hold ``scan_en`` high and pulse both c
 together at 10 ns. ``scan_en`` also enables the clock gates' test input. In ``func`` hold
 ``scan_en`` at 0, and the scan outputs then carry no meaning.
 
-.. list-table:: Chains, run ``layout_shift_hold``
+.. list-table:: Chains of the frozen layout (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -422,44 +473,53 @@ together at 10 ns. ``scan_en`` also enables the clock gates' test input. In ``fu
      - 115
      - yes
 
-The scan flip-flops have only an inverted output, so a chain of odd length inverts. The
-chains are stitched by place after global placement, and their lengths and membership
-change with every layout. The chain list is ``scan_chains.txt`` in the flow's results.
-The Verification document, section Scan shift, shows a pattern shifted through all nine
-chains of the final netlist.
+The chains hold all 15,201 flip-flops. The scan flip-flops have only an inverted output,
+so a chain of odd length inverts. The chains are stitched by place after global
+placement, and their lengths and membership change with every layout. The chain list is
+``scan_chains.txt`` in the flow's results. In ``shift`` the paths from ``scan_en`` meet
+hold by 61.5 ps at the slow corner and 34.4 ps at the fast one (``make flow-clocks`` on
+the frozen layout). The Verification document, section Scan shift, shows a pattern
+shifted through all nine chains of the final netlist.
 
 Power
 -----
 
-Sign-off's power at the workload is 56.1 mW at the typical corner in ``func``, with
-extracted parasitics and the SRAM macros at their specified 15.5 mW (run
-``layout_signoff_final``). The router's drop analysis assumes more: the cells at an
-activity of 0.1 per cycle draw 42.6 mW at the slow corner, and with the macros about
-92 mA flows on each net (run ``layout_grid_ir``, record *Power grid for a 2% static
-drop*).
+Sign-off's power at the workload is 56.42 mW at the typical corner in ``func``, with
+extracted parasitics (run ``layout_signoff_frozen``). Of this, 43.39 mW is counted in the
+SRAM macros, from their Liberty files and their specified 15.5 mW, so that share is an
+estimate. The flow's drop analysis assumes more: at the default activity the cells draw
+45.2 mW at the slow corner and 71.8 mW at the fast one, and the macros 27.9 mW by their
+Liberty files (``make flow-ir`` on the frozen layout).
 
 Known limits
 ------------
 
-- The block is not signed off. Sign-off's static drop is 3.9% on ``VDD`` and 4.7% on
-  ``VSS`` at the two queue macros, against 2%, while the router's analysis of the same
-  grid gives under 1.3%. The fix is open.
-- Hold in ``shift`` at the slow corner passes by 4.2 ps only (run
-  ``layout_signoff_final``), and a later layout can lose up to 10 ps there.
-- The sustained remote-miss interval is 10.93 cycles at 48 tracker entries, against the
-  8.4 that the specification estimates.
+- Hold is thin at the local-read response inputs: ``lrd_resp_data[99]`` meets it by
+  4.0 ps at the fast corner and ``lrd_resp_data[111]`` by 8.9 ps at the slow corner, in
+  both modes (run ``layout_signoff_frozen``). Their minimum input delay of 0 counts from
+  the block's mean ``clk`` arrival, so the data from the chip's registers on this channel,
+  with their clock arrival, clock-to-output and wire, must not change before it.
+- The sustained remote-miss interval is 10.93 cycles at 48 tracker entries (run
+  ``layout_signoff_frozen``), against the 8.4 that the specification estimates.
 - The SRAM macros have typical timing only, so every path into or out of them is an
   estimate. The fakeram macros have no layout and are empty cells in the GDS.
+- Sign-off's DRC deck ran on 65 of the die's 325 windows, and 87,121 markers in 18 rules
+  that stock blocks break too were not judged. Its LVS traced the GDS's metal and vias to
+  the cells' pins and extracted no device, as the kit has no LVS deck (run
+  ``layout_signoff_frozen``).
 - The abstract has no antenna figures, as the ASAP7 kit has no antenna rules.
-- The ECO for the kit update is not built yet, so ``build/handoff/bti_eco`` does not
-  exist.
+- The ECO's views for the kit update have not been written, so ``build/handoff/bti_eco``
+  does not exist.
 
 Refreshing the figures
 ----------------------
 
-After the new outline is routed, ``make flow-final`` and then ``make handoff`` write new
+``make frozen`` rebuilds the layout at its pinned thread count and checks the final DEF,
+the GDS (without its write times) and the final netlist against the frozen block's
+digests, so a rebuild that passes it has the layout that every figure above was taken
+from. If the layout ever changes, ``make flow-final`` and then ``make handoff`` write new
 views, and the checks and the manifest are redone with them. Take the pin positions from
-the new ``bti.lef``, the latencies from ``make flow-clocks``, the router's drop from
-``make flow-ir`` (with ``scripts/power_sources.py`` for the bumps), the chain lengths from
-the new ``scan_chains.txt``, and the sign-off drop, power and slack from the next sign-off
-run's record. Then replace the run names in the tables above.
+the new ``bti.lef``, the latencies from ``make flow-clocks``, the flow's drop from
+``make flow-ir`` (with ``scripts/power_sources.py`` for the bumps), the chain lengths
+from the new ``scan_chains.txt``, and the sign-off drop, power and slack from a new
+sign-off run. Then replace the run names in the tables above.
