@@ -118,7 +118,8 @@ Pins
 
 The north edge holds 968 signal pins on M5, five tracks (0.24 um) apart, in one row centred
 on the edge. The row is 232.08 um long and leaves 5.46 um at each end of the 243.00 um
-edge, and four free M5 tracks lie between neighbouring pins. West to east, the windows
+edge, and four free M5 tracks lie between neighbouring pins. Because the row starts half a
+track off the grid, four gaps round to four or six tracks instead. West to east, the windows
 are:
 
 .. list-table::
