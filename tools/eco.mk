@@ -118,3 +118,15 @@ eco-patch: eco-cells
 
 eco-clean:
 	rm -rf $(ECO_DIR)
+
+# Layout picture of the ECO, drawn by openroad from its final DEF as for the frozen block
+build/layout_eco.png: $(ECO_DIR)/final/bti_eco.def scripts/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/build/layout_eco_full.png \
+	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image_eco
+	convert build/layout_eco_full.png -resize 800x -colors 64 PNG8:$@
+
+.PHONY: eco-image
+eco-image:
+	$(MAKE) --no-print-directory build/layout_eco.png
+	cp build/layout_eco.png doc/images/layout_eco.png
