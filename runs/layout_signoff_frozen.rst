@@ -90,5 +90,22 @@ No slack is negative at either corner under the scaled capacitance. The flow's
 extraction reads the setup at SS 9.7 ps lower and the hold at FF 1.8 ps lower than
 sign-off does on the same layout.
 
+Violation classes at the smaller outline
+----------------------------------------
+
+The classes that a smaller core could bring were read on this layout, and only the ones
+in the run records *Outline and static drop at the queue macros* and *Scan-shift hold of
+scan_en at every corner* appeared:
+
+- Congestion: global routing ended with 4 overflowing gcell edges of 3.16 million tracks
+  (26.4% used; M4 the fullest at 37.2%), the tightest area at the queue pair's south-west
+  corner at 93% of what detailed routing can fill, and detailed routing with no violation.
+  The north edge and the macro channels showed no hot spot.
+- Hold at macro inputs: 40.9 ps worst over all corners, with one hold buffer in front of
+  the 771 macro inputs (``make flow-clocks``).
+- Slew and capacitance: no pin over its limit at any corner or mode (sign-off's
+  electrical check, worst slew 0.219 ns against 0.32 ns and worst load 11.2 fF against
+  23.0 fF at SS).
+
 Not checked in this run: the typical corner and the shift mode under the scaled
 capacitance (the ECO's sign-off times every corner and mode with it).
