@@ -195,12 +195,13 @@ and layout results from the full sign-off run recorded in the run records.
        the specification, Tracker size)
    * - R10
      - covered, passes
-     - Macro clock pins lead the registers by 57 to 62 ps at the fast corner; hold at the
-       fast corner passes on every macro input, worst +35 ps
+     - Macro clock pins lead the registers by 58 to 64 ps at the fast corner on the frozen
+       block; hold passes on every macro input at every corner, worst +40.9 ps
    * - R11
      - covered, passes
-     - Under the scaled capacitance the slow-corner setup slack falls from +95.0 to
-       +88.1 ps, above the 40 ps margin
+     - The frozen block keeps +67.9 ps of setup at SS in sign-off (run record *Sign-off of
+       the frozen block*). Under the scaled capacitance the flow's extraction reads +44.6 ps
+       against +58.2 ps with the kit's, and the ECO's sign-off +41.6 ps after its swaps
    * - S1
      - fixed, passes
      - ``review`` holds local reads and dispatch back at the end of a step
