@@ -14,7 +14,7 @@ HANDOFF_GDS     ?= $(HANDOFF_FLOW)/final/bti_eco.gds
 HANDOFF_NETLIST ?= $(HANDOFF_FLOW)/final/bti_eco.v
 HANDOFF_RULES   ?= $(CURDIR)/build/kit_update/rcx_patterns_scaled.rules
 HANDOFF_BANNED  ?= $(CURDIR)/build/kit_update/banned_cells.txt
-HANDOFF_CHANGED ?= $(CURDIR)/eco/total.patch
+HANDOFF_CHANGED ?= $(CURDIR)/eco/total
 else
 HANDOFF_FLOW    ?= $(FLOW_WORK)
 HANDOFF_NETLIST ?= $(CURDIR)/build/synth/bti.v
