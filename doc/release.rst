@@ -23,8 +23,9 @@ From a clean checkout, run::
 This rebuilds the frozen block at eight threads and checks its digests, runs the
 project's own scripts on it, runs the sign-off command on ``signoff/bti.toml``, then
 builds the ECO at three threads, runs its own checks and the sign-off command on
-``signoff/bti_eco.toml``. Both sign-off runs apply the release bars and write their
-figures to ``runs/signoff.csv``. Then run::
+``signoff/bti_eco.toml``. Both sign-off runs apply the release bars, under which nothing
+may be open and each run's figures must agree with those that the levels' recorded runs
+wrote to ``runs/signoff.csv``. Then run::
 
     make handoff
     make handoff HANDOFF_LEVEL=bti_eco

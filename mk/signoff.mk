@@ -1,11 +1,12 @@
 # Sign-off of every level from a clean checkout
 
 SIGNOFF_THREADS ?= 8
-SIGNOFF_FLAGS   ?= --release --record
+SIGNOFF_FLAGS   ?= --release
 
 .PHONY: signoff signoff-own signoff-bti
 
-# Both levels with the release bars, each run recorded in runs/signoff.csv
+# Both levels with the release bars, which compare each run with its figures
+# in runs/signoff.csv (written by a run of its own with --record)
 signoff: signoff-own signoff-bti signoff-eco
 
 # Own scripts on the final layout: the frozen block's digests, clock report, timing under the kit update's
