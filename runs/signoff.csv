@@ -16,3 +16,20 @@ bti,setup_slack_ns,0.067935
 bti,synth_cells,47717
 bti,timed_endpoints,78884
 bti,wire_length_um,488404
+bti_eco,bench_remote_miss_interval,10.93
+bti_eco,bench_remote_miss_interval_shared,11.33
+bti_eco,bench_resident_dihedral_interval,4
+bti_eco,bench_resident_dispatch_latency,10
+bti_eco,cell_area_um2,10095.2
+bti_eco,core_area_um2,28741.8
+bti_eco,die_area_um2,29524.5
+bti_eco,excepted_endpoints,386
+bti_eco,exceptions,13
+bti_eco,hold_slack_ns,0.009455
+bti_eco,max_delays_ns,1
+bti_eco,period_ns,1.111
+bti_eco,power_mw,56.5402
+bti_eco,setup_slack_ns,0.041602
+bti_eco,synth_cells,47717
+bti_eco,timed_endpoints,78884
+bti_eco,wire_length_um,489402
