@@ -9,57 +9,62 @@ SRAM macros.
 
 <img src="doc/images/layout.png" alt="Routed layout" width="480">
 
-The block is **not signed off**. The open items are listed below and in `signoff/pending`.
+Release 1.0 holds two levels, each signed off by the sign-off command (SIGNOFF PASS):
+`bti`, the frozen block on today's kit, and `bti_eco`, the same block taken through the kit
+owners' update by ECO. The only open item is a performance estimate, listed below and in
+`signoff/pending`. The [release notes](doc/release.rst) say how to rebuild it.
 
 ## Targets and results
 
-Figures are from the final sign-off run (runs/layout_signoff_final.rst, `signoff run
-signoff/bti.toml --record`) unless the row names another run. Paths into and out of the
-SRAM macros rest on their typical-only timing views, so slack figures are estimates.
+Figures are from the sign-off runs named in the last column: `layout_signoff_frozen`
+(runs/layout_signoff_frozen.rst, frozen block at commit 17069ed) and `eco_kit_update`
+(runs/eco_kit_update.rst, the ECO on that database at commit 9e102ec), and from the release
+run of `make signoff` that repeated both (runs/release_1_0.rst). Paths into and out of the
+SRAM macros rest on their typical-only timing views, so slack figures there are estimates.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns (900 MHz), 3% uncertainty, 5% OCV | +92.6 ps func SS | layout_signoff_final |
-| Hold, every mode and corner | 8 ps uncertainty | +6.7 ps func FF, +4.2 ps shift SS | layout_signoff_final |
-| Ring clock and scan shift | 10 ns | +358 ps shift SS | layout_signoff_final |
-| Kit update's wire capacitance | 40 ps setup margin kept | +88.1 ps at SS | layout_scaled_cap |
-| Placed cells | about 50,000 (ceiling 100,000) | 57,559 placed, 47,487 synthesized | layout_signoff_final |
-| SLVT share | at most 28% of cells | 3.6% of the routed netlist | cell report of the final netlist |
-| Outline | 2:1, 50% starting utilization | 250.56 x 125.28 um die, 51.1% | layout_signoff_final |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | layout_signoff_final |
-| Static IR drop | 2% per rail | **3.9% VDD, 4.7% VSS** at the queue macros (cells under 1%) | layout_signoff_final |
-| Resident dihedral interval | at most 4 cycles | 4 | bench, run resident |
-| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | bench, run resident |
-| Remote-miss interval, 400-cycle round trip | 8.4 cycles estimated at 48 entries | **10.93** (11.33 with shared atoms) | bench, run workload |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | layout_signoff_final |
-| Coverage | 90% of lines and branches | 100% and 100% | layout_signoff_final |
-| Mutants | 85% overall, 70% in control | 90% and 100% | layout_signoff_final |
-| Gate-level bench | synthesized and final netlist | 24 of 24 | layout_signoff_final |
-| Power at the workload | | 56.1 mW | layout_signoff_final |
+| Target | Limit | `bti` (kit rules) | `bti_eco` (scaled rules) | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, setup | 1.111 ns (900 MHz), 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | layout_signoff_frozen, eco_kit_update |
+| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | layout_signoff_frozen |
+| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | layout_signoff_frozen, eco_kit_update |
+| Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | flow-clocks on the frozen block |
+| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | layout_signoff_frozen |
+| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | layout_signoff_frozen |
+| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | layout_signoff_frozen, eco_kit_update |
+| SLVT share | at most 28% of cells | 2.4% | 1.9% | cell report of each final netlist |
+| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | layout_signoff_frozen, eco_kit_update |
+| Kit update: banned cells | none left | | 0 of 1,230 | eco_kit_update |
+| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | eco_kit_update |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | layout_signoff_frozen |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | layout_signoff_frozen, eco_kit_update |
+| Resident dihedral interval | at most 4 cycles | 4 | | bench, run resident |
+| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | | bench, run resident |
+| Remote-miss interval, 400-cycle round trip | 8.4 cycles estimated at 48 entries | **10.93** (11.33 with shared atoms) | | bench, run workload |
+| Coverage | 90% of lines and branches | 100% and 100% | same | layout_signoff_frozen |
+| Mutants | 85% overall, 70% in control | 90% and 100% | same | layout_signoff_frozen |
+| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update |
+| Power at the workload | | 56.4 mW | 56.5 mW | layout_signoff_frozen, eco_kit_update |
 
 ## Status
 
-The RTL is frozen (see the specification, RTL freeze). Every sign-off check of the frozen
-block passes except the static IR drop. Open items:
+The RTL is frozen (specification, RTL freeze), and so is the block: `make frozen` rebuilds
+its database from committed files at eight threads and checks it against the digests of
+commit 17069ed (specification, Frozen block). Closed in this release: the outline at the
+specified 50% utilization, the static drop at the queue macros (runs/layout_queue_drop.rst),
+the scan-shift hold of `scan_en` at every corner (runs/layout_scan_en_hold.rst), the
+in-range reads by tracker tag with an equivalence proof that allows no unknown value, the
+evidence behind the three surviving mutants (`make mutant-outputs`), the kit update and its
+ECO, and the hand-off views. Open and known:
 
-- The drop reaches 3.9% and 4.7% at the two `fakeregfile_32x46` queue macros, while the
-  flow's own analysis of the same grid gives 0.9% and 1.2%. The macros' connection to the
-  grid is the suspect and is not yet fixed (`signoff/pending`).
 - The sustained remote-miss interval is 10.93 cycles at 48 tracker entries, against the
   8.4 that the specification estimates, because fills and parked-term releases hold the
-  cache tag port in bursts.
-- The ECO level `bti_eco` for the kit update has been run only on a stand-in for the frozen
-  database, where its timing and frozen checks pass under the scaled extraction
-  (runs/eco_kit_update.rst). It is to be run again on the frozen database at the new outline.
-- Hold in scan shift at the slow corner passes by 4.2 ps only.
-- The hand-off views are written from the current outline's database (run record
-  *Hand-off views of the frozen block*) and must be written again once the new outline
-  is routed.
-- Every read by tracker tag now stays inside the entry arrays, and the synthesized netlist
-  is proved equal to the RTL without any allowance for unknown values (Verification,
-  section Equivalence with the RTL). The change adds 230 cells to synthesis (47,717).
-  The layout and the sign-off figures above come from the RTL before it and have not been
-  rebuilt.
+  cache tag port in bursts (`signoff/pending`).
+- The worst hold slack of the frozen block is 4.0 ps at FF, on inputs of the local-read
+  channel whose minimum input delay counts from the registers' mean clock arrival.
+- The sign-off DRC runs its deck on 65 of the 325 windows of the die, and LVS traces the
+  metal to the cells' pins without extracting devices.
+- Started from a random state, 13 of 30 RTL runs of `ring_reset` stop at an assertion in
+  the first cycle, before the reset tree has acted (verification plan).
 
 ## Using the repository
 
@@ -74,9 +79,10 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
-| `make eco` | The kit update as an ECO on the database of `make flow-final`: swap, repair, incremental route and fill, GDS, in `build/eco`, and the patch files in `eco/` |
+| `make eco` | The kit update as an ECO on the frozen database: swap, repair, incremental route and fill, GDS, in `build/eco`, and the patch files in `eco/` |
 | `make signoff-eco` | The ECO, its own checks (banned cells, changed cells, macros, SLVT share, scan chains), then the sign-off command on `signoff/bti_eco.toml` |
-| `make signoff` | The frozen block from a clean checkout to GDS, the project's own scripts on it, then the sign-off command |
+| `make frozen` | The frozen block's database at eight threads, checked against `signoff/frozen.sha256` |
+| `make signoff` | Release 1.0 from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, both with the release bars (figures compared with `runs/signoff.csv`) |
 | `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
 | `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
@@ -93,4 +99,5 @@ if you want the results to survive a fresh clone.
 - [Protocol models](doc/protocol.rst)
 - [Verification](doc/verification.rst)
 - [Design review](doc/design_review.rst)
+- [Release notes](doc/release.rst)
 - Run records in [runs/](runs/)
