@@ -11,7 +11,7 @@ SRAM macros.
 
 Release 1.0 holds two levels, each signed off by the sign-off command (SIGNOFF PASS):
 `bti`, the frozen block on today's kit, and `bti_eco`, the same block taken through the kit
-owners' update by ECO. The only open item is a performance estimate, listed below and in
+owners' update by ECO. The only open sign-off item is a performance estimate, listed below and in
 `signoff/pending`. The [release notes](doc/release.rst) say how to rebuild it.
 
 ## Targets and results
