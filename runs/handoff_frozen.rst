@@ -113,3 +113,37 @@ Not checked
 - The models were not compared with flat timing of the block in a chip.
 - The shift constraints were written and checked as text, but not read back in a
   session of their own. The functional ones were read back by each corner session.
+
+Views of the frozen block and the ECO
+-------------------------------------
+
+The views above came from the first outline's database and are superseded. ``make
+handoff`` and ``make handoff HANDOFF_LEVEL=bti_eco`` then wrote the views of the frozen
+block (commit 17069ed, ``make frozen``) and of the ECO on it (run ``eco_kit_update``) in
+54 s and 58 s on two threads. The ECO's folder also holds the banned-cell list and the
+ECO's total patch as its changed-instance list. Every check passed on both levels:
+
+.. code-block:: text
+
+   pass size: 243 x 121.5 um
+   pass pins: 1059 pins in both
+   Abstract check: passed
+   Model port check: passed
+   Model corner check: passed
+   SDC check: passed, bti_func.sdc
+   SDC check: passed, bti_shift.sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First outline
+     - Frozen block
+   * - Block size in the LEF
+     - 250.56 x 125.28 um
+     - 243.00 x 121.50 um
+   * - Files handed off
+     - 14
+     - 14 (``bti``), 16 (``bti_eco``)
+
+The hand-off views were not written again in the clean checkout of the release run.

@@ -20,4 +20,10 @@ layout_grid_ir,2026-12-21,final,61.6,0.0,6.9,0,0,10021.8,57509
 layout_shift_hold,2026-12-21,final,73.7,0.0,6.8,0,0,10015.6,57559
 layout_signoff_final,2026-12-21,sign-off,92.6,0.0,4.2,0,0,10016.0,57559
 handoff_frozen,2026-12-21,hand-off views,81.3,,2.1,,,,57559
-eco_kit_update,2026-12-21,sign-off,45.5,0.0,8.6,,0,10061.2,57765
+bti_o2,2026-12-21,sign-off,146.6,0.0,2.1,,2,10117.1,
+bti_o3,2026-12-21,sign-off,56.7,0.0,2.0,,0,10046.4,
+slack_o4,2026-12-21,sign-off slack,,,-32.6,,,,
+slack_o6,2026-12-21,sign-off slack,67.9,0.0,4.0,,,,
+layout_signoff_frozen,2026-12-21,sign-off,67.9,0.0,4.0,4,0,10042.9,58303
+eco_kit_update,2026-12-21,sign-off,41.6,0.0,9.5,,0,10095.2,58593
+release_1_0,2026-12-21,sign-off --release,67.9 / 41.6,0.0,4.0 / 9.5,,0,,58303 / 58593

@@ -19,31 +19,31 @@ owners' update by ECO. The only open sign-off item is a performance estimate, li
 Figures are from the sign-off runs named in the last column: `layout_signoff_frozen`
 (runs/layout_signoff_frozen.rst, frozen block at commit 17069ed) and `eco_kit_update`
 (runs/eco_kit_update.rst, the ECO on that database at commit 9e102ec), and from the release
-run of `make signoff` that repeated both (runs/release_1_0.rst). Paths into and out of the
+run of `make signoff` (runs/release_1_0.rst, `release_1_0`), whose figures agreed with both. Paths into and out of the
 SRAM macros rest on their typical-only timing views, so slack figures there are estimates.
 
 | Target | Limit | `bti` (kit rules) | `bti_eco` (scaled rules) | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns (900 MHz), 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | layout_signoff_frozen, eco_kit_update |
-| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | layout_signoff_frozen |
-| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | layout_signoff_frozen, eco_kit_update |
+| Core clock, setup | 1.111 ns (900 MHz), 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | layout_signoff_frozen, eco_kit_update, release_1_0 |
+| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it), release_1_0 |
+| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | layout_signoff_frozen, eco_kit_update, release_1_0 |
 | Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | flow-clocks on the frozen block |
-| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | layout_signoff_frozen |
-| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | layout_signoff_frozen |
-| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | layout_signoff_frozen, eco_kit_update |
+| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | layout_signoff_frozen, release_1_0 |
+| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | layout_signoff_frozen, release_1_0 |
+| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | layout_signoff_frozen, eco_kit_update, release_1_0 |
 | SLVT share | at most 28% of cells | 2.4% | 1.9% | cell report of each final netlist |
-| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | layout_signoff_frozen, eco_kit_update |
-| Kit update: banned cells | none left | | 0 of 1,230 | eco_kit_update |
-| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | eco_kit_update |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | layout_signoff_frozen |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | layout_signoff_frozen, eco_kit_update |
+| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | layout_signoff_frozen, eco_kit_update, release_1_0 |
+| Kit update: banned cells | none left | | 0 of 1,230 | eco_kit_update, release_1_0 |
+| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | eco_kit_update, release_1_0 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | layout_signoff_frozen, release_1_0 |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | layout_signoff_frozen, eco_kit_update, release_1_0 |
 | Resident dihedral interval | at most 4 cycles | 4 | | bench, run resident |
 | Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | | bench, run resident |
 | Remote-miss interval, 400-cycle round trip | 8.4 cycles estimated at 48 entries | **10.93** (11.33 with shared atoms) | | bench, run workload |
-| Coverage | 90% of lines and branches | 100% and 100% | same | layout_signoff_frozen |
-| Mutants | 85% overall, 70% in control | 90% and 100% | same | layout_signoff_frozen |
-| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update |
-| Power at the workload | | 56.4 mW | 56.5 mW | layout_signoff_frozen, eco_kit_update |
+| Coverage | 90% of lines and branches | 100% and 100% | same | layout_signoff_frozen, release_1_0 |
+| Mutants | 85% overall, 70% in control | 90% and 100% | same | layout_signoff_frozen, release_1_0 |
+| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, release_1_0 |
+| Power at the workload | | 56.4 mW | 56.5 mW | layout_signoff_frozen, eco_kit_update, release_1_0 |
 
 ## Status
 
