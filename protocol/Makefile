@@ -31,7 +31,7 @@ model: rumur
 	  grep -E "states, .* rules fired" $(BUILD)/$$m.out || true; \
 	  if [ $$rc -eq 124 ]; then echo "model $$m: FAIL, time-out"; exit 1; fi; \
 	  if [ $$rc -ne 0 ] || ! grep -q "No error found" $(BUILD)/$$m.out; then \
-	    grep -A2 "error trace for" $(BUILD)/$$m.out || true; \
+	    grep -E -A2 "error trace for|liveness property .* violated|not hit" $(BUILD)/$$m.out || true; \
 	    echo "model $$m: FAIL, see $(BUILD)/$$m.out"; exit 1; fi; \
 	  echo "model $$m: pass in $$((end - start)) s"; \
 	done
@@ -52,5 +52,7 @@ model-faults: rumur
 	  if [ $$rc -eq 124 ]; then echo "fault $$f: FAIL, time-out"; exit 1; fi; \
 	  if [ $$rc -ne 0 ] && grep -q "error trace for" $$dir/$$m.out; then \
 	    echo "fault $$f: reported as expected:$$(grep -A2 'error trace for' $$dir/$$m.out | tail -1)"; \
+	  elif [ $$rc -ne 0 ] && grep -q "liveness property .* violated" $$dir/$$m.out; then \
+	    echo "fault $$f: reported as expected: $$(grep -o 'liveness property .* violated' $$dir/$$m.out | head -1)"; \
 	  else echo "fault $$f: FAIL, the model did not report the fault"; exit 1; fi; \
 	done

@@ -4,14 +4,14 @@ const
   ATOMS: 4;
   SETS: 2;
   WAYS: 2;
-  ENTRIES: 6;
+  ENTRIES: 3;
   TERMS: 2;
   MEMBERS: 2;
   SLOTS: 2;
   BUFFERS: 2;
   STEPS: 2;
-  DEBIT: 4;
-  DEPTH: 8;
+  WALKER_DEPTH: 4;
+  REPLAY_DEPTH: 2;
 
 type
   atom_t: 1..ATOMS;
@@ -22,7 +22,8 @@ type
   member_t: 0..MEMBERS-1;
   step_t: 1..STEPS;
   count_t: 0..TERMS*MEMBERS;
-  depth_t: 0..DEPTH;
+  walker_depth_t: 0..WALKER_DEPTH;
+  replay_depth_t: 0..REPLAY_DEPTH;
 
   entry_state_t: enum { Free, Pending, Filled };
   term_state_t: enum { Unwalked, Lookup, Complete, Parked, Replay, Dispatched };
@@ -73,9 +74,10 @@ type
 
   term_r: record
     state: term_state_t;
-    allocs: 0..MEMBERS;
     members: array [member_t] of member_r;
   end;
+
+  source_t: enum { FromNone, FromRelease, FromWalker };
 
 var
   step: step_t;
@@ -89,14 +91,16 @@ var
   parked: 0..SLOTS;
   head_ready: boolean;
   tracker_credits: 0..ENTRIES;
-  refund_due: boolean;
   park_credits: 0..SLOTS;
   buffers_free: 0..BUFFERS;
 
-  -- sequencer
-  sequencing: boolean;
-  sequence_term: term_t;
-  sequence_member: member_t;
+  -- sequencer: release slot and walker slot
+  release_valid: boolean;
+  release_term: term_t;
+  release_member: member_t;
+  walker_valid: boolean;
+  walker_term: term_t;
+  walker_member: member_t;
 
   -- address stage
   address_valid: boolean;
@@ -123,10 +127,15 @@ var
   resolve_valid: boolean;
   resolve_term: term_t;
 
-  -- hold queue: ops[0..committed-1] may issue, the rest are tentative
-  ops: array [0..DEPTH-1] of op_r;
-  queued: depth_t;
-  committed: depth_t;
+  -- walker hold queue: walker_ops[0..walker_committed-1] may issue, the rest are tentative
+  walker_ops: array [0..WALKER_DEPTH-1] of op_r;
+  walker_queued: walker_depth_t;
+  walker_committed: walker_depth_t;
+
+  -- replay hold queue, every change committed
+  replay_ops: array [0..REPLAY_DEPTH-1] of op_r;
+  replay_queued: replay_depth_t;
+
   issue_valid: boolean;
   issue: op_r;
 
@@ -234,13 +243,67 @@ begin
   tracker_credits := tracker_credits + 1;
 end;
 
--- A fill may not start on a set with a queued or issuing change
+-- A fill may not start on a set with a committed change queued or issuing
 function queue_conflict(s: set_t): boolean;
 begin
-  for i: 0..DEPTH-1 do
-    if i < queued & ops[i].set = s then return true; endif;
+  for i: 0..WALKER_DEPTH-1 do
+    if i < walker_committed & walker_ops[i].set = s then return true; endif;
+  endfor;
+  for i: 0..REPLAY_DEPTH-1 do
+    if i < replay_queued & replay_ops[i].set = s then return true; endif;
   endfor;
   return issue_valid & issue.set = s;
+end;
+
+-- A tentative waiter keeps its entry from the fill engine
+function tentative_waiter(e: entry_t): boolean;
+begin
+  for i: 0..WALKER_DEPTH-1 do
+    if i >= walker_committed & i < walker_queued & !walker_ops[i].pin & walker_ops[i].tag = e then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A way with a pin increment not yet applied, tentative or committed, is never a victim
+function pin_due(s: set_t; w: way_t): boolean;
+begin
+  for i: 0..WALKER_DEPTH-1 do
+    if i < walker_queued & walker_ops[i].pin & walker_ops[i].set = s & walker_ops[i].way = w then
+      return true;
+    endif;
+  endfor;
+  return issue_valid & issue.pin & !issue.decrement & issue.set = s & issue.way = w;
+end;
+
+-- Walker members in the address or compare stage hold a credit
+function walker_in_flight(): 0..2;
+var count: 0..2;
+begin
+  count := 0;
+  if address_valid & terms[address_term].state = Lookup then count := count + 1; endif;
+  if compare_valid & terms[compare_term].state = Lookup then count := count + 1; endif;
+  return count;
+end;
+
+function replay_in_flight(): 0..2;
+var count: 0..2;
+begin
+  count := 0;
+  if address_valid & terms[address_term].state = Replay then count := count + 1; endif;
+  if compare_valid & terms[compare_term].state = Replay then count := count + 1; endif;
+  return count;
+end;
+
+function live_entries(): 0..ENTRIES;
+var count: 0..ENTRIES;
+begin
+  count := 0;
+  for e: entry_t do
+    if tracker[e].state != Free then count := count + 1; endif;
+  endfor;
+  return count;
 end;
 
 function lookup_conflict(s: set_t): boolean;
@@ -313,12 +376,13 @@ end;
 
 function queue_empty(): boolean;
 begin
-  return queued = 0 & !issue_valid;
+  return walker_queued = 0 & replay_queued = 0 & !issue_valid;
 end;
 
 function idle(): boolean;
 begin
-  if walk < TERMS | parked > 0 | sequencing | address_valid | compare_valid | resolve_valid
+  if walk < TERMS | parked > 0 | release_valid | walker_valid | address_valid | compare_valid
+     | resolve_valid
      | buffers_free < BUFFERS | fill_state != FillIdle | service_valid | !queue_empty() then
     return false;
   endif;
@@ -353,7 +417,6 @@ procedure clear_term(t: term_t);
 begin
   undefine terms[t];
   terms[t].state := Unwalked;
-  terms[t].allocs := 0;
 end;
 
 procedure clear_stage_fields();
@@ -372,8 +435,11 @@ begin
   if !previous_allocate then undefine previous_tag; endif;
   if !resolve_valid then undefine resolve_term; endif;
   if !issue_valid then undefine issue; endif;
-  for i: 0..DEPTH-1 do
-    if i >= queued then undefine ops[i]; endif;
+  for i: 0..WALKER_DEPTH-1 do
+    if i >= walker_queued then undefine walker_ops[i]; endif;
+  endfor;
+  for i: 0..REPLAY_DEPTH-1 do
+    if i >= replay_queued then undefine replay_ops[i]; endif;
   endfor;
   if !service_valid then
     undefine service_entry;
@@ -388,9 +454,13 @@ begin
     undefine write_way;
     write_skip := false;
   endif;
-  if !sequencing then
-    undefine sequence_term;
-    undefine sequence_member;
+  if !release_valid then
+    undefine release_term;
+    undefine release_member;
+  endif;
+  if !walker_valid then
+    undefine walker_term;
+    undefine walker_member;
   endif;
   for i: 0..SLOTS-1 do
     if i >= parked then undefine queue[i]; endif;
@@ -420,18 +490,19 @@ begin
   parked := 0;
   head_ready := false;
   tracker_credits := ENTRIES;
-  refund_due := false;
   park_credits := SLOTS;
   buffers_free := BUFFERS;
-  sequencing := false;
+  release_valid := false;
+  walker_valid := false;
   address_valid := false;
   compare_valid := false;
   previous_allocate := false;
   slot_valid := true;
   slot := 0;
   resolve_valid := false;
-  queued := 0;
-  committed := 0;
+  walker_queued := 0;
+  walker_committed := 0;
+  replay_queued := 0;
   issue_valid := false;
   service_valid := false;
   fill_state := FillIdle;
@@ -439,15 +510,16 @@ begin
   clear_stage_fields();
 end;
 
--- One clock cycle. Its inputs are the arriving response, dispatch ready, a bubble ahead of
--- a term's first remote lookup (a local member or the table read) and the next term's atoms.
--- The first term of a step takes one of three atom pairs, the others being renamings of set 0.
+-- One clock cycle. Its inputs are the arriving response, dispatch ready, a bubble that
+-- keeps the issue port for a local member of a term not yet started, and the next term's
+-- atoms. The first term of a step takes one of three atom pairs, the others being
+-- renamings of set 0.
 ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: atom_t do
   rule "clock"
     (response = ENTRIES | tracker[response].state = Pending)
     & a0 != a1
-    & ((a0 = 1 & a1 = 2) | (walk < TERMS & (!sequencing | sequence_member = MEMBERS - 1)))
-    & (!bubble | (sequencing & sequence_member = 0))
+    & ((a0 = 1 & a1 = 2) | (walk < TERMS & (!walker_valid | walker_member = MEMBERS - 1)))
+    & (!bubble | (release_valid & release_member = 0) | (walker_valid & walker_member = 0))
     & (walk > 0 | (a0 = 1 & (a1 = 2 | a1 = ATOMS)) | (a0 = ATOMS & a1 = 1))
     & !(step = STEPS & idle() & all_dispatched())
   ==>
@@ -469,9 +541,10 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
     replay_ready: boolean;
     admit_ok: boolean;
     block_all: boolean;
-    token_ok: boolean;
+    source: source_t;
     issue_done: boolean;
     issue_load: boolean;
+    issue_walker: boolean;
     chain_go: boolean;
     arm_go: boolean;
     dispatch_term: 0..TERMS;
@@ -493,9 +566,12 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
     resolved: boolean;
     resolved_parked: boolean;
     victim: 0..WAYS;
-    length: depth_t;
-    held: depth_t;
-    sequence_done: boolean;
+    walker_length: walker_depth_t;
+    walker_held: walker_depth_t;
+    replay_length: replay_depth_t;
+    release_done: boolean;
+    walker_done: boolean;
+    released: boolean;
   begin
     -- sample the address stage: tracker match and the tag word of its set
     sample_match := ENTRIES;
@@ -509,19 +585,22 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
     endif;
     for f: entry_t do sample_free[f] := tracker[f].state = Free; endfor;
 
-    -- sample the fill engine's inputs
+    -- sample the fill engine's inputs, leaving out entries with a tentative waiter
     if fill_state != FillIdle then fill_waiters := tracker[fill_entry].waiters; endif;
     service_pick := ENTRIES;
     for f: entry_t do
       if service_pick = ENTRIES & tracker[f].state = Filled
          & (!tracker[f].skipped | tracker[f].waiters = 0)
-         & !(fill_state != FillIdle & fill_entry = f) then
+         & !(fill_state != FillIdle & fill_entry = f) & !tentative_waiter(f) then
         service_pick := f;
       endif;
     endfor;
+
+    -- the offer is a cycle old, so the arm checks the mask again
     arm_go := false;
     if fill_state = FillArm then
-      arm_go := !lookup_conflict(fill_set) & !(fill_free_only & fill_waiters != 0);
+      arm_go := !lookup_conflict(fill_set) & !(fill_free_only & fill_waiters != 0)
+                & !tentative_waiter(fill_entry);
     endif;
     chain_go := false;
     if fill_state = FillWrite & service_valid & !service_free_only then
@@ -530,20 +609,32 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
     block_all := fill_state = FillArm | fill_state = FillChoose
                  | (fill_state = FillWrite & service_valid & !service_free_only);
 
-    -- sample the sequencer's inputs
+    -- sample the sequencer's inputs: the release slot first, then the walker slot
     head_clear_now := head_clear();
     replay_ready := parked > 0 & head_ready;
-    admit_ok := walk < TERMS & tracker_credits >= DEBIT & park_credits > 0 & buffers_free > 0;
-    token_ok := false;
-    if sequencing & !bubble then
-      s := member_set(sequence_term, sequence_member);
-      token_ok := !block_all & !(fill_state = FillRead & fill_set = s)
-        & queued + (address_valid ? 1 : 0) + (compare_valid ? 1 : 0) < DEPTH;
+    admit_ok := walk < TERMS & park_credits > 0 & buffers_free > 0;
+    source := FromNone;
+    if !bubble & !block_all then
+      if release_valid then
+        s := member_set(release_term, release_member);
+        if !(fill_state = FillRead & fill_set = s)
+           & replay_queued + replay_in_flight() < REPLAY_DEPTH then
+          source := FromRelease;
+        endif;
+      endif;
+      if source = FromNone & walker_valid then
+        s := member_set(walker_term, walker_member);
+        if !(fill_state = FillRead & fill_set = s) & tracker_credits > 0
+           & walker_queued + walker_in_flight() < WALKER_DEPTH then
+          source := FromWalker;
+        endif;
+      endif;
     endif;
 
-    -- sample the hold queue's issue, pin changes wait while the fill holds the pin port
+    -- sample the issue register, committed walker changes go ahead of replay changes
     issue_done := issue_valid & (!issue.pin | !(fill_state = FillChoose | fill_state = FillWrite));
-    issue_load := committed > 0 & (!issue_valid | issue_done);
+    issue_walker := walker_committed > 0;
+    issue_load := (issue_walker | replay_queued > 0) & (!issue_valid | issue_done);
 
     -- dispatch the oldest complete term
     dispatch_term := TERMS;
@@ -579,8 +670,6 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
         if terms[t].members[k].waits then parks := true; endif;
       endfor;
       resolved_parked := parks;
-      tracker_credits := tracker_credits + MEMBERS - terms[t].allocs;
-      terms[t].allocs := 0;
       if parks then
         assert parked < SLOTS "parked queue overflow despite credit";
         queue[parked] := t;
@@ -645,16 +734,18 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
         allocate := !tracker_hit & hit_way = WAYS;
         terms[t].members[m].waits := allocate | hit_pending;
         if allocate then
-          if !slot_valid then error "admission: miss found no free entry"; endif;
+          if !slot_valid then error "credit: miss found no free entry"; endif;
           push_op.tag := slot;
-          terms[t].allocs := terms[t].allocs + 1;
           terms[t].members[m].tag := slot;
           terms[t].members[m].generation := !tracker[slot].generation;
-        elsif tracker_hit then
-          push_op.tag := hit_tag;
-          if hit_pending then
-            terms[t].members[m].tag := hit_tag;
-            terms[t].members[m].generation := tracker[hit_tag].generation;
+        else
+          tracker_credits := tracker_credits + 1;
+          if tracker_hit then
+            push_op.tag := hit_tag;
+            if hit_pending then
+              terms[t].members[m].tag := hit_tag;
+              terms[t].members[m].generation := tracker[hit_tag].generation;
+            endif;
           endif;
         endif;
         terms[t].members[m].has_data := present;
@@ -699,13 +790,17 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
       assert word_way(tags[fill_set], tracker[fill_entry].atom) = WAYS "fill of an atom already cached";
       victim := WAYS;
       for v: way_t do
-        if victim = WAYS & pins[fill_set][v] = 0
+        if victim = WAYS & pins[fill_set][v] = 0 & !pin_due(fill_set, v)
            & (!tags[fill_set][v].valid | tags[fill_set][v].stamp != step) then
           victim := v;
         endif;
       endfor;
-      if victim = WAYS & pins[fill_set][lru[fill_set]] = 0 then victim := lru[fill_set]; endif;
-      if victim = WAYS & pins[fill_set][1 - lru[fill_set]] = 0 then victim := 1 - lru[fill_set]; endif;
+      if victim = WAYS & pins[fill_set][lru[fill_set]] = 0 & !pin_due(fill_set, lru[fill_set]) then
+        victim := lru[fill_set];
+      endif;
+      if victim = WAYS & pins[fill_set][1 - lru[fill_set]] = 0 & !pin_due(fill_set, 1 - lru[fill_set]) then
+        victim := 1 - lru[fill_set];
+      endif;
       write_skip := victim = WAYS;
       if victim < WAYS then write_way := victim; endif;
       fill_state := FillWrite;
@@ -729,7 +824,7 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
       endif;
     endif;
 
-    -- pick the next entry for the fill engine
+    -- register the offer for the fill engine
     service_valid := service_pick < ENTRIES;
     if service_valid then
       service_entry := service_pick;
@@ -763,34 +858,45 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
       tracker[response].state := Filled;
     endif;
 
-    -- hold queue: rewind a term that completed, push, commit, move the head to issue
-    length := queued;
-    held := committed;
-    if resolved & !resolved_parked then length := committed; endif;
-    if push then
-      assert length < DEPTH "hold queue overflow";
-      ops[length] := push_op;
-      length := length + 1;
+    -- walker queue: rewind a term that completed, push, commit a term that parked
+    walker_length := walker_queued;
+    walker_held := walker_committed;
+    if resolved & !resolved_parked then walker_length := walker_committed; endif;
+    if resolved & resolved_parked then walker_held := walker_queued; endif;
+    replay_length := replay_queued;
+    if push & push_tentative then
+      assert walker_length < WALKER_DEPTH "walker hold queue overflow";
+      walker_ops[walker_length] := push_op;
+      walker_length := walker_length + 1;
+    elsif push then
+      assert replay_length < REPLAY_DEPTH "replay hold queue overflow";
+      replay_ops[replay_length] := push_op;
+      replay_length := replay_length + 1;
     endif;
-    if push & !push_tentative then
-      assert resolved | committed = queued "hold queue: release pushed behind tentative holds";
-      held := length;
-    elsif resolved & resolved_parked then
-      held := queued;
-    endif;
+
+    -- move the oldest issuable change to the issue register
     if issue_load then
-      issue := ops[0];
+      if issue_walker then
+        issue := walker_ops[0];
+        for i: 0..WALKER_DEPTH-2 do
+          if i + 1 < walker_length then walker_ops[i] := walker_ops[i+1]; endif;
+        endfor;
+        walker_length := walker_length - 1;
+        walker_held := walker_held - 1;
+      else
+        issue := replay_ops[0];
+        for i: 0..REPLAY_DEPTH-2 do
+          if i + 1 < replay_length then replay_ops[i] := replay_ops[i+1]; endif;
+        endfor;
+        replay_length := replay_length - 1;
+      endif;
       issue_valid := true;
-      for i: 0..DEPTH-2 do
-        if i + 1 < length then ops[i] := ops[i+1]; endif;
-      endfor;
-      length := length - 1;
-      held := held - 1;
     elsif issue_done then
       issue_valid := false;
     endif;
-    queued := length;
-    committed := held;
+    walker_queued := walker_length;
+    walker_committed := walker_held;
+    replay_queued := replay_length;
 
     -- address stage moves to compare
     compare_valid := address_valid;
@@ -802,28 +908,34 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
       compare_word := sample_word;
     endif;
 
-    -- sequencer sends the next remote member
-    address_valid := token_ok;
-    sequence_done := !sequencing;
-    if token_ok then
-      address_term := sequence_term;
-      address_member := sequence_member;
-      if sequence_member = MEMBERS - 1 then
-        sequence_done := true;
-        sequencing := false;
+    -- the chosen slot sends its next remote member, a walker member debits a credit
+    address_valid := source != FromNone;
+    release_done := !release_valid;
+    walker_done := !walker_valid;
+    if source = FromRelease then
+      address_term := release_term;
+      address_member := release_member;
+      if release_member = MEMBERS - 1 then
+        release_done := true;
+        release_valid := false;
       else
-        sequence_member := sequence_member + 1;
+        release_member := release_member + 1;
+      endif;
+    elsif source = FromWalker then
+      address_term := walker_term;
+      address_member := walker_member;
+      tracker_credits := tracker_credits - 1;
+      if walker_member = MEMBERS - 1 then
+        walker_done := true;
+        walker_valid := false;
+      else
+        walker_member := walker_member + 1;
       endif;
     endif;
 
-    -- refund the credits of the members a table read found local
-    if refund_due then
-      tracker_credits := tracker_credits + DEBIT - MEMBERS;
-      refund_due := false;
-    endif;
-
-    -- release the queue head ahead of the walker, else admit the next term
-    if sequence_done & replay_ready & buffers_free > 0 then
+    -- load the queue head into the release slot, else the next walker term
+    released := false;
+    if release_done & replay_ready & buffers_free > 0 then
       t := queue[0];
       for i := 0 to SLOTS - 2 do
         if i + 1 < parked then queue[i] := queue[i+1]; endif;
@@ -832,31 +944,29 @@ ruleset response: 0..ENTRIES; ready: boolean; bubble: boolean; a0: atom_t; a1: a
       park_credits := park_credits + 1;
       buffers_free := buffers_free - 1;
       terms[t].state := Replay;
-      sequencing := true;
-      sequence_term := t;
-      sequence_member := 0;
+      release_valid := true;
+      release_term := t;
+      release_member := 0;
       head_ready := false;
+      released := true;
     else
       head_ready := head_clear_now;
-      if sequence_done & !replay_ready & admit_ok then
-        tracker_credits := tracker_credits - DEBIT;
-        refund_due := true;
-        park_credits := park_credits - 1;
-        buffers_free := buffers_free - 1;
-        terms[walk].state := Lookup;
-        terms[walk].allocs := 0;
-        terms[walk].members[0].atom := a0;
-        terms[walk].members[1].atom := a1;
-        for k: member_t do
-          terms[walk].members[k].waits := false;
-          terms[walk].members[k].has_data := false;
-          terms[walk].members[k].hold := HoldNone;
-        endfor;
-        sequencing := true;
-        sequence_term := walk;
-        sequence_member := 0;
-        walk := walk + 1;
-      endif;
+    endif;
+    if walker_done & !released & admit_ok then
+      park_credits := park_credits - 1;
+      buffers_free := buffers_free - 1;
+      terms[walk].state := Lookup;
+      terms[walk].members[0].atom := a0;
+      terms[walk].members[1].atom := a1;
+      for k: member_t do
+        terms[walk].members[k].waits := false;
+        terms[walk].members[k].has_data := false;
+        terms[walk].members[k].hold := HoldNone;
+      endfor;
+      walker_valid := true;
+      walker_term := walk;
+      walker_member := 0;
+      walk := walk + 1;
     endif;
 
     -- next step once idle
@@ -918,8 +1028,8 @@ invariant "parked queue holds parked terms oldest first"
     i >= parked | (terms[queue[i]].state = Parked & (i = 0 | queue[i-1] < queue[i]))
   endforall;
 
-invariant "tracker credits never exceed the free entries"
-  tracker_credits <= ENTRIES;
+invariant "credits, walker members in flight and live entries add up to the tracker size"
+  tracker_credits + walker_in_flight() + live_entries() = ENTRIES;
 
 -- A dispatch can always be reached, and dispatches are finite, so every step completes
 liveness "a term is dispatched or the last step is complete"
@@ -948,5 +1058,23 @@ cover "parked head released past an entry allocated again"
   endexists;
 
 cover "tentative holds rewound by a term that completed"
-  resolve_valid & terms[resolve_term].state = Lookup & queued > committed
+  resolve_valid & terms[resolve_term].state = Lookup & walker_queued > walker_committed
   & !(terms[resolve_term].members[0].waits | terms[resolve_term].members[1].waits);
+
+cover "walker term waits for a credit in the middle of the term"
+  walker_valid & walker_member > 0 & tracker_credits = 0;
+
+cover "replay member issued while the walker term waits"
+  walker_valid & walker_member > 0 & address_valid & terms[address_term].state = Replay;
+
+cover "replay change queued beside tentative changes"
+  replay_queued > 0 & walker_queued > walker_committed;
+
+cover "filled entry kept from the fill engine by a tentative waiter"
+  exists e: entry_t do tracker[e].state = Filled & tentative_waiter(e) endexists;
+
+cover "stale offer of a masked entry refused at the arm"
+  fill_state = FillArm & tentative_waiter(fill_entry);
+
+cover "fill chooses its victim beside a tentative pin"
+  fill_state = FillChoose & exists w: way_t do pin_due(fill_set, w) endexists;
