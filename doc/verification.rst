@@ -661,6 +661,155 @@ check's own netlists are not compared with them. The mutant check still counts t
 as survivors (27 of 30 caught), because no bench run can catch a mutant that changes no
 output.
 
+Scheduling bench
+----------------
+
+Release 1.1 changes how the unit schedules lookups and parked-term releases. A second
+testbench, ``bti_sched_tb`` in ``tests/sched/bti_sched_tb.sv``, drives the same top at its
+ports around the limits of that scheduling. It instantiates the models and the reference
+model of ``tb/`` as they are, keeps the rules that the sign-off command puts on a bench (no
+reach into ``dut``, no DPI, no file writes, no parameter override, a watchdog, BENCH PASS or
+BENCH FAIL last) and, like ``bti_tb``, writes the unit's inputs from module scope. You run
+it on the RTL that a design file names::
+
+    make sched-bench
+    make sched-bench DESIGN_JSON=build/r1p1/design.json
+
+``tests/sched/run_bench.py`` builds the bench with Verilator at two threads, runs each of
+its twelve runs with ``+period_ns=1.111``, prints the figures and errors of each, and fails
+unless every run ends with BENCH PASS and no assertion fired. The build takes about 20 s
+and the runs about 3 s of simulation together. The results are in ``runs/bench_sched.rst``.
+
+Each run makes the checks of ``bti_tb`` on dispatch words, local reads, position requests,
+handshakes, core resets, registers and counters (see Checks), and these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Area
+     - Check
+   * - Parked order
+     - A term with a remote atom that no earlier entry of the step names must miss, so it
+       parks. These terms must be dispatched in table order, and ``PARKED`` must count at
+       least as many.
+   * - Requests per atom
+     - Each remote atom of a step is requested at least once and at most as often as the
+       step's entries name it. Where each cache set holds at most two atoms of the step, no
+       atom can leave the cache, and each must be requested exactly once.
+   * - Terms held
+     - Terms whose first local read was offered and that are not yet dispatched never
+       outnumber the 64 queue records and the four term buffers.
+   * - Stall
+     - A step that dispatches nothing for 20,000 cycles stops the run, which names the
+       requests still in the network and the first walked terms not dispatched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - Run
+     - What it drives and checks
+     - Covers
+     - Figures
+   * - ``tracker_starve``
+     - Both ways of four cache sets are filled, then pinned by terms that park on an atom
+       answered after 1,500 cycles. 72 dihedrals follow, each with a fresh atom of a pinned
+       set and a third of them with a pinned atom first, so the tracker runs out while a
+       term is between its remote members. Fills of those sets must skip (``FILLS_SKIPPED``
+       above 0), and the releases behind the pinning terms must free their entries.
+     - Rules 4 and 7, credits per member
+     -
+   * - ``release_backpressure``
+     - Two steps of 300 resident, fresh and shared terms with ``dispatch_ready`` low for 200
+       to 800 cycles at a time, local reads answered in 6 to 60 cycles with ready 40 to
+       50%, and reordered responses. Seeds 1 and 2.
+     - Release slot, rule 8
+     -
+   * - ``fill_release``
+     - Twelve terms per set share one atom and bring a fresh one each, so fills of the set
+       land while its terms are replayed. Then 40 atoms are each looked up again at a
+       distance that moves across their response and fill, and must be requested once. At
+       least one second lookup must come within 10 cycles after its atom's response.
+     - Rules 3 and 4
+     -
+   * - ``merge_offer``
+     - Fresh misses keep every tracker entry in use. In 15 pairs per step, over four steps,
+       a term looks up first an atom whose response the bench places near that lookup,
+       then needs a new entry. In half the pairs the fill writes the cache and a later fill
+       of the set must find the atom's way still pinned. In the other half both ways are
+       pinned, the fill is skipped, and the entry is offered once an earlier waiter's replay
+       has read it. The run prints where each lookup fell.
+     - Merge onto an entry whose fill is offered
+     -
+   * - ``park_mid_fill``
+     - 60 pairs per step, over two steps. A term hits an unpinned way and parks a few cycles
+       later, while a fill of the same set, whose other way is pinned, is placed near the
+       park. The fill must leave the hit way alone, because the replay reads it.
+     - Tentative pins at a fill
+     -
+   * - ``park_full``
+     - 130 angles wait on two atoms answered after 2,500 cycles, behind a cached atom that
+       each pins. The walker must stop when no parked slot is left and go on after the
+       releases. The run prints the most terms held at once.
+     - Rule 5, parked slots
+     -
+   * - ``bad_burst``
+     - 240 dihedrals with a 380 to 420-cycle round trip. While the responses come in a
+       burst, about 70 bad ones (wrong tag, tag 127, wrong atom, wrong stamp, duplicate)
+       each follow a good one. ``RESP_DROPPED`` must equal them exactly.
+     - Rule 2
+     -
+   * - ``reset_burst``
+     - Eight-cycle core resets while the walker sends requests and while parked terms are
+       released. Stale responses are held so that they are offered in the first cycle of
+       ``presp_ready``, and a term load offered through the reset must be taken in the first
+       cycle of ``tload_ready``. A step start posted at once is repeated after the sweep if
+       it was ignored, and the kept table is walked with a new stamp.
+     - Rule 10, core reset
+     -
+   * - ``stamp_change``
+     - Three steps over 48 shared atoms. Each next step start is posted before the step
+       before it ends and repeated until taken. Every atom must be requested again, once,
+       in each step.
+     - Rule 6, step start
+     -
+   * - ``sustained``
+     - 512 dihedrals with one local and three fresh remote members at a 400-cycle round
+       trip. The run fails above 8.6 cycles per miss (requests 256 to 1,280), so it fails on
+       release 1.0. A second step answers one atom in 64 after 800 cycles and only prints
+       its interval.
+     - Release 1.1 goal
+     - ``remote_miss_interval``, ``remote_miss_interval_slow_atoms``
+   * - ``sustained_shared``
+     - Each remote atom is shared by three terms 5 and 11 entries apart. The run fails above
+       11.33 cycles per miss over the middle half of the requests.
+     - Release 1.1 goal
+     - ``remote_miss_interval_shared``
+
+Both interval runs also print, for the measured requests, how long each tracker tag waits
+from its response to its next request, the longest gap between requests and the most
+requests in 100 cycles.
+
+``make sched-bench-fail`` builds the bench on an RTL copy whose dispatch no longer waits for
+older complete buffers (``tests/cases/sched_order.json``, applied by
+``tests/mutants/mutate.py``) and passes only when ``release_backpressure`` reports ``parked
+term N dispatched after parked term M``.
+
+The bench leaves some things unchecked:
+
+- The table read shows at the ports only through the first local read, so the latency of a
+  term that waits inside the unit after its read is not measured.
+- ``merge_offer`` and ``park_mid_fill`` place a response against a local read, not against
+  the lookup inside the unit. Whether a pair met its window is known only from the printed
+  distances. Each held response is also bounded (450 and 100 cycles), because a parked
+  term can wait on a later allocation of its own tracker entry, and a response held until
+  a later walk could then stop that walk.
+- The shared-atom interval depends on the order of members that the seed draws (10.75 to
+  11.88 cycles on release 1.0 for seeds 1 to 12, ``runs/bench_sched.rst``), so compare
+  designs on the same seed.
+- No run fills the parked-term queue. See ``runs/bench_sched.rst``.
+
 Scan and reset checks
 ---------------------
 
