@@ -802,7 +802,7 @@ The bench leaves some things unchecked:
   term that waits inside the unit after its read is not measured.
 - ``merge_offer`` and ``park_mid_fill`` place a response against a local read, not against
   the lookup inside the unit. Whether a pair met its window is known only from the printed
-  distances. Each held response is also bounded (450 and 100 cycles), because a parked
+  distances. Each held response is also bounded (600 and 100 cycles), because a parked
   term can wait on a later allocation of its own tracker entry, and a response held until
   a later walk could then stop that walk.
 - The shared-atom interval depends on the order of members that the seed draws (10.75 to

@@ -28,8 +28,8 @@ Results
      - Pass, 3 fills skipped, 13 of 40 second lookups within 10 cycles of the response
      - Pass, 18 fills skipped, 14 of 40
    * - ``merge_offer``
-     - Pass, 14.5k cycles per step
-     - Pass, 12.2k cycles in step 3, 18k to 30k in steps 4 to 6
+     - Pass, 13.6k to 14.0k cycles per step
+     - Pass, 13.6k cycles in step 3, 21.8k to 27.0k in steps 4 to 6
    * - ``park_mid_fill``
      - Pass, 58 and 57 fills skipped
      - Pass, 60 and 60 fills skipped
@@ -53,8 +53,8 @@ Results
      - Pass, 10.746 (bar 11.33)
      - Pass, 10.150
    * - All twelve
-     - 11 of 12, 2.1 s of simulation, 19 s with the build
-     - 12 of 12, 3.0 s of simulation, 22 s with the build
+     - 11 of 12, 2.0 s of simulation, 19 s with the build
+     - 12 of 12, 3.2 s of simulation, 21 s with the build
 
 Release 1.0 fails ``sustained`` as expected, because its interval is the gap that release
 1.1 is to close::
@@ -139,19 +139,20 @@ cycles for an entry comes w cycles later than that.
      - Revision 32c47fa
    * - ``merge_offer``, written fills: lookup at most 3 cycles after the response, where
        a wait of 3 minus that distance meets the fill's offer
+     - 15 of 32
      - 7 of 32
-     - 9 of 32
    * - ``merge_offer``, skipped fills: lookup from 26 cycles before to 4 after the earlier
        waiter's replay read, where a wait of 4 minus that distance meets the offer
-     - 2 of 28
-     - 0 of 28, all 94 to 3,401 cycles before it
+     - 9 of 28
+     - 3 of 28, 24 more than 26 cycles before it
    * - ``park_mid_fill``: the fill's response 2 or 3 cycles after the first local read,
        which arms the fill in the cycle of the park when the walker does not wait
      - 64 of 120
      - 42 of 120, 36 responses before the read
 
-The skipped-fill case of ``merge_offer`` was therefore not reached on the revision, whose
-steps 4 to 6 met the wait described above.
+On the revision the pairs of ``merge_offer`` lost their timing from the middle of step 3
+on, where the wait described above set in, so at most three pairs can have met the
+skipped-fill case.
 
 Not checked
 -----------

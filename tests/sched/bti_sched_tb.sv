@@ -1581,7 +1581,7 @@ module bti_sched_tb;
 
       // Hold A no longer than a normal round trip: a parked term can wait on an entry that was
       // allocated to A after it, so a response held until T's walk could stop that walk
-      network.slow_round_trip = 450;
+      network.slow_round_trip = 600;
       network.slow_mask = 20'hf_0000;
       network.slow_match = 20'h7_0000;
       set_node(9'h0b7);
@@ -1605,11 +1605,11 @@ module bti_sched_tb;
         stage[slot + 30] = term(TYPE_DIHEDRAL, 1, a[k], atom_at(12'h300 + k, side), atom_at(12'h340 + k, side), 0);
         if (k % 2 == 1)
           stage[slot + 31] = term(TYPE_DIHEDRAL, 1, atom_at(12'h200 + k, set), atom_at(12'h240 + k, set), g[k], 0);
-        t_index[k] = slot + 44;
+        t_index[k] = slot + (k % 2 == 0 ? 44 : 52);
         if (k % 2 == 0)
           stage[slot + 44] = term(TYPE_DIHEDRAL, 1, a[k], atom_at(12'h200 + k, set), atom_at(12'h280 + k, set), 0);
         else
-          stage[slot + 44] = term(TYPE_DIHEDRAL, 1, a[k], atom_at(12'h2c0 + k, side), atom_at(12'h380 + k, side), 0);
+          stage[slot + 52] = term(TYPE_DIHEDRAL, 1, a[k], atom_at(12'h2c0 + k, side), atom_at(12'h380 + k, side), 0);
       end
       count = 30 * (PAIRS - 1) + 62;
       for (int i = 0; i < count; i++)
@@ -1650,12 +1650,12 @@ module bti_sched_tb;
         written = "";
         skipped_list = "";
         for (int k = 0; k < PAIRS; k++)
-          if (!response_cycle.exists(int'(a[k])) || replay_offer[t_index[k] - 14] == 0)
+          if (!response_cycle.exists(int'(a[k])) || replay_offer[t_index[k] - (k % 2 == 0 ? 14 : 22)] == 0)
             error($sformatf("pair %0d: no response of atom %h or no replay of its first term seen", k, a[k]));
           else if (k % 2 == 0)
             written = {written, $sformatf(" %0d", int'(first_offer[t_index[k]]) + 2 - int'(response_cycle[int'(a[k])]))};
           else
-            skipped_list = {skipped_list, $sformatf(" %0d", int'(first_offer[t_index[k]]) - int'(replay_offer[t_index[k] - 14]))};
+            skipped_list = {skipped_list, $sformatf(" %0d", int'(first_offer[t_index[k]]) - int'(replay_offer[t_index[k] - (k % 2 == 0 ? 14 : 22)]))};
         $display("  T's lookup after A's response, fills written:%0s", written);
         $display("  T's lookup after W's replay read, fills skipped:%0s", skipped_list);
         $display("  %0d fills skipped so far", counter[SNAP_FILLS_SKIPPED]);
