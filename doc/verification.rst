@@ -769,9 +769,9 @@ handshakes, core resets, registers and counters (see Checks), and these:
      - Rule 10, core reset
      -
    * - ``stamp_change``
-     - Three steps over 48 shared atoms. Each next step start is posted before the step
-       before it ends and repeated until taken. Every atom must be requested again, once,
-       in each step.
+     - Three steps over 48 shared atoms. The second step's start is posted in the last
+       eighth of the first step and repeated until taken, the third's at the last dispatch
+       of the second. Every atom must be requested again, once, in each step.
      - Rule 6, step start
      -
    * - ``sustained``

@@ -1605,6 +1605,8 @@ module bti_sched_tb;
         stage[slot + 30] = term(TYPE_DIHEDRAL, 1, a[k], atom_at(12'h300 + k, side), atom_at(12'h340 + k, side), 0);
         if (k % 2 == 1)
           stage[slot + 31] = term(TYPE_DIHEDRAL, 1, atom_at(12'h200 + k, set), atom_at(12'h240 + k, set), g[k], 0);
+        // Place T further from W where the fill is skipped, so that the parked terms ahead of
+        // W have left when A returns and W's replay follows A's response at once
         t_index[k] = slot + (k % 2 == 0 ? 44 : 52);
         if (k % 2 == 0)
           stage[slot + 44] = term(TYPE_DIHEDRAL, 1, a[k], atom_at(12'h200 + k, set), atom_at(12'h280 + k, set), 0);
