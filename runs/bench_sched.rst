@@ -6,7 +6,8 @@ The scheduling bench (verification document, Scheduling bench) was run with
 ``build/`` that takes ``sequencer``, ``lookup``, ``tracker``, ``ops``, ``cache`` and
 ``core`` from ``rtl/r1p1/`` of the RTL branch at commit 32c47fa and the rest from
 ``rtl/``. Both used Verilator 5.046 at two threads. ``make sched-bench-fail`` was run on
-release 1.0.
+release 1.0. The next commit of the RTL branch, 69ecb96, removes unused signals, and every
+run printed on it exactly what it printed on 32c47fa.
 
 Results
 -------
@@ -123,6 +124,34 @@ meets in ``merge_offer`` and in the step with late answers.
 
 No run failed on the revision, and no assertion fired.
 
+The revision with a fix removed
+-------------------------------
+
+The revision holds off a fill while a walker term's tentative waiter is queued on the
+armed entry (``fill_tentative`` in the arm check), and at CHOOSE it leaves out every way
+with a pin increment still queued (``way_held_q``). To see whether the bench notices
+these faults, scratch copies of 69ecb96, not committed, were built with one fix removed
+each and run with ``run_bench.py --src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy of 69ecb96
+     - Runs that failed, first report
+   * - Arm check without ``fill_tentative``, and its assertion removed
+     - ``release_backpressure`` (16,504 ns), ``fill_release`` (4,669 ns) and
+       ``stamp_change`` (4,863 ns), each on ``waiter_on_free_entry`` in the tracker.
+       ``merge_offer`` passed.
+   * - CHOOSE leaves out only ways with a tentative pin increment
+     - ``park_mid_fill``, ``replay_missed`` at 6,679 ns
+   * - CHOOSE leaves out no way with a queued pin increment
+     - ``park_mid_fill``, ``replay_missed`` at 1,657 ns
+
+Every other run passed on each copy. ``park_mid_fill`` finds the park in
+the middle of a fill. The merge onto an armed entry is found by three of the general runs,
+not by ``merge_offer``, which reaches that window in few pairs.
+
 What the runs reached
 ---------------------
 
@@ -159,6 +188,6 @@ Not checked
 
 - The latency of a term that waits inside the unit after its table read, which the ports
   show only through the first local read.
-- Gate-level runs, coverage and mutants of this bench, and any revision after 32c47fa.
+- Gate-level runs, coverage and mutants of this bench, and any revision after 69ecb96.
 - The cause of the slowdown was read from internal state in a scratch bench, and no fix
   was tried.
