@@ -63,7 +63,8 @@ Release 1.0 fails ``sustained`` as expected, because its interval is the gap tha
     unique misses: 1536 requests, 10.931 cycles each between requests 256 and 1280, the bar is 8.60
     ERROR: remote-miss interval 10.931 cycles, above 8.60 (cycle 20375, 22657000)
 
-Every run other than ``sustained`` also passed with seeds 1 to 8 on both designs.
+Every run other than ``sustained`` also passed with seeds 1 to 8 on release 1.0 and on
+32c47fa.
 ``make sched-bench-fail`` passed in 18 s: on the RTL copy whose dispatch ignores buffer
 age, ``release_backpressure`` reported ``parked term 6 dispatched after parked term 7``
 first, at cycle 1813.
@@ -107,14 +108,16 @@ A late answer stops the revised walk. With one remote atom in 64 answered after 
 (``sustained``, seed 1, step stamp 3 from cycle 16598), the revision sends a request every
 34.16 cycles where release 1.0 sends one every 10.45. The step takes 51,159 cycles and
 holds up to 49 terms at once (release 1.0 up to 30), the 90th percentile of a tag's wait
-after its response is 1,284 cycles, and one gap between requests lasts 809 cycles. A scratch copy of the bench, not committed,
-read the parked-term queue and the tracker at every cycle of that step. The head of the
-queue was held 45,498 cycles by members whose tracker entry had been freed and allocated to
-another atom twice since the park, so that its one-bit generation read as unchanged and the
-entry as pending, and 798 cycles by entries still pending for its own atoms. On release 1.0
-the figure was 0 cycles in both steps. The revised walker runs ahead until the 48 parked
-slots are taken, so parks outlast two lives of an entry and the wait repeats. The specification says that
-the head is released when an entry "has been freed and allocated again since the park".
+after its response is 1,284 cycles, and one gap between requests lasts 809 cycles.
+
+A scratch copy of the bench, not committed, read the parked-term queue and the tracker at
+every cycle of that step. The head of the queue was held 45,498 cycles by members whose
+tracker entry had been freed and allocated to another atom twice since the park, so that
+its one-bit generation read as unchanged and the entry as pending, and 798 cycles by
+entries still pending for its own atoms. On release 1.0 the first figure was 0 cycles in
+both steps. The revised walker runs ahead until the 48 parked slots are taken, so parks
+outlast two lives of an entry and the wait repeats. The specification says that the head
+is released when an entry "has been freed and allocated again since the park".
 The same wait slows ``merge_offer`` from step 4 on, where a held response starts it.
 
 Both designs credit 48 parked slots, not the 64 records of the queue, so ``park_full``
