@@ -30,9 +30,12 @@ module bti_cache #(
   input  logic [6:0]           fill_waiters,
   output logic                 entry_free,
   output logic                 entry_skip,
+  input  logic                 fill_tentative,
+  input  logic                 service_tentative,
 
   output logic [7:0]           query_set,
   input  logic                 query_conflict,
+  input  logic [1:0]           query_pinned,
 
   input  logic                 pin_valid,
   input  logic [7:0]           pin_set,
@@ -79,6 +82,7 @@ module bti_cache #(
   logic [1:0]           way_valid;
   logic [1:0]           way_stale;
   logic [1:0]           way_unpinned;
+  logic [1:0]           way_held_q;
   logic [1:0]           way_open;
   logic                 lru_bit;
   logic                 victim_way;
@@ -122,12 +126,13 @@ module bti_cache #(
   assign arm_conflict = query_conflict
                       | (lookup_valid & (lookup_set == fill_set_q))
                       | (compare_valid & (compare_set == fill_set_q))
-                      | (fill_free_only_q & (fill_waiters != 7'd0));
+                      | (fill_free_only_q & (fill_waiters != 7'd0))
+                      | fill_tentative;
   assign arm_go = (fill_state_q == FILL_ARM) & ~arm_conflict;
 
   // Chain the next fill onto a write, so that a burst of responses fills every third cycle
   assign chain_wanted = (fill_state_q == FILL_WRITE) & service_valid & ~service_free_only;
-  assign chain_go = chain_wanted & ~query_conflict
+  assign chain_go = chain_wanted & ~query_conflict & ~service_tentative
                   & ~(lookup_valid & (lookup_set == service_id[7:0]))
                   & ~(compare_valid & (compare_set == service_id[7:0]));
 
@@ -183,7 +188,7 @@ module bti_cache #(
   // Choose the victim: an invalid or stale way, then the LRU way, never a pinned way
   assign way_valid = {tag_word[29], tag_word[12]};
   assign way_stale = {tag_word[33:30] != stamp, tag_word[16:13] != stamp};
-  assign way_unpinned = {pin_count1 == 7'd0, pin_count0 == 7'd0};
+  assign way_unpinned = {pin_count1 == 7'd0, pin_count0 == 7'd0} & ~way_held_q;
   assign way_open = way_unpinned & (~way_valid | way_stale);
   assign lru_bit = lru_q[fill_set_q];
 
@@ -200,6 +205,15 @@ module bti_cache #(
       victim_way = ~lru_bit;
     end else begin
       victim_skip = 1'b1;
+    end
+  end
+
+  // Hold back the ways with a pin increment still queued. Such a hold may be committed, and
+  // reach the issue register, while the fill runs, so it is taken as a pin already. No
+  // lookup of the set is in flight from the read on, so the ways are taken in that cycle.
+  always_ff @(posedge clk) begin
+    if (fill_state_q == FILL_READ) begin
+      way_held_q <= query_pinned;
     end
   end
 
@@ -388,6 +402,9 @@ module bti_cache #(
       lookup_during_scrub: assert (!scrub_active_q);
       lookup_during_fill_port: assert (fill_state_q != FILL_READ && fill_state_q != FILL_WRITE);
       lookup_on_filling_set: assert (!(fill_state_q == FILL_CHOOSE && lookup_set == fill_set_q));
+    end
+    if (!rst && (fill_state_q == FILL_READ || fill_state_q == FILL_CHOOSE || fill_state_q == FILL_WRITE)) begin
+      fill_on_tentative_waiter: assert (!fill_tentative);
     end
     if (!rst && fill_state_q == FILL_CHOOSE) begin
       fill_atom_already_cached: assert (!(tag_word[12] && tag_word[11:0] == fill_key_q && tag_word[16:13] == stamp));

@@ -89,8 +89,10 @@ module bti_core #(
 
   // Lookup
   logic                 a_remote;
+  logic                 a_replay;
   logic [19:0]          a_id;
   logic                 c_remote;
+  logic                 c_replay;
   logic [7:0]           c_set;
   logic [33:0]          tag_word;
   logic [95:0]          way0_data;
@@ -125,6 +127,8 @@ module bti_core #(
   logic [1:0]           resolve_buffer;
   logic [45:0]          resolve_record;
   logic [2:0]           resolve_return;
+  logic                 waiter_hold_valid;
+  logic [TAG_WIDTH-1:0] waiter_hold_tag;
   logic                 event_remote;
   logic                 event_hit;
   logic                 event_merge;
@@ -142,6 +146,8 @@ module bti_core #(
   logic                 entry_free;
   logic                 entry_skip;
   logic                 tracker_credit_ok;
+  logic                 fill_tentative;
+  logic                 service_tentative;
   logic [TRACKER_ENTRIES-1:0] pending;
   logic [TRACKER_ENTRIES-1:0] generation;
   logic                 tracker_empty;
@@ -158,6 +164,8 @@ module bti_core #(
   logic [7:0]           query_set;
   logic                 query_conflict;
   logic                 op_space;
+  logic                 replay_space;
+  logic [1:0]           query_pinned;
   logic                 ops_empty;
   logic                 block_all;
   logic                 block_set_valid;
@@ -274,6 +282,7 @@ module bti_core #(
     .meta_expected       (meta_expected),
     .local_space         (local_space),
     .op_space            (op_space),
+    .replay_space        (replay_space),
     .block_all           (block_all),
     .block_set_valid     (block_set_valid),
     .block_set           (block_set),
@@ -308,8 +317,10 @@ module bti_core #(
     .token_first      (token_first),
     .token_last       (token_last),
     .a_remote         (a_remote),
+    .a_replay         (a_replay),
     .a_id             (a_id),
     .c_remote         (c_remote),
+    .c_replay         (c_replay),
     .c_set            (c_set),
     .tag_word         (tag_word),
     .way0_data        (way0_data),
@@ -345,6 +356,8 @@ module bti_core #(
     .resolve_buffer   (resolve_buffer),
     .resolve_record   (resolve_record),
     .resolve_return   (resolve_return),
+    .waiter_hold_valid   (waiter_hold_valid),
+    .waiter_hold_tag     (waiter_hold_tag),
     .event_remote     (event_remote),
     .event_hit        (event_hit),
     .event_merge      (event_merge),
@@ -385,6 +398,11 @@ module bti_core #(
     .service_free_only   (service_free_only),
     .entry_free          (entry_free),
     .entry_skip          (entry_skip),
+    .waiter_hold_valid   (waiter_hold_valid),
+    .waiter_hold_tag     (waiter_hold_tag),
+    .waiter_hold_clear   (resolve_valid),
+    .fill_tentative      (fill_tentative),
+    .service_tentative   (service_tentative),
     .credit_debit        (walker_admit),
     .credit_return_valid (resolve_valid),
     .credit_return       (resolve_return),
@@ -431,8 +449,11 @@ module bti_core #(
     .fill_waiters      (fill_waiters),
     .entry_free        (entry_free),
     .entry_skip        (entry_skip),
+    .fill_tentative    (fill_tentative),
+    .service_tentative (service_tentative),
     .query_set         (query_set),
     .query_conflict    (query_conflict),
+    .query_pinned      (query_pinned),
     .pin_valid         (pin_valid),
     .pin_set           (pin_set),
     .pin_way           (pin_way),
@@ -463,10 +484,14 @@ module bti_core #(
     .resolve_valid    (resolve_valid),
     .resolve_parked   (resolve_parked),
     .a_remote         (a_remote),
+    .a_replay         (a_replay),
     .c_remote         (c_remote),
+    .c_replay         (c_replay),
     .space            (op_space),
+    .replay_space     (replay_space),
     .query_set        (query_set),
     .query_conflict   (query_conflict),
+    .query_pinned     (query_pinned),
     .waiter_valid     (waiter_valid),
     .waiter_tag       (waiter_tag),
     .waiter_decrement (waiter_decrement),

@@ -21,7 +21,9 @@ module bti_lookup #(
 
   output logic                 a_remote,
   output logic [19:0]          a_id,
+  output logic                 a_replay,
   output logic                 c_remote,
+  output logic                 c_replay,
   output logic [7:0]           c_set,
 
   input  logic [33:0]          tag_word,
@@ -64,6 +66,9 @@ module bti_lookup #(
   output logic [1:0]           resolve_buffer,
   output logic [45:0]          resolve_record,
   output logic [2:0]           resolve_return,
+
+  output logic                 waiter_hold_valid,
+  output logic [TAG_WIDTH-1:0] waiter_hold_tag,
 
   output logic                 event_remote,
   output logic                 event_hit,
@@ -124,6 +129,7 @@ module bti_lookup #(
   logic [2**INDEX-1:0]  generation_padded;
 
   // Term accumulator
+  logic                 walker_compare;
   logic                 term_parked_q;
   logic [2:0]           term_allocs_q;
   logic [2:0]           term_remote_q;
@@ -133,6 +139,7 @@ module bti_lookup #(
   logic [2:0]           acc_allocs;
   logic [35:0]          acc_members;
   logic [35:0]          member_field;
+  logic                 walker_remote;
 
   // Register the address stage
   always_ff @(posedge clk) begin
@@ -158,6 +165,7 @@ module bti_lookup #(
   end
 
   assign a_remote = a_valid_q & ~a_local_q;
+  assign a_replay = a_replay_q;
   assign a_id = a_id_q;
 
   // Flag a lookup of the atom that the compare stage may allocate
@@ -188,6 +196,7 @@ module bti_lookup #(
   end
 
   assign c_remote = c_valid_q & ~c_local_q;
+  assign c_replay = c_replay_q;
   assign c_set = c_id_q[7:0];
 
   // Compare tags and choose the source
@@ -267,6 +276,9 @@ module bti_lookup #(
     end
   end
 
+  // Accumulate walker members only. Replay tokens come between them and leave the
+  // accumulator alone, since one walker term issues at a time.
+  assign walker_compare = c_valid_q & ~c_replay_q;
   assign acc_parked = (c_first_q ? 1'b0 : term_parked_q) | waits;
   assign acc_allocs = (c_first_q ? 3'd0 : term_allocs_q) + {2'd0, allocate};
   assign acc_remote = (c_first_q ? 3'd0 : term_remote_q) + {2'd0, remote};
@@ -278,7 +290,7 @@ module bti_lookup #(
       term_allocs_q <= 3'd0;
       term_remote_q <= 3'd0;
       term_members_q <= 36'd0;
-    end else if (c_valid_q) begin
+    end else if (walker_compare) begin
       term_parked_q <= acc_parked;
       term_allocs_q <= acc_allocs;
       term_remote_q <= acc_remote;
@@ -291,12 +303,12 @@ module bti_lookup #(
     if (rst) begin
       resolve_valid <= 1'b0;
     end else begin
-      resolve_valid <= c_valid_q & c_last_q & ~c_replay_q;
+      resolve_valid <= walker_compare & c_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid_q && c_last_q) begin
+    if (walker_compare && c_last_q) begin
       resolve_parked <= acc_parked;
       resolve_buffer <= c_buffer_q;
       resolve_record <= {1'b0, acc_members, c_index_q};
@@ -304,12 +316,27 @@ module bti_lookup #(
     end
   end
 
+  assign walker_remote = remote & ~c_replay_q;
+
+  // Report each walker waiter hold to the tracker a cycle after it is queued
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiter_hold_valid <= 1'b0;
+    end else begin
+      waiter_hold_valid <= walker_remote & ~cache_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiter_hold_tag <= op_tag;
+  end
+
   // Report walker lookups
   assign event_remote = remote & ~c_replay_q;
   assign event_hit = remote & ~c_replay_q & cache_hit;
   assign event_merge = remote & ~c_replay_q & tracker_hit;
 
-  assign empty = ~a_valid_q & ~c_valid_q & ~resolve_valid;
+  assign empty = ~a_valid_q & ~c_valid_q & ~resolve_valid & ~waiter_hold_valid;
 
   // Check the compare invariants
   always @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Hold and release queue
+// Hold and release queues
 
 module bti_ops #(
   parameter int TAG_WIDTH = 7,
@@ -19,11 +19,15 @@ module bti_ops #(
   input  logic                 resolve_parked,
 
   input  logic                 a_remote,
+  input  logic                 a_replay,
   input  logic                 c_remote,
+  input  logic                 c_replay,
   output logic                 space,
+  output logic                 replay_space,
 
   input  logic [7:0]           query_set,
   output logic                 query_conflict,
+  output logic [1:0]           query_pinned,
 
   output logic                 waiter_valid,
   output logic [TAG_WIDTH-1:0] waiter_tag,
@@ -40,8 +44,8 @@ module bti_ops #(
 
   localparam int POINTER = $clog2(DEPTH) + 1;
 
+  // Walker holds, tentative until their term resolves
   logic                 pin_q [DEPTH];
-  logic                 decrement_q [DEPTH];
   logic [TAG_WIDTH-1:0] tag_q [DEPTH];
   logic [7:0]           set_q [DEPTH];
   logic                 way_q [DEPTH];
@@ -53,9 +57,26 @@ module bti_ops #(
   logic [POINTER-1:0]   write_next;
   logic [POINTER-1:0]   commit_base;
   logic [POINTER-1:0]   count;
+  logic [POINTER-1:0]   committed;
   logic [DEPTH-1:0]     occupied;
   logic [DEPTH-1:0]     set_match;
+  logic [DEPTH-1:0]     pinned0;
+  logic [DEPTH-1:0]     pinned1;
+  logic                 walker_push;
 
+  // Replay holds, committed when queued
+  logic                 replay_pin_q [DEPTH];
+  logic [TAG_WIDTH-1:0] replay_tag_q [DEPTH];
+  logic [7:0]           replay_set_q [DEPTH];
+  logic                 replay_way_q [DEPTH];
+
+  logic [POINTER-1:0]   replay_write_q;
+  logic [POINTER-1:0]   replay_read_q;
+  logic [POINTER-1:0]   replay_count;
+  logic [DEPTH-1:0]     replay_match;
+  logic                 replay_push;
+
+  // Issue register
   logic                 issue_valid_q;
   logic                 issue_pin_q;
   logic                 issue_decrement_q;
@@ -65,11 +86,16 @@ module bti_ops #(
   logic                 issue_done;
   logic                 issue_load;
   logic                 committed_waiting;
+  logic                 replay_waiting;
   logic [POINTER-2:0]   head;
+  logic [POINTER-2:0]   replay_head;
+
+  assign walker_push = push & push_tentative;
+  assign replay_push = push & ~push_tentative;
 
   // Rewind tentative holds of a term that did not park
   assign base = (resolve_valid & ~resolve_parked) ? commit_q : write_q;
-  assign write_next = base + POINTER'(push);
+  assign write_next = base + POINTER'(walker_push);
   assign commit_base = (resolve_valid & resolve_parked) ? write_q : commit_q;
 
   always_ff @(posedge clk) begin
@@ -78,37 +104,59 @@ module bti_ops #(
       commit_q <= '0;
     end else begin
       write_q <= write_next;
-      if (push && !push_tentative) begin
-        commit_q <= write_next;
-      end else begin
-        commit_q <= commit_base;
-      end
+      commit_q <= commit_base;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (walker_push) begin
       pin_q[base[POINTER-2:0]] <= push_pin;
-      decrement_q[base[POINTER-2:0]] <= push_decrement;
       tag_q[base[POINTER-2:0]] <= push_tag;
       set_q[base[POINTER-2:0]] <= push_set;
       way_q[base[POINTER-2:0]] <= push_way;
     end
   end
 
-  // Move committed holds to the issue register
+  // Queue replay holds apart, so that no decrement waits behind a walker term that waits
+  // for a tracker credit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_write_q <= '0;
+    end else if (replay_push) begin
+      replay_write_q <= replay_write_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_push) begin
+      replay_pin_q[replay_write_q[POINTER-2:0]] <= push_pin;
+      replay_tag_q[replay_write_q[POINTER-2:0]] <= push_tag;
+      replay_set_q[replay_write_q[POINTER-2:0]] <= push_set;
+      replay_way_q[replay_write_q[POINTER-2:0]] <= push_way;
+    end
+  end
+
+  // Move committed holds to the issue register, walker holds first. A replay decrement
+  // then never passes the increment of its park, which was committed before the release.
   assign head = read_q[POINTER-2:0];
+  assign replay_head = replay_read_q[POINTER-2:0];
   assign committed_waiting = (read_q != commit_q);
+  assign replay_waiting = (replay_read_q != replay_write_q);
   assign issue_done = issue_valid_q & (~issue_pin_q | ~pin_busy);
-  assign issue_load = committed_waiting & (~issue_valid_q | issue_done);
+  assign issue_load = (committed_waiting | replay_waiting) & (~issue_valid_q | issue_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q <= '0;
+      replay_read_q <= '0;
       issue_valid_q <= 1'b0;
     end else begin
-      if (issue_load) begin
+      if (issue_load && committed_waiting) begin
         read_q <= read_q + 1'b1;
+      end else if (issue_load) begin
+        replay_read_q <= replay_read_q + 1'b1;
+      end
+      if (issue_load) begin
         issue_valid_q <= 1'b1;
       end else if (issue_done) begin
         issue_valid_q <= 1'b0;
@@ -117,12 +165,18 @@ module bti_ops #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue_load) begin
+    if (issue_load && committed_waiting) begin
       issue_pin_q <= pin_q[head];
-      issue_decrement_q <= decrement_q[head];
+      issue_decrement_q <= 1'b0;
       issue_tag_q <= tag_q[head];
       issue_set_q <= set_q[head];
       issue_way_q <= way_q[head];
+    end else if (issue_load) begin
+      issue_pin_q <= replay_pin_q[replay_head];
+      issue_decrement_q <= 1'b1;
+      issue_tag_q <= replay_tag_q[replay_head];
+      issue_set_q <= replay_set_q[replay_head];
+      issue_way_q <= replay_way_q[replay_head];
     end
   end
 
@@ -134,28 +188,49 @@ module bti_ops #(
   assign pin_way = issue_way_q;
   assign pin_decrement = issue_decrement_q;
 
-  // Leave room for every remote member still in the pipeline
+  // Leave room in each queue for its remote members still in the pipeline
   assign count = write_q - read_q;
-  assign space = ({1'b0, count} + {{POINTER{1'b0}}, a_remote} + {{POINTER{1'b0}}, c_remote}) < (POINTER + 1)'(DEPTH);
+  assign committed = commit_q - read_q;
+  assign replay_count = replay_write_q - replay_read_q;
+  assign space = ({1'b0, count} + {{POINTER{1'b0}}, a_remote & ~a_replay}
+                + {{POINTER{1'b0}}, c_remote & ~c_replay}) < (POINTER + 1)'(DEPTH);
+  assign replay_space = ({1'b0, replay_count} + {{POINTER{1'b0}}, a_remote & a_replay}
+                       + {{POINTER{1'b0}}, c_remote & c_replay}) < (POINTER + 1)'(DEPTH);
 
-  // Report a queued hold on the fill's set
+  // Report a committed hold on the fill's set. A tentative hold is left out: its pin is
+  // reported apart for the victim choice, and its waiter is marked in the tracker.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : slots
     logic [POINTER-2:0] distance;
+    logic [POINTER-2:0] replay_distance;
 
     assign distance = (POINTER-1)'(slot) - read_q[POINTER-2:0];
     assign occupied[slot] = ({1'b0, distance} < count);
-    assign set_match[slot] = occupied[slot] & (set_q[slot] == query_set);
+    assign set_match[slot] = ({1'b0, distance} < committed) & (set_q[slot] == query_set);
+    assign pinned0[slot] = occupied[slot] & pin_q[slot] & ~way_q[slot] & (set_q[slot] == query_set);
+    assign pinned1[slot] = occupied[slot] & pin_q[slot] & way_q[slot] & (set_q[slot] == query_set);
+
+    assign replay_distance = (POINTER-1)'(slot) - replay_read_q[POINTER-2:0];
+    assign replay_match[slot] = ({1'b0, replay_distance} < replay_count) & (replay_set_q[slot] == query_set);
   end
 
-  assign query_conflict = |set_match | (issue_valid_q & (issue_set_q == query_set));
-  assign empty = (count == '0) & ~issue_valid_q;
+  assign query_conflict = |set_match | |replay_match | (issue_valid_q & (issue_set_q == query_set));
 
-  // Check the queue bounds
+  // Report the ways of the set with a pin increment still to be applied, tentative or not
+  assign query_pinned[0] = |pinned0 | (issue_valid_q & issue_pin_q & ~issue_decrement_q & ~issue_way_q
+                                       & (issue_set_q == query_set));
+  assign query_pinned[1] = |pinned1 | (issue_valid_q & issue_pin_q & ~issue_decrement_q & issue_way_q
+                                       & (issue_set_q == query_set));
+
+  assign empty = (count == '0) & (replay_count == '0) & ~issue_valid_q;
+
+  // Check the queue bounds and the hold order
   always @(posedge clk) begin
     if (!rst) begin
       hold_queue_overflow: assert (count <= POINTER'(DEPTH));
-      hold_commit_order: assert ((commit_q - read_q) <= count);
-      hold_release_behind_tentative: assert (!(push && !push_tentative && !resolve_valid && commit_q != write_q));
+      hold_replay_overflow: assert (replay_count <= POINTER'(DEPTH));
+      hold_commit_order: assert (committed <= count);
+      hold_replay_behind_tentative: assert (!(push && (push_tentative == c_replay)));
+      hold_decrement_first: assert (!(issue_load && !committed_waiting && committed != '0));
     end
   end
 

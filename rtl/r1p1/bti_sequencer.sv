@@ -35,6 +35,7 @@ module bti_sequencer (
 
   input  logic         local_space,
   input  logic         op_space,
+  input  logic         replay_space,
   input  logic         block_all,
   input  logic         block_set_valid,
   input  logic [7:0]   block_set,
@@ -185,8 +186,9 @@ module bti_sequencer (
 
   assign pick_id = entry_id_q[pick_member];
 
-  // A remote member waits while a fill owns the cache port or its set
-  assign remote_ok = op_space & ~block_all & ~(block_set_valid & (pick_id[7:0] == block_set));
+  // A remote member waits for room in its hold queue, and while a fill owns the cache port or its set
+  assign remote_ok = (entry_replay_q ? replay_space : op_space) & ~block_all
+                   & ~(block_set_valid & (pick_id[7:0] == block_set));
   assign issue = entry_valid_q & (pick_local ? local_space : remote_ok);
   assign issue_last = ((entry_remaining_q & ~pick) == 4'b0000);
   assign entry_free_next = ~entry_valid_q | (issue & issue_last);

@@ -40,6 +40,12 @@ module bti_tracker #(
   input  logic                 entry_free,
   input  logic                 entry_skip,
 
+  input  logic                 waiter_hold_valid,
+  input  logic [TAG_WIDTH-1:0] waiter_hold_tag,
+  input  logic                 waiter_hold_clear,
+  output logic                 fill_tentative,
+  output logic                 service_tentative,
+
   input  logic                 credit_debit,
   input  logic                 credit_return_valid,
   input  logic [2:0]           credit_return,
@@ -93,6 +99,10 @@ module bti_tracker #(
   logic                candidate_valid;
   logic [TAG_WIDTH-1:0] candidate_slot;
 
+  // Entries that the walker term in the lookup waits on before it resolves
+  logic [ENTRIES-1:0]  tentative_q;
+  logic [ENTRIES-1:0]  hold_onehot;
+
   // Credits
   logic [7:0]          credit_q;
 
@@ -126,7 +136,7 @@ module bti_tracker #(
     assign free[entry] = (state_q[entry] == STATE_FREE);
     assign pending[entry] = (state_q[entry] == STATE_PENDING);
     assign service[entry] = filled[entry] & (~skipped_q[entry] | (waiters_q[entry] == 7'd0))
-                          & ~(fill_busy & (fill_tag == TAG_WIDTH'(entry)));
+                          & ~tentative_q[entry] & ~(fill_busy & (fill_tag == TAG_WIDTH'(entry)));
   end
 
   assign empty = ~|live;
@@ -413,6 +423,44 @@ module bti_tracker #(
         waiter_underflow: assert (!(waiter_here && waiter_decrement && waiters_q[entry] == 7'd0));
         waiter_overflow: assert (!(waiter_here && !waiter_decrement && waiters_q[entry] == 7'd127));
         waiter_on_free_entry: assert (!(waiter_here && !live[entry]));
+      end
+    end
+  end
+
+  // Mark the entries that the unresolved walker term waits on. They are not offered to the
+  // fill engine, and the engine does not start on one, because a waiter still to be
+  // committed would be lost. The walker term's resolve clears the marks, with the hold
+  // reported in that cycle, which is its own last one.
+  always_comb begin
+    hold_onehot = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (waiter_hold_tag == TAG_WIDTH'(entry)) begin
+        hold_onehot[entry] = waiter_hold_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tentative_q <= '0;
+    end else if (waiter_hold_clear) begin
+      tentative_q <= '0;
+    end else begin
+      tentative_q <= tentative_q | hold_onehot;
+    end
+  end
+
+  // Report a mark on the armed entry and on the offered one. The offer was picked a cycle
+  // before it is taken, so a chained fill checks it again.
+  always_comb begin
+    fill_tentative = waiter_hold_valid & (waiter_hold_tag == fill_tag);
+    service_tentative = waiter_hold_valid & (waiter_hold_tag == service_tag);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (fill_tag == TAG_WIDTH'(entry) && tentative_q[entry]) begin
+        fill_tentative = 1'b1;
+      end
+      if (service_tag == TAG_WIDTH'(entry) && tentative_q[entry]) begin
+        service_tentative = 1'b1;
       end
     end
   end
