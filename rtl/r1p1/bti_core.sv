@@ -126,7 +126,12 @@ module bti_core #(
   logic                 resolve_parked;
   logic [1:0]           resolve_buffer;
   logic [45:0]          resolve_record;
-  logic [2:0]           resolve_return;
+  logic                 credit_debit;
+  logic                 credit_held;
+  logic                 credit_return_valid;
+  logic [2:0]           credit_return;
+  logic                 lookup_refund_valid;
+  logic [2:0]           lookup_refund;
   logic                 waiter_hold_valid;
   logic [TAG_WIDTH-1:0] waiter_hold_tag;
   logic                 event_remote;
@@ -146,6 +151,7 @@ module bti_core #(
   logic                 entry_free;
   logic                 entry_skip;
   logic                 tracker_credit_ok;
+  logic [2:0]           tracker_credit_level;
   logic                 fill_tentative;
   logic                 service_tentative;
   logic [TRACKER_ENTRIES-1:0] pending;
@@ -263,6 +269,7 @@ module bti_core #(
     .replay_index        (replay_index),
     .replay_pop          (replay_pop),
     .tracker_credit_ok   (tracker_credit_ok),
+    .tracker_credit_level (tracker_credit_level),
     .park_credit_ok      (park_credit_ok),
     .buffer_free         (buffer_free),
     .walker_admit        (walker_admit),
@@ -355,7 +362,12 @@ module bti_core #(
     .resolve_parked   (resolve_parked),
     .resolve_buffer   (resolve_buffer),
     .resolve_record   (resolve_record),
-    .resolve_return   (resolve_return),
+    .credit_debit        (credit_debit),
+    .credit_held         (credit_held),
+    .credit_return_valid (credit_return_valid),
+    .credit_return       (credit_return),
+    .credit_refund_valid (lookup_refund_valid),
+    .credit_refund       (lookup_refund),
     .waiter_hold_valid   (waiter_hold_valid),
     .waiter_hold_tag     (waiter_hold_tag),
     .event_remote     (event_remote),
@@ -403,12 +415,14 @@ module bti_core #(
     .waiter_hold_clear   (resolve_valid),
     .fill_tentative      (fill_tentative),
     .service_tentative   (service_tentative),
-    .credit_debit        (walker_admit),
-    .credit_return_valid (resolve_valid),
-    .credit_return       (resolve_return),
-    .credit_refund_valid (credit_refund_valid),
-    .credit_refund       (credit_refund),
+    .credit_debit        (credit_debit),
+    .credit_held         (credit_held),
+    .credit_return_valid (credit_return_valid),
+    .credit_return       (credit_return),
+    .credit_refund_valid (lookup_refund_valid),
+    .credit_refund       (lookup_refund),
     .credit_ok           (tracker_credit_ok),
+    .credit_level        (tracker_credit_level),
     .preq_valid          (preq_valid),
     .preq_ready          (preq_ready),
     .preq_data           (preq_data),

@@ -65,7 +65,13 @@ module bti_lookup #(
   output logic                 resolve_parked,
   output logic [1:0]           resolve_buffer,
   output logic [45:0]          resolve_record,
-  output logic [2:0]           resolve_return,
+
+  output logic                 credit_debit,
+  output logic                 credit_held,
+  output logic                 credit_return_valid,
+  output logic [2:0]           credit_return,
+  output logic                 credit_refund_valid,
+  output logic [2:0]           credit_refund,
 
   output logic                 waiter_hold_valid,
   output logic [TAG_WIDTH-1:0] waiter_hold_tag,
@@ -131,15 +137,14 @@ module bti_lookup #(
   // Term accumulator
   logic                 walker_compare;
   logic                 term_parked_q;
-  logic [2:0]           term_allocs_q;
-  logic [2:0]           term_remote_q;
-  logic [2:0]           acc_remote;
   logic [35:0]          term_members_q;
   logic                 acc_parked;
-  logic [2:0]           acc_allocs;
   logic [35:0]          acc_members;
   logic [35:0]          member_field;
+
+  // Credits of walker remote members
   logic                 walker_remote;
+  logic                 hit_refund_q;
 
   // Register the address stage
   always_ff @(posedge clk) begin
@@ -280,20 +285,14 @@ module bti_lookup #(
   // accumulator alone, since one walker term issues at a time.
   assign walker_compare = c_valid_q & ~c_replay_q;
   assign acc_parked = (c_first_q ? 1'b0 : term_parked_q) | waits;
-  assign acc_allocs = (c_first_q ? 3'd0 : term_allocs_q) + {2'd0, allocate};
-  assign acc_remote = (c_first_q ? 3'd0 : term_remote_q) + {2'd0, remote};
   assign acc_members = (c_first_q ? 36'd0 : term_members_q) | member_field;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       term_parked_q <= 1'b0;
-      term_allocs_q <= 3'd0;
-      term_remote_q <= 3'd0;
       term_members_q <= 36'd0;
     end else if (walker_compare) begin
       term_parked_q <= acc_parked;
-      term_allocs_q <= acc_allocs;
-      term_remote_q <= acc_remote;
       term_members_q <= acc_members;
     end
   end
@@ -312,11 +311,28 @@ module bti_lookup #(
       resolve_parked <= acc_parked;
       resolve_buffer <= c_buffer_q;
       resolve_record <= {1'b0, acc_members, c_index_q};
-      resolve_return <= acc_remote - acc_allocs;
     end
   end
 
+  // Debit a walker remote member's credit in the address stage. A tracker match returns it
+  // at once, since the match flags are registered, and a cache hit one cycle later, off
+  // the tag compare.
   assign walker_remote = remote & ~c_replay_q;
+  assign credit_debit = a_remote & ~a_replay_q;
+  assign credit_held = walker_remote;
+  assign credit_return_valid = walker_remote & tracker_hit;
+  assign credit_return = 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_refund_q <= 1'b0;
+    end else begin
+      hit_refund_q <= walker_remote & cache_hit;
+    end
+  end
+
+  assign credit_refund_valid = hit_refund_q;
+  assign credit_refund = 3'd1;
 
   // Report each walker waiter hold to the tracker a cycle after it is queued
   always_ff @(posedge clk) begin
@@ -336,7 +352,7 @@ module bti_lookup #(
   assign event_hit = remote & ~c_replay_q & cache_hit;
   assign event_merge = remote & ~c_replay_q & tracker_hit;
 
-  assign empty = ~a_valid_q & ~c_valid_q & ~resolve_valid & ~waiter_hold_valid;
+  assign empty = ~a_valid_q & ~c_valid_q & ~resolve_valid & ~hit_refund_q & ~waiter_hold_valid;
 
   // Check the compare invariants
   always @(posedge clk) begin

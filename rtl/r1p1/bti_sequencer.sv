@@ -13,6 +13,7 @@ module bti_sequencer (
   input  logic [8:0]   replay_index,
   output logic         replay_pop,
   input  logic         tracker_credit_ok,
+  input  logic [2:0]   tracker_credit_level,
   input  logic         park_credit_ok,
   input  logic [3:0]   buffer_free,
   output logic         walker_admit,
@@ -69,19 +70,27 @@ module bti_sequencer (
   logic [1:0]  flight2_buffer_q;
   logic [8:0]  flight2_index_q;
 
-  // Working entry and waiting entry
-  logic        entry_valid_q;
-  logic        entry_started_q;
-  logic        entry_replay_q;
-  logic [1:0]  entry_buffer_q;
-  logic [8:0]  entry_index_q;
-  logic [19:0] entry_id_q [4];
-  logic [8:0]  entry_home_q [4];
-  logic [3:0]  entry_local_q;
-  logic [3:0]  entry_remaining_q;
+  // Release slot
+  logic        release_valid_q;
+  logic        release_started_q;
+  logic [1:0]  release_buffer_q;
+  logic [8:0]  release_index_q;
+  logic [19:0] release_id_q [4];
+  logic [8:0]  release_home_q [4];
+  logic [3:0]  release_local_q;
+  logic [3:0]  release_remaining_q;
+
+  // Walker slot and its waiting entry
+  logic        walker_valid_q;
+  logic        walker_started_q;
+  logic [1:0]  walker_buffer_q;
+  logic [8:0]  walker_index_q;
+  logic [19:0] walker_id_q [4];
+  logic [8:0]  walker_home_q [4];
+  logic [3:0]  walker_local_q;
+  logic [3:0]  walker_remaining_q;
 
   logic        wait_valid_q;
-  logic        wait_replay_q;
   logic [1:0]  wait_buffer_q;
   logic [8:0]  wait_index_q;
   logic [19:0] wait_id_q [4];
@@ -90,34 +99,61 @@ module bti_sequencer (
   logic [3:0]  wait_members_q;
 
   // Landing entry
-  logic [3:0]  land_remote;
-  logic [2:0]  land_remote_count;
-  logic        refund_valid_q;
-  logic [2:0]  refund_q;
   logic [3:0]  land_members;
   logic [3:0]  land_local;
   logic [19:0] land_id [4];
   logic [8:0]  land_home [4];
+  logic        land_release;
+  logic        land_walker;
 
-  // Issue
-  logic [3:0]  local_left;
-  logic [3:0]  remote_left;
-  logic        pick_local;
-  logic [3:0]  pick_pool;
-  logic [3:0]  pick;
-  logic [1:0]  pick_member;
-  logic [19:0] pick_id;
-  logic        remote_ok;
-  logic        issue;
-  logic        issue_last;
-  logic        entry_free_next;
+  // Release issue
+  logic [3:0]  release_local_left;
+  logic        release_pick_local;
+  logic [3:0]  release_pool;
+  logic [1:0]  release_member;
+  logic [3:0]  release_pick;
+  logic [19:0] release_pick_id;
+  logic        release_last;
+  logic        release_ok;
+
+  // Walker issue
+  logic [3:0]  walker_local_left;
+  logic [3:0]  walker_remote_left;
+  logic        walker_pick_local;
+  logic [3:0]  walker_pool;
+  logic [1:0]  walker_member;
+  logic [3:0]  walker_pick;
+  logic [19:0] walker_pick_id;
+  logic        walker_last;
+  logic        walker_ok;
+  logic [2:0]  walker_remote_count;
+
+  // Issue choice
+  logic        walker_first;
+  logic        walker_won_q;
+  logic        issue_release;
+  logic        issue_walker;
+  logic        release_free_next;
+  logic        walker_free_next;
 
   // Admission
-  logic        read_slot;
   logic        buffer_available;
   logic [1:0]  free_buffer;
+  logic        release_in_flight;
+  logic        walker_in_flight;
+  logic        walker_credit_room;
+  logic        walker_room;
   logic        replay_go;
   logic        walker_go;
+
+  function automatic logic [1:0] first_member(input logic [3:0] pool);
+    casez (pool)
+      4'b???1: first_member = 2'd0;
+      4'b??10: first_member = 2'd1;
+      4'b?100: first_member = 2'd2;
+      default: first_member = 2'd3;
+    endcase
+  endfunction
 
   // Decode the landing entry
   always_comb begin
@@ -134,24 +170,12 @@ module bti_sequencer (
     assign land_local[member] = land_members[member] & (land_home[member] == node_id);
   end
 
-  // Give back the tracker credits of the members that turned out local
-  assign land_remote = land_members & ~land_local;
-  assign land_remote_count = {2'd0, land_remote[0]} + {2'd0, land_remote[1]} + {2'd0, land_remote[2]} + {2'd0, land_remote[3]};
+  assign land_release = read_valid & flight2_replay_q;
+  assign land_walker = read_valid & ~flight2_replay_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refund_valid_q <= 1'b0;
-    end else begin
-      refund_valid_q <= read_valid & ~flight2_replay_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    refund_q <= 3'd4 - land_remote_count;
-  end
-
-  assign credit_refund_valid = refund_valid_q;
-  assign credit_refund = refund_q;
+  // Tracker credits are taken per remote member at issue, so admission refunds none
+  assign credit_refund_valid = 1'b0;
+  assign credit_refund = 3'd0;
 
   assign meta_write = read_valid;
   assign meta_buffer = flight2_buffer_q;
@@ -160,52 +184,68 @@ module bti_sequencer (
   assign meta_index = flight2_index_q;
   assign meta_expected = land_members;
 
-  // Pick the next member, local members first
-  assign local_left = entry_remaining_q & entry_local_q;
-  assign remote_left = entry_remaining_q & ~entry_local_q;
-  assign pick_local = |local_left;
-  assign pick_pool = pick_local ? local_left : remote_left;
+  // Pick the release slot's next member, local members first
+  assign release_local_left = release_remaining_q & release_local_q;
+  assign release_pick_local = |release_local_left;
+  assign release_pool = release_pick_local ? release_local_left : release_remaining_q;
+  assign release_member = first_member(release_pool);
+  assign release_pick = 4'b0001 << release_member;
+  assign release_pick_id = release_id_q[release_member];
+  assign release_last = ((release_remaining_q & ~release_pick) == 4'b0000);
 
-  always_comb begin
-    pick = 4'b0000;
-    pick_member = 2'd0;
-    if (pick_pool[0]) begin
-      pick = 4'b0001;
-      pick_member = 2'd0;
-    end else if (pick_pool[1]) begin
-      pick = 4'b0010;
-      pick_member = 2'd1;
-    end else if (pick_pool[2]) begin
-      pick = 4'b0100;
-      pick_member = 2'd2;
-    end else if (pick_pool[3]) begin
-      pick = 4'b1000;
-      pick_member = 2'd3;
+  // A replayed remote member waits for replay queue room and for a fill on its port or set
+  assign release_ok = release_valid_q
+                    & (release_pick_local ? local_space
+                                          : replay_space & ~block_all
+                                            & ~(block_set_valid & (release_pick_id[7:0] == block_set)));
+
+  // Pick the walker slot's next member, local members first
+  assign walker_local_left = walker_remaining_q & walker_local_q;
+  assign walker_remote_left = walker_remaining_q & ~walker_local_q;
+  assign walker_pick_local = |walker_local_left;
+  assign walker_pool = walker_pick_local ? walker_local_left : walker_remaining_q;
+  assign walker_member = first_member(walker_pool);
+  assign walker_pick = 4'b0001 << walker_member;
+  assign walker_pick_id = walker_id_q[walker_member];
+  assign walker_last = ((walker_remaining_q & ~walker_pick) == 4'b0000);
+
+  // A walker remote member also needs a tracker credit
+  assign walker_ok = walker_valid_q
+                   & (walker_pick_local ? local_space
+                                        : op_space & tracker_credit_ok & ~block_all
+                                          & ~(block_set_valid & (walker_pick_id[7:0] == block_set)));
+
+  // Issue the release slot first, except that a walker remote member holding a credit goes
+  // ahead of it. That member turns a freed entry into a request, while a release only
+  // reads back positions. It yields in the next cycle, so a stream of walker hits cannot
+  // hold a release off.
+  assign walker_first = walker_ok & ~walker_pick_local & ~walker_won_q;
+  assign issue_release = release_ok & ~walker_first;
+  assign issue_walker = walker_ok & ~issue_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walker_won_q <= 1'b0;
+    end else begin
+      walker_won_q <= walker_first & release_ok;
     end
   end
 
-  assign pick_id = entry_id_q[pick_member];
+  assign release_free_next = ~release_valid_q | (issue_release & release_last);
+  assign walker_free_next = ~walker_valid_q | (issue_walker & walker_last);
 
-  // A remote member waits for room in its hold queue, and while a fill owns the cache port or its set
-  assign remote_ok = (entry_replay_q ? replay_space : op_space) & ~block_all
-                   & ~(block_set_valid & (pick_id[7:0] == block_set));
-  assign issue = entry_valid_q & (pick_local ? local_space : remote_ok);
-  assign issue_last = ((entry_remaining_q & ~pick) == 4'b0000);
-  assign entry_free_next = ~entry_valid_q | (issue & issue_last);
+  assign token_valid = issue_release | issue_walker;
+  assign token_local = issue_release ? release_pick_local : walker_pick_local;
+  assign token_member = issue_release ? release_member : walker_member;
+  assign token_id = issue_release ? release_pick_id : walker_pick_id;
+  assign token_home = issue_release ? release_home_q[release_member] : walker_home_q[walker_member];
+  assign token_buffer = issue_release ? release_buffer_q : walker_buffer_q;
+  assign token_index = issue_release ? release_index_q : walker_index_q;
+  assign token_replay = issue_release;
+  assign token_first = issue_release ? ~release_started_q : ~walker_started_q;
+  assign token_last = issue_release ? release_last : walker_last;
 
-  assign token_valid = issue;
-  assign token_local = pick_local;
-  assign token_member = pick_member;
-  assign token_id = pick_id;
-  assign token_home = entry_home_q[pick_member];
-  assign token_buffer = entry_buffer_q;
-  assign token_index = entry_index_q;
-  assign token_replay = entry_replay_q;
-  assign token_first = ~entry_started_q;
-  assign token_last = issue_last;
-
-  // Admit a replay or the next walker entry
-  assign read_slot = ~flight1_q & ~flight2_q & ~wait_valid_q & (~entry_valid_q | ~&entry_remaining_q);
+  // Admit a replay or the next walker entry, one table read per cycle
   assign buffer_available = |buffer_free;
 
   always_comb begin
@@ -221,8 +261,20 @@ module bti_sequencer (
     end
   end
 
-  assign replay_go = read_slot & replay_ready & buffer_available;
-  assign walker_go = read_slot & ~replay_ready & walk_active & tracker_credit_ok & park_credit_ok & buffer_available;
+  assign release_in_flight = (flight1_q & flight1_replay_q) | (flight2_q & flight2_replay_q);
+  assign walker_in_flight = (flight1_q & ~flight1_replay_q) | (flight2_q & ~flight2_replay_q);
+
+  // Read the next walker entry only once the slot's remote members have their credits, so
+  // that the entry does not wait behind a term that waits for entries to free
+  assign walker_remote_count = {2'd0, walker_remote_left[0]} + {2'd0, walker_remote_left[1]}
+                             + {2'd0, walker_remote_left[2]} + {2'd0, walker_remote_left[3]};
+  assign walker_credit_room = ~walker_valid_q | (tracker_credit_level >= walker_remote_count);
+
+  assign walker_room = ~wait_valid_q & ~walker_in_flight & walker_credit_room
+                     & (~walker_valid_q | ~&walker_remaining_q);
+
+  assign replay_go = ~release_valid_q & ~release_in_flight & replay_ready & buffer_available;
+  assign walker_go = walker_room & ~replay_go & walk_active & park_credit_ok & buffer_available;
 
   assign replay_pop = replay_go;
   assign walker_admit = walker_go;
@@ -274,59 +326,84 @@ module bti_sequencer (
     end
   end
 
-  // Working entry control
+  // Release slot control
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid_q <= 1'b0;
-      entry_started_q <= 1'b0;
-      entry_remaining_q <= 4'b0000;
+      release_valid_q <= 1'b0;
+      release_started_q <= 1'b0;
+      release_remaining_q <= 4'b0000;
+    end else if (land_release) begin
+      release_valid_q <= 1'b1;
+      release_started_q <= 1'b0;
+      release_remaining_q <= land_members;
+    end else if (issue_release) begin
+      release_valid_q <= ~release_last;
+      release_started_q <= 1'b1;
+      release_remaining_q <= release_remaining_q & ~release_pick;
+    end
+  end
+
+  // Release slot data
+  always_ff @(posedge clk) begin
+    if (land_release) begin
+      release_buffer_q <= flight2_buffer_q;
+      release_index_q <= flight2_index_q;
+      release_id_q <= land_id;
+      release_home_q <= land_home;
+      release_local_q <= land_local;
+    end
+  end
+
+  // Walker slot control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walker_valid_q <= 1'b0;
+      walker_started_q <= 1'b0;
+      walker_remaining_q <= 4'b0000;
       wait_valid_q <= 1'b0;
     end else begin
-      if (entry_free_next) begin
+      if (walker_free_next) begin
         if (wait_valid_q) begin
-          entry_valid_q <= 1'b1;
-          entry_started_q <= 1'b0;
-          entry_remaining_q <= wait_members_q;
-        end else if (read_valid) begin
-          entry_valid_q <= 1'b1;
-          entry_started_q <= 1'b0;
-          entry_remaining_q <= land_members;
+          walker_valid_q <= 1'b1;
+          walker_started_q <= 1'b0;
+          walker_remaining_q <= wait_members_q;
+        end else if (land_walker) begin
+          walker_valid_q <= 1'b1;
+          walker_started_q <= 1'b0;
+          walker_remaining_q <= land_members;
         end else begin
-          entry_valid_q <= 1'b0;
-          entry_started_q <= 1'b0;
-          entry_remaining_q <= 4'b0000;
+          walker_valid_q <= 1'b0;
+          walker_started_q <= 1'b0;
+          walker_remaining_q <= 4'b0000;
         end
-      end else if (issue) begin
-        entry_started_q <= 1'b1;
-        entry_remaining_q <= entry_remaining_q & ~pick;
+      end else if (issue_walker) begin
+        walker_started_q <= 1'b1;
+        walker_remaining_q <= walker_remaining_q & ~walker_pick;
       end
-      if (entry_free_next && wait_valid_q) begin
-        wait_valid_q <= read_valid;
-      end else if (read_valid && !entry_free_next) begin
+      if (walker_free_next && wait_valid_q) begin
+        wait_valid_q <= land_walker;
+      end else if (land_walker && !walker_free_next) begin
         wait_valid_q <= 1'b1;
       end
     end
   end
 
-  // Working entry data
+  // Walker slot data
   always_ff @(posedge clk) begin
-    if (entry_free_next && wait_valid_q) begin
-      entry_replay_q <= wait_replay_q;
-      entry_buffer_q <= wait_buffer_q;
-      entry_index_q <= wait_index_q;
-      entry_id_q <= wait_id_q;
-      entry_home_q <= wait_home_q;
-      entry_local_q <= wait_local_q;
-    end else if (entry_free_next && read_valid) begin
-      entry_replay_q <= flight2_replay_q;
-      entry_buffer_q <= flight2_buffer_q;
-      entry_index_q <= flight2_index_q;
-      entry_id_q <= land_id;
-      entry_home_q <= land_home;
-      entry_local_q <= land_local;
+    if (walker_free_next && wait_valid_q) begin
+      walker_buffer_q <= wait_buffer_q;
+      walker_index_q <= wait_index_q;
+      walker_id_q <= wait_id_q;
+      walker_home_q <= wait_home_q;
+      walker_local_q <= wait_local_q;
+    end else if (walker_free_next && land_walker) begin
+      walker_buffer_q <= flight2_buffer_q;
+      walker_index_q <= flight2_index_q;
+      walker_id_q <= land_id;
+      walker_home_q <= land_home;
+      walker_local_q <= land_local;
     end
-    if (read_valid && !(entry_free_next && !wait_valid_q)) begin
-      wait_replay_q <= flight2_replay_q;
+    if (land_walker && !(walker_free_next && !wait_valid_q)) begin
       wait_buffer_q <= flight2_buffer_q;
       wait_index_q <= flight2_index_q;
       wait_id_q <= land_id;
@@ -336,13 +413,17 @@ module bti_sequencer (
     end
   end
 
-  assign empty = ~entry_valid_q & ~wait_valid_q & ~flight1_q & ~flight2_q;
+  assign empty = ~release_valid_q & ~walker_valid_q & ~wait_valid_q & ~flight1_q & ~flight2_q;
 
-  // Check the landing slots
+  // Check the slots, the landing entries and the issue order
   always @(posedge clk) begin
     if (!rst) begin
-      sequencer_wait_overrun: assert (!(read_valid && wait_valid_q && !entry_free_next));
+      sequencer_wait_overrun: assert (!(land_walker && wait_valid_q && !walker_free_next));
+      sequencer_release_overrun: assert (!(land_release && release_valid_q));
       sequencer_buffer_taken: assert (!(read_request && !buffer_available));
+      sequencer_double_issue: assert (!(issue_release && issue_walker));
+      sequencer_walker_without_credit: assert (!(issue_walker && !walker_pick_local && !tracker_credit_ok));
+      sequencer_walker_ahead: assert (!(walker_go && (wait_valid_q || walker_in_flight)));
     end
   end
 

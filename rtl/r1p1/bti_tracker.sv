@@ -47,11 +47,13 @@ module bti_tracker #(
   output logic                 service_tentative,
 
   input  logic                 credit_debit,
+  input  logic                 credit_held,
   input  logic                 credit_return_valid,
   input  logic [2:0]           credit_return,
   input  logic                 credit_refund_valid,
   input  logic [2:0]           credit_refund,
   output logic                 credit_ok,
+  output logic [2:0]           credit_level,
 
   output logic                 preq_valid,
   input  logic                 preq_ready,
@@ -105,6 +107,7 @@ module bti_tracker #(
 
   // Credits
   logic [7:0]          credit_q;
+  logic [7:0]          credit_floor;
 
   // Requests
   logic                request_valid_q;
@@ -465,19 +468,23 @@ module bti_tracker #(
     end
   end
 
-  // Count free entries not promised to admitted terms
+  // Count free entries not promised to walker remote members. A member is debited in the
+  // address stage, so the one there is taken off before the count is offered.
+  assign credit_floor = credit_q - {7'd0, credit_debit};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_q <= 8'(ENTRIES);
     end else begin
-      credit_q <= credit_q - (credit_debit ? 8'd4 : 8'd0)
+      credit_q <= credit_floor
                 + (credit_return_valid ? {5'd0, credit_return} : 8'd0)
                 + (credit_refund_valid ? {5'd0, credit_refund} : 8'd0)
                 + {7'd0, entry_free};
     end
   end
 
-  assign credit_ok = (credit_q >= 8'd4);
+  assign credit_ok = (credit_floor != 8'd0) | credit_return_valid | credit_refund_valid;
+  assign credit_level = (credit_floor >= 8'd4) ? 3'd4 : credit_floor[2:0];
 
   // Report requests sent and responses dropped
   always_ff @(posedge clk) begin
@@ -493,11 +500,19 @@ module bti_tracker #(
   assign event_request = event_request_q;
   assign event_dropped = event_dropped_q;
 
-  // Check credits and matches
+  // Check credits and matches. The balance lets through the all-zero state that a zero
+  // start shows before the reset tree acts.
   always @(posedge clk) begin
+    int live_count;
+    live_count = 0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      live_count = live_count + int'(live[entry]);
+    end
     if (!rst) begin
       tracker_credit_overflow: assert (credit_q <= 8'(ENTRIES));
-      tracker_credit_short: assert (!(credit_debit && credit_q < 8'd4));
+      tracker_credit_short: assert (!(credit_debit && credit_q == 8'd0));
+      tracker_credit_balance: assert ((int'(credit_q) + int'(credit_held) + int'(credit_refund_valid) + live_count == ENTRIES)
+                                      || (credit_q == 8'd0 && live_count == 0));
       match_not_unique: assert ((match_q & (match_q - 1'b1)) == '0);
       fill_and_free_same_cycle: assert (!(entry_free && entry_skip));
     end
