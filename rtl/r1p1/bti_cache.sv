@@ -59,7 +59,8 @@ module bti_cache #(
     FILL_ARM,
     FILL_READ,
     FILL_CHOOSE,
-    FILL_WRITE
+    FILL_WRITE,
+    FILL_FREE
   } fill_state_t;
 
   // Fill engine
@@ -147,14 +148,17 @@ module bti_cache #(
           end
         end
         FILL_ARM: begin
-          if (!arm_go || fill_free_only_q) begin
+          if (!arm_go) begin
             fill_state_q <= FILL_IDLE;
+          end else if (fill_free_only_q) begin
+            fill_state_q <= FILL_FREE;
           end else begin
             fill_state_q <= FILL_READ;
           end
         end
         FILL_READ: fill_state_q <= FILL_CHOOSE;
         FILL_CHOOSE: fill_state_q <= FILL_WRITE;
+        FILL_FREE: fill_state_q <= FILL_IDLE;
         default: begin
           if (chain_go) begin
             fill_state_q <= FILL_READ;
@@ -235,9 +239,10 @@ module bti_cache #(
     end
   end
 
-  // Write the fill or skip it, and release the entry
+  // Write the fill or skip it, and release the entry. An entry whose fill was skipped is
+  // released in the cycle after its arm, which keeps the arm check off the entry updates.
   assign fill_writes = (fill_state_q == FILL_WRITE) & ~write_skip_q;
-  assign entry_free = fill_writes | (arm_go & fill_free_only_q);
+  assign entry_free = fill_writes | (fill_state_q == FILL_FREE);
   assign entry_skip = (fill_state_q == FILL_WRITE) & write_skip_q;
   assign fill_idle = (fill_state_q == FILL_IDLE);
 
@@ -403,7 +408,7 @@ module bti_cache #(
       lookup_during_fill_port: assert (fill_state_q != FILL_READ && fill_state_q != FILL_WRITE);
       lookup_on_filling_set: assert (!(fill_state_q == FILL_CHOOSE && lookup_set == fill_set_q));
     end
-    if (!rst && (fill_state_q == FILL_READ || fill_state_q == FILL_CHOOSE || fill_state_q == FILL_WRITE)) begin
+    if (!rst && fill_busy && fill_state_q != FILL_ARM) begin
       fill_on_tentative_waiter: assert (!fill_tentative);
     end
     if (!rst && fill_state_q == FILL_CHOOSE) begin
