@@ -62,8 +62,6 @@ module bti_core #(
   logic [8:0]           replay_index;
   logic                 replay_pop;
   logic                 walker_admit;
-  logic                 credit_refund_valid;
-  logic [2:0]           credit_refund;
   logic                 buffer_reserve;
   logic [1:0]           reserve_buffer;
   logic [3:0]           buffer_free;
@@ -110,7 +108,6 @@ module bti_core #(
   logic                 op_push;
   logic                 op_tentative;
   logic                 op_pin;
-  logic                 op_decrement;
   logic [TAG_WIDTH-1:0] op_tag;
   logic [7:0]           op_set;
   logic                 op_way;
@@ -273,8 +270,8 @@ module bti_core #(
     .park_credit_ok      (park_credit_ok),
     .buffer_free         (buffer_free),
     .walker_admit        (walker_admit),
-    .credit_refund_valid (credit_refund_valid),
-    .credit_refund       (credit_refund),
+    .credit_refund_valid (),
+    .credit_refund       (),
     .buffer_reserve      (buffer_reserve),
     .reserve_buffer      (reserve_buffer),
     .read_request        (read_request),
@@ -346,7 +343,6 @@ module bti_core #(
     .op_push          (op_push),
     .op_tentative     (op_tentative),
     .op_pin           (op_pin),
-    .op_decrement     (op_decrement),
     .op_tag           (op_tag),
     .op_set           (op_set),
     .op_way           (op_way),
@@ -491,7 +487,6 @@ module bti_core #(
     .push             (op_push),
     .push_tentative   (op_tentative),
     .push_pin         (op_pin),
-    .push_decrement   (op_decrement),
     .push_tag         (op_tag),
     .push_set         (op_set),
     .push_way         (op_way),

@@ -46,7 +46,6 @@ module bti_lookup #(
   output logic                 op_push,
   output logic                 op_tentative,
   output logic                 op_pin,
-  output logic                 op_decrement,
   output logic [TAG_WIDTH-1:0] op_tag,
   output logic [7:0]           op_set,
   output logic                 op_way,
@@ -242,7 +241,6 @@ module bti_lookup #(
   assign op_push = remote;
   assign op_tentative = ~c_replay_q;
   assign op_pin = cache_hit;
-  assign op_decrement = c_replay_q;
   assign op_tag = allocate ? alloc_slot : hit_tag;
   assign op_set = c_id_q[7:0];
   assign op_way = way1_hit;

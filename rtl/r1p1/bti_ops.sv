@@ -10,7 +10,6 @@ module bti_ops #(
   input  logic                 push,
   input  logic                 push_tentative,
   input  logic                 push_pin,
-  input  logic                 push_decrement,
   input  logic [TAG_WIDTH-1:0] push_tag,
   input  logic [7:0]           push_set,
   input  logic                 push_way,

@@ -133,7 +133,6 @@ module bti_sequencer (
   logic        walker_won_q;
   logic        issue_release;
   logic        issue_walker;
-  logic        release_free_next;
   logic        walker_free_next;
 
   // Admission
@@ -231,7 +230,6 @@ module bti_sequencer (
     end
   end
 
-  assign release_free_next = ~release_valid_q | (issue_release & release_last);
   assign walker_free_next = ~walker_valid_q | (issue_walker & walker_last);
 
   assign token_valid = issue_release | issue_walker;
