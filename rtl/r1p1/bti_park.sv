@@ -1,7 +1,8 @@
 // Parked-term queue
 
 module bti_park #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 64,
+  parameter int RECORDS = 64
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -45,6 +46,7 @@ module bti_park #(
   logic [44:0]  head_q;
   logic         head_ready_q;
   logic [3:0]   member_clear;
+  logic [3:0]   member_seen_q;
   logic [2**INDEX-1:0] pending_padded;
   logic [2**INDEX-1:0] generation_padded;
   logic         fetch;
@@ -120,21 +122,35 @@ module bti_park #(
                                 | (generation_padded[tag[INDEX-1:0]] != generation_then);
   end
 
+  // Keep each member clear once seen clear while its record is the head. The entry's
+  // position has then been delivered and is held for the replay, while the entry itself
+  // may be freed and allocated again at once. Its one-bit generation then reads as
+  // unchanged after every second allocation, so the members would seldom be clear together.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      member_seen_q <= 4'b0000;
+    end else if (arrive_q || replay_pop) begin
+      member_seen_q <= 4'b0000;
+    end else if (head_valid_q) begin
+      member_seen_q <= member_seen_q | member_clear;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_ready_q <= 1'b0;
     end else begin
-      head_ready_q <= head_valid_q & ~arrive_q & ~replay_pop & (&member_clear);
+      head_ready_q <= head_valid_q & ~arrive_q & ~replay_pop & (&(member_clear | member_seen_q));
     end
   end
 
   assign replay_ready = head_valid_q & head_ready_q;
   assign replay_index = head_q[8:0];
 
-  // Count parked slots not promised to admitted terms
+  // Count the queue's records not promised to admitted terms
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit_q <= 7'(ENTRIES);
+      credit_q <= 7'(RECORDS);
     end else begin
       credit_q <= credit_q - {6'd0, walker_admit}
                 + {6'd0, resolve_valid & ~resolve_parked}
@@ -157,8 +173,8 @@ module bti_park #(
   // Check the queue bounds
   always @(posedge clk) begin
     if (!rst) begin
-      park_queue_overflow: assert (count <= 7'd64);
-      park_credit_overflow: assert (credit_q <= 7'd64);
+      park_queue_overflow: assert (count <= 7'(RECORDS));
+      park_credit_overflow: assert (credit_q <= 7'(RECORDS));
       park_credit_short: assert (!(walker_admit && credit_q == 7'd0));
       replay_without_head: assert (!(replay_pop && !replay_ready));
     end
