@@ -10,6 +10,9 @@ TRACKER_ENTRIES ?=
 SYNTH_THREADS ?= 4
 NETLIST ?=
 
+# Dont-use list of further cells, one pattern a line (the kit update's for release 1.1)
+SYNTH_DONT_USE ?=
+
 # Slow-corner views: LVT and SLVT cells, then the macros
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -39,7 +42,7 @@ synth:
 	@$(DESIGN_LIST) $(DESIGN_JSON) files > $(SYNTH_DIR)/files.f
 	@$(DESIGN_LIST) $(DESIGN_JSON) inc > $(SYNTH_DIR)/include.f
 	@{ gatesyn --version 2>&1 | head -1; echo "$(SYNTH_PARAMS)"; \
-	   sha256sum $(DESIGN_JSON) $$(cat $(SYNTH_DIR)/files.f) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS); \
+	   sha256sum $(DESIGN_JSON) $$(cat $(SYNTH_DIR)/files.f) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE); \
 	 } > $(SYNTH_DIR)/inputs.new
 	@if cmp -s $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256 && test -s $(SYNTH_DIR)/bti.v; then \
 	   echo "synth: inputs unchanged, keeping $(SYNTH_DIR)/bti.v"; rm -f $(SYNTH_DIR)/inputs.new; exit 0; \
@@ -49,7 +52,7 @@ synth:
 	 echo "synth: synthesizing into $(SYNTH_DIR) $(SYNTH_PARAMS)"; \
 	 start=$$(date +%s); \
 	 TMPDIR=/tmp gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_DIR)/files.f sdc=$(SYNTH_SDC) threads=$(SYNTH_THREADS) \
-	   $(addprefix lib=,$(SYNTH_LIBS)) $(addprefix lef=,$(SYNTH_LEFS)) $(addprefix param=,$(SYNTH_PARAMS)) \
+	   $(addprefix dont_use=,$(SYNTH_DONT_USE)) $(addprefix lib=,$(SYNTH_LIBS)) $(addprefix lef=,$(SYNTH_LEFS)) $(addprefix param=,$(SYNTH_PARAMS)) \
 	   $$(sed 's/^/include=/' $(SYNTH_DIR)/include.f) > $(SYNTH_DIR)/synth.log 2>&1; \
 	 status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	 grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log | head -40; \

@@ -6,7 +6,7 @@ set lefs {}
 set includes {}
 set params {}
 foreach word $argv {
-    if {![regexp {^([a-z]+)=(.*)$} $word -> key value]} {
+    if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
         error "synth.tcl: expected key=value, got '$word'"
     }
     switch -- $key {
@@ -36,7 +36,24 @@ foreach lef $lefs {
 # Keep cells out of the netlist
 # The platform bars the fractional drives. Flip-flops are held to DFFHQNx1 to x3, whose scan
 # twins SDFHx1 to x3 replace them after the floorplan. Clock gates come only from the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Bar the cells of a dont-use list too (dont_use=FILE, one pattern a line), such as the kit update's
+if {[info exists option(dont_use)]} {
+    set list [open $option(dont_use)]
+    set listed 0
+    foreach line [split [read $list] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lappend dont_use $line
+            incr listed
+        }
+    }
+    close $list
+    if {$listed == 0} { error "synth.tcl: $option(dont_use) names no cell" }
+    puts "synth.tcl: $listed patterns of $option(dont_use) barred"
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
 
