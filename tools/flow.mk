@@ -5,6 +5,14 @@ FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_NETLIST ?= $(CURDIR)/build/synth/bti.v
 FLOW_SDC     ?= $(CURDIR)/constraints/bti_flow.sdc
 FLOW_THREADS ?= 8
+FLOW_CONFIG  ?= $(CURDIR)/flow/config.mk
+FLOW_SIGNOFF ?= signoff/bti.toml
+FLOW_IMAGE   ?= build/layout.png
+FLOW_IMAGE_DOC ?= doc/images/layout.png
+
+# Files that the flow settings read besides the netlist and constraints,
+# such as a level's kit update; a change redoes the layout from the start
+FLOW_INPUTS  ?=
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
@@ -19,7 +27,7 @@ FLOW_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 # make from rebuilding the copies, and each stage below is run by its do-
 # target once its own inputs change.
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
@@ -43,7 +51,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	@mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc flow/sdc_check.tcl flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc flow/sdc_check.tcl $(FLOW_CONFIG) \
+                             $(FLOW_INPUTS)
 	$(ORFS) do-1_synth
 
 # Floorplan: outline, scan swap and pins, macros, taps, grid
@@ -59,9 +68,12 @@ $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.o
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_check.tcl
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-# Placement: global with the scan stitch, then resizing and detailed
+# Placement: global with the scan stitch, then resizing and detailed. The
+# clock tree orders the chains again and rewrites their list, so the
+# stitch's own list is kept for the placed netlist.
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/scan_chains_placed.txt
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -102,9 +114,7 @@ $(FLOW_WORK)/bti_placed.def: $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
 # Stage targets; synthesis runs first when the flow takes its netlist,
 # and keeps the netlist's time stamp when nothing changed
 flow-netlist:
-ifeq ($(FLOW_NETLIST),$(CURDIR)/build/synth/bti.v)
-	$(MAKE) --no-print-directory synth
-endif
+	$(if $(filter $(CURDIR)/$(SYNTH_DIR)/bti.v,$(FLOW_NETLIST)),$(MAKE) --no-print-directory synth)
 
 flow-synth: flow-netlist
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/1_synth.odb
@@ -190,15 +200,16 @@ flow-placement-image: flow-def
 	$(MAKE) --no-print-directory build/placement.png
 
 # Layout picture from the final DEF, cut to 64 colours for doc/images
-build/layout.png: $(FLOW_WORK)/final/bti.def scripts/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/build/layout_full.png \
+$(FLOW_IMAGE): $(FLOW_WORK)/final/bti.def scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	env QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(CURDIR)/$(basename $@)_full.png \
 	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS=-no_init \
 	  RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
-	convert build/layout_full.png -resize 800x -colors 64 PNG8:$@
+	convert $(basename $@)_full.png -resize 800x -colors 64 PNG8:$@
 
 flow-image: flow-final
-	$(MAKE) --no-print-directory build/layout.png
-	cp build/layout.png doc/images/layout.png
+	$(MAKE) --no-print-directory $(FLOW_IMAGE)
+	cp $(FLOW_IMAGE) $(FLOW_IMAGE_DOC)
 
 # Everything from a clean checkout: synthesis, layout to GDS, the checks,
 # the clock report, the timing under the kit update, the drop and the picture
@@ -211,7 +222,7 @@ flow-all:
 flow-check: flow-def
 	$(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DEF=$(FLOW_WORK)/bti_placed.def CHECK_CONFIG=$(CURDIR)/flow/config.mk
+	  CHECK_DEF=$(FLOW_WORK)/bti_placed.def CHECK_CONFIG=$(FLOW_CONFIG)
 
 # The same check on a bad placement written by tests/cases: it must run to
 # the end and fail in each of these sections
@@ -238,7 +249,7 @@ flow-hooks-fail: flow-floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_hook_cases.tcl RUN_LOG_NAME_STEM=hook_cases
 
 flow-early: flow-def
-	signoff run signoff/bti.toml --early $(FLOW_WORK)/bti_placed.def --out $(FLOW_WORK)/signoff_early
+	signoff run $(FLOW_SIGNOFF) --early $(FLOW_WORK)/bti_placed.def --out $(FLOW_WORK)/signoff_early
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
