@@ -20,18 +20,25 @@ proc um { value } {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Read the flow settings
+# Read the flow settings, and those of a settings file that they include
+# from their own folder first
 set settings {}
-if { [catch { open $::env(CHECK_CONFIG) } file] } {
-  puts "FAIL settings: cannot read $::env(CHECK_CONFIG)"
-  exit 1
-}
-foreach line [split [read $file] "\n"] {
-  if { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+proc read_settings { path } {
+  global settings
+  if { [catch { open $path } file] } {
+    puts "FAIL settings: cannot read $path"
+    exit 1
   }
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*include\s+.*?([\w.]+\.mk)\s*$} $line -> included] } {
+      read_settings [file join [file dirname $path] $included]
+    } elseif { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
+  }
+  close $file
 }
-close $file
+read_settings $::env(CHECK_CONFIG)
 
 proc setting { name } {
   global settings
