@@ -3,11 +3,11 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?= --release
 
-.PHONY: signoff signoff-own signoff-bti
+.PHONY: signoff signoff-own signoff-bti signoff-r1p1
 
-# Both levels with the release bars, which compare each run with its figures
+# Every level with the release bars, which compare each run with its figures
 # in runs/signoff.csv (written by a run of its own with --record)
-signoff: signoff-own signoff-bti signoff-eco
+signoff: signoff-own signoff-bti signoff-eco signoff-r1p1
 
 # Own scripts on the final layout: the frozen block's digests, clock report, timing under the kit update's
 # wire capacitance, drop analysis, scan shift, reset check and cell counts, then
@@ -124,3 +124,8 @@ frozen-check-fail:
 	@if python3 scripts/frozen_digest.py build/frozen_bad/frozen.sha256 $(FROZEN_VIEWS); then \
 	  echo "FAIL: the frozen check passed a changed digest"; exit 1; fi
 	@echo "PASS: the frozen check refused the changed digest"
+
+# Release 1.1: its layout from synthesis, its own checks, then the sign-off command
+signoff-r1p1:
+	$(MAKE) --no-print-directory check-r1p1
+	signoff run $(R1P1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p1 -j $(SIGNOFF_THREADS)
