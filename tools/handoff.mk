@@ -2,9 +2,10 @@
 
 .PHONY: handoff handoff-inputs handoff-check-fail
 
-# Level and its sources: the frozen block from build/flow, or the ECO
-# with the kit update's scaled wire rules. Any path can be given on the
-# command line.
+# Level and its sources: the frozen block from build/flow, the ECO with
+# the kit update's scaled wire rules, or release 1.1 from build/r1p1 with
+# the same rules, whose abstract must also be release 1.0's. Any path can
+# be given on the command line.
 HANDOFF_LEVEL   ?= bti
 ifeq ($(HANDOFF_LEVEL),bti_eco)
 HANDOFF_FLOW    ?= $(CURDIR)/build/eco
@@ -15,6 +16,12 @@ HANDOFF_NETLIST ?= $(HANDOFF_FLOW)/final/bti_eco.v
 HANDOFF_RULES   ?= $(CURDIR)/build/kit_update/rcx_patterns_scaled.rules
 HANDOFF_BANNED  ?= $(CURDIR)/build/kit_update/banned_cells.txt
 HANDOFF_CHANGED ?= $(CURDIR)/eco/total
+else ifeq ($(HANDOFF_LEVEL),bti_r1p1)
+HANDOFF_FLOW    ?= $(CURDIR)/build/r1p1/flow
+HANDOFF_NETLIST ?= $(CURDIR)/build/r1p1/synth/bti.v
+HANDOFF_RULES   ?= $(CURDIR)/build/r1p1/kit/rcx_patterns_scaled.rules
+HANDOFF_BANNED  ?= $(CURDIR)/build/r1p1/kit/banned_cells.txt
+HANDOFF_RELEASED_DEF ?= $(CURDIR)/build/flow/final/bti.def
 else
 HANDOFF_FLOW    ?= $(FLOW_WORK)
 HANDOFF_NETLIST ?= $(CURDIR)/build/synth/bti.v
@@ -28,6 +35,7 @@ HANDOFF_MODES   ?= func shift
 HANDOFF_MODEL_MODE ?= func
 HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_THREADS ?= 2
+HANDOFF_RELEASED_DEF ?=
 
 
 HANDOFF_DIR  = $(CURDIR)/build/handoff/$(HANDOFF_LEVEL)
@@ -59,7 +67,7 @@ handoff:
 # meanwhile. The flow's own targets are not made from here.
 handoff-inputs:
 	@missing=""; \
-	for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_RULES) \
+	for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_RULES) $(HANDOFF_RELEASED_DEF) \
 	            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/bti_$(mode).sdc); do \
 	  test -s $$file || missing="$$missing $$file"; \
 	done; \
@@ -76,10 +84,12 @@ handoff-inputs:
 	copy $(HANDOFF_GDS) $(HANDOFF_IN)/bti.gds; \
 	copy $(HANDOFF_NETLIST) $(HANDOFF_IN)/netlist.v; \
 	copy $(HANDOFF_RULES) $(HANDOFF_IN)/rules; \
+	$(if $(HANDOFF_RELEASED_DEF),copy $(HANDOFF_RELEASED_DEF) $(HANDOFF_IN)/released.def;) \
 	$(foreach mode,$(HANDOFF_MODES),copy $(HANDOFF_SDC_DIR)/bti_$(mode).sdc $(HANDOFF_IN)/bti_$(mode).sdc;) \
 	printf '%s\t%s\t%s\n' database $(HANDOFF_DB) $(HANDOFF_IN)/bti.odb def $(HANDOFF_DEF) $(HANDOFF_IN)/bti.def \
 	  gds $(HANDOFF_GDS) $(HANDOFF_IN)/bti.gds netlist $(HANDOFF_NETLIST) $(HANDOFF_IN)/netlist.v \
 	  rules $(HANDOFF_RULES) $(HANDOFF_IN)/rules \
+	  $(if $(HANDOFF_RELEASED_DEF),released_def $(HANDOFF_RELEASED_DEF) $(HANDOFF_IN)/released.def) \
 	  $(foreach mode,$(HANDOFF_MODES),sdc_$(mode) $(HANDOFF_SDC_DIR)/bti_$(mode).sdc $(HANDOFF_IN)/bti_$(mode).sdc) \
 	  > $(HANDOFF_WORK)/sources.tmp; \
 	copy $(HANDOFF_WORK)/sources.tmp $(HANDOFF_WORK)/sources.txt
@@ -98,12 +108,17 @@ $(HANDOFF_DIR)/bti_%.lib $(HANDOFF_DIR)/bti_%.spef: $(HANDOFF_DIR)/bti_$(HANDOFF
                                                   $(HANDOFF_IN)/rules handoff/corner.tcl
 	@$(call handoff_session,corner,corner_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$<)
 
-# The views against each other, once; every check runs, and any failure stops the hand-off
+# The views against each other, once; every check runs, and any failure stops the hand-off.
+# A level that replaces a released block has its abstract checked against that block's DEF too.
 $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_IN)/bti.def $(HANDOFF_IN)/netlist.v \
+                           $(if $(HANDOFF_RELEASED_DEF),$(HANDOFF_IN)/released.def) \
                            scripts/check_abstract.py scripts/check_liberty.py scripts/check_sdc.py
 	@rm -f $@; failed=""; \
 	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/bti.lef --def $(HANDOFF_IN)/bti.def \
 	  > $(HANDOFF_WORK)/check_abstract.txt || failed="$$failed abstract"; \
+	$(if $(HANDOFF_RELEASED_DEF),python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/bti.lef \
+	  --def $(HANDOFF_IN)/released.def > $(HANDOFF_WORK)/check_released.txt || failed="$$failed released-abstract";, \
+	  rm -f $(HANDOFF_WORK)/check_released.txt;) \
 	python3 scripts/check_liberty.py ports $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/bti_$(corner).lib) \
 	  --netlist $(HANDOFF_IN)/netlist.v --netlist $(HANDOFF_DIR)/bti.v --netlist $(HANDOFF_DIR)/bti_physical.v \
 	  > $(HANDOFF_WORK)/check_ports.txt || failed="$$failed ports"; \
@@ -111,7 +126,8 @@ $(HANDOFF_DIR)/checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_IN)/bti.def $(HANDOFF_IN)/
 	  > $(HANDOFF_WORK)/check_corners.txt || failed="$$failed corners"; \
 	python3 scripts/check_sdc.py $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bti_$(mode).sdc) \
 	  > $(HANDOFF_WORK)/check_sdc.txt || failed="$$failed constraints"; \
-	cat $(HANDOFF_WORK)/check_abstract.txt $(HANDOFF_WORK)/check_ports.txt $(HANDOFF_WORK)/check_corners.txt \
+	cat $(HANDOFF_WORK)/check_abstract.txt $(if $(HANDOFF_RELEASED_DEF),$(HANDOFF_WORK)/check_released.txt) \
+	  $(HANDOFF_WORK)/check_ports.txt $(HANDOFF_WORK)/check_corners.txt \
 	  $(HANDOFF_WORK)/check_sdc.txt > $(HANDOFF_WORK)/checks.txt; \
 	cat $(HANDOFF_WORK)/checks.txt; \
 	if [ -n "$$failed" ]; then echo "FAIL: hand-off checks:$$failed"; exit 1; fi; \
