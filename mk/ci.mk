@@ -3,9 +3,9 @@
 CI_DIR ?= build/ci
 CI_THREADS ?= 8
 
-.PHONY: ci ci-own ci-function ci-flow ci-early ci-equivalence
+.PHONY: ci ci-own ci-function ci-functions ci-flow ci-early ci-equivalence ci-r1p1-own ci-r1p1-function ci-r1p1-flow
 
-ci: ci-own ci-function ci-flow
+ci: ci-own ci-r1p1-own ci-functions ci-flow ci-r1p1-flow
 	@echo "ci: PASS"
 
 # Own checks, each also shown failing on its bad input; the reset check runs the RTL and the synthesized netlist
@@ -23,17 +23,23 @@ ci-own:
 
 # Lock, design description, bench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/bti.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
+	signoff run $(FLOW_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
+
+# Both levels' RTL checks side by side, on half the threads each
+ci-functions:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-r1p1-function CI_THREADS=$$(( $(CI_THREADS) / 2 ))
 
 # Flow through placement, then the early sign-off, equivalence, the floorplan check and the scan shift of the placed netlist
 ci-flow: ci-early ci-equivalence
 	$(MAKE) --no-print-directory flow-check
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v
-	$(MAKE) --no-print-directory scan-shift-fail SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v \
+	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains_placed.txt
+	$(MAKE) --no-print-directory scan-shift-fail SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v \
+	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains_placed.txt
 
 ci-early:
 	$(MAKE) --no-print-directory flow-def
-	signoff run signoff/bti.toml --early $(FLOW_WORK)/bti_placed.def --out $(CI_DIR)/early -j $(CI_THREADS)
+	signoff run $(FLOW_SIGNOFF) --early $(FLOW_WORK)/bti_placed.def --out $(CI_DIR)/early -j $(CI_THREADS)
 
 $(FLOW_WORK)/bti_placed.v: $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
@@ -46,3 +52,18 @@ ci-equivalence:
 	$(MAKE) --no-print-directory $(FLOW_WORK)/bti_placed.v
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory equivalence-netlists NETLIST=$(FLOW_WORK)/bti_placed.v
+
+# Release 1.1: synthesis with the banned cells barred, the RTL checks, and
+# the same flow checks on its placement with its banned cells
+ci-r1p1-own:
+	$(MAKE) --no-print-directory synth-r1p1
+
+ci-r1p1-function: kit-r1p1
+	$(MAKE) --no-print-directory ci-function $(R1P1_VARS)
+
+ci-r1p1-flow: kit-r1p1
+	$(MAKE) --no-print-directory ci-flow $(R1P1_VARS) SCAN_DIR=$(R1P1_DIR)/scan_placed
+	$(MAKE) --no-print-directory banned-r1p1 R1P1_BANNED_DEF=$(R1P1_FLOW)/bti_placed.def \
+	  R1P1_BANNED_NETLIST=$(R1P1_FLOW)/bti_placed.v
+	$(MAKE) --no-print-directory banned-r1p1-fail R1P1_BANNED_DEF=$(R1P1_FLOW)/bti_placed.def \
+	  R1P1_BANNED_NETLIST=$(R1P1_FLOW)/bti_placed.v
