@@ -5,7 +5,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 SYNTH_DIR ?= build/synth
-EQCHECK_DIR ?= build/eqcheck
+EQUIVALENCE_DIR ?= build/eqcheck
+EQCHECK_DIR ?= $(EQUIVALENCE_DIR)
 TRACKER_ENTRIES ?=
 SYNTH_THREADS ?= 4
 NETLIST ?=
