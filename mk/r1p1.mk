@@ -19,7 +19,7 @@ R1P1_FLOW_INPUTS = $(addprefix $(CURDIR)/flow/,config.mk kit_dont_use.tcl kit_up
 
 # The released targets' settings for this level
 R1P1_VARS = DESIGN_JSON=$(R1P1_DESIGN) SYNTH_DIR=$(R1P1_DIR)/synth SYNTH_DONT_USE=$(R1P1_DIR)/kit/dont_use.txt \
-  EQCHECK_DIR=$(R1P1_DIR)/eqcheck FLOW_WORK=$(R1P1_FLOW) FLOW_NETLIST=$(CURDIR)/$(R1P1_DIR)/synth/bti.v \
+  EQUIVALENCE_DIR=$(R1P1_DIR)/equivalence FLOW_WORK=$(R1P1_FLOW) FLOW_NETLIST=$(CURDIR)/$(R1P1_DIR)/synth/bti.v \
   FLOW_CONFIG=$(CURDIR)/$(R1P1_CONFIG) FLOW_INPUTS="$(R1P1_FLOW_INPUTS)" FLOW_SIGNOFF=$(R1P1_SIGNOFF) \
   FLOW_IMAGE=$(R1P1_DIR)/layout.png FLOW_IMAGE_DOC=doc/images/layout_r1p1.png CI_DIR=$(R1P1_DIR)/ci
 
