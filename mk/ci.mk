@@ -3,9 +3,12 @@
 CI_DIR ?= build/ci
 CI_THREADS ?= 8
 
-.PHONY: ci ci-own ci-function ci-functions ci-flow ci-early ci-equivalence ci-r1p1-own ci-r1p1-function ci-r1p1-flow
+.PHONY: ci ci-own ci-function ci-functions ci-places ci-early ci-earlies ci-flow ci-equivalence \
+        ci-r1p1-own ci-r1p1-function ci-r1p1-early ci-r1p1-flow
 
-ci: ci-own ci-r1p1-own ci-functions ci-flow ci-r1p1-flow
+# Each level's flow runs alone on all the threads; the sign-off runs of the
+# two levels go side by side on half of them each
+ci: ci-own ci-r1p1-own ci-functions ci-places ci-earlies ci-flow ci-r1p1-flow
 	@echo "ci: PASS"
 
 # Own checks, each also shown failing on its bad input; the reset check runs the RTL and the synthesized netlist
@@ -29,8 +32,17 @@ ci-function:
 ci-functions:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-r1p1-function CI_THREADS=$$(( $(CI_THREADS) / 2 ))
 
-# Flow through placement, then the early sign-off, equivalence, the floorplan check and the scan shift of the placed netlist
-ci-flow: ci-early ci-equivalence
+# Flow through placement of both levels, one after the other
+ci-places:
+	$(MAKE) --no-print-directory flow-def
+	$(MAKE) --no-print-directory flow-r1p1-def
+
+# Early sign-off of both levels' placement side by side
+ci-earlies:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-early ci-r1p1-early CI_THREADS=$$(( $(CI_THREADS) / 2 ))
+
+# Equivalence, the floorplan check and the scan shift of the placed netlist
+ci-flow: ci-equivalence
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/bti_placed.v \
 	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains_placed.txt
@@ -60,6 +72,9 @@ ci-r1p1-own:
 
 ci-r1p1-function: kit-r1p1
 	$(MAKE) --no-print-directory ci-function $(R1P1_VARS)
+
+ci-r1p1-early: kit-r1p1
+	$(MAKE) --no-print-directory ci-early $(R1P1_VARS)
 
 ci-r1p1-flow: kit-r1p1
 	$(MAKE) --no-print-directory ci-flow $(R1P1_VARS) SCAN_DIR=$(R1P1_DIR)/scan_placed
