@@ -442,3 +442,52 @@ small bad placement kept in ``tests/cases``.
        on ``ring_clk``, every scan flip-flop in one chain, core chains within 10% of each
        other in length, no chain ending on a synchronizer's first stage, ``scan_en`` on
        every SE pin
+
+Release 1.1
+-----------
+
+Release 1.1 is laid out anew from synthesis on the updated kit, and must remain a drop-in for
+release 1.0. Its settings are in ``flow/config_r1p1.mk``, which includes ``flow/config.mk``
+and changes only what the kit update needs, so the outline, pins and their order, macro
+places, power grid and supply bumps are those described above. ``design_r1p1.json`` names
+the RTL and this settings file, and ``make flow-r1p1-final`` builds the layout in
+``build/r1p1/flow``.
+
+The level reads its own copy of what ``make kit-update`` writes, in ``build/r1p1/kit``. The
+copy is refreshed only when a file's content changes, so a new run of the kit update does
+not repeat the layout. The settings differ from release 1.0 as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.1
+   * - Barred cells (``DONT_USE_CELLS``)
+     - the platform's bars and the 117 banned cells, in synthesis and at every step that
+       adds or resizes cells. The floorplan's repair runs before the stage bars any cell,
+       so ``flow/kit_dont_use.tcl`` bars them first there.
+   * - Layer estimates (``LAYER_PARASITICS_FILE``)
+     - ``flow/kit_update_rc.tcl``, which reads the update's layer values. The platform's
+       single signal and clock wire values are raised by the update's mean factor over M2
+       to M7 (1.087), because placement and the clock tree estimate with them.
+   * - Extraction (``RCX_RULES``)
+     - the update's scaled rules, also for the final report
+   * - Repair margins
+     - unchanged, 40 ps of setup at the slow corner and 10 ps of hold at the fast corner
+
+The 40 ps setup margin was kept for the frozen block to absorb the update's wire
+capacitance later. The revision's flow already times with that capacitance, so the margin
+now only guards the revised RTL. It was left in place because the trial layout met
+timing with it (run ``layout_r1p1_trial``): +63.2 ps of setup at SS and +6.7 ps of hold at
+FF in the sign-off check, against +67.9 and +4.0 ps on the frozen block under the kit's own
+rules.
+
+.. figure:: images/layout_r1p1.png
+   :width: 100%
+
+   Trial layout of release 1.1 on the release 1.0 RTL, drawn from its final DEF by ``make
+   flow-r1p1-image``.
+
+The hand-off of the level (``make handoff HANDOFF_LEVEL=bti_r1p1``) checks its abstract
+against release 1.0's final DEF as well as its own, and sign-off's ``frozen`` check keeps
+the ports, pin shapes, pin order and outline of ``build/flow/final/bti.def``.
