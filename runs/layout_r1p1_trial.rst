@@ -20,6 +20,7 @@ What ran, on eight threads for the flow and four for synthesis:
    signoff run signoff/bti_r1p1.toml --only slack,electrical --out build/signoff/r1p1_slack -j 8
    signoff run signoff/bti_r1p1.toml --only frozen --out build/signoff/r1p1_frozen -j 8
    make check-r1p1; make handoff HANDOFF_LEVEL=bti_r1p1; make flow-r1p1-image; make flow-r1p1-clocks
+   signoff run signoff/bti_r1p1.toml --out build/signoff/bti_r1p1 -j 8
 
 Placement and global route
 --------------------------
@@ -195,16 +196,33 @@ kit-update and synthesis steps took 38 s, 41 s and 31 s. ``make ci``, which now 
 and checks both levels, took 674 s on a fresh clone of the branch. The RTL checks of the
 two levels ran side by side in 238 s, and their early sign-off runs in 161 s.
 
+Whole sign-off
+--------------
+
+Last, the whole sign-off of the level ran without the release bars (989 s). Every check
+passed but two, which wait for the revised RTL and the level's first recorded run:
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail bench_max_remote_miss_interval: 10.93 (at most 8.6)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for bti_r1p1: run once with --record, and commit it
+   SIGNOFF FAIL bti_r1p1 (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
+
+It gave a cell area of 10,035.7 um2 (54.5% of the core with the macros), 56.3 mW at the
+workload, a static drop of 1.03% on VDD and 1.12% on VSS at the queue macros, no DRC marker
+in the judged rules on the 65 windows that the deck ran on, no router violation, 83.4 pF of wire capacitance, and the bench passing on the
+synthesized and final netlists in all 24 gate-level runs. The ``frozen`` check kept the
+ports, pins, pin order and outline of release 1.0.
+
 Not checked
 -----------
 
-The whole sign-off of ``bti_r1p1`` was not run, so gate-level simulation, sign-off's own
-equivalence and RTL proofs, structure, crossings, placement, macros, grid, routing,
-antennas, power, static drop, the DRC and LVS decks, clocks and goals are not judged on this
-layout. The goals ``bench_max_remote_miss_interval`` (8.6 cycles) and
-``bench_max_remote_miss_interval_shared`` wait for the revised RTL, and the release 1.0 RTL
-gives 10.93 cycles, so ``make signoff`` fails at this level until that RTL lands and a run
-with ``--record`` gives the level its row in ``runs/signoff.csv``. The drop analysis was not
-run; the supply grid and bumps are release 1.0's. The detailed placement step's own report still uses the
-platform's layer values, because the flow script reads them after the settings' file there;
-that step moves no cell to a new master and its report was not used.
+``make signoff`` was not run as a whole. It runs this level with the release bars, so it
+fails at this level until the revised RTL lands in ``design_r1p1.json`` and a run with
+``--record`` gives the level its row in ``runs/signoff.csv``. The release 1.0 RTL gives
+10.93 cycles against the 8.6 of ``bench_max_remote_miss_interval``. The detailed placement
+step's own report still uses the platform's layer values, because the flow script reads
+them after the settings' file there. That step moves no cell to a new master, and its
+report was not used.
