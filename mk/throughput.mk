@@ -4,9 +4,11 @@
 # tests/throughput/cycle_count.sv bound into it, runs +test=workload on both and prints the
 # probe's table per stream. It fails unless the probe passes, the bench passes, the bench's
 # output is the same with and without the probe, and each stream's cycles per request equal
-# the bench's figure. cycle-count-fail passes only when the count fails on its two bad
-# inputs: the probe bound to a wrong instance (tests/cases/cycle_count_wrong_tags.sv among
-# the bench files) and +cycle_count_break, which miscounts one class.
+# the bench's figure. The probe counts release 1.1 when the design's sequencer has the
+# revision's tracker_credit_level port, and release 1.0 otherwise. cycle-count-fail passes
+# only when the count fails on its two bad inputs: the probe bound to a wrong instance
+# (tests/cases/cycle_count_wrong_tags.sv among the bench files) and +cycle_count_break,
+# which miscounts one class.
 
 DESIGN_JSON         ?= design.json
 CYCLE_COUNT_WORK    ?= build/cycle_count
@@ -21,12 +23,22 @@ CYCLE_COUNT_FIELD = python3 -c 'import functools, json, sys; \
                        json.load(open(sys.argv[1]))); \
   print("\n".join(v) if isinstance(v, list) else (v or ""))'
 
+# The probe's define for a design file: CC_R1P1 when the design's sequencer has the release 1.1
+# port tracker_credit_level. A design without exactly one bti_sequencer fails.
+CYCLE_COUNT_RELEASE = python3 -c 'import json, re, sys; \
+  files = [f for f in json.load(open(sys.argv[1]))["files"] \
+           if re.search(r"^\s*module\s+bti_sequencer\b", open(f).read(), re.M)]; \
+  len(files) == 1 or sys.exit("cycle-count: FAIL: %d files of %s declare bti_sequencer" % (len(files), sys.argv[1])); \
+  port = re.search(r"^\s*input\s+logic\s*(\[[^]]*\])?\s*tracker_credit_level\b", open(files[0]).read(), re.M); \
+  print("+define+CC_R1P1" if port else "")'
+
 # Build the bench: $(1) folder, $(2) design file, $(3) files after the bench's
 cycle_count_build = mkdir -p $(1); \
   top=$$($(CYCLE_COUNT_FIELD) $(2) bench.top); scale=$$($(CYCLE_COUNT_FIELD) $(2) bench.timescale); \
-  echo "cycle-count: building $$top of $(2)$(if $(3), with $(3)) in $(1)"; \
+  defines=$$($(CYCLE_COUNT_RELEASE) $(2)) || exit 1; \
+  echo "cycle-count: building $$top of $(2)$(if $(3), with $(3)$${defines:+ $$defines}) in $(1)"; \
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $${scale:-1ns/1ps} \
-    -j $(CYCLE_COUNT_THREADS) --top-module $$top -Mdir $(1)/obj \
+    -j $(CYCLE_COUNT_THREADS) --top-module $$top -Mdir $(1)/obj $(if $(3),$$defines) \
     $$($(CYCLE_COUNT_FIELD) $(2) inc | sed 's/^/-I/') $$($(CYCLE_COUNT_FIELD) $(2) bench.inc | sed 's/^/-I/') \
     $$($(CYCLE_COUNT_FIELD) $(2) macros | sed 's|.*|tb/macros/&.v|') tb/cells/*.v \
     $$($(CYCLE_COUNT_FIELD) $(2) files) $$($(CYCLE_COUNT_FIELD) $(2) bench.files) $(3) \
