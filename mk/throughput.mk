@@ -5,10 +5,14 @@
 # probe's table per stream. It fails unless the probe passes, the bench passes, the bench's
 # output is the same with and without the probe, and each stream's cycles per request equal
 # the bench's figure. The probe counts release 1.1 when the design's sequencer has the
-# revision's tracker_credit_level port, and release 1.0 otherwise. cycle-count-fail passes
-# only when the count fails on its two bad inputs: the probe bound to a wrong instance
-# (tests/cases/cycle_count_wrong_tags.sv among the bench files) and +cycle_count_break,
-# which miscounts one class.
+# revision's tracker_credit_level port, and release 1.0 otherwise.
+#
+# cycle-count-fail passes only when the count fails on each of its bad inputs: the probe
+# bound to a wrong instance (tests/cases/cycle_count_wrong_tags.sv among the bench files),
+# +cycle_count_break, which miscounts one class, and each RTL fault of
+# tests/cases/cycle_count_rtl_faults.json that edits sources of the design, with the line
+# that the fault lists. The bench must pass on every one of them. The release must also be
+# refused for the design file with its sequencer taken out.
 
 DESIGN_JSON         ?= design.json
 CYCLE_COUNT_WORK    ?= build/cycle_count
@@ -16,6 +20,7 @@ CYCLE_COUNT_THREADS ?= 3
 CYCLE_COUNT_RUN     ?= +test=workload +period_ns=1.111
 CYCLE_COUNT_PROBE    = tests/throughput/cycle_count.sv
 CYCLE_COUNT_CASE     = tests/cases/cycle_count_wrong_tags.sv
+CYCLE_COUNT_FAULTS   = tests/cases/cycle_count_rtl_faults.json
 
 # One field of a design file, lists one item a line: files, inc, macros, bench.files, bench.top
 CYCLE_COUNT_FIELD = python3 -c 'import functools, json, sys; \
@@ -31,6 +36,13 @@ CYCLE_COUNT_RELEASE = python3 -c 'import json, re, sys; \
   len(files) == 1 or sys.exit("cycle-count: FAIL: %d files of %s declare bti_sequencer" % (len(files), sys.argv[1])); \
   port = re.search(r"^\s*input\s+logic\s*(\[[^]]*\])?\s*tracker_credit_level\b", open(files[0]).read(), re.M); \
   print("+define+CC_R1P1" if port else "")'
+
+# Faults of a case file whose edits all fall in the design's sources, and the line a fault expects
+CYCLE_COUNT_APPLICABLE = python3 -c 'import json, sys; files = set(json.load(open(sys.argv[1]))["files"]); \
+  print(" ".join(m["name"] for m in json.load(open(sys.argv[2]))["mutants"] \
+                 if all(e["file"] in files for e in m["edits"])))'
+CYCLE_COUNT_EXPECT = python3 -c 'import json, sys; \
+  print([m["expect"] for m in json.load(open(sys.argv[1]))["mutants"] if m["name"] == sys.argv[2]][0])'
 
 # Build the bench: $(1) folder, $(2) design file, $(3) files after the bench's
 cycle_count_build = mkdir -p $(1); \
@@ -89,8 +101,26 @@ cycle-count-fail:
 	 $(call cycle_count_build,$$work/break,$(DESIGN_JSON),$(CYCLE_COUNT_PROBE)); \
 	 $(call cycle_count_run,$$work/wrong,$(CYCLE_COUNT_RUN),run.log); \
 	 $(call cycle_count_run,$$work/break,$(CYCLE_COUNT_RUN) +cycle_count_break,run.log); \
+	 python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	   d["files"] = [f for f in d["files"] if not f.endswith("bti_sequencer.sv")]; \
+	   json.dump(d, open(sys.argv[2], "w"), indent=2)' $(DESIGN_JSON) $$work/wrong/no_sequencer.json; \
+	 if $(CYCLE_COUNT_RELEASE) $$work/wrong/no_sequencer.json; then refused=""; else refused=yes; fi; \
+	 faults=$$($(CYCLE_COUNT_APPLICABLE) $(DESIGN_JSON) $(CYCLE_COUNT_FAULTS)); \
+	 echo "cycle-count-fail: RTL faults of $(CYCLE_COUNT_FAULTS) on $(DESIGN_JSON): $${faults:-none}"; \
+	 for fault in $$faults; do \
+	   rm -rf $$work/$$fault; \
+	   python3 tests/mutants/mutate.py --design $(DESIGN_JSON) --mutants $(CYCLE_COUNT_FAULTS) --name $$fault \
+	     --out $$work/$$fault/src; \
+	   python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+	     d["files"] = [os.path.join(sys.argv[2], f) for f in d["files"]]; \
+	     json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $$work/$$fault/src $$work/$$fault/design.json; \
+	   $(call cycle_count_build,$$work/$$fault,$$work/$$fault/design.json,$(CYCLE_COUNT_PROBE)); \
+	   $(call cycle_count_run,$$work/$$fault,$(CYCLE_COUNT_RUN),run.log); \
+	 done; \
 	 missing=""; \
-	 for case in wrong break; do \
+	 test -n "$$refused" || missing="$$missing [a design without a sequencer was given a release]"; \
+	 test -n "$$faults" || missing="$$missing [no RTL fault applies to $(DESIGN_JSON)]"; \
+	 for case in wrong break $$faults; do \
 	   echo "== $$case"; grep -E '^(CYCLE COUNT (FAIL|PASS)|BENCH)' $$work/$$case/run.log | tail -n 8; \
 	   test "$$(cat $$work/$$case/run.log.exit)" != 0 || missing="$$missing [$$case: exit 0]"; \
 	   grep -q '^CYCLE COUNT FAIL: [0-9]* failures$$' $$work/$$case/run.log || missing="$$missing [$$case: no FAIL]"; \
@@ -101,5 +131,9 @@ cycle-count-fail:
 	   || missing="$$missing [wrong: no fill read refused]"; \
 	 grep -q '^CYCLE COUNT FAIL: stream 1: the tag port classes add up to' $$work/break/run.log \
 	   || missing="$$missing [break: no sum refused]"; \
+	 for fault in $$faults; do \
+	   expect=$$($(CYCLE_COUNT_EXPECT) $(CYCLE_COUNT_FAULTS) $$fault); \
+	   grep -Eq "^CYCLE COUNT FAIL: .*$$expect" $$work/$$fault/run.log || missing="$$missing [$$fault: no '$$expect']"; \
+	 done; \
 	 if [ -n "$$missing" ]; then echo "cycle-count-fail: FAIL: the count did not fail as expected:$$missing"; exit 1; fi; \
-	 echo "cycle-count-fail: PASS: the count failed on the wrong instance and on the miscounted class"
+	 echo "cycle-count-fail: PASS: the count failed on the wrong instance, on the miscounted class and on the RTL faults$${faults:+ $$faults}, and no release was given to a design without a sequencer"
