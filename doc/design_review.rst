@@ -147,6 +147,79 @@ Second review
      - The load pointer returns to 0 on core reset and on every accepted step start.
      - Bench run ``review``
 
+Release 1.1 review
+------------------
+
+The revised lookup and release scheduling of release 1.1 was reviewed before its RTL was
+written, from its description and the release 1.0 RTL it changes. The scheduling bench
+found R17 and R18 on the first revised RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R12
+     - high
+     - The tentative-waiter mask acted only on the fill engine's offer, which is registered
+       a cycle before the arm. A walker merge onto entry e compared in the cycle in which e
+       was offered, so the fill armed on e, filled or freed it, and the term's waiter
+       increment later landed on a free or reused entry.
+     - A tentative waiter on the armed entry is an arm conflict, on the chained path too.
+     - Pipeline model with the fault case ``pipeline-mask-at-offer``; scheduling bench
+       ``merge_offer``; assertion ``fill_on_tentative_waiter``
+   * - R13
+     - high
+     - A walker term parked during the arm or read cycle of a fill of a set in which it held
+       a tentative pin. Its pin increment waited behind the busy pin port, the victim
+       choice saw the way unpinned and evicted it, and the replay missed.
+     - The victim choice excludes every way with a pin increment not yet applied: tentative,
+       committed, or in the issue register.
+     - Scheduling bench ``park_mid_fill``; pipeline model at three terms (outside ``make
+       model``)
+   * - R14
+     - medium
+     - With credits per member, a merge or a cache hit also holds a credit until its
+       compare. At zero credits the shared-atom stream loses about 6 cycles per request.
+     - A tracker match returns its credit from the address stage, so a merge holds it two
+       cycles.
+     - Bench figure ``remote_miss_interval_shared``
+   * - R15
+     - medium
+     - A term read into the landing register behind a walker term that waits for credits
+       waits with it, so a resident term is no longer dispatched within ten cycles of its
+       table read.
+     - The next walker entry is read only once the walker term's remaining remote members
+       hold credits. A resident term with no term parked ahead finds every credit free.
+     - Bench figure ``resident_dispatch_latency``; cycle count (table read to first issue)
+   * - R16
+     - medium
+     - During a chain of fills a remote member can issue only in the fill's read cycles,
+       and releases took them all, so the walker starved and the requests left in bursts
+       again.
+     - A walker member that holds a credit goes ahead of the release slot's remote member,
+       then yields for one cycle.
+     - Bench figure ``remote_miss_interval``; cycle count of the revision
+   * - R17
+     - high
+     - With entries recycled every 410 cycles, the parked head's one-bit generation aliased
+       while it waited on a late answer, and a member read as clear only in the few cycles
+       between a fill and the entry's next allocation. With one atom in 64 answered after
+       800 cycles the interval fell to 34.16 cycles per miss.
+     - Each member of the head stays clear once it has been seen clear, until the head is
+       popped.
+     - Scheduling bench ``sustained`` with late answers
+   * - R18
+     - low
+     - The parked-slot credits were sized by the tracker's 48 entries, not by the queue's 64
+       records, in release 1.0 too, so the queue never filled.
+     - The parked-slot credits count the 64 records.
+     - Scheduling bench ``park_full``
+
 Status
 ------
 

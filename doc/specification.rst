@@ -101,10 +101,60 @@ Otherwise a cache hit gives the position and pins the way. Otherwise a new entry
 allocated in the cycle after the compare, in time for the tracker match of the next
 lookup, so a second miss to the same atom one cycle later merges. A term with any waiting
 member is parked: its buffer is freed, its outstanding local reads are marked to be
-discarded, and its record is written to the queue. The queue head is released when each entry that
-it waits on is no longer pending, or has been freed and allocated again since the park,
-which a one-bit generation per entry shows. Release reads the table entry again and replays every
-member through the lookup pipeline, with priority over the walker.
+discarded, and its record is written to the queue. The queue head is released when each
+entry that it waits on is no longer pending, or has been freed and allocated again since
+the park, which a one-bit generation per entry shows. A member of the head that has been
+seen clear once stays clear until the head leaves, because entries can be allocated again
+more than once while a head waits on a late response. Release reads the table entry again
+and replays every member through the lookup pipeline.
+
+Scheduling
+~~~~~~~~~~
+
+The sequencer holds two terms: the release slot, which takes the replay of the queue head,
+and the walker slot, which takes the next term of the walk. The walker slot has a landing
+register behind it, so that resident dihedrals issue back to back. Each cycle one member
+is issued from one slot, local members of a term first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Rule
+   * - Table port
+     - One read per cycle. A release read goes first, when the release slot is free and no
+       release read is in flight. A walker read needs room in the landing register, a free
+       term buffer and a parked-slot credit, and is made only once the remote members left
+       in the walker slot hold their tracker credits.
+   * - Issue
+     - The release slot issues first. A walker remote member that holds a credit goes ahead
+       of it and then yields for one cycle, so that a freed entry becomes a request at once
+       and a stream of walker members cannot hold releases off.
+   * - Tracker credits
+     - A walker remote member is issued only with a tracker credit, and its issue debits
+       one. A member that does not allocate returns it: a tracker match from the address
+       stage, a cache hit after its compare. A fill that frees an entry returns one. A
+       replay needs none, because it never allocates.
+   * - Hold queues
+     - Holds of walker members (pins and waiters) are tentative until the term resolves,
+       and are committed when it parks or dropped when it completes. Replay holds
+       (decrements) are committed at once and go through a queue of their own. The issue
+       register takes committed walker holds first, so a decrement never passes the
+       increment it undoes.
+   * - Term buffers
+     - The walker holds at most two (its slot and the landing register), so a release
+       waits for a buffer only on dispatch.
+
+A walker term can therefore wait in its slot, between its remote members, for entries to
+free, while releases go on. Its tentative holds do not stop fills (rule 3), so the fills
+that return the credits are never held up by the term that waits for them.
+
+Release 1.0 schedules differently. Admission debits four tracker credits per term and
+needs four free, so that at most 45 entries are in use with three-remote terms. One
+working entry serves the walker and releases, and releases always go first. Every queued
+hold, tentative or committed, blocks a fill of its set, the head's members are not
+latched, and the parked-slot credits are sized by the tracker's 48 entries. The frozen
+block keeps that RTL (RTL freeze).
 
 Protocol rules
 --------------
@@ -118,9 +168,13 @@ Protocol rules
    first, then the LRU way, else the other way, never a pinned way), and writes the tag
    word and that way's data in the next cycle. The fill has priority over lookups on the
    cache ports. A fill never starts on a set while a lookup of that set is in its address
-   or compare stage or a pin change for that set is queued, and the sequencer holds back
-   remote members of the fill's set during its two port cycles. No lookup therefore reads
-   a set that a fill is writing, and no forwarding is needed.
+   or compare stage or a committed hold for that set is queued, and the sequencer holds
+   back remote members of the fill's set during its two port cycles. No lookup therefore
+   reads a set that a fill is writing, and no forwarding is needed. A tentative pin does
+   not stop the fill: the victim choice treats every way with a pin increment not yet
+   applied (tentative, committed, or in the issue register) as pinned. A tentative waiter
+   on an entry keeps that entry from being armed for its fill, on the chained path too,
+   and the fill engine takes another entry meanwhile.
 4. When the fill writes a way, the entry's waiter count is added to that way's pin count
    and the entry is freed at once. The waiters find the atom in the cache on their
    replay, and each replay read unpins the way once. When both ways are pinned the fill
@@ -128,19 +182,22 @@ Protocol rules
    reaches zero. A skipped fill is not retried.
 5. A way read by a cache member is pinned when that member's term parks, until the
    member's replay has read the way. A term that completes without parking holds no pin,
-   which is safe because no fill starts on a set with a lookup in flight (rule 3). Pin
-   changes pass through an eight-deep queue, one per cycle. The pin count is 7 bits wide
-   because at most 64 parked terms can hold one way. A replay therefore never misses, and
-   a replay that misses is an assertion failure.
+   which is safe because no fill starts on a set with a lookup in flight and no fill
+   evicts a tentatively pinned way (rule 3). Walker holds pass through an eight-deep
+   queue and replay holds through a queue of their own, one hold per cycle into the
+   shared issue register. The pin count is 7 bits wide because at most 64 parked terms
+   can hold one way. A replay therefore never misses, and a replay that misses is an
+   assertion failure.
 6. Stamps are 4 bits wide. At each step start the scrubber visits 32 sets and clears ways
    whose stamp is not current, so every set is scrubbed every eight steps, well inside
    the 16 steps after which a stamp repeats.
-7. Admission uses credits. When the walker admits a term it debits four tracker entries
-   (the remote count is not known before the table read), one parked slot and one term
-   buffer. Members found local are refunded two cycles after the table read, and the
-   unused rest after the term's last compare. A release needs only a term buffer, and buffers are
-   freed by dispatch and by parking, so neither the walker nor a release can wait on a
-   resource that a younger term holds.
+7. Admission uses credits. When the walker reads a term it debits one parked slot (64,
+   one per record of the queue) and one term buffer. Each walker remote member debits one
+   tracker credit at its issue and returns it unless it allocates (see Scheduling). A
+   release needs only a term buffer, and buffers are freed by dispatch and by parking. A
+   walker term that waits for a credit holds no resource that a release needs, and the
+   entries it waits for are freed by fills that its holds cannot stop, so neither the
+   walker nor a release can wait on a resource that a younger term holds.
 8. The term table is written only between steps. Terms are dispatched from complete
    buffers, oldest first, and every term is dispatched exactly once per step.
 9. Local responses are steered to term buffers in request order. A response whose read
@@ -152,7 +209,8 @@ Protocol rules
     were. A step start whose stamp equals a valid last started stamp is ignored.
 
 The rules on fills, pins, merges and credits were checked in two Murphi models before the
-cache and tracker were written (see the protocol models document).
+cache and tracker were written, and the pipeline model again with the scheduling of
+release 1.1 before its RTL (see the protocol models document).
 
 Tracker size
 ------------
@@ -179,15 +237,82 @@ response that carries one is dropped and counted (rule 2). No read gives an unkn
 and the synthesized netlist is proved equal to the RTL without any allowance for unknown
 values (see the verification document, Equivalence with the RTL). The selects add 230
 cells to synthesis, which gives 47,717 cells. The layout figures in this section come from
-the netlist before that change.
+the netlist before that change, and the release 1.1 figures are in Release 1.1 below.
 
-At 48 entries the estimate above gives one remote miss every 8.4 cycles. The bench's
-sustained workload measures 10.93 cycles, and 11.33 when terms share atoms. The gap comes
-from the single tag port: each fill needs a read and a write of the tag macro, and during
-a burst of fills and parked-term releases no new request leaves for tens of cycles. Two
-fills in flight, or a second tag port, would close part of the gap, and neither is
-built. The one miss per 6.25 cycles that the requirements associate with 64 entries is
-therefore not reached at this size.
+At 48 entries the estimate above gives one remote miss every 8.44 cycles.
+
+Cycle account
+~~~~~~~~~~~~~
+
+The resources that a request uses bound the rate as well. The table counts the busy
+cycles of each per request in the two streams of the bench's ``workload`` run, one with a
+unique atom behind every remote member and one in which three terms share each remote
+atom, over the windows of the bench's figures. It was made by ``make cycle-count`` (run
+records *Cycle account of the workload streams* and *Cycle account of the workload
+streams on release 1.1*). A resource's bound is its busy cycles per request, and the
+tracker's bound is the life of an entry divided by 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource, cycles per request
+     - Unique, 1.0
+     - Unique, 1.1
+     - Shared, 1.0
+     - Shared, 1.1
+   * - Tag port (lookups, fill read and write)
+     - 3.95
+     - 4.00
+     - 7.95
+     - 7.95
+   * - Sequencer (member issues)
+     - 3.06
+     - 2.99
+     - 8.32
+     - 8.67
+   * - Fill engine
+     - 3.04
+     - 3.27
+     - 3.84
+     - 4.02
+   * - Table port
+     - 0.66
+     - 0.66
+     - 1.99
+     - 1.99
+   * - Request port
+     - 1.00
+     - 1.00
+     - 1.00
+     - 1.00
+   * - Tracker, entry life / 48 (405 / 48 = 8.44 estimated)
+     - 9.03
+     - 8.52
+     - 8.52
+     - 8.52
+   * - Measured interval
+     - 10.93
+     - 8.51
+     - 11.33
+     - 9.93
+
+In release 1.0 no resource but the tracker binds the unique stream, and the tracker's
+bound is not reached either. A freed entry waited 77 cycles before it was allocated again,
+because the walker admitted a term only with four free credits, and releases, which went
+first, held the sequencer while a burst of responses was filled. Requests then left in
+bursts of about 45, the responses queued 31 cycles for the fill engine, and the pattern
+repeated every 510 cycles. Neither a second tag port nor two fills in flight would have
+removed that wait, because the tag port was busy 4 of the 10.93 cycles. The change is
+therefore in the scheduling: credits per member, so that all 48 entries can be in use,
+and a walker that waits for a credit at its next remote member beside the releases, so
+that a freed entry is allocated again 3.5 cycles later on average. With the fills no
+longer queued, an entry lives 409 cycles (2 to send, 400 round trip, 7 to its fill), and
+the unique stream reaches 8.51 cycles per miss, within 1% of the tracker's bound of 8.52.
+
+With shared atoms the sequencer binds: every term parks and replays all four members, so
+it issues eight members per request, and the stream reaches 9.93 cycles per miss, where
+the sequencer is busy 8.67. The one miss per 6.25 cycles that the requirements associate
+with 64 entries is not reached at 48 entries.
 
 Clocks, resets and test
 -----------------------
