@@ -58,7 +58,8 @@ def kind_of(cell):
         return "scan"
     if re.match(r"^(BUF|HB)", cell):
         return "buffer"
-    if cell.startswith("INV"):
+    # Timing repair also drives scan_en through the kit's clock inverters
+    if re.match(r"^(INV|CKINVDC)", cell):
         return "inverter"
     return "other"
 
