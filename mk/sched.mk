@@ -20,3 +20,15 @@ sched-bench-fail:
 	python3 tests/sched/run_bench.py --design $(DESIGN_JSON) --src $(SCHED_FAIL_WORK)/src --work $(SCHED_FAIL_WORK) \
 	  --threads $(SCHED_THREADS) --run "+test=release_backpressure" \
 	  --expect '^ERROR: parked term [0-9]+ dispatched after parked term [0-9]+'
+
+# Victim and hold-queue bench, run on the RTL that a design file names
+
+MUTANT_BENCH_WORK      ?= build/mutant_bench
+
+.PHONY: mutant-bench
+
+# Build the bench on the design's RTL and run every run; fails unless all pass
+mutant-bench:
+	python3 tests/sched/run_bench.py --bench mutant --design $(DESIGN_JSON) --work $(MUTANT_BENCH_WORK) \
+	  --threads $(SCHED_THREADS)
+

@@ -10,17 +10,16 @@ import subprocess
 import sys
 import time
 
-BENCH_FILES = [
+MODELS = [
     "tb/bti_ref.sv",
     "tb/bti_handshake_check.sv",
     "tb/bti_local_memory.sv",
     "tb/bti_network.sv",
     "tb/bti_dispatch_sink.sv",
     "tb/bti_ring_host.sv",
-    "tests/sched/bti_sched_tb.sv",
 ]
 
-RUNS = [
+SCHED_RUNS = [
     "+test=tracker_starve",
     "+test=release_backpressure",
     "+test=release_backpressure +seed=2",
@@ -35,31 +34,47 @@ RUNS = [
     "+test=sustained_shared",
 ]
 
+MUTANT_RUNS = [
+    "+test=victim_tentative",
+    "+test=victim_held_set",
+    "+test=victim_lru",
+    "+test=victim_tentative +seed=2",
+    "+test=victim_held_set +seed=2",
+    "+test=victim_lru +seed=2",
+]
+
+# Each bench: its top, its own file and its runs
+BENCHES = {
+    "sched": ("bti_sched_tb", "tests/sched/bti_sched_tb.sv", SCHED_RUNS),
+    "mutant": ("bti_mutant_tb", "tests/sched/bti_mutant_tb.sv", MUTANT_RUNS),
+}
+
 PERIOD = "+period_ns=1.111"
 RUN_SECONDS = 120
-SHOWN = re.compile(r"^(ERROR|NOTE|FIGURE|BENCH|%Error)|Assertion failed|interval|fills skipped|terms held|queue")
+SHOWN = re.compile(r"^(ERROR|NOTE|FIGURE|BENCH|%Error)|Assertion failed|interval|fills skipped|terms held|queue|requested again")
+PREFIX = "sched-bench"
 
 
 def say(text):
-    print("sched-bench: " + text, flush=True)
+    print(PREFIX + ": " + text, flush=True)
 
 
 def run_name(plusargs):
     return ",".join(arg.lstrip("+") for arg in plusargs.split())
 
 
-def build(args):
+def build(args, top, bench_files):
     design = json.load(open(args.design))
     sources = [os.path.join(args.src, f) if args.src else f for f in design["files"]]
-    missing = [f for f in sources + BENCH_FILES if not os.path.isfile(f)]
+    missing = [f for f in sources + bench_files if not os.path.isfile(f)]
     if missing:
         say("FAIL: missing sources: " + " ".join(missing))
         sys.exit(1)
     models = sorted(glob.glob("tb/macros/*.v")) + sorted(glob.glob("tb/cells/*.v"))
     obj = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-j", str(args.threads), "--top-module", "bti_sched_tb",
-               "-Mdir", obj] + models + sources + BENCH_FILES
+               "--timescale", "1ns/1ps", "-j", str(args.threads), "--top-module", top,
+               "-Mdir", obj] + models + sources + bench_files
     log = os.path.join(args.work, "build.log")
     say("building the bench on %d RTL files of %s in %s" % (len(sources), args.design, obj))
     start = time.time()
@@ -70,7 +85,7 @@ def build(args):
         say("FAIL: the build stopped, see " + log)
         sys.exit(1)
     say("built in %.0f s" % (time.time() - start))
-    return os.path.join(obj, "Vbti_sched_tb")
+    return os.path.join(obj, "V" + top)
 
 
 # Judge a run: its last line of its own is BENCH PASS, with no failure anywhere and exit 0
@@ -85,7 +100,9 @@ def judge(lines, status):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser()
+    parser.add_argument("--bench", choices=sorted(BENCHES), default="sched")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--src", default="", help="folder that holds the design's RTL files")
     parser.add_argument("--work", default="build/sched")
@@ -94,9 +111,11 @@ def main():
     parser.add_argument("--expect", help="pass only when every run fails and prints a line matching this")
     args = parser.parse_args()
 
+    top, own_file, bench_runs = BENCHES[args.bench]
+    PREFIX = args.bench + "-bench"
     os.makedirs(args.work, exist_ok=True)
-    binary = build(args)
-    runs = args.run or RUNS
+    binary = build(args, top, MODELS + [own_file])
+    runs = args.run or bench_runs
     passed = []
     failed = []
     matched = []
