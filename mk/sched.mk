@@ -24,11 +24,25 @@ sched-bench-fail:
 # Victim and hold-queue bench, run on the RTL that a design file names
 
 MUTANT_BENCH_WORK      ?= build/mutant_bench
+MUTANT_BENCH_FAIL_WORK ?= build/mutant_bench_fail
 
-.PHONY: mutant-bench
+.PHONY: mutant-bench mutant-bench-fail
 
 # Build the bench on the design's RTL and run every run; fails unless all pass
 mutant-bench:
 	python3 tests/sched/run_bench.py --bench mutant --design $(DESIGN_JSON) --work $(MUTANT_BENCH_WORK) \
 	  --threads $(SCHED_THREADS)
 
+# Build it on a release 1.1 copy whose hold slot 2 counts as occupied whatever the queue holds,
+# then pass only when victim_lru reports the atom that the fill evicted in place of the least
+# recently used one
+mutant-bench-fail:
+	@rm -rf $(MUTANT_BENCH_FAIL_WORK); mkdir -p $(MUTANT_BENCH_FAIL_WORK)
+	python3 -c 'import json, os, sys; d = json.load(open("design.json")); \
+	  d["files"] = [f.replace("rtl/", "rtl/r1p1/") if os.path.isfile(f.replace("rtl/", "rtl/r1p1/")) else f \
+	  for f in d["files"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $(MUTANT_BENCH_FAIL_WORK)/design_r1p1.json
+	python3 tests/mutants/mutate.py --design $(MUTANT_BENCH_FAIL_WORK)/design_r1p1.json \
+	  --mutants tests/cases/sched_mutants_r1p1.json --name occupied2 --out $(MUTANT_BENCH_FAIL_WORK)/src
+	python3 tests/sched/run_bench.py --bench mutant --design $(MUTANT_BENCH_FAIL_WORK)/design_r1p1.json \
+	  --src $(MUTANT_BENCH_FAIL_WORK)/src --work $(MUTANT_BENCH_FAIL_WORK) --threads $(SCHED_THREADS) \
+	  --run "+test=victim_lru" --expect '^ERROR: atom [0-9a-f]+ requested 2 times in step 6, expected 1'
