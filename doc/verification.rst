@@ -810,6 +810,114 @@ The bench leaves some things unchecked:
   designs on the same seed.
 - No run fills the parked-term queue. See ``runs/bench_sched.rst``.
 
+Victim and hold-queue bench
+---------------------------
+
+A third testbench, ``bti_mutant_tb`` in ``tests/sched/bti_mutant_tb.sv``, drives the same
+top where the release 1.1 fill chooses its victim: a fill of a set that a walker term has
+just hit, and the least recently used way after hits of a term that did not park. It was
+written for the mutants that survived the mutant check on release 1.1, and it keeps the
+rules and the checks of the scheduling bench (dispatch words, local reads, requests,
+handshakes, core resets, registers and counters). You run it on the RTL that a design
+file names::
+
+    make mutant-bench
+    make mutant-bench DESIGN_JSON=build/r1p1/design.json
+
+``tests/sched/run_bench.py --bench mutant`` builds it and runs each of its six runs with
+``+period_ns=1.111``. The runs take 0.4 s of simulation together. The results are in
+``runs/bench_mutants_r1p1.rst``.
+
+Every run gives each case a cache set of its own and walks local dihedrals between the
+terms that matter, so that the walker keeps four cycles per entry. Each remote member of a
+term that parks takes the next place of the eight-deep pin-change queue of rule 5, and a
+term that does not park gives its places back, so the bench counts the place of each hit
+from the terms before it. The runs move the hits across all eight places and both ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it drives and checks
+     - Covers
+   * - ``victim_tentative``
+     - 32 pairs, each in a set in which atom A is cached in one way and atom D in the
+       other. Term U hits D and parks on B of the same set and on a slow atom elsewhere,
+       so D stays pinned. Term T hits A and parks on a fresh atom. B's response is placed
+       at T's first local read and one cycle later, from the first local read of a marker
+       term two entries before T, over two walks. B's fill must leave A's way alone,
+       because T's replay reads it, or the step stalls.
+     - Rules 3 and 5, tentative pins at the victim choice
+   * - ``victim_held_set``
+     - The same table, with B's response placed 5 to 2 cycles before T's first local
+       read, so that B's fill reads the set while the walker is about to look A up. The
+       lookup must see either the old or the new contents and T must dispatch with A's
+       position, whichever it is.
+     - Rule 3, lookups held off the fill's set
+   * - ``victim_lru``
+     - 16 instances, each in a set of its own. Term P caches D and E, term W parks on C of
+       the set, term X hits E and then D and does not park, and term V looks up D, E and C
+       after W's replay. C's fill must take E's way, the least recently used and unpinned.
+       Each atom's request count is exact (C and D once, E twice), and ``FILLS_SKIPPED``
+       must be 16 because V pins both ways when E's fill comes.
+     - Rule 3, holds of a term that did not park
+
+Each run is listed with seeds 1 and 2. The runs print, for each pair, the place of A's hit,
+its way and the cycle of B's response after T's first local read, and whether A was
+requested again. A victim run prints a NOTE when its fills fell on the other side of T's
+lookup of A than the run aims at.
+
+``make mutant-bench-fail`` builds the bench on a release 1.1 copy whose hold slot 2 counts
+as occupied whatever the queue holds (``occupied2`` in ``tests/cases/sched_mutants_r1p1.json``,
+applied by ``tests/mutants/mutate.py``) and passes only when ``victim_lru`` reports an atom
+requested twice that must be requested once. The same file holds the other four survivors
+as edits.
+
+Release 1.1 survivors
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``bti_sched_tb`` and ``bti_mutant_tb`` added as ``[[extra_bench]]`` entries, the
+mutant check catches 27 of the 30 mutants that it draws on release 1.1 and 20 of 20 in
+control logic, where ``bti_tb`` alone catches 23 and 20 (``runs/bench_mutants_r1p1.rst``).
+The survivors are the two of release 1.0 (see Mutant survivors) and the replay queue's room
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``rtl/r1p1/bti_ops.sv:197``, the replayed member in the compare stage left out of
+       ``replay_space``
+     - The replay queue and the replayed remote members in the address and compare stages
+       never reach eight, so ``replay_space`` is always high, with or without that term.
+       A replayed member enters the lookup only while the fill engine leaves the port free,
+       one token per cycle, and the queue drains a hold in every cycle except when a pin
+       change waits for the fill's choose and write cycles or walker holds go first.
+
+``make replay-space-proof`` proves the bound with SymbiYosys (PDR) on
+``rtl/r1p1/bti_ops.sv`` in ``tests/mutants/replay_space.sv``, an environment that allows
+every order of walker and replay tokens, any hold kind and any sequence of fill states,
+with walker terms of at most four members and three cycles between replayed terms. It
+takes about 2.5 minutes on one thread. ``make replay-space-proof-fail`` lets replayed
+members through while the fill owns the port (``tests/cases/replay_space_open.sby``), and
+the proof then fails.
+
+The mutant check counts extra benches for coverage and mutants, but not at a release, so a
+release is still judged on ``bti_tb`` alone.
+
+The bench leaves some things unchecked:
+
+- Whether a pair meets its window depends on the cycles from a response to the fill's tag
+  read, which the specification leaves free. It is known only from the printed cycles and
+  the notes.
+- The place of a hit in the pin-change queue is counted from the remote members of parked
+  terms, which the specification does not name as an order.
+- The proof assumes that the hold queues, the lookup stages and the sequencer leave reset in
+  the same cycle.
+
 Scan and reset checks
 ---------------------
 
