@@ -51,8 +51,9 @@ Results
 
 Each mutant was first modelled as a source edit (``tests/cases/sched_mutants_r1p1.json``,
 applied by ``tests/mutants/mutate.py``) and the bench was built on each copy with Verilator
-5.046 and without assertions. Every run passes on release 1.1 and on release 1.0, seeds 1 to 6
-were tried for each run, and each run failed on its mutants for every seed. The bench was then
+5.046 and without assertions. The six listed runs pass on release 1.1 and on release 1.0.
+On release 1.1 and the five copies each run was also tried with seeds 1 to 6, and it passed
+on release 1.1 and failed on its mutants for every seed. The bench was then
 run on the check's own mutated netlist (``build/so_mut/mutants/bench2``, with
 ``+signoff_mutant=N``), where it fails on 5, 21, 24 and 29 with the lines below and passes
 with no mutant on::
