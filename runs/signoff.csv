@@ -33,3 +33,20 @@ bti_eco,setup_slack_ns,0.041602
 bti_eco,synth_cells,47717
 bti_eco,timed_endpoints,78884
 bti_eco,wire_length_um,489402
+bti_r1p1,bench_remote_miss_interval,8.51
+bti_r1p1,bench_remote_miss_interval_shared,9.93
+bti_r1p1,bench_resident_dihedral_interval,4
+bti_r1p1,bench_resident_dispatch_latency,10
+bti_r1p1,cell_area_um2,10334.1
+bti_r1p1,core_area_um2,28741.8
+bti_r1p1,die_area_um2,29524.5
+bti_r1p1,excepted_endpoints,386
+bti_r1p1,exceptions,13
+bti_r1p1,hold_slack_ns,0.007409
+bti_r1p1,max_delays_ns,1
+bti_r1p1,period_ns,1.111
+bti_r1p1,power_mw,57.7406
+bti_r1p1,setup_slack_ns,0.092317
+bti_r1p1,synth_cells,50630
+bti_r1p1,timed_endpoints,80494
+bti_r1p1,wire_length_um,519048
