@@ -477,16 +477,27 @@ not repeat the layout. The settings differ from release 1.0 as follows:
 
 The 40 ps setup margin was kept for the frozen block to absorb the update's wire
 capacitance later. The revision's flow already times with that capacitance, so the margin
-now only guards the revised RTL. It was left in place because the trial layout met
-timing with it (run ``layout_r1p1_trial``): +63.2 ps of setup at SS and +6.7 ps of hold at
-FF in the sign-off check, against +67.9 and +4.0 ps on the frozen block under the kit's own
-rules.
+now only guards the revised RTL. It was left in place because the layout met timing with
+it: +92.3 ps of setup at SS and +7.4 ps of hold at FF in the sign-off check (run
+``layout_r1p1``), against +67.9 and +4.0 ps on the frozen block under the kit's own rules.
+
+The revised RTL synthesizes to 50,630 cells, 2,913 more than release 1.0, in the same
+outline. The flow's reports give 47% utilization at the floorplan, as for release 1.0,
+53% after placement and 56% at the end (52% and 54% for release 1.0). The macros stay
+where they are, because neither the cycle count nor the layout gave a reason to move
+one: the data flow between the units is unchanged, and the only new congestion lies
+away from the macros.
+
+That congestion is east of the centre, under the adapter window, where the tracker's
+registers meet the clock gates of its entries. Global routing left 82 gcell edges over
+the adjusted capacity there, all with free tracks (2 on the frozen block), and detailed
+routing cleared them with no violation. The static drop is 1.12% at the worst rail in
+sign-off, as on the frozen block, because the grid, bumps and macro powers are the same.
 
 .. figure:: images/layout_r1p1.png
    :width: 100%
 
-   Trial layout of release 1.1 on the release 1.0 RTL, drawn from its final DEF by ``make
-   flow-r1p1-image``.
+   Final layout of release 1.1, drawn from its final DEF by ``make flow-r1p1-image``.
 
 The hand-off of the level (``make handoff HANDOFF_LEVEL=bti_r1p1``) checks its abstract
 against release 1.0's final DEF as well as its own, and sign-off's ``frozen`` check keeps
