@@ -491,6 +491,86 @@ estimate. The flow's drop analysis assumes more: at the default activity the cel
 45.2 mW at the slow corner and 71.8 mW at the fast one, and the macros 27.9 mW by their
 Liberty files (``make flow-ir`` on the frozen layout).
 
+Release 1.1
+-----------
+
+Release 1.1 (level ``bti_r1p1``) is a drop-in for release 1.0. Its views are written by
+``make handoff HANDOFF_LEVEL=bti_r1p1`` into ``build/handoff/bti_r1p1``. The abstract is
+unchanged: the outline, the pins with their shapes, layers and order, the supply straps
+and the bump model are those of the frozen block, and the hand-off's abstract check passes
+the new ``bti.lef`` against release 1.0's final DEF pin for pin, as sign-off's ``frozen``
+check does for the ports, pins, pin order and outline (run ``layout_r1p1``). The ports, the
+interface specification and the constraints are unchanged, so the chip's netlist and
+constraints need no edit. The block is built on the updated kit, and its SPEF and timing
+models carry the update's wire capacitance at every corner.
+
+What moved is what depends on the new layout. Replace these figures of release 1.0 when
+you take release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Source for release 1.1
+   * - Power at the workload, TT
+     - 56.42 mW
+     - 57.74 mW (43.43 mW in the macros)
+     - run ``layout_r1p1``
+   * - Mean ``clk`` arrival, SS, TT, FF
+     - 302.4, 223.8, 180.0 ps
+     - 324.8, 240.8, 193.5 ps
+     - run ``layout_r1p1``
+   * - Mean ``ring_clk`` arrival, SS, TT, FF
+     - 333.4, 242.2, 188.7 ps
+     - 377.0, 272.3, 211.1 ps
+     - run ``layout_r1p1``
+   * - ``clk`` tree in the models, rise, slow, typical, fast
+     - 308.8, 232.3, 189.3 ps
+     - 328.5, 246.7, 200.5 ps
+     - ``make handoff``
+   * - ``ring_clk`` tree in the models, rise, slow, typical, fast
+     - 336.9, 244.4, 190.2 ps
+     - 379.3, 273.7, 212.1 ps
+     - ``make handoff``
+   * - ``clk`` registers, mean latency and skew, slow
+     - 325.8 ps, 23.2 ps
+     - 346.4 ps, 30.5 ps
+     - ``make flow-r1p1-clocks``
+   * - ``clk`` registers, mean latency and skew, fast
+     - 192.2 ps, 22.4 ps
+     - 205.0 ps, 22.9 ps
+     - ``make flow-r1p1-clocks``
+   * - Macro clock pins lead, slow and fast
+     - 102.1 to 107.2, 57.8 to 63.9 ps
+     - 90.0 to 101.3, 57.1 to 61.5 ps
+     - ``make flow-r1p1-clocks``
+   * - Input hold in the fast model, worst per channel
+     - ``lrd_resp_data`` 184.1, ``ring_in_data`` 175.2, ``dispatch_ready`` 146.3 ps
+     - ``lrd_resp_data`` 177.7, ``ring_in_data`` 195.8, ``dispatch_ready`` 176.6 ps
+     - ``make handoff``
+   * - Worst hold slack in the block, FF
+     - +4.0 ps at ``lrd_resp_data[99]``
+     - +7.4 ps on a scan link inside the tracker
+     - run ``layout_r1p1``
+   * - Scan flip-flops, core chains
+     - 15,201, chains of 1,885 and 1,886
+     - 15,523, chains of 1,926
+     - ``scan_chains.txt`` of the level's flow
+   * - Static drop, worst rail
+     - 1.12%
+     - 1.12%
+     - run ``layout_r1p1``
+
+The input hold figures are the hold constraints of the fast timing model, in ps after
+the ``clk`` or ``ring_clk`` edge at the block's pin, so a larger figure asks the chip to
+hold the input longer. ``ring_in_*`` and ``dispatch_ready`` ask 20 to 30 ps more than in
+release 1.0, because the ring tree and the ``clk`` tree are later. Check them against the
+chip's own paths before you take the release. In ``shift`` the paths from ``scan_en`` meet
+hold by 72.2 ps at the slow corner (``make flow-r1p1-clocks``). The chains now all have
+an even length, so none of the core chains inverts, and the ring chain still does.
+
 Known limits
 ------------
 
@@ -499,8 +579,9 @@ Known limits
   both modes (run ``layout_signoff_frozen``). Their minimum input delay of 0 counts from
   the block's mean ``clk`` arrival, so the data from the chip's registers on this channel,
   with their clock arrival, clock-to-output and wire, must not change before it.
-- The sustained remote-miss interval is 10.93 cycles at 48 tracker entries (run
-  ``layout_signoff_frozen``), against the 8.4 that the specification estimates.
+- The sustained remote-miss interval of release 1.0 is 10.93 cycles at 48 tracker entries
+  (run ``layout_signoff_frozen``), against the 8.44 that the specification estimates.
+  Release 1.1 reaches 8.51 (run ``layout_r1p1``).
 - The SRAM macros have typical timing only, so every path into or out of them is an
   estimate. The fakeram macros have no layout and are empty cells in the GDS.
 - Sign-off's DRC deck ran on 65 of the die's 325 windows, and 87,121 markers in 18 rules
