@@ -254,6 +254,12 @@ tracker sizing in the specification counts about 405. The ports show why: the wa
 issues no lookup while parked terms are released, and the releases follow one another
 every 9 cycles, so requests leave in bursts of about 45.
 
+On release 1.1 (``design_r1p1.json``) the same twelve runs of ``bti_tb`` give a resident
+dihedral interval of 4 cycles, a resident dispatch latency of 10, and 8.51 and 9.93 cycles
+per remote miss (run ``layout_r1p1``). The ``workload`` run there sees all 48 tags in use,
+and a freed entry is allocated again 3.5 cycles later on average (run record *Cycle
+account of the workload streams on release 1.1*).
+
 Running the bench
 -----------------
 
@@ -327,6 +333,35 @@ input. From the all-ones start the runs on the final netlist print the same line
 the RTL. From a random start the drop counts can differ, because the unit may offer reads
 and requests before its reset has acted (see below). Coverage was not run again, because
 the RTL runs are unchanged.
+
+Release 1.1 was checked by its recorded sign-off run (``layout_r1p1``), from a clean
+checkout, with ``bti_sched_tb`` and ``bti_mutant_tb`` beside ``bti_tb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Structure (``design``)
+     - Pass, 14 of 14 items
+   * - Bench on the RTL
+     - All twelve runs of ``bti_tb`` pass, figures as above
+   * - Synthesized and final netlist
+     - All twelve runs pass from each of the four starts on both (24 of 24 items)
+   * - Coverage
+     - 100% of lines and of branches, by ``bti_tb`` alone as well
+   * - Mutants
+     - 27 of 30 caught (90%), 20 of 20 in control logic; ``bti_tb`` alone catches 23
+   * - Equivalence
+     - The synthesized netlist equals the RTL with no allowance for unknown values, and
+       the final netlist the synthesized one (6 of 6 items)
+
+Before that run, the twelve runs and more seeds were run on the revised RTL with its
+assertions: ``random`` with seeds 1 to 400, ``core_reset``, ``ring_reset``,
+``tracker_full``, ``conflicts``, ``stalls`` and ``bad_response`` with seeds 1 to 60, and
+``workload``, ``resident``, ``review`` and ``alias`` with seeds 1 to 3, 772 runs in all,
+every one passing. The scheduling bench passed its eleven tests with seeds 1 to 8 (88 runs)
+during the RTL work, before the last two fixes (R17 and R18).
 
 RTL with every tracker read in range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
