@@ -360,8 +360,9 @@ Before that run, the twelve runs and more seeds were run on the revised RTL with
 assertions: ``random`` with seeds 1 to 400, ``core_reset``, ``ring_reset``,
 ``tracker_full``, ``conflicts``, ``stalls`` and ``bad_response`` with seeds 1 to 60, and
 ``workload``, ``resident``, ``review`` and ``alias`` with seeds 1 to 3, 772 runs in all,
-every one passing. The scheduling bench passed its eleven tests with seeds 1 to 8 (88 runs)
-during the RTL work, before the last two fixes (R17 and R18).
+every one passing. The scheduling bench, built by ``make sched-bench`` on
+``design_r1p1.json``, passed its eleven tests with seeds 1 to 8 (88 runs) on the revision
+as signed off.
 
 RTL with every tracker read in range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
