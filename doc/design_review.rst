@@ -263,9 +263,9 @@ and layout results from the full sign-off run recorded in the run records.
      - covered, passes
      - The floorplan check passes; the block routes with no overflow and no DRC marker
    * - R9
-     - covered, misses the estimate
-     - ``remote_miss_interval`` is 10.93 cycles at 48 entries against 8.4 estimated (see
-       the specification, Tracker size)
+     - covered, passes on release 1.1
+     - ``remote_miss_interval`` is 10.93 cycles at 48 entries on release 1.0 and 8.51 on
+       release 1.1, against 8.44 estimated (see the specification, Tracker size)
    * - R10
      - covered, passes
      - Macro clock pins lead the registers by 58 to 64 ps at the fast corner on the frozen
@@ -293,3 +293,30 @@ and layout results from the full sign-off run recorded in the run records.
    * - S6
      - fixed, passes
      - ``review`` loads the table a second time after a step
+   * - R12
+     - fixed, passes
+     - The pipeline model fails on ``pipeline-mask-at-offer`` and passes on the revision;
+       ``merge_offer`` passes, and three general runs of the scheduling bench fail on the
+       tracker's ``waiter_on_free_entry`` assertion when the fix is taken out
+   * - R13
+     - fixed, passes
+     - ``park_mid_fill`` passes, and fails with a replay miss when the exclusion is taken
+       out; the three-term model found the case and is not part of ``make model``
+   * - R14
+     - fixed, passes
+     - ``remote_miss_interval_shared`` is 9.93 cycles on release 1.1 (11.33 on release 1.0)
+   * - R15
+     - fixed, passes
+     - ``resident_dispatch_latency`` is 10 cycles on release 1.1; in ``workload`` the longest
+       wait from a table read to the first issue of its term is 10 cycles
+   * - R16
+     - fixed, passes
+     - ``remote_miss_interval`` is 8.51 cycles; the cycle count of release 1.1 finds a freed
+       entry allocated again after 3.5 cycles on average
+   * - R17
+     - fixed, passes
+     - ``sustained`` of the scheduling bench gives 8.80 cycles per miss with one atom in 64
+       answered after 800 cycles (34.16 before the fix, 10.45 on release 1.0)
+   * - R18
+     - fixed, passes
+     - ``park_full`` holds more than 64 terms between parked and buffered ones
