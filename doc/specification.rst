@@ -431,8 +431,11 @@ The floorplan, power grid and clock tree are derived in the floorplan document.
 RTL freeze
 ----------
 
-The RTL is frozen. A change to it from now on needs a reason from a sign-off report, a
-review finding or a failing test, given in its commit.
+The RTL of release 1.0 in ``rtl/`` is frozen. A change to it from now on needs a reason
+from a sign-off report, a review finding or a failing test, given in its commit. Release
+1.1 revises seven units in new files under ``rtl/r1p1/``, which ``design_r1p1.json``
+lists in place of their release 1.0 files, so that ``make frozen`` still rebuilds the
+frozen block byte for byte (run record *Release 1.1*).
 
 Frozen block
 ------------
@@ -701,3 +704,34 @@ the ECO level, as the ``rcx`` of each ``[[corner]]`` entry.
 The flow's estimates are the kit's layer values with the scaled capacitance. The kit
 gives M8 and M9 no values, so they take the resistance that the flow gives them and no
 capacitance, which the supply grid on those layers does not need.
+
+Release 1.1
+-----------
+
+Release 1.1 (level ``bti_r1p1``) is the revised scheduling laid out anew on the updated
+kit in the frozen block's outline, pins, pin order, macro places and bump model. The kit
+update's banned cells are barred in synthesis and at every layout step, and the flow's
+estimates and extraction and every sign-off corner use the scaled wire capacitance. It
+passed the sign-off command in its recorded run from a clean checkout (run record
+*Sign-off of release 1.1*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 243.00 x 121.50 um (29,524.5 um2), as the frozen block
+   * - Synthesized and placed cells
+     - 50,630 and 60,720
+   * - Setup slack, functional, SS, scaled rules
+     - +92.3 ps
+   * - Hold slack, worst of both modes and all corners, scaled rules
+     - +7.4 ps (FF)
+   * - Static drop
+     - 1.12% at the worst rail
+   * - Power at the workload
+     - 57.7 mW
+   * - Remote-miss interval, unique and shared atoms
+     - 8.51 and 9.93 cycles
+
