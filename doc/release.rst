@@ -1,5 +1,85 @@
+Releases
+========
+
+Vanuatu-BTI is released as three levels of one repository. Release 1.0 holds ``bti``, the
+frozen block, and ``bti_eco``, the same block taken through the kit owners' update by ECO.
+Release 1.1 holds ``bti_r1p1``, the revised scheduling laid out anew on the updated kit as
+a drop-in for release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 removes the one item that release 1.0 left open, the sustained remote-miss
+interval. At 48 tracker entries release 1.0 sustains one remote miss every 10.93 cycles,
+where the life of an entry allows 8.44. Release 1.1 reaches 8.51 (``workload`` run of the
+locked bench), and 9.93 where three terms share each remote atom (11.33 in release 1.0).
+
+What changed
+~~~~~~~~~~~~
+
+The cycle account of the workload streams (specification, Cycle account) showed that no
+port or engine of release 1.0 was busy enough to set its rate. Freed tracker entries lay
+idle for 77 cycles on average before the walker allocated them again, because the walker
+admitted a term only with four free credits, and because releases, which always went
+first, held the one working entry of the sequencer while a burst of responses was
+filled. Release 1.1 therefore changes the scheduling and nothing else:
+
+- Tracker credits are taken per walker remote member at its issue, and returned by a
+  member that does not allocate, so that all 48 entries can be in use.
+- The sequencer has a release slot beside the walker slot. A walker term can wait for a
+  credit at its next remote member while releases go on, and a walker member that holds a
+  credit goes ahead of a release.
+- Replay holds have a queue of their own, and a walker term's tentative holds no longer
+  stop fills: the victim choice treats a tentatively pinned way as pinned, and a tentative
+  waiter keeps only its own entry from being filled.
+- Each member of the parked head stays clear once seen clear, and the parked-term queue
+  is credited by its 64 records.
+
+Every fixed latency, the 48 tracker entries, the nine macros, the ports and the interface
+specification are unchanged. The revised units are in ``rtl/r1p1/`` and are listed by
+``design_r1p1.json``. The change was reviewed before its RTL was written (design review,
+Release 1.1 review), and the pipeline model was brought to it (protocol models document).
+
+The block is laid out anew from synthesis on the updated kit: the 117 banned cells are
+barred at every step, and the flow's estimates, its extraction and every sign-off corner
+use the update's wire capacitance. The outline, pins, pin order, macro places, power grid
+and supply bumps are those of release 1.0 (floorplan guide, Release 1.1), and sign-off's
+``frozen`` check holds the ports, pins, pin order and outline to the frozen block's DEF.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, run::
+
+    make frozen
+    make signoff-r1p1
+
+``make frozen`` builds the frozen block, whose DEF the level's ``frozen`` check reads.
+``make signoff-r1p1`` runs the kit update, synthesis, the layout at eight threads, the
+level's own checks (banned cells, SLVT share, floorplan, scan shift, equivalence) and the
+sign-off command on ``signoff/bti_r1p1.toml``. ``make handoff HANDOFF_LEVEL=bti_r1p1``
+then writes the views into ``build/handoff/bti_r1p1`` and checks the abstract against
+release 1.0's final DEF. ``make signoff`` rebuilds all three levels.
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The level reads SIGNOFF PASS in its recorded run (run record *Sign-off of release
+  1.1*), where the scheduling bench and the victim and hold-queue bench count for
+  mutants beside the locked bench, and 27 of 30 mutants are caught. The release bars
+  count the locked bench alone, which catches 23, so ``make signoff`` fails the level
+  there (run record *Release 1.1*, ``signoff/pending``).
+- 8.51 cycles per remote miss is within 1% of the tracker's bound of 8.52 and leaves
+  little margin under the 8.6 of the limit. The requests still leave in one burst of
+  about 48 per round trip, because every entry comes back about 409 cycles after its last
+  request.
+- Hold at FF is 7.4 ps, 2.1 ps below the ECO's, on a scan link between two tracker
+  entries.
+- The limits of release 1.0 below that concern the macros' timing views, the DRC and LVS
+  decks and the ring reset from a random state hold for release 1.1 too.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Vanuatu-BTI is the bonded-term import unit at 48 tracker entries, laid out
 flat on the ASAP7 kit at 900 MHz in a 243.00 x 121.50 um block with nine SRAM macros, in
@@ -13,8 +93,8 @@ two levels:
 Both levels are signed off by the sign-off command with the release bars, and each comes
 with its hand-off views for chip integration (``make handoff``).
 
-Rebuilding the release
-----------------------
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout, run::
 
@@ -33,7 +113,7 @@ wrote to ``runs/signoff.csv``. Then run::
 to write the views into ``build/handoff/bti`` and ``build/handoff/bti_eco``.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +135,8 @@ Contents
    * - Hand-off views
      - written by ``make handoff``; see the chip integration guide
 
-Known limits
-------------
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The sustained remote-miss interval is 10.93 cycles at 48 tracker entries, against 8.4
   estimated in the specification (``signoff/pending``).
