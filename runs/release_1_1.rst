@@ -54,13 +54,13 @@ failed the mutants:
    SIGNOFF FAIL bti_r1p1 (not signed off): 29 passed; failed: mutants; not applicable:
    antenna, rebuilt, levels, faults
 
-At the release bars the extra benches do not count, so the locked bench's twelve runs alone
-judge the mutants drawn on the revised RTL. They catch 23 of 30, as the victim and
-hold-queue bench's record shows (*Tests for the surviving mutants of release 1.1*). With the scheduling
-bench and the victim and hold-queue bench the same draw gives 27 of 30, which the level's
-recorded run counts (*Sign-off of release 1.1*, SIGNOFF PASS). The locked bench cannot be
-changed, and the draw and the design must not be changed to remove a survivor, so the item
-stays open in ``signoff/pending``.
+At the release bars the extra benches do not count, so the locked bench's twelve runs
+alone judge the mutants drawn on the revised RTL. They catch 23 of 30, as the victim and
+hold-queue bench's record shows (*Tests for the surviving mutants of release 1.1*). With
+the scheduling bench and the victim and hold-queue bench the same draw gives 27 of 30,
+which the level's recorded run counts (*Sign-off of release 1.1*, SIGNOFF PASS). The
+locked bench cannot be changed, and the draw and the design must not be changed to remove
+a survivor, so the item stays open in ``signoff/pending``.
 
 Not repeated in this run: ``make ci``, which passed on a clean clone of commit 63160d8 in
 12.1 minutes, and the hand-off views, which ``make handoff HANDOFF_LEVEL=bti_r1p1`` wrote
