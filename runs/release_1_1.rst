@@ -33,6 +33,12 @@ file of release 1.1 had taken the revised units (4a300d9), and again in this run
 
 Both levels' figures agreed with ``runs/signoff.csv`` (``record`` passed on each).
 
+A first attempt of this run, from commit e38d1dc, failed in the frozen block's sign-off
+when the machine's disk filled with build folders of earlier work: the timing checks
+stopped with ``no space left on device`` and the coverage check lost a bench log. Nothing
+in the repository caused it. The folders were removed and the run was started again from a
+new clone, as recorded here.
+
 Release 1.1 at the release bars
 -------------------------------
 
