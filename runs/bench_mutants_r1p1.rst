@@ -146,6 +146,35 @@ and mutants but not at a release, so a release is still judged on ``bti_tb`` alo
 catches 23 of 30. Closing the bar at a release needs these runs in the locked bench or a
 decision on how extra benches count.
 
+Reseeding the locked bench
+--------------------------
+
+The locked bench takes a seed in every test, so its own runs with other seeds were tried on
+the mutated netlist of the release run (*Release 1.1*, the run record),
+which the mutant check had built in ``build/signoff/bti_r1p1/mutants/bench0``. Each of
+its eleven tests ran with seeds 1 to 40 on every survivor and with no mutant on
+(``+signoff_mutant=150``), 3,520 runs in all, as in this scratch loop::
+
+   bench=build/signoff/bti_r1p1/mutants/bench0/obj/bench
+   $bench +verilator+seed+1 +test=$test +seed=$seed +period_ns=1.111 +signoff_mutant=$mutant
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Runs that failed, of 440
+   * - none
+     - 0
+   * - 5
+     - 8 (``conflicts`` with 7 of the 40 seeds, ``tracker_full`` with one)
+   * - 4, 11, 21, 24, 26, 29
+     - 0
+
+Any choice of seeds for the locked bench's runs therefore reaches 24 of 30 at most, short
+of the bar of 26, and the design file's run list was left as released. The loop is not
+committed as a target, and the seeds were not tried on the RTL or with the extra benches.
+
 Not checked
 -----------
 

@@ -72,7 +72,8 @@ Open and known:
 - Release 1.1 is not signed off at the release bars. They count the locked bench alone for
   mutants, and it catches 23 of the 30 mutants drawn on the revised RTL, where the bar is
   26. The new benches of release 1.1 catch 27 and count in the recorded run, which reads
-  SIGNOFF PASS. The locked bench cannot be extended, so this stays open
+  SIGNOFF PASS. The locked bench cannot be extended, and with 40 seeds in each of its
+  eleven tests it would catch 24 at most (runs/bench_mutants_r1p1.rst), so this stays open
   (`signoff/pending`, runs/release_1_1.rst).
 - Release 1.0 keeps its remote-miss interval of 10.93 cycles, against the 8.44 that the
   specification estimates (`signoff/pending`).
