@@ -60,12 +60,14 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 [[extra_bench]]
 top = "bti_sched_tb"
 files = ["tb/bti_ref.sv", "tb/bti_handshake_check.sv", "tb/bti_local_memory.sv", "tb/bti_network.sv", "tb/bti_dispatch_sink.sv", "tb/bti_ring_host.sv", "tests/sched/bti_sched_tb.sv"]
+inc = ["tests/sched"]
 timescale = "1ns/1ps"
 plusargs = ["+test=tracker_starve", "+test=release_backpressure", "+test=release_backpressure +seed=2", "+test=fill_release", "+test=merge_offer", "+test=park_mid_fill", "+test=park_full", "+test=bad_burst", "+test=reset_burst", "+test=stamp_change", "+test=sustained", "+test=sustained_shared"]
 
 [[extra_bench]]
 top = "bti_mutant_tb"
 files = ["tb/bti_ref.sv", "tb/bti_handshake_check.sv", "tb/bti_local_memory.sv", "tb/bti_network.sv", "tb/bti_dispatch_sink.sv", "tb/bti_ring_host.sv", "tests/sched/bti_mutant_tb.sv"]
+inc = ["tests/sched"]
 timescale = "1ns/1ps"
 plusargs = ["+test=victim_tentative", "+test=victim_held_set", "+test=victim_lru", "+test=victim_tentative +seed=2", "+test=victim_held_set +seed=2", "+test=victim_lru +seed=2"]
 

@@ -49,6 +49,9 @@ BENCHES = {
     "mutant": ("bti_mutant_tb", "tests/sched/bti_mutant_tb.sv", MUTANT_RUNS),
 }
 
+# Folder of the harness that both benches include
+INCLUDE = "tests/sched"
+
 PERIOD = "+period_ns=1.111"
 RUN_SECONDS = 120
 SHOWN = re.compile(r"^(ERROR|NOTE|FIGURE|BENCH|%Error)|Assertion failed|interval|fills skipped|terms held|queue|requested again")
@@ -74,7 +77,7 @@ def build(args, top, bench_files):
     obj = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-j", str(args.threads), "--top-module", top,
-               "-Mdir", obj] + models + sources + bench_files
+               "-I" + INCLUDE, "-Mdir", obj] + models + sources + bench_files
     log = os.path.join(args.work, "build.log")
     say("building the bench on %d RTL files of %s in %s" % (len(sources), args.design, obj))
     start = time.time()
