@@ -854,8 +854,10 @@ top where the release 1.1 fill chooses its victim: a fill of a set that a walker
 just hit, and the least recently used way after hits of a term that did not park. It was
 written for the mutants that survived the mutant check on release 1.1, and it keeps the
 rules and the checks of the scheduling bench (dispatch words, local reads, requests,
-handshakes, core resets, registers and counters). You run it on the RTL that a design
-file names::
+handshakes, core resets, registers and counters). Both benches include one harness,
+``tests/sched/bti_harness.svh``, which holds the unit, its models, the port monitors, the
+scoring and the shared register, load and step procedures, so a change there reaches both.
+You run it on the RTL that a design file names::
 
     make mutant-bench
     make mutant-bench DESIGN_JSON=build/r1p1/design.json
