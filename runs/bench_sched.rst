@@ -186,6 +186,29 @@ On the revision the pairs of ``merge_offer`` lost their timing from the middle o
 on, where the wait described above set in, so at most three pairs can have met the
 skipped-fill case.
 
+Shared harness
+--------------
+
+The scheduling bench and the victim and hold-queue bench repeated about 900 lines of
+harness (the unit, its models, port monitors, scoring, and the register, load and step
+procedures). At commit 9cdeeb3 both include ``tests/sched/bti_harness.svh`` and keep only
+their own checks and runs, which takes the two files from 3,045 lines to 2,173.
+
+``make sched-bench`` and ``make mutant-bench`` with ``DESIGN_JSON=design_r1p1.json`` ran
+at four threads before and after the change, and every one of the 18 run logs came out the
+same apart from the ``$finish`` line's file and the wall and processor times. The failure
+runs still report their bad designs::
+
+   sched-bench: PASS: the bad design was reported
+   mutant-bench: PASS: the bad design was reported
+
+The sign-off command's function checks on the new files (``signoff run
+signoff/bti_r1p1.toml --only design,bench,coverage,mutants -j 4``) gave the recorded
+figures: coverage 100% of lines (1056 of 1056) and branches (489 of 489), mutants 27 of
+30 over all modules (survivors 4, 11 and 26) and 20 of 20 in control logic, SIGNOFF
+PARTIAL. The layout, gate-level and release checks were not repeated for this change,
+which touches no RTL.
+
 Not checked
 -----------
 
