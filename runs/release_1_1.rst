@@ -69,6 +69,7 @@ locked bench cannot be changed, and the draw and the design must not be changed 
 a survivor, so the item stays open in ``signoff/pending``.
 
 Not repeated in this run: ``make ci``, which passed on clean clones of commit 63160d8 in
-12.1 minutes and of commit d217980, with an empty environment and home folder, in 10.9
-minutes, and the hand-off views, which ``make handoff HANDOFF_LEVEL=bti_r1p1`` wrote
+12.1 minutes, of commit d217980, with an empty environment and home folder, in 10.9
+minutes, and of commit aefec09, with the shared harness of the two release 1.1 benches, in
+12.4 minutes, and the hand-off views, which ``make handoff HANDOFF_LEVEL=bti_r1p1`` wrote
 in the working checkout with every view check passing.
