@@ -209,6 +209,32 @@ figures: coverage 100% of lines (1056 of 1056) and branches (489 of 489), mutant
 PARTIAL. The layout, gate-level and release checks were not repeated for this change,
 which touches no RTL.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (bdb53f0)
+     - After (9cdeeb3)
+   * - Lines of the two benches and the harness
+     - 3,045
+     - 2,173
+   * - Runs passed, scheduling and victim benches
+     - 12 and 6
+     - 12 and 6, logs unchanged
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%
+   * - Mutants, all modules and control logic
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - Pairs that the duplicate finder lists in ``tests/sched``, largest
+     - 3, 177 lines
+     - 3, 14 lines
+
+The before figures of coverage and mutants are those of the recorded run
+(runs/layout_r1p1.rst).
+
 Not checked
 -----------
 

@@ -50,7 +50,7 @@ the update's.
 | Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`) | **10.93** | **10.93** | 8.51 | bench, run workload; layout_r1p1 |
 | Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`) | 11.33 | 11.33 | 9.93 | bench, run workload; layout_r1p1 |
 | Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | layout_signoff_frozen, layout_r1p1 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 with the release 1.1 benches; **23** and 20 by the locked bench alone | layout_signoff_frozen, layout_r1p1, release_1_1 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 with the release 1.1 benches; **23** and 20 by the locked bench alone, 24 at most with other seeds | layout_signoff_frozen, layout_r1p1, release_1_1, bench_sched (shared harness), bench_mutants_r1p1 (reseeding) |
 | Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
 | Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
 
