@@ -65,10 +65,14 @@ ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory equivalence-netlists NETLIST=$(FLOW_WORK)/bti_placed.v
 
-# Release 1.1: synthesis with the banned cells barred, the RTL checks, and
-# the same flow checks on its placement with its banned cells
+# Release 1.1: synthesis with the banned cells barred, the figures of its bench
+# against the release 1.0 bench's, the bench's failure runs, the RTL checks,
+# and the same flow checks on its placement with its banned cells
 ci-r1p1-own:
 	$(MAKE) --no-print-directory synth-r1p1
+	$(MAKE) --no-print-directory bench-figures
+	$(MAKE) --no-print-directory bench-figures-fail
+	$(MAKE) --no-print-directory bench-r1p1-fail
 
 ci-r1p1-function: kit-r1p1
 	$(MAKE) --no-print-directory ci-function $(R1P1_VARS)

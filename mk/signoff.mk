@@ -128,4 +128,5 @@ frozen-check-fail:
 # Release 1.1: its layout from synthesis, its own checks, then the sign-off command
 signoff-r1p1:
 	$(MAKE) --no-print-directory check-r1p1
+	$(MAKE) --no-print-directory bench-figures
 	signoff run $(R1P1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p1 -j $(SIGNOFF_THREADS)

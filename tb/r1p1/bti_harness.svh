@@ -1,4 +1,4 @@
-// Scheduling bench harness
+// Scheduling and victim tester harness
 
   // Ring registers
   localparam int REG_IDENT = 8'h00;
@@ -27,75 +27,12 @@
   // Cycles after a reset pin change by which the unit must have followed it
   localparam int RESET_SETTLE = 7;
 
-  // Clocks and resets
-  logic clk;
-  logic ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
   real period_ns;
 
-  // Unit ports
-  logic tload_valid;
-  logic tload_ready;
-  logic [127:0] tload_data;
-  logic preq_valid;
-  logic preq_ready;
-  logic [39:0] preq_data;
-  logic presp_valid;
-  logic presp_ready;
-  logic [127:0] presp_data;
-  logic lrd_req_valid;
-  logic lrd_req_ready;
-  logic [19:0] lrd_req_data;
-  logic lrd_resp_valid;
-  logic lrd_resp_ready;
-  logic [127:0] lrd_resp_data;
-  logic dispatch_valid;
-  logic dispatch_ready;
-  logic [511:0] dispatch_data;
-  logic ring_in_valid;
-  logic [31:0] ring_in_data;
-  logic ring_out_valid;
-  logic [31:0] ring_out_data;
-  logic scan_en;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
-  logic scan_ring_in;
-  logic scan_ring_out;
-
-  bti dut (
-    .clk(clk),
-    .ring_clk(ring_clk),
-    .rst_n(rst_n),
-    .ring_rst_n(ring_rst_n),
-    .tload_valid(tload_valid),
-    .tload_ready(tload_ready),
-    .tload_data(tload_data),
-    .preq_valid(preq_valid),
-    .preq_ready(preq_ready),
-    .preq_data(preq_data),
-    .presp_valid(presp_valid),
-    .presp_ready(presp_ready),
-    .presp_data(presp_data),
-    .lrd_req_valid(lrd_req_valid),
-    .lrd_req_ready(lrd_req_ready),
-    .lrd_req_data(lrd_req_data),
-    .lrd_resp_valid(lrd_resp_valid),
-    .lrd_resp_ready(lrd_resp_ready),
-    .lrd_resp_data(lrd_resp_data),
-    .dispatch_valid(dispatch_valid),
-    .dispatch_ready(dispatch_ready),
-    .dispatch_data(dispatch_data),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_data(ring_out_data),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .scan_ring_in(scan_ring_in),
-    .scan_ring_out(scan_ring_out)
-  );
+  // Set by run() to start the clocks, cleared when its test has passed
+  bit running = 0;
+  bit clk_stopped = 0;
+  bit ring_clk_stopped = 0;
 
   // Models of the memory, the network, the force pipeline and the ring
   bti_local_memory memory (
@@ -251,21 +188,25 @@
   logic [127:0] stage [TABLE_ENTRIES];
   int unsigned local_counter;
 
-  // Clocks
+  // Clocks, from the time at which run() starts them, stopped low once the
+  // test has passed; the ring phase comes from the run's seed
   initial begin
     clk = 0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.111;
-    forever #(period_ns / 2.0) clk = ~clk;
+    wait (running);
+    do
+      #(period_ns / 2.0) clk = ~clk;
+    while (running || clk);
+    clk_stopped = 1;
   end
 
   initial begin
-    int unsigned ring_seed;
     ring_clk = 0;
-    if (!$value$plusargs("seed=%d", ring_seed))
-      ring_seed = 1;
-    #(0.61 + real'(ring_seed % 5) * 1.7);
-    forever #5.0 ring_clk = ~ring_clk;
+    wait (running);
+    #(0.61 + real'(seed % 5) * 1.7);
+    do
+      #5.0 ring_clk = ~ring_clk;
+    while (running || ring_clk);
+    ring_clk_stopped = 1;
   end
 
   // Draw bench choices
@@ -291,11 +232,18 @@
     finished = 1;
     $display("  %0d cycles of clk, %0d errors", cycle, total_errors());
     if (total_errors() == 0)
-      $display("BENCH PASS");
-    else
+      $display("  test %0s passed", test_name);
+    else begin
       $display("BENCH FAIL");
-    $finish;
+      $finish;
+    end
   endfunction
+
+  // End a passed test: stop the clocks low and wait until they have stopped
+  task automatic stop_clocks();
+    running = 0;
+    wait (clk_stopped && ring_clk_stopped);
+  endtask
 
   function automatic void error(input string text);
     errors++;
@@ -526,12 +474,12 @@
     end
   end
 
-  // Read the plusargs, seed the models and clear the run state
-  task automatic set_up_run(input string default_test);
-    seed = 1;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = default_test;
-    void'($value$plusargs("seed=%d", seed));
+  // Take the test and seed from the top, seed the models and clear the run state
+  task automatic set_up_run(input string name, input int unsigned run_seed);
+    test_name = name;
+    seed = run_seed;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
     state = seed * 32'h2545_f491 + 32'h1f12_3bb5;
     if (state == 0)
       state = 1;
@@ -615,6 +563,7 @@
     scan_in = '0;
     scan_ring_in = 0;
     $display("  test %0s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    running = 1;
   endtask
 
   // Bench procedures

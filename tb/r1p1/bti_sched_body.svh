@@ -1,8 +1,4 @@
-// Scheduling testbench
-
-`timescale 1ns/1ps
-
-module bti_sched_tb;
+// Scheduling tester body
 
   import bti_ref::*;
 
@@ -587,6 +583,9 @@ module bti_sched_tb;
     endtask
 
     // Sustained misses: dihedrals with one local and three fresh remote members
+    // The intervals are measured over other requests than the workload run's and
+    // printed under figure names of their own, since the goals bind the worst
+    // figure of each name over all runs.
     static task run_sustained(input bit shared_atoms);
       real measured;
       int quarter;
@@ -612,7 +611,7 @@ module bti_sched_tb;
         measured = interval(quarter, 3 * quarter);
         $display("  shared atoms: %0d requests, %0.3f cycles each between requests %0d and %0d, the bar is %0.2f",
                  request_cycles.size(), measured, quarter, 3 * quarter, SHARED_INTERVAL_BAR);
-        $display("FIGURE remote_miss_interval_shared %0.2f", measured);
+        $display("FIGURE sustained_miss_interval_shared %0.2f", measured);
         request_spread(quarter, 3 * quarter);
         if (measured > SHARED_INTERVAL_BAR)
           error($sformatf("remote-miss interval with shared atoms %0.3f cycles, above %0.2f", measured,
@@ -621,7 +620,7 @@ module bti_sched_tb;
         measured = interval(255, 1279);
         $display("  unique misses: %0d requests, %0.3f cycles each between requests 256 and 1280, the bar is %0.2f",
                  request_cycles.size(), measured, MISS_INTERVAL_BAR);
-        $display("FIGURE remote_miss_interval %0.2f", measured);
+        $display("FIGURE sustained_miss_interval %0.2f", measured);
         request_spread(255, 1279);
         if (measured > MISS_INTERVAL_BAR)
           error($sformatf("remote-miss interval %0.3f cycles, above %0.2f", measured, MISS_INTERVAL_BAR));
@@ -635,7 +634,7 @@ module bti_sched_tb;
         measured = interval(255, 1279);
         $display("  unique misses, one atom in 64 answered after 800 cycles: %0.3f cycles each between requests 256 and 1280",
                  measured);
-        $display("FIGURE remote_miss_interval_slow_atoms %0.2f", measured);
+        $display("FIGURE sustained_miss_interval_slow_atoms %0.2f", measured);
         request_spread(255, 1279);
         network.slow_round_trip = 0;
       end
@@ -820,9 +819,9 @@ module bti_sched_tb;
 
   endclass
 
-  // Choose and run the test
-  initial begin
-    set_up_run("tracker_starve");
+  // Run one test from power-up; the top calls this once
+  task automatic run(input string name, input int unsigned run_seed);
+    set_up_run(name, run_seed);
     cycle_limit = test_name == "merge_offer" || test_name == "sustained" ? 150000 : 60000;
     stall_limit = 20000;
     step_number = 200;
@@ -858,6 +857,5 @@ module bti_sched_tb;
     wait_cycles(20);
     $display("  test %0s done", test_name);
     finish_bench();
-  end
-
-endmodule
+    stop_clocks();
+  endtask

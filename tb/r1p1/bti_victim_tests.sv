@@ -1,8 +1,10 @@
-// Victim and hold-queue testbench
+// Victim and hold-queue tester
 
 `timescale 1ns/1ps
 
-module bti_mutant_tb;
+module bti_victim_tests (
+`include "bti_tester_pins.svh"
+);
 
   import bti_ref::*;
 
@@ -246,9 +248,9 @@ module bti_mutant_tb;
 
   endclass
 
-  // Choose and run the test
-  initial begin
-    set_up_run("victim_tentative");
+  // Run one test from power-up; the top calls this once
+  task automatic run(input string name, input int unsigned run_seed);
+    set_up_run(name, run_seed);
     cycle_limit = 100000;
     stall_limit = 5000;
     step_number = 300;
@@ -263,6 +265,7 @@ module bti_mutant_tb;
     wait_cycles(20);
     $display("  test %0s done", test_name);
     finish_bench();
-  end
+    stop_clocks();
+  endtask
 
 endmodule

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Scheduling bench runner"""
+"""Bench runner: builds a design's bench, or the release 1.0 bench, on its RTL and runs it
+
+The bench and its runs come from the design file's "bench", as the sign-off
+command reads them; --locked takes the release 1.0 bench and its runs from
+design.json instead, and --run names runs of one's own."""
 
 import argparse
 import glob
@@ -10,52 +14,18 @@ import subprocess
 import sys
 import time
 
-MODELS = [
-    "tb/bti_ref.sv",
-    "tb/bti_handshake_check.sv",
-    "tb/bti_local_memory.sv",
-    "tb/bti_network.sv",
-    "tb/bti_dispatch_sink.sv",
-    "tb/bti_ring_host.sv",
-]
-
-SCHED_RUNS = [
-    "+test=tracker_starve",
-    "+test=release_backpressure",
-    "+test=release_backpressure +seed=2",
-    "+test=fill_release",
-    "+test=merge_offer",
-    "+test=park_mid_fill",
-    "+test=park_full",
-    "+test=bad_burst",
-    "+test=reset_burst",
-    "+test=stamp_change",
-    "+test=sustained",
-    "+test=sustained_shared",
-]
-
-MUTANT_RUNS = [
-    "+test=victim_tentative",
-    "+test=victim_held_set",
-    "+test=victim_lru",
-    "+test=victim_tentative +seed=2",
-    "+test=victim_held_set +seed=2",
-    "+test=victim_lru +seed=2",
-]
-
-# Each bench: its top, its own file and its runs
-BENCHES = {
-    "sched": ("bti_sched_tb", "tests/sched/bti_sched_tb.sv", SCHED_RUNS),
-    "mutant": ("bti_mutant_tb", "tests/sched/bti_mutant_tb.sv", MUTANT_RUNS),
+# The release 1.0 bench, which judges release 1.1 beside its own bench
+LOCKED_BENCH = {
+    "top": "bti_tb",
+    "files": ["tb/bti_ref.sv", "tb/bti_handshake_check.sv", "tb/bti_local_memory.sv", "tb/bti_network.sv",
+              "tb/bti_dispatch_sink.sv", "tb/bti_ring_host.sv", "tb/bti_tb.sv"],
+    "inc": [],
 }
-
-# Folder of the harness that both benches include
-INCLUDE = "tests/sched"
 
 PERIOD = "+period_ns=1.111"
 RUN_SECONDS = 120
-SHOWN = re.compile(r"^(ERROR|NOTE|FIGURE|BENCH|%Error)|Assertion failed|interval|fills skipped|terms held|queue|requested again")
-PREFIX = "sched-bench"
+SHOWN = re.compile(r"^(ERROR|NOTE|FIGURE|BENCH|%Error|==)|Assertion failed")
+PREFIX = "bench"
 
 
 def say(text):
@@ -66,9 +36,9 @@ def run_name(plusargs):
     return ",".join(arg.lstrip("+") for arg in plusargs.split())
 
 
-def build(args, top, bench_files):
-    design = json.load(open(args.design))
+def build(args, design, bench):
     sources = [os.path.join(args.src, f) if args.src else f for f in design["files"]]
+    bench_files = bench["files"]
     missing = [f for f in sources + bench_files if not os.path.isfile(f)]
     if missing:
         say("FAIL: missing sources: " + " ".join(missing))
@@ -76,10 +46,10 @@ def build(args, top, bench_files):
     models = sorted(glob.glob("tb/macros/*.v")) + sorted(glob.glob("tb/cells/*.v"))
     obj = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-j", str(args.threads), "--top-module", top,
-               "-I" + INCLUDE, "-Mdir", obj] + models + sources + bench_files
+               "--timescale", "1ns/1ps", "-j", str(args.threads), "--top-module", bench["top"],
+               "-Mdir", obj] + ["-I" + folder for folder in bench.get("inc", [])] + models + sources + bench_files
     log = os.path.join(args.work, "build.log")
-    say("building the bench on %d RTL files of %s in %s" % (len(sources), args.design, obj))
+    say("building %s on %d RTL files of %s in %s" % (bench["top"], len(sources), args.design, obj))
     start = time.time()
     with open(log, "w") as out:
         status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT)
@@ -88,7 +58,7 @@ def build(args, top, bench_files):
         say("FAIL: the build stopped, see " + log)
         sys.exit(1)
     say("built in %.0f s" % (time.time() - start))
-    return os.path.join(obj, "V" + top)
+    return os.path.join(obj, "V" + bench["top"])
 
 
 # Judge a run: its last line of its own is BENCH PASS, with no failure anywhere and exit 0
@@ -105,20 +75,24 @@ def judge(lines, status):
 def main():
     global PREFIX
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bench", choices=sorted(BENCHES), default="sched")
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", default="design_r1p1.json")
+    parser.add_argument("--locked", action="store_true", help="the release 1.0 bench in place of the design's")
     parser.add_argument("--src", default="", help="folder that holds the design's RTL files")
-    parser.add_argument("--work", default="build/sched")
+    parser.add_argument("--work", default="build/bench_r1p1")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--run", action="append", help="plusargs of one run, all runs when not given")
     parser.add_argument("--expect", help="pass only when every run fails and prints a line matching this")
     args = parser.parse_args()
 
-    top, own_file, bench_runs = BENCHES[args.bench]
-    PREFIX = args.bench + "-bench"
+    design = json.load(open(args.design))
+    if args.locked:
+        bench = dict(LOCKED_BENCH, plusargs=json.load(open("design.json"))["bench"]["plusargs"])
+    else:
+        bench = design["bench"]
+    PREFIX = bench["top"]
     os.makedirs(args.work, exist_ok=True)
-    binary = build(args, top, MODELS + [own_file])
-    runs = args.run or bench_runs
+    binary = build(args, design, bench)
+    runs = args.run or bench["plusargs"]
     passed = []
     failed = []
     matched = []
