@@ -360,7 +360,7 @@ Before that run, the twelve runs and more seeds were run on the revised RTL with
 assertions: ``random`` with seeds 1 to 400, ``core_reset``, ``ring_reset``,
 ``tracker_full``, ``conflicts``, ``stalls`` and ``bad_response`` with seeds 1 to 60, and
 ``workload``, ``resident``, ``review`` and ``alias`` with seeds 1 to 3, 772 runs in all,
-every one passing. The scheduling bench, built by ``make sched-bench`` on
+every one passing. The scheduling bench, run as a bench of its own on
 ``design_r1p1.json``, passed its eleven tests with seeds 1 to 8 (88 runs) on the revision
 as signed off.
 
@@ -697,24 +697,122 @@ check's own netlists are not compared with them. The mutant check still counts t
 as survivors (27 of 30 caught), because no bench run can catch a mutant that changes no
 output.
 
+Release 1.1 bench of record
+---------------------------
+
+Release 1.1 is judged by its own testbench, ``bti_r1p1_tb`` in ``tb/r1p1/``, which
+``design_r1p1.json`` names. It runs every test of ``bti_tb`` with the same stimulus and
+checks, and the tests of the scheduling bench and of the victim and hold-queue bench
+described below, 30 tests in twelve runs. ``bti_tb`` stays the bench of record of
+``bti`` and ``bti_eco``, and still runs on release 1.1 as an extra bench in sign-off and
+in ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/r1p1/bti_r1p1_tb.sv``
+     - Top level: the unit as ``dut``, one tester of each kind, the multiplexer that
+       passes the running tester's pins to the unit, the test sequence and a watchdog
+   * - ``tb/r1p1/bti_base_tests.sv``
+     - The tests of ``bti_tb`` with its monitors, scoreboard and procedures, as a tester
+   * - ``tb/r1p1/bti_sched_tests.sv``, ``bti_sched_body.svh``
+     - The scheduling tests, as two tester modules with one body
+   * - ``tb/r1p1/bti_victim_tests.sv``
+     - The victim and hold-queue tests, as a tester
+   * - ``tb/r1p1/bti_harness.svh``, ``bti_tester_pins.svh``
+     - Harness of the scheduling and victim testers, and the pins of every tester
+
+A run is chosen with ``+test=NAME[:SEED],...``. Its tests run one after another, each on
+a tester that has not run yet and whose models, monitors and clocks start with the test.
+A test's seed sets its stimulus and the phase of its ring clock exactly as ``+seed`` does
+in its own bench, so each test drives the same inputs in the same cycles as there. The
+unit is not powered down between tests. Each test starts with both resets asserted, as
+at power-up, so state without a reset (RAM contents, data registers) carries over from the
+test before, which the gate-level runs from random starts cover as well. The first test
+that fails ends the run with BENCH FAIL, and BENCH PASS follows the last one.
+
+The simulator binds a class declared in a module to one instance of that module, and the
+procedures of every tester are static methods of a class (see Running the bench). Each
+tester module therefore stands once, and a run holds one ``bti_tb`` test, at most two
+scheduling tests and one victim test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Run (plusargs)
+     - Figures
+   * - ``workload``
+     - ``remote_miss_interval``, ``remote_miss_interval_shared``; activity for power
+   * - ``resident,tracker_starve,victim_tentative``
+     - ``resident_dihedral_interval``, ``resident_dispatch_latency``
+   * - ``review,release_backpressure,victim_held_set``
+     -
+   * - ``core_reset,reset_burst,victim_lru``
+     -
+   * - ``ring_reset,stamp_change,victim_tentative:2``
+     -
+   * - ``bad_response,bad_burst,victim_held_set:2``
+     -
+   * - ``conflicts,fill_release,victim_lru:2``
+     -
+   * - ``tracker_full,release_backpressure:2,park_full``
+     -
+   * - ``alias,merge_offer``
+     -
+   * - ``stalls,park_mid_fill``
+     -
+   * - ``random:3,sustained``
+     - ``sustained_miss_interval``, ``sustained_miss_interval_slow_atoms``
+   * - ``random:8,sustained_shared``
+     - ``sustained_miss_interval_shared``
+
+What each test drives and checks is given under Runs, Scheduling bench and Victim and
+hold-queue bench. The workload run holds the workload test alone, so its figures and its
+activity for power come from the same stimulus as in ``bti_tb``. The goals bind the worst
+figure of each name over all runs, so the ``sustained`` tests print their intervals, which
+cover other requests and a slow-atom case, under names of their own.
+
+``make bench-r1p1`` builds the bench with Verilator and runs the twelve runs, and ``make
+bench-locked-r1p1`` does the same with ``bti_tb`` on the same RTL. ``make bench-figures``
+runs both and fails unless the ``workload`` and ``resident`` tests print the same FIGURE
+lines in both. ``make bench-figures-fail`` shows that comparison failing on a workload run
+with seed 2, whose shared-atom interval is 9.82 cycles against 9.93. ``make
+bench-r1p1-fail`` builds the bench on two RTL copies with a planted fault and passes only
+when ``release_backpressure`` and ``victim_lru`` report them. All four are in ``make ci``.
+
+Results on the RTL of release 1.1, at commit 1e4503d (``runs/bench_r1p1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench on the RTL
+     - All twelve runs pass in 7 to 11 s of simulation together, with the figures of
+       ``bti_tb``. Every one of the 30 tests prints the same lines as in its own bench.
+   * - Synthesized and final netlist
+     - All twelve runs pass from each of the four starts on both (24 of 24 items)
+   * - Coverage
+     - Pass by ``bti_r1p1_tb`` alone
+   * - Mutants
+     - 27 of 30 caught, 20 of 20 in control logic, by ``bti_r1p1_tb`` alone. The
+       survivors are those of Release 1.1 survivors below.
+
 Scheduling bench
 ----------------
 
-Release 1.1 changes how the unit schedules lookups and parked-term releases. A second
-testbench, ``bti_sched_tb`` in ``tests/sched/bti_sched_tb.sv``, drives the same top at its
-ports around the limits of that scheduling. It instantiates the models and the reference
-model of ``tb/`` as they are, keeps the rules that the sign-off command puts on a bench (no
-reach into ``dut``, no DPI, no file writes, no parameter override, a watchdog, BENCH PASS or
-BENCH FAIL last) and, like ``bti_tb``, writes the unit's inputs from module scope. You run
-it on the RTL that a design file names::
-
-    make sched-bench
-    make sched-bench DESIGN_JSON=build/r1p1/design.json
-
-``tests/sched/run_bench.py`` builds the bench with Verilator at two threads, runs each of
-its twelve runs with ``+period_ns=1.111``, prints the figures and errors of each, and fails
-unless every run ends with BENCH PASS and no assertion fired. The build takes about 20 s
-and the runs about 3 s of simulation together. The results are in ``runs/bench_sched.rst``.
+Release 1.1 changes how the unit schedules lookups and parked-term releases. The
+scheduling tests drive the unit at its ports around the limits of that scheduling. They
+were written as a bench of their own, ``bti_sched_tb``, and now run as the scheduling
+testers of ``bti_r1p1_tb``. They instantiate the models and the reference model of ``tb/``
+as they are, keep the rules that the sign-off command puts on a bench (no reach into
+``dut``, no DPI, no file writes, no parameter override, a watchdog) and, like ``bti_tb``,
+write the unit's inputs from module scope. Their results as a bench of their own are in
+``runs/bench_sched.rst``.
 
 Each run makes the checks of ``bti_tb`` on dispatch words, local reads, position requests,
 handshakes, core resets, registers and counters (see Checks), and these:
@@ -827,7 +925,7 @@ Both interval runs also print, for the measured requests, how long each tracker 
 from its response to its next request, the longest gap between requests and the most
 requests in 100 cycles.
 
-``make sched-bench-fail`` builds the bench on an RTL copy whose dispatch no longer waits for
+``make bench-r1p1-fail`` builds the bench on an RTL copy whose dispatch no longer waits for
 older complete buffers (``tests/cases/sched_order.json``, applied by
 ``tests/mutants/mutate.py``) and passes only when ``release_backpressure`` reports ``parked
 term N dispatched after parked term M``.
@@ -849,22 +947,15 @@ The bench leaves some things unchecked:
 Victim and hold-queue bench
 ---------------------------
 
-A third testbench, ``bti_mutant_tb`` in ``tests/sched/bti_mutant_tb.sv``, drives the same
-top where the release 1.1 fill chooses its victim: a fill of a set that a walker term has
+The victim and hold-queue tests, first a bench of their own (``bti_mutant_tb``) and now
+the victim tester of ``bti_r1p1_tb``, drive the unit where the release 1.1 fill chooses its victim: a fill of a set that a walker term has
 just hit, and the least recently used way after hits of a term that did not park. It was
 written for the mutants that survived the mutant check on release 1.1, and it keeps the
 rules and the checks of the scheduling bench (dispatch words, local reads, requests,
-handshakes, core resets, registers and counters). Both benches include one harness,
-``tests/sched/bti_harness.svh``, which holds the unit, its models, the port monitors, the
-scoring and the shared register, load and step procedures, so a change there reaches both.
-You run it on the RTL that a design file names::
-
-    make mutant-bench
-    make mutant-bench DESIGN_JSON=build/r1p1/design.json
-
-``tests/sched/run_bench.py --bench mutant`` builds it and runs each of its six runs with
-``+period_ns=1.111``. The runs take 0.4 s of simulation together. The results are in
-``runs/bench_mutants_r1p1.rst``.
+handshakes, core resets, registers and counters). The scheduling and victim testers
+include one harness, ``tb/r1p1/bti_harness.svh``, which holds their models, port monitors,
+scoring and the shared register, load and step procedures. The six runs of the bench of
+their own took 0.4 s of simulation together (``runs/bench_mutants_r1p1.rst``).
 
 Every run gives each case a cache set of its own and walks local dihedrals between the
 terms that matter, so that the walker keeps four cycles per entry. Each remote member of a
@@ -906,7 +997,7 @@ its way and the cycle of B's response after T's first local read, and whether A 
 requested again. A victim run prints a NOTE when its fills fell on the other side of T's
 lookup of A than the run aims at.
 
-``make mutant-bench-fail`` builds the bench on a release 1.1 copy whose hold slot 2 counts
+``make bench-r1p1-fail`` also builds the bench on a release 1.1 copy whose hold slot 2 counts
 as occupied whatever the queue holds (``occupied2`` in ``tests/cases/sched_mutants_r1p1.json``,
 applied by ``tests/mutants/mutate.py``) and passes only when ``victim_lru`` reports an atom
 requested twice that must be requested once. The same file holds the other four survivors
@@ -915,9 +1006,10 @@ as edits.
 Release 1.1 survivors
 ~~~~~~~~~~~~~~~~~~~~~
 
-With ``bti_sched_tb`` and ``bti_mutant_tb`` added as ``[[extra_bench]]`` entries, the
-mutant check catches 27 of the 30 mutants that it draws on release 1.1 and 20 of 20 in
-control logic, where ``bti_tb`` alone catches 23 and 20 (``runs/bench_mutants_r1p1.rst``).
+The mutant check catches 27 of the 30 mutants that it draws on release 1.1 and 20 of 20 in
+control logic, by ``bti_r1p1_tb`` alone and, before it, by ``bti_tb`` with the two
+benches of its tests as extra benches. ``bti_tb`` alone catches 23 and 20
+(``runs/bench_mutants_r1p1.rst``).
 The survivors are the two of release 1.0 (see Mutant survivors) and the replay queue's room
 check.
 
@@ -943,8 +1035,8 @@ takes about 2.5 minutes on one thread. ``make replay-space-proof-fail`` lets rep
 members through while the fill owns the port (``tests/cases/replay_space_open.sby``), and
 the proof then fails.
 
-The mutant check counts extra benches for coverage and mutants, but not at a release, so a
-release is still judged on ``bti_tb`` alone.
+The mutant check counts extra benches for coverage and mutants, but not at a release, so
+release 1.1 is judged at a release on ``bti_r1p1_tb`` alone.
 
 The bench leaves some things unchecked:
 

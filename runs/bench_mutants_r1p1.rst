@@ -186,3 +186,11 @@ Not checked
   sign-off command was not run.
 - The source edits model the check's mutants by place and change. The check's own netlist
   was run only with ``bti_mutant_tb`` and, for 24, ``park_mid_fill``.
+
+Bench of record
+---------------
+
+At commit 1e4503d the tests of ``bti_tb``, of the scheduling bench and of ``bti_mutant_tb``
+run together in release 1.1's bench of record, ``bti_r1p1_tb``. With the default draw it
+catches 27 of 30 mutants and 20 of 20 in control logic by itself, and the survivors are
+4, 11 and 26 as above (``runs/bench_r1p1.rst``).
