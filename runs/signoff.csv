@@ -37,6 +37,9 @@ bti_r1p1,bench_remote_miss_interval,8.51
 bti_r1p1,bench_remote_miss_interval_shared,9.93
 bti_r1p1,bench_resident_dihedral_interval,4
 bti_r1p1,bench_resident_dispatch_latency,10
+bti_r1p1,bench_sustained_miss_interval,8.51
+bti_r1p1,bench_sustained_miss_interval_shared,10.07
+bti_r1p1,bench_sustained_miss_interval_slow_atoms,8.8
 bti_r1p1,cell_area_um2,10334.1
 bti_r1p1,core_area_um2,28741.8
 bti_r1p1,die_area_um2,29524.5
@@ -45,7 +48,7 @@ bti_r1p1,exceptions,13
 bti_r1p1,hold_slack_ns,0.007409
 bti_r1p1,max_delays_ns,1
 bti_r1p1,period_ns,1.111
-bti_r1p1,power_mw,57.7406
+bti_r1p1,power_mw,57.7342
 bti_r1p1,setup_slack_ns,0.092317
 bti_r1p1,synth_cells,50630
 bti_r1p1,timed_endpoints,80494
