@@ -17,9 +17,11 @@ Views
 
 ``make handoff`` writes the views of the final database into ``build/handoff/bti``, and
 ``make handoff HANDOFF_LEVEL=bti_eco`` those of the ECO for the kit update into
-``build/handoff/bti_eco``. Each folder holds a ``manifest.tsv`` with the size and SHA-256
-of every file, and a ``sources.tsv`` naming the database, DEF, GDS, netlist, RC rules and
-constraints that the views were written from.
+``build/handoff/bti_eco``. Both levels' views were written from the frozen block and the
+ECO on it, and every view check passed on both (run ``handoff_frozen``). Each folder holds
+a ``manifest.tsv`` with the size and SHA-256 of every file, and a ``sources.tsv`` naming
+the database, DEF, GDS, netlist, RC rules and constraints that the views were written
+from.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +53,12 @@ constraints that the views were written from.
    * - ``checks.txt``
      - The views checked against each other, with the reason of each check
      - Seeing what the views were checked for
-   * - ``banned_cells.txt``, ``changed_instances.*``
-     - The kit update's banned cells and the ECO's count of changed instances, in the
-       ECO's folder only
+   * - ``banned_cells.txt``
+     - The kit update's banned cells, in the folders of the ECO and of release 1.1 only
      - Checking the chip's own cells against the update
+   * - ``total.patch``
+     - The ECO's total patch, as its list of changed instances, in the ECO's folder only
+     - Seeing what the ECO changed
 
 The corners are the kit's: slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
 (FF, 0.77 V, 0 C). Each model was written with only its own corner's libraries loaded,
@@ -66,9 +70,10 @@ macros' own delays by 10% each way for this, and the models were written with th
 derates.
 
 The kit's extraction rules hold one RC corner, so the three SPEF files carry the same
-wires. Each was extracted in its corner's session, and they differ in a few hundred
-coupling entries (``make handoff`` on the frozen layout). The ECO's views use the kit
-update's scaled rules instead.
+wires. Each was extracted in its corner's session. On the first outline they differed
+in 97 of 2.96 million lines, by at most 0.75% in a coupling value (run
+``handoff_frozen``). The views of the ECO and of release 1.1 use the kit update's scaled
+rules instead.
 
 The models hold the ``func`` mode only. ``scan_en`` has no arc in them, because the mode
 holds it at 0, so time scan shift flat, with ``bti.v``, the SPEF and ``bti_shift.sdc``.
@@ -584,13 +589,11 @@ Known limits
   Release 1.1 reaches 8.51 (run ``layout_r1p1``).
 - The SRAM macros have typical timing only, so every path into or out of them is an
   estimate. The fakeram macros have no layout and are empty cells in the GDS.
-- Sign-off's DRC deck ran on 65 of the die's 325 windows, and 87,121 markers in 18 rules
-  that stock blocks break too were not judged. Its LVS traced the GDS's metal and vias to
-  the cells' pins and extracted no device, as the kit has no LVS deck (run
-  ``layout_signoff_frozen``).
+- Sign-off's DRC deck ran on 65 of the die's 325 windows at every level, and the markers
+  of rules that stock blocks break too were not judged (89,065 of them on release 1.1,
+  run ``layout_r1p1``). Its LVS traced the GDS's metal and vias to the cells' pins and
+  extracted no device, as the kit has no LVS deck (run ``layout_signoff_frozen``).
 - The abstract has no antenna figures, as the ASAP7 kit has no antenna rules.
-- The ECO's views for the kit update have not been written, so ``build/handoff/bti_eco``
-  does not exist.
 
 Refreshing the figures
 ----------------------
