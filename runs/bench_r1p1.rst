@@ -24,6 +24,11 @@ generated code against 8 MB), as the verification document warns. The bench ther
 has one instance of each tester module, and a run holds one test of the release 1.0
 bench, at most two scheduling tests (two modules with one body) and one victim test.
 
+``tb/r1p1/bti_base_tests.sv`` repeats the monitors, scoreboard and procedures of
+``tb/bti_tb.sv`` (about 1,700 lines, which the duplicate finder lists), with the port
+list, the clocks and ``run()`` changed. The release 1.0 bench is locked and holds them in
+a module of its own, so the two cannot share one file. It will not change.
+
 Results
 -------
 
