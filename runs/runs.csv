@@ -30,3 +30,4 @@ release_1_0,2026-12-21,sign-off --release,67.9 / 41.6,0.0,4.0 / 9.5,,0,,58303 / 
 layout_r1p1_trial,2026-12-22,sign-off,63.2,0.0,6.7,9,0,10035.7,58551
 layout_r1p1,2026-12-22,sign-off --record,92.3,0.0,7.4,82,0,10334.1,60720
 release_1_1,2026-12-22,sign-off --release,67.9 / 41.6 / 92.3,0.0,4.0 / 9.5 / 7.4,,0,,58303 / 58593 / 60720
+release_1_1_1,2026-12-22,sign-off --release,67.9 / 41.6 / 92.3,0.0,4.0 / 9.5 / 7.4,,0,,58303 / 58593 / 60720

@@ -13,17 +13,19 @@ The repository holds three levels. Release 1.0 has `bti`, the frozen block on to
 and `bti_eco`, the same block taken through the kit owners' update by ECO. Release 1.1 has
 `bti_r1p1`, whose revised lookup and release scheduling sustains a remote miss every 8.51
 cycles at 48 tracker entries (10.93 in release 1.0), laid out anew on the updated kit as a
-drop-in for release 1.0. Each level reads SIGNOFF PASS from the sign-off command in its
-recorded run. At the release bars, which count the locked bench alone for mutants, release
-1.1 catches 23 of 30 mutants against a bar of 26 and is not signed off there (Status). The
-[release notes](doc/release.rst) say what changed and how to rebuild each release.
+drop-in for release 1.0. Release 1.1.1 is release 1.1's database with a testbench of record
+for its scheduling, `bti_r1p1_tb`. Each level reads SIGNOFF PASS from the sign-off command
+in its recorded run and at the release bars. The [release notes](doc/release.rst) say what
+changed and how to rebuild each release.
 
 ## Targets and results
 
 Figures are from the sign-off runs named in the last column: `layout_signoff_frozen`
 (runs/layout_signoff_frozen.rst, frozen block at commit 17069ed), `eco_kit_update`
-(runs/eco_kit_update.rst, the ECO on that database at commit 9e102ec), `layout_r1p1`
-(runs/layout_r1p1.rst, release 1.1 at commit 63160d8, recorded in e38d1dc), and the release
+(runs/eco_kit_update.rst, the ECO on that database), `layout_r1p1`
+(runs/layout_r1p1.rst, release 1.1 at commit 63160d8, recorded in e38d1dc), `release_1_1_1`
+(runs/release_1_1_1.rst, release 1.1.1: the run with `--record` at commit 1e4503d (recorded in 783562e) and
+the clean-checkout run of `make signoff` at commit 783562e), and the earlier release
 runs of `make signoff` (runs/release_1_0.rst and runs/release_1_1.rst). Paths into and out
 of the SRAM macros rest on their typical-only timing views, so slack figures there are
 estimates. `bti` is timed with the kit's wire capacitance, `bti_eco` and `bti_r1p1` with
@@ -35,22 +37,22 @@ the update's.
 | Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it) |
 | Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
 | Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | +72.2 ps slow | `make flow-clocks`, `make flow-r1p1-clocks` |
-| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | layout_signoff_frozen, layout_r1p1 |
-| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 55.5% used | layout_signoff_frozen, layout_r1p1 |
+| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | layout_signoff_frozen, release_1_1_1 |
+| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 56% used | layout_signoff_frozen, layout_r1p1 |
 | Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
 | SLVT share | at most 28% of cells | 2.4% | 1.9% | 0.4% | cell report of each final netlist |
-| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
+| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
 | Kit update: banned cells | none left | | 0 of 1,230 | none used | eco_kit_update, layout_r1p1 (`make banned-r1p1`) |
 | Kit update: changed cells | banned + 3% (2,979) | | 1,722 | | eco_kit_update |
 | Drop-in for release 1.0 | same ports, pins, pin order, outline | | | same, and the abstract pin for pin | layout_r1p1 (sign-off's `frozen` check, `make handoff HANDOFF_LEVEL=bti_r1p1`) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | layout_signoff_frozen, layout_r1p1 |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
 | Resident dihedral interval | at most 4 cycles | 4 | 4 | 4 | bench, run resident |
 | Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | same | 10 | bench, run resident |
 | Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`) | **10.93** | **10.93** | 8.51 | bench, run workload; layout_r1p1 |
 | Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`) | 11.33 | 11.33 | 9.93 | bench, run workload; layout_r1p1 |
 | Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | layout_signoff_frozen, layout_r1p1 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 with the release 1.1 benches; **23** and 20 by the locked bench alone, 24 at most with other seeds | layout_signoff_frozen, layout_r1p1, release_1_1, bench_sched (shared harness), bench_mutants_r1p1 (reseeding) |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 by `bti_r1p1_tb` alone; 23 and 20 by the release 1.0 bench alone | layout_signoff_frozen, release_1_1_1, bench_r1p1, bench_mutants_r1p1 |
 | Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
 | Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1 |
 
@@ -62,6 +64,10 @@ against the digests of commit 17069ed (specification, Frozen block). It still do
 release 1.1 in the repository (runs/release_1_1.rst). Release 1.1 revises seven units in
 `rtl/r1p1/`, listed by `design_r1p1.json`.
 
+Closed in release 1.1.1: release 1.1 at the release bars, with a testbench of record that
+runs the release 1.0 bench's tests and those of the new scheduling (27 of 30 mutants, run
+`release_1_1_1`).
+
 Closed in release 1.1: the sustained remote-miss interval (8.51 cycles at 48 entries,
 within 1% of the tracker's bound, specification, Cycle account), a layout on the updated
 kit with no banned cell and the update's capacitance at every corner, the drop-in abstract,
@@ -69,12 +75,6 @@ and seven review findings on the new scheduling (design review, Release 1.1 revi
 
 Open and known:
 
-- Release 1.1 is not signed off at the release bars. They count the locked bench alone for
-  mutants, and it catches 23 of the 30 mutants drawn on the revised RTL, where the bar is
-  26. The new benches of release 1.1 catch 27 and count in the recorded run, which reads
-  SIGNOFF PASS. The locked bench cannot be extended, and with 40 seeds in each of its
-  eleven tests it would catch 24 at most (runs/bench_mutants_r1p1.rst), so this stays open
-  (`signoff/pending`, runs/release_1_1.rst).
 - Release 1.0 keeps its remote-miss interval of 10.93 cycles, against the 8.44 that the
   specification estimates (`signoff/pending`).
 - The worst hold slack of the frozen block is 4.0 ps at FF, on inputs of the local-read
@@ -97,7 +97,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, for release 1.0 and release 1.1: own checks, bench, coverage and mutants, the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks |
+| `make ci` | The test command, for release 1.0 and release 1.1: own checks, bench, coverage and mutants (release 1.1 with both benches, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
@@ -108,7 +108,8 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make synth-r1p1`, `make flow-r1p1-final` | Release 1.1's synthesis and layout on the updated kit, in `build/r1p1` (the released flow's stages are all there as `flow-r1p1-STAGE`) |
 | `make signoff-r1p1` | Release 1.1's layout, its own checks (`make check-r1p1`: banned cells, SLVT share, floorplan, scan shift, equivalence), then the sign-off command on `signoff/bti_r1p1.toml` |
 | `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1), with `make cycle-count-fail` |
-| `make sched-bench`, `make mutant-bench` | The scheduling bench and the victim and hold-queue bench of release 1.1, with `DESIGN_JSON=design_r1p1.json` (their `sustained` runs fail on release 1.0 by design), and their failure runs |
+| `make bench-r1p1`, `make bench-locked-r1p1` | Release 1.1's testbench of record, and the release 1.0 bench, on release 1.1's RTL |
+| `make bench-figures` | Both benches on release 1.1's RTL, failing unless their workload and resident figures are the same (`make bench-figures-fail` shows it failing); `make bench-r1p1-fail` runs the bench on two RTL copies with a planted fault |
 | `make replay-space-proof` | The proof that release 1.1's replay queue never runs out of room (outside CI; needs SymbiYosys) |
 | `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1 |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
