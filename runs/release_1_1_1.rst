@@ -99,5 +99,9 @@ Release 1.1's final DEF came out with the SHA-256 beginning ba22de7e, as in its 
 run, and the frozen block matched its digests. The failure cases in the log (a changed
 frozen digest, a mutant edit with missing text, the ECO's bad copies) failed as they must.
 
+A first start of this run, from a clone outside the project's parent folder, was stopped
+during the frozen block's rebuild, before any sign-off check, because the lock check
+compares the project with the locked files beside it and would have failed there.
+
 ``make ci`` on a clean clone of commit 70ce9c5 with an empty environment and home folder
 passed in 868 s.
