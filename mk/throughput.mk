@@ -28,14 +28,17 @@ CYCLE_COUNT_FIELD = python3 -c 'import functools, json, sys; \
                        json.load(open(sys.argv[1]))); \
   print("\n".join(v) if isinstance(v, list) else (v or ""))'
 
-# The probe's define for a design file: CC_R1P1 when the design's sequencer has the release 1.1
-# port tracker_credit_level. A design without exactly one bti_sequencer fails.
+# The probe's defines for a design file: CC_R1P1 when the design's sequencer has the release 1.1
+# port tracker_credit_level, and CC_R1P2 as well when it has the 1 GHz grade's tracker_short.
+# A design without exactly one bti_sequencer fails.
 CYCLE_COUNT_RELEASE = python3 -c 'import json, re, sys; \
   files = [f for f in json.load(open(sys.argv[1]))["files"] \
            if re.search(r"^\s*module\s+bti_sequencer\b", open(f).read(), re.M)]; \
   len(files) == 1 or sys.exit("cycle-count: FAIL: %d files of %s declare bti_sequencer" % (len(files), sys.argv[1])); \
-  port = re.search(r"^\s*input\s+logic\s*(\[[^]]*\])?\s*tracker_credit_level\b", open(files[0]).read(), re.M); \
-  print("+define+CC_R1P1" if port else "")'
+  text = open(files[0]).read(); \
+  port = re.search(r"^\s*input\s+logic\s*(\[[^]]*\])?\s*tracker_credit_level\b", text, re.M); \
+  short = re.search(r"^\s*assign\s+tracker_short\b", text, re.M); \
+  print(("+define+CC_R1P1" if port else "") + (" +define+CC_R1P2" if port and short else ""))'
 
 # Faults of a case file whose edits all fall in the design's sources, and the line a fault expects
 CYCLE_COUNT_APPLICABLE = python3 -c 'import json, sys; files = set(json.load(open(sys.argv[1]))["files"]); \

@@ -43,6 +43,8 @@
 // tokens, and fails unless the sequencer issues, reads and admits exactly as these slots,
 // the credit level and the fill holds allow. The tracker credits are then one per walker
 // remote member, and a parked head's member stays clear once seen clear.
+// CC_R1P2 is defined as well for the 1 GHz grade, whose sequencer (its tracker_short signal)
+// keeps the release slot first once four credits are free.
 //
 // Plusargs: +cycle_count_break miscounts one class (idle tag cycles are counted whatever
 // the fill engine does), which the sum check must refuse. +cycle_count_timeline=N adds a
@@ -818,7 +820,12 @@ module bti_cycle_count (
       walker_ok = walker_valid & (walker_pick_local ? local_space : op_space & tracker_credit_ok & ~walker_fill);
 
       // Issue the release slot first, unless a walker remote member with a credit has not just won
+`ifdef CC_R1P2
+      // The 1 GHz grade lets the walker go first only while fewer than four credits are free
+      walker_first = walker_ok & ~walker_pick_local & ~walker_won & (int'(credit_level) < 4);
+`else
       walker_first = walker_ok & ~walker_pick_local & ~walker_won;
+`endif
       issue_release = release_ok & ~walker_first;
       issue_walker = walker_ok & ~issue_release;
 
