@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--src", default="", help="folder that holds the design's RTL files")
     parser.add_argument("--work", default="build/bench_r1p1")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--period", type=float, help="clk period in ns, in place of " + PERIOD)
     parser.add_argument("--run", action="append", help="plusargs of one run, all runs when not given")
     parser.add_argument("--expect", help="pass only when every run fails and prints a line matching this")
     args = parser.parse_args()
@@ -93,6 +94,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     binary = build(args, design, bench)
     runs = args.run or bench["plusargs"]
+    period = "+period_ns=" + str(args.period) if args.period else PERIOD
     passed = []
     failed = []
     matched = []
@@ -104,7 +106,7 @@ def main():
         log = os.path.join(args.work, name.replace("=", "_").replace(",", "_") + ".log")
         start = time.time()
         try:
-            result = subprocess.run([binary] + plusargs.split() + [PERIOD], capture_output=True, text=True,
+            result = subprocess.run([binary] + plusargs.split() + [period], capture_output=True, text=True,
                                     timeout=RUN_SECONDS)
             output = result.stdout + result.stderr
             status = result.returncode
