@@ -13,6 +13,9 @@ FLOW_IMAGE_DOC ?= doc/images/layout.png
 # Files that the flow settings read besides the netlist and constraints,
 # such as a level's kit update; a change redoes the layout from the start
 FLOW_INPUTS  ?=
+# Hooks of the global placement and route that a level adds
+FLOW_GPL_INPUTS ?=
+FLOW_GRT_INPUTS ?=
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
@@ -39,7 +42,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
         flow-cts flow-grt flow-route flow-final flow-clocks flow-scaled-timing flow-ir \
-        flow-image flow-placement-image flow-all flow-check flow-check-fail flow-hooks-fail \
+        flow-image flow-placement-image flow-classes flow-congestion-map flow-all flow-check flow-check-fail flow-hooks-fail \
         flow-early flow-clean
 
 # Netlist and constraints
@@ -71,7 +74,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/
 # Placement: global with the scan stitch, then resizing and detailed. The
 # clock tree orders the chains again and rewrites their list, so the
 # stitch's own list is kept for the placed netlist.
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl $(FLOW_GPL_INPUTS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/scan_chains_placed.txt
 
@@ -85,7 +88,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with its repair; detailed route and fill cells
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_GRT_INPUTS)
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -189,6 +192,31 @@ flow-timing: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	  TIMING_REPORT=$(FLOW_REPORTS)/placed_timing.rpt
 	@echo "Report: $(FLOW_REPORTS)/placed_timing.rpt"
+
+# Setup paths near failing, by class, after placement and after global route
+flow-classes: flow-grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_place \
+	  CLASS_DB=3_place.odb CLASS_SDC=3_place.sdc CLASS_PARASITICS=placement \
+	  CLASS_REPORT=$(FLOW_REPORTS)/path_classes_place.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_grt \
+	  CLASS_DB=5_1_grt.odb CLASS_SDC=4_cts.sdc CLASS_PARASITICS=global_route \
+	  CLASS_REPORT=$(FLOW_REPORTS)/path_classes_grt.txt
+	cat $(FLOW_REPORTS)/path_classes_place.txt $(FLOW_REPORTS)/path_classes_grt.txt
+
+# Map of the gcells that the global route left over capacity, on the final
+# DEF. The router rewrites its last report with an earlier route's markers
+# when the last route has none (GRT-1279), so the report is read only when
+# the last route's own lines say that edges exceed the capacity.
+FLOW_MACRO_LEFS = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+FLOW_CONGESTION_MAP ?= $(FLOW_WORK)/congestion.png
+flow-congestion-map: flow-final
+	@report=$(FLOW_REPORTS)/congestion_post_recover_power.rpt; \
+	 last=$$(sed -n '/congestion_post_recover_power/,$$p' $(FLOW_LOGS)/5_1_grt.log); \
+	 test -n "$$last" || { echo "FAIL: no last global route in $(FLOW_LOGS)/5_1_grt.log"; exit 1; }; \
+	 if ! echo "$$last" | grep -q 'exceed the adjusted capacity'; then \
+	   echo "The last global route left no gcell edge over capacity"; \
+	   report=$(FLOW_WORK)/no_congestion.rpt; : > $$report; fi; \
+	 python3 scripts/congestion_map.py $(FLOW_WORK)/final/bti.def $$report $(FLOW_CONGESTION_MAP) --lef $(FLOW_MACRO_LEFS)
 
 # Picture, drawn by openroad from the DEF
 build/placement.png: $(FLOW_WORK)/bti_placed.def scripts/placement_image.tcl

@@ -3,9 +3,9 @@
 .PHONY: handoff handoff-inputs handoff-check-fail
 
 # Level and its sources: the frozen block from build/flow, the ECO with
-# the kit update's scaled wire rules, or release 1.1 from build/r1p1 with
-# the same rules, whose abstract must also be release 1.0's. Any path can
-# be given on the command line.
+# the kit update's scaled wire rules, or release 1.1 or 1.2 from its own
+# build folder with the same rules, whose abstract must also be release
+# 1.0's. Any path can be given on the command line.
 HANDOFF_LEVEL   ?= bti
 ifeq ($(HANDOFF_LEVEL),bti_eco)
 HANDOFF_FLOW    ?= $(CURDIR)/build/eco
@@ -21,6 +21,13 @@ HANDOFF_FLOW    ?= $(CURDIR)/build/r1p1/flow
 HANDOFF_NETLIST ?= $(CURDIR)/build/r1p1/synth/bti.v
 HANDOFF_RULES   ?= $(CURDIR)/build/r1p1/kit/rcx_patterns_scaled.rules
 HANDOFF_BANNED  ?= $(CURDIR)/build/r1p1/kit/banned_cells.txt
+HANDOFF_RELEASED_DEF ?= $(CURDIR)/build/flow/final/bti.def
+else ifeq ($(HANDOFF_LEVEL),bti_r1p2)
+HANDOFF_FLOW    ?= $(CURDIR)/build/r1p2/flow
+HANDOFF_NETLIST ?= $(CURDIR)/build/r1p2/synth/bti.v
+HANDOFF_RULES   ?= $(CURDIR)/build/r1p2/kit/rcx_patterns_scaled.rules
+HANDOFF_BANNED  ?= $(CURDIR)/build/r1p2/kit/banned_cells.txt
+HANDOFF_SDC_DIR ?= $(CURDIR)/constraints/r1p2
 HANDOFF_RELEASED_DEF ?= $(CURDIR)/build/flow/final/bti.def
 else
 HANDOFF_FLOW    ?= $(FLOW_WORK)
