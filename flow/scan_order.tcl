@@ -12,10 +12,11 @@ foreach inst [$block getInsts] {
 }
 
 # Next stop of a chain from a net: the scan flop whose SI it reaches, or the
-# scan output port, through buffers and pairs of inverters
+# scan output port, through buffers and pairs of inverters, which timing
+# repair can string more than six deep on a flip-flop's functional output
 proc chain_next { net out_port scan_set } {
   set front [list [list $net 0]]
-  for { set depth 0 } { $depth < 6 && [llength $front] > 0 } { incr depth } {
+  for { set depth 0 } { $depth < 20 && [llength $front] > 0 } { incr depth } {
     set next_front {}
     foreach item $front {
       lassign $item net inversions
@@ -65,6 +66,49 @@ proc leaf_net { inst } {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
+# Clock gate above a leaf net: the first ICG up its clock path, else the root
+proc leaf_gate { leaf } {
+  global leaf_gates
+  if { [dict exists $leaf_gates $leaf] } {
+    return [dict get $leaf_gates $leaf]
+  }
+  set net [[ord::get_db_block] findNet $leaf]
+  set gate root
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      set gate [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set leaf_gates $leaf $gate
+  return $gate
+}
+set ::leaf_gates {}
+
+proc gate_changes { flops } {
+  set changes 0
+  for { set i 1 } { $i < [llength $flops] } { incr i } {
+    if { [leaf_gate [leaf_net [lindex $flops $i]]] ne [leaf_gate [leaf_net [lindex $flops [expr {$i - 1}]]]] } {
+      incr changes
+    }
+  }
+  return $changes
+}
+
 proc shared_leaves { flops } {
   set shared 0
   for { set i 1 } { $i < [llength $flops] } { incr i } {
@@ -107,10 +151,39 @@ proc reorder_chain { name in_port out_port scan_set } {
     foreach member $members {
       set sum [expr {$sum + [lindex $member 0]}]
     }
-    lappend ranked [list [expr {$sum / [llength $members]}] $members]
+    lappend ranked [list [expr {$sum / [llength $members]}] $members $leaf]
   }
+  set ranked [lsort -real -index 0 $ranked]
+
+  # Keep the leaves of one clock gate together where the level asks for it.
+  # A link between two gated branches can see their arrivals tens of ps
+  # apart, so each gate's flip-flops are shifted in one run.
+  if { [info exists ::env(BTI_SCAN_GATE_GROUPS)] && $::env(BTI_SCAN_GATE_GROUPS) } {
+    set gate_groups {}
+    foreach group $ranked {
+      dict lappend gate_groups [leaf_gate [lindex $group 2]] $group
+    }
+    set gate_ranked {}
+    dict for {gate leaves} $gate_groups {
+      set sum 0.0
+      set count 0
+      foreach leaf $leaves {
+        foreach member [lindex $leaf 1] {
+          set sum [expr {$sum + [lindex $member 0]}]
+          incr count
+        }
+      }
+      lappend gate_ranked [list [expr {$sum / $count}] $leaves]
+    }
+    set ranked {}
+    foreach gate [lsort -real -index 0 $gate_ranked] {
+      lappend ranked {*}[lindex $gate 1]
+    }
+    puts "Scan order $name: [dict size $gate_groups] clock gate groups"
+  }
+
   set order {}
-  foreach group [lsort -real -index 0 $ranked] {
+  foreach group $ranked {
     foreach member [lindex $group 1] {
       lappend order {*}[lindex $member 1]
     }
@@ -147,6 +220,9 @@ proc reorder_chain { name in_port out_port scan_set } {
   set after [shared_leaves $order]
   puts "Scan order $name: [llength $order] flip-flops in [llength $units] units,\
     [dict size $groups] leaves, neighbours on one leaf $before -> $after"
+  if { [info exists ::env(BTI_SCAN_GATE_GROUPS)] && $::env(BTI_SCAN_GATE_GROUPS) } {
+    puts "Scan order $name: links between clock gates [gate_changes $flops] -> [gate_changes $order]"
+  }
   if { [llength $order] != [llength $flops] } {
     utl::error FLW 582 "Chain $name lost flip-flops in the new order."
   }

@@ -3,11 +3,11 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?= --release
 
-.PHONY: signoff signoff-own signoff-bti signoff-r1p1
+.PHONY: signoff signoff-own signoff-bti signoff-r1p1 signoff-r1p2
 
 # Every level with the release bars, which compare each run with its figures
 # in runs/signoff.csv (written by a run of its own with --record)
-signoff: signoff-own signoff-bti signoff-eco signoff-r1p1
+signoff: signoff-own signoff-bti signoff-eco signoff-r1p1 signoff-r1p2
 
 # Own scripts on the final layout: the frozen block's digests, clock report, timing under the kit update's
 # wire capacitance, drop analysis, scan shift, reset check and cell counts, then
@@ -130,3 +130,10 @@ signoff-r1p1:
 	$(MAKE) --no-print-directory check-r1p1
 	$(MAKE) --no-print-directory bench-figures
 	signoff run $(R1P1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p1 -j $(SIGNOFF_THREADS)
+
+# Release 1.2: its layout from synthesis, its own checks, the benches'
+# figures, then the sign-off command
+signoff-r1p2:
+	$(MAKE) --no-print-directory check-r1p2
+	$(MAKE) --no-print-directory bench-figures-r1p2
+	signoff run $(R1P2_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p2 -j $(SIGNOFF_THREADS)
