@@ -4,11 +4,12 @@ CI_DIR ?= build/ci
 CI_THREADS ?= 8
 
 .PHONY: ci ci-own ci-function ci-functions ci-places ci-early ci-earlies ci-flow ci-equivalence \
-        ci-r1p1-own ci-r1p1-function ci-r1p1-early ci-r1p1-flow
+        ci-r1p1-own ci-r1p1-function ci-r1p1-early ci-r1p1-flow \
+        ci-r1p2-own ci-r1p2-function ci-r1p2-early ci-r1p2-flow
 
 # Each level's flow runs alone on all the threads; the sign-off runs of the
-# two levels go side by side on half of them each
-ci: ci-own ci-r1p1-own ci-functions ci-places ci-earlies ci-flow ci-r1p1-flow
+# three levels go side by side on half of them each
+ci: ci-own ci-r1p1-own ci-r1p2-own ci-functions ci-places ci-earlies ci-flow ci-r1p1-flow ci-r1p2-flow
 	@echo "ci: PASS"
 
 # Own checks, each also shown failing on its bad input; the reset check runs the RTL and the synthesized netlist
@@ -28,18 +29,21 @@ ci-own:
 ci-function:
 	signoff run $(FLOW_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
 
-# Both levels' RTL checks side by side, on half the threads each
+# The levels' RTL checks side by side, on half the threads each
 ci-functions:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-r1p1-function CI_THREADS=$$(( $(CI_THREADS) / 2 ))
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-r1p1-function ci-r1p2-function \
+	  CI_THREADS=$$(( $(CI_THREADS) / 2 ))
 
-# Flow through placement of both levels, one after the other
+# Flow through placement of each level, one after the other
 ci-places:
 	$(MAKE) --no-print-directory flow-def
 	$(MAKE) --no-print-directory flow-r1p1-def
+	$(MAKE) --no-print-directory flow-r1p2-def
 
-# Early sign-off of both levels' placement side by side
+# Early sign-off of the levels' placement side by side
 ci-earlies:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-early ci-r1p1-early CI_THREADS=$$(( $(CI_THREADS) / 2 ))
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-early ci-r1p1-early ci-r1p2-early \
+	  CI_THREADS=$$(( $(CI_THREADS) / 2 ))
 
 # Equivalence, the floorplan check and the scan shift of the placed netlist
 ci-flow: ci-equivalence
@@ -86,3 +90,26 @@ ci-r1p1-flow: kit-r1p1
 	  R1P1_BANNED_NETLIST=$(R1P1_FLOW)/bti_placed.v
 	$(MAKE) --no-print-directory banned-r1p1-fail R1P1_BANNED_DEF=$(R1P1_FLOW)/bti_placed.def \
 	  R1P1_BANNED_NETLIST=$(R1P1_FLOW)/bti_placed.v
+
+# Release 1.2: synthesis at 1 GHz with the banned cells barred, the reset
+# check, the figures of its bench against both released benches on its RTL,
+# and the same RTL and flow checks as release 1.1
+ci-r1p2-own:
+	$(MAKE) --no-print-directory synth-r1p2
+	$(MAKE) --no-print-directory xcheck-r1p2
+	$(MAKE) --no-print-directory bench-figures-r1p2
+	$(MAKE) --no-print-directory bench-figures-r1p2-fail
+
+ci-r1p2-function: kit-r1p2
+	$(MAKE) --no-print-directory ci-function $(R1P2_VARS)
+
+ci-r1p2-early: kit-r1p2
+	$(MAKE) --no-print-directory ci-early $(R1P2_VARS)
+
+ci-r1p2-flow: kit-r1p2
+	$(MAKE) --no-print-directory ci-flow $(R1P2_VARS) SCAN_DIR=$(R1P2_DIR)/scan_placed
+	$(MAKE) --no-print-directory banned-r1p2 R1P2_BANNED_DEF=$(R1P2_FLOW)/bti_placed.def \
+	  R1P2_BANNED_NETLIST=$(R1P2_FLOW)/bti_placed.v
+	$(MAKE) --no-print-directory banned-r1p2-fail R1P2_BANNED_DEF=$(R1P2_FLOW)/bti_placed.def \
+	  R1P2_BANNED_NETLIST=$(R1P2_FLOW)/bti_placed.v
+	$(MAKE) --no-print-directory cell-report NETLIST=$(R1P2_FLOW)/bti_placed.v SYNTH_DIR=$(R1P2_DIR)/synth
