@@ -53,3 +53,23 @@ bti_r1p1,setup_slack_ns,0.092317
 bti_r1p1,synth_cells,50630
 bti_r1p1,timed_endpoints,80494
 bti_r1p1,wire_length_um,519048
+bti_r1p2,bench_remote_miss_interval,7.66
+bti_r1p2,bench_remote_miss_interval_shared,9.62
+bti_r1p2,bench_resident_dihedral_interval,4
+bti_r1p2,bench_resident_dispatch_latency,10
+bti_r1p2,bench_sustained_miss_interval,7.66
+bti_r1p2,bench_sustained_miss_interval_shared,9.65
+bti_r1p2,bench_sustained_miss_interval_slow_atoms,23.08
+bti_r1p2,cell_area_um2,10693.5
+bti_r1p2,core_area_um2,28741.8
+bti_r1p2,die_area_um2,29524.5
+bti_r1p2,excepted_endpoints,386
+bti_r1p2,exceptions,13
+bti_r1p2,hold_slack_ns,0.013774
+bti_r1p2,max_delays_ns,1
+bti_r1p2,period_ns,1
+bti_r1p2,power_mw,63.4854
+bti_r1p2,setup_slack_ns,0.055518
+bti_r1p2,synth_cells,50256
+bti_r1p2,timed_endpoints,84700
+bti_r1p2,wire_length_um,557483
