@@ -220,12 +220,87 @@ found R17 and R18 on the first revised RTL.
      - The parked-slot credits count the 64 records.
      - Scheduling bench ``park_full``
 
+Release 1.2 review
+------------------
+
+R19 to R22 were found in the plan of the 1 GHz grade, which runs release 1.1 at 1.000 ns.
+R23 and R24 were found during design, R23 when the tracker sizing runs showed the
+shared-atom interval rise once the tracker stopped binding, and R24 in the sustained test's
+figure with slow atoms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R19
+     - high
+     - At 1 GHz the network's 444 ns round trip is 444 cycles and an entry lives about 453.
+       48 entries then give 453 / 48 = 9.44 cycles per miss, 10% over 8.6. Neither locked
+       bench can show it, because both run the network at 400 cycles.
+     - The grade takes 444 cycles as its round trip and 400 as the fast case, and
+       ``TRACKER_ENTRIES`` is set again by the cycle account at 444 (54).
+     - Cycle account at both round trips; ``workload_444`` of the grade's bench
+   * - R20
+     - medium
+     - A resident term with four local members dispatches at cycle 10 only if the atom
+       memory answers in two cycles, which at 1 GHz is 2.0 ns. A memory held to the
+       900 MHz part's 2.22 ns answers in three cycles and the term is loaded at cycle 11.
+     - The interface specification states a two-cycle answer at every clock grade.
+     - Bench figure ``resident_dispatch_latency`` at 1.000 ns with a two-cycle memory (run
+       ``resident``)
+   * - R21
+     - medium
+     - An inside share taken as the period less the budget keeps the 30 ps setup
+       uncertainty in it, so a port path failing by up to 30 ps is sorted as passing.
+     - Each inside share is the period less the budget and the setup uncertainty: 570 ps
+       for ``dispatch``, 620 for term load, 470 for request and response, 520 and 420 for
+       the local read out and back.
+     - Port classes of the trial run at 1.000 ns (run record *Trial layout of the 1 GHz
+       grade*)
+   * - R22
+     - medium
+     - A stage added to an entry's life costs 1/N cycle per miss, and the shared-atom bar
+       of 10.13 cycles lets a loss of up to 2% against release 1.1 pass unstated.
+     - No change adds a cycle to a miss merge, the resident path, an entry's life or the
+       release path unless the cycle account shows every goal met at both round trips.
+       The 2% allowance is stated with the goal.
+     - Cycle account of the grade's RTL; bench figures against release 1.1's
+   * - R23
+     - medium
+     - Once the tracker stops binding, a walker member with a credit goes ahead of the
+       release slot every other cycle, both slots empty together and stay empty for three
+       cycles. At 54 entries the shared-atom interval is 10.20 cycles at 444 and 10.23 at
+       400, about 3% over release 1.1's 9.93 and over 10.13.
+     - The release slot stays first once four tracker credits are free. With fewer free,
+       the walker member still goes first.
+     - Cycle account record of the grade; bench figure ``remote_miss_interval_shared`` at
+       both round trips; assertion ``sequencer_release_first``
+   * - R24
+     - low
+     - Found during design. With one atom in 64 answered after 800 cycles, the
+       sustained test's slow-atom figure is 23.08 cycles per miss at 54 entries against
+       8.80 on release 1.1 at 48. A parked record's entry can be reallocated an even number
+       of times before the record reaches the head, so its one-bit generation reads as
+       unchanged and the head waits a later term's round trip.
+     - None in release 1.2, which keeps release 1.1's scheduling apart from the change a
+       goal required. A fix adds about 430 registers and 54 comparators to the release
+       path's decision, and no goal needs it.
+     - Bench figure ``sustained_miss_interval_slow_atoms`` of the bench of record's
+       ``sustained`` run; run record *Slow atoms on the 1 GHz grade*
+
 Status
 ------
 
 The table gives the outcome of each covering test or run on the design as it stands.
 Bench results are from the sign-off bench check on the RTL (twelve runs, all passing),
-and layout results from the full sign-off run recorded in the run records.
+and layout results from the full sign-off run recorded in the run records. The 1 GHz
+grade has not been signed off, so its rows give the runs of its cycle account (run record
+*Cycle account of the 1 GHz grade*) and its trial layout.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +395,31 @@ and layout results from the full sign-off run recorded in the run records.
    * - R18
      - fixed, passes
      - ``park_full`` holds more than 64 terms between parked and buffered ones
+   * - R19
+     - fixed, passes
+     - With 54 entries ``remote_miss_interval`` is 8.48 cycles at 444 and 7.66 at 400 in
+       the cycle account, and 8.48 in ``workload_444`` of the grade's bench. 48 entries
+       gave 9.41 at 444.
+   * - R20
+     - fixed, passes
+     - ``resident_dispatch_latency`` is 10 cycles at 1.000 ns with a two-cycle memory, and
+       ``resident_dihedral_interval`` is 4
+   * - R21
+     - fixed, passes in the trial
+     - Every port class met at +52.8 ps or better after global route in the trial at
+       1.000 ns, on the flow's estimates
+   * - R22
+     - fixed, passes
+     - The sequencer change adds no cycle: an entry lives 453.0 cycles before and after it
+       at 444, the unique stream's cycle account is unchanged, and ``resident`` gives 10
+       cycles. The shared-atom interval is 9.57 at 444 and 9.62 at 400, against 9.93 on
+       release 1.1.
+   * - R23
+     - fixed, passes
+     - ``remote_miss_interval_shared`` is 9.57 cycles at 444 and 9.62 at 400 (10.20 and
+       10.23 before the change). With release 1.1's rule put back,
+       ``sequencer_release_first`` stops ``stalls`` and ``workload``.
+   * - R24
+     - open, known limit
+     - ``sustained_miss_interval_slow_atoms`` is 23.08 cycles on the grade's bench of
+       record. A trial fix, not adopted, gave 7.92 with every goal figure unchanged.

@@ -502,3 +502,53 @@ sign-off, as on the frozen block, because the grid, bumps and macro powers are t
 The hand-off of the level (``make handoff HANDOFF_LEVEL=bti_r1p1``) checks its abstract
 against release 1.0's final DEF as well as its own, and sign-off's ``frozen`` check keeps
 the ports, pin shapes, pin order and outline of ``build/flow/final/bti.def``.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's floorplan: the outline, pins and their order, macro places,
+power grid and supply bumps are those described above, and ``flow/config_r1p2.mk`` starts
+from ``flow/config.mk`` with the kit update's settings of release 1.1. ``make
+flow-r1p2-final`` builds the layout in ``build/r1p2/flow``. The grade adds the following,
+each for a cause that its trial layout showed (run records *Trial layout of the 1 GHz
+grade* and *Layout of the 1 GHz grade*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.2
+   * - Tracker compare (``PRE_GLOBAL_PLACE_TCL``)
+     - ``flow/compare_padding.tcl`` pads the tag compare's cells and the tracker's ID
+       registers by one site on each side, about 2,900 cells, so that the compare is not
+       packed to the target density
+   * - Clock gates (``POST_GLOBAL_PLACE_TCL``)
+     - ``flow/gate_place.tcl`` moves each clock gate to the centre of its registers after
+       global placement, then stitches the chains as before
+   * - Placement density
+     - 0.60 in place of 0.62
+   * - Scan order (``BTI_SCAN_GATE_GROUPS``)
+     - by clock gate, then by leaf, once the tree stands
+   * - Hold margin
+     - 15 ps at the fast corner, so that the routed layout keeps 10 ps
+   * - Global route (``PRE_GLOBAL_ROUTE_TCL``)
+     - ``flow/route_prepare.tcl`` keeps 10% of M4 to M7 in reserve in place of 25%, and
+       closes M4 and M6 over each queue macro so that the banks' shared nets go round the
+       pair
+
+The grade synthesizes to 50,256 cells. The flow's reports give 49% utilization at the
+floorplan, 53% after placement and 56% at the end, and sign-off reads 56.8%. The global
+route before detailed routing has no gcell edge over capacity, where release 1.1 had 82,
+and detailed routing ends with no violation. The static drop is 1.24% at the worst rail
+in sign-off, release 1.1's scaled by the macros' power at 1 GHz. A queue pair facing
+across a channel also routed clean, but moved each bank off its bump column and raised
+the drop to 1.9%, so the pair stays back to back.
+
+.. figure:: images/layout_r1p2.png
+   :width: 100%
+
+   Final layout of release 1.2, drawn from its final DEF by ``make flow-r1p2-image``.
+
+``make flow-r1p2-classes`` sorts the setup endpoints by class after placement and global
+route, and ``make flow-r1p2-congestion-map`` draws the gcells that the global route left
+over capacity on the final DEF.

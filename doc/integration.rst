@@ -576,6 +576,107 @@ chip's own paths before you take the release. In ``shift`` the paths from ``scan
 hold by 72.2 ps at the slow corner (``make flow-r1p1-clocks``). The chains now all have
 an even length, so none of the core chains inverts, and the ring chain still does.
 
+Release 1.2
+-----------
+
+Release 1.2 (level ``bti_r1p2``) is release 1.1 at a 1 GHz core clock, and a drop-in for
+release 1.0 like release 1.1. ``make handoff HANDOFF_LEVEL=bti_r1p2`` writes its views into
+``build/handoff/bti_r1p2`` and passes the new ``bti.lef`` against release 1.0's final DEF
+pin for pin, so the outline, the pins with their shapes, layers and order, the supply
+straps and the bump model are unchanged (run ``layout_r1p2``). The ports and the interface
+specification are unchanged too. The constraints of each mode are in
+``constraints/r1p2``, and the views' SDC files are written from them.
+
+Take the grade with these assumptions and figures. Where a figure has a release 1.1
+counterpart, that is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Source for release 1.2
+   * - ``clk``
+     - 1.111 ns, 33.4 ps setup uncertainty
+     - 1.000 ns, 30 ps setup uncertainty, 8 ps hold
+     - constraints
+   * - Dispatch budget, outside and inside the block
+     - 444 and 633 ps
+     - 400 and 570 ps
+     - constraints
+   * - Term load budget
+     - 389 and 689 ps
+     - 350 and 620 ps
+     - constraints
+   * - Position request and response budget
+     - 556 and 522 ps
+     - 500 and 470 ps
+     - constraints
+   * - Local read request budget
+     - 500 and 578 ps
+     - 450 and 520 ps
+     - constraints
+   * - Local read response budget
+     - 611 and 467 ps
+     - 550 and 420 ps
+     - constraints
+   * - Ring and scan shift
+     - 100 MHz, 40% of 10 ns
+     - unchanged
+     - constraints
+   * - Atom memory answer
+     - two cycles, 2.22 ns
+     - two cycles, 2.0 ns
+     - interface specification
+   * - Network round trip that the goals hold at
+     - 400 cycles
+     - 444 cycles, and 400 as the fast case
+     - interface specification
+   * - Tracker entries
+     - 48
+     - 54
+     - ``rtl/r1p2/bti.sv``
+   * - Power at the workload, TT
+     - 57.74 mW
+     - 63.49 mW (48.21 mW in the macros)
+     - run ``layout_r1p2``
+   * - Static drop, worst rail
+     - 1.12%
+     - 1.24%
+     - run ``layout_r1p2``
+   * - Mean ``clk`` arrival at the registers, slow and fast
+     - 346.4 and 205.0 ps
+     - 330.4 and 194.5 ps
+     - ``make flow-r1p2-clocks``
+   * - ``clk`` register skew, slow and fast
+     - 30.5 and 22.9 ps
+     - 25.6 and 20.1 ps
+     - ``make flow-r1p2-clocks``
+   * - Mean ``ring_clk`` arrival, slow and fast
+     - 377.0 and 211.1 ps
+     - 364.2 and 203.3 ps
+     - ``make flow-r1p2-clocks``
+   * - Macro clock pins lead, slow and fast
+     - 90.0 to 101.3, 57.1 to 61.5 ps
+     - 94.4 to 106.4, 52.1 to 63.1 ps
+     - ``make flow-r1p2-clocks``
+   * - Worst hold slack in the block, FF
+     - +7.4 ps on a scan link inside the tracker
+     - +13.8 ps at the ``tload_data[0]`` input
+     - run ``layout_r1p2``
+   * - Scan flip-flops, core chains
+     - 15,523, chains of 1,926
+     - 16,242, chains of 2,030 and 2,031
+     - ``scan_chains.txt`` of the level's flow
+
+The SRAM macros draw more at 1 GHz, and sign-off counts 3.34, 2.23, 1.67 and 0.56 mW per
+macro for the 256x128, 256x64, 256x32 and 256x34, and 32x46 macros. In the fast timing
+model the largest hold constraint at an input is 150.3 ps at ``ring_in_data``, 131.9 ps
+at ``lrd_resp_data`` and 122.2 ps at ``dispatch_ready`` (the largest entry of each pin's
+hold table), so check the chip's paths on those channels against the new models. In
+``shift`` the paths from ``scan_en`` meet hold by 72.0 ps at the slow corner.
+
 Known limits
 ------------
 

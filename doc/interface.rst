@@ -23,7 +23,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 900 MHz (1.111 ns). Every channel except the ring belongs to it.
+     - Core clock, 900 MHz (1.111 ns), or 1 GHz (1.000 ns) in the 1 GHz grade (release
+       1.2). Every channel except the ring belongs to it.
    * - ``ring_clk``
      - in
      - Register-ring clock, 100 MHz, asynchronous to ``clk``.
@@ -141,11 +142,12 @@ Local atom-memory read
        reserved
 
 Responses return in request order, one for each accepted request. The latency figures
-assume that the memory raises ``lrd_resp_valid`` for a request at most two cycles after the
-cycle in which the request was accepted. Any longer latency is handled correctly, at lower
-throughput. A response is dropped and counted in ``LOCAL_DROPPED`` when its read was
-discarded (its term was parked), when no read is outstanding, or when its atom ID differs
-from the one requested.
+assume that the memory raises ``lrd_resp_valid`` for a request at most two cycles of
+``clk`` after the cycle in which the request was accepted. The bound is two cycles at every
+clock grade, so at 1 GHz the memory must answer within 2.0 ns. Any longer latency is
+handled correctly, at lower throughput. A response is dropped and counted in
+``LOCAL_DROPPED`` when its read was discarded (its term was parked), when no read is
+outstanding, or when its atom ID differs from the one requested.
 
 Position request and response
 -----------------------------
@@ -427,3 +429,35 @@ with one local member eight cycles after it, while the walker reads a dihedral e
 cycles whatever its members. Where a four-local dihedral follows a one-local one in the
 stream, the gap between their dispatches is therefore six cycles, and the stream keeps one
 dispatch every four cycles on average.
+
+1 GHz grade
+~~~~~~~~~~~
+
+The network's links and home nodes do not get faster with the core clock. At 1 GHz the
+round trip is therefore taken as 444 cycles of ``clk``, the 444 ns that 400 cycles take
+at 900 MHz, and 400 cycles is the fast case. The 1 GHz grade must meet every figure below
+at both round trips, with the assumptions above, ``preq_ready`` high and every response
+returned exactly one round trip after its request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value at 400 and at 444 cycles
+     - Definition
+   * - Remote-miss interval
+     - at most 8.6 cycles
+     - A step of 512 dihedrals, each with one local member and three remote atoms that no
+       other term uses. The cycles from the 256th to the 1,280th position request,
+       divided by 1,024.
+   * - Shared-atom remote-miss interval
+     - at most 10.13 cycles
+     - A step of 512 dihedrals in which each remote atom is used by three terms close
+       together in the table. The cycles over the middle half of the step's requests,
+       divided by their number. The value is release 1.1's 9.93 with 2% allowed.
+   * - Resident dihedral interval
+     - at most 4 cycles
+     - As above
+   * - Resident dispatch latency
+     - at most 10 cycles
+     - As above

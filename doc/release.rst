@@ -1,11 +1,83 @@
 Releases
 ========
 
-Vanuatu-BTI is released as three levels of one repository. Release 1.0 holds ``bti``, the
+Vanuatu-BTI is released as four levels of one repository. Release 1.0 holds ``bti``, the
 frozen block, and ``bti_eco``, the same block taken through the kit owners' update by ECO.
 Release 1.1 holds ``bti_r1p1``, the revised scheduling laid out anew on the updated kit as
 a drop-in for release 1.0. Release 1.1.1 is release 1.1's database with a bench of record
-for its scheduling.
+for its scheduling. Release 1.2 holds ``bti_r1p2``, the 1 GHz grade of release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 runs release 1.1's function, ports, macros and scheduling with the core clock
+at 1.000 ns, as a drop-in for releases 1.0 and 1.1. Its limits are release 1.1's with the
+period, the setup uncertainty (30 ps) and the port budgets taken at 1 GHz and the SRAM
+power scaled to it. The ring clock and scan shift stay at 100 MHz.
+
+What changed
+~~~~~~~~~~~~
+
+- The network's links and home nodes do not get faster with the core, so the grade's
+  goals hold at a round trip of 444 cycles as well as at 400 (specification, Release 1.2).
+  At 444 cycles 48 tracker entries give one remote miss every 9.41 cycles, so
+  ``TRACKER_ENTRIES`` is 54 in the grade's own top, ``rtl/r1p2/bti.sv``, the smallest count
+  that holds 8.6.
+- With 54 entries the tracker no longer binds the shared-atom stream, and release 1.1's
+  sequencer then lost about 3% there (10.20 cycles at 444). The grade's sequencer,
+  ``rtl/r1p2/bti_sequencer.sv``, keeps the release slot ahead of a walker member once four
+  tracker credits are free, and the stream reaches 9.57 at 444 and 9.62 at 400. No cycle
+  was added to a miss merge, the resident path, an entry's life or the release path.
+- The atom memory must answer within two clock cycles at every grade, 2.0 ns at 1 GHz
+  (interface specification, Local atom-memory read).
+- The constraints of the grade are in ``constraints/r1p2``, with the period set once.
+- The layout keeps release 1.1's floorplan and adds, each for a cause that the trial
+  layout showed: scan chains ordered by clock gate, a 15 ps hold margin, the tracker's
+  compare padded in placement, clock gates placed among their registers, less reserve on
+  M4 to M7 and no tracks over the queue macros in the global route (floorplan guide,
+  Release 1.2). Timing needed only the flow's own sizing and threshold swaps (run record
+  *Trial layout of the 1 GHz grade*).
+- The grade has its own bench of record, ``bti_r1p2_tb`` in ``tb/r1p2``, which runs every
+  test of release 1.1's bench of record and a workload at 444 cycles, all at 1.000 ns.
+  Both locked benches run on the grade's RTL beside it (verification plan, Release 1.2
+  bench of record).
+
+Release 1.1's two weaknesses are gone from the grade: its worst hold is +13.8 ps at FF
+(+7.4 ps in release 1.1), and the global route before detailed routing has no gcell edge
+over capacity (82 in release 1.1).
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, run::
+
+    make frozen
+    make signoff-r1p2
+
+``make frozen`` builds the frozen block, whose DEF the level's ``frozen`` check reads.
+``make signoff-r1p2`` runs the kit update, synthesis, the layout at eight threads, the
+level's own checks (banned cells, SLVT share, floorplan, scan shift, reset check,
+equivalence), the comparison of the benches' figures and the sign-off command on
+``signoff/bti_r1p2.toml``. ``make handoff HANDOFF_LEVEL=bti_r1p2`` then writes the views
+into ``build/handoff/bti_r1p2`` and checks the abstract against release 1.0's final DEF.
+``make signoff`` rebuilds all four levels, and releases 1.0 and 1.1 come out as before:
+the frozen block matches its digests, and release 1.1's final DEF keeps its SHA-256
+beginning ba22de7e. Release 1.2's figures are those of run records *Layout of the 1 GHz
+grade* and *Release 1.2*.
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- With one atom in 64 answered after 800 cycles, the grade sustains one remote miss every
+  23.08 cycles, against 8.80 on release 1.1 (run record *Slow atoms on the 1 GHz grade*).
+  A parked record's one-bit entry generation can alias when an entry is reallocated an
+  even number of times, and the larger tracker lets the walker run far enough ahead for
+  that to happen. No goal covers the case, and the fix, which adds a 7-bit queue position
+  for each tracker entry to the release decision, was left for a later release.
+- The static drop is 1.24% at the worst rail, 0.12 points over release 1.1's, because the
+  macros draw more at 1 GHz.
+- The limits of release 1.0 and 1.1 below that concern the macros' timing views, the DRC
+  and LVS decks and the ring reset from a random state hold for release 1.2 too.
 
 Release 1.1.1
 -------------

@@ -239,7 +239,8 @@ values (see the verification document, Equivalence with the RTL). The selects ad
 cells to synthesis, which gives 47,717 cells. The layout figures in this section come from
 the netlist before that change, and the release 1.1 figures are in Release 1.1 below.
 
-At 48 entries the estimate above gives one remote miss every 8.44 cycles.
+At 48 entries the estimate above gives one remote miss every 8.44 cycles. The 1 GHz grade
+has 54 entries, for its longer round trip in cycles (Release 1.2).
 
 Cycle account
 ~~~~~~~~~~~~~
@@ -312,7 +313,8 @@ the unique stream reaches 8.51 cycles per miss, within 1% of the tracker's bound
 With shared atoms the sequencer binds: every term parks and replays all four members, so
 it issues eight members per request, and the stream reaches 9.93 cycles per miss, where
 the sequencer is busy 8.67. The one miss per 6.25 cycles that the requirements associate
-with 64 entries is not reached at 48 entries.
+with 64 entries is not reached at 48 entries. The account of the 1 GHz grade at both of
+its round trips is given in Release 1.2.
 
 Clocks, resets and test
 -----------------------
@@ -735,3 +737,230 @@ passed the sign-off command in its recorded run from a clean checkout (run recor
    * - Remote-miss interval, unique and shared atoms
      - 8.51 and 9.93 cycles
 
+Release 1.2
+-----------
+
+Release 1.2 (level ``bti_r1p2``, design file ``design_r1p2.json``) is the 1 GHz grade of
+release 1.1. It keeps release 1.1's function, ports, macros and scheduling and runs the
+core clock at 1.000 ns. It is laid out on the updated kit, with the banned cells unused and
+the scaled wire capacitance at every corner, in the frozen block's outline (243.0 x
+121.5 um), pins, pin order and bump model, so chip integration sees release 1.0's abstract.
+Its design file lists the grade's own top level (``rtl/r1p2/bti.sv``, with
+``TRACKER_ENTRIES`` at 54 where ``rtl/bti.sv`` keeps 48) and sequencer
+(``rtl/r1p2/bti_sequencer.sv``), and release 1.1's files for the other units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1000 ps
+     - 30 ps (3%)
+     - 8 ps
+   * - ``ring_clk``
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+   * - Both, in ``shift``
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+
+The constraints are ``constraints/r1p2/bti_func.sdc``, ``bti_shift.sdc`` and
+``bti_flow.sdc`` in the same folder. The functional file sets the period once, as
+``core_period``, and derives the uncertainty and every core budget from it.
+
+Port budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the same shares as in Port budgets above, taken of the shorter period.
+The inside share is the period less the budget and the setup uncertainty, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - Input or output delay
+     - Left inside at 1.000 ns
+     - Left inside at 1.111 ns
+   * - ``dispatch_*``
+     - 40%
+     - 400 ps
+     - 570 ps
+     - 633 ps
+   * - ``tload_*``
+     - 35%
+     - 350 ps
+     - 620 ps
+     - 689 ps
+   * - ``preq_*``, ``presp_*``
+     - 50%
+     - 500 ps
+     - 470 ps
+     - 522 ps
+   * - ``lrd_req_*``
+     - 45%
+     - 450 ps
+     - 520 ps
+     - 578 ps
+   * - ``lrd_resp_*``
+     - 55%
+     - 550 ps
+     - 420 ps
+     - 467 ps
+   * - ``ring_*``, and the scan ports in ``shift``
+     - 40% of 10 ns
+     - 4000 ps
+     - 5700 ps
+     - 5700 ps
+
+The SRAM macros' power scales with the clock. The sign-off check adds 3.34 mW per
+``fakeram_256x128``, 2.23 mW per ``fakeram_256x64``, 1.67 mW per ``fakeram7_256x32`` and
+``fakeram7_256x34``, and 0.56 mW per ``fakeregfile_32x46``, 17.27 mW in all.
+
+Round trip and atom memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The links and home nodes do not get faster with the core clock, so the grade assumes a
+network round trip of 444 core cycles, the 444 ns that 400 cycles take at 900 MHz, and
+takes 400 cycles as the fast case. Its goals must hold at both round trips (interface
+specification, Performance).
+
+The pipeline counts cycles, not time. A resident term with four local members offers its
+last local request at cycle 5 and is loaded into the dispatch register at cycle 10 only if
+the atom memory answers two cycles after accepting a request (Pipeline). The interface
+specification therefore states a two-cycle answer at every clock grade, which at 1 GHz is
+2.0 ns. A memory that keeps the 2.22 ns of the 900 MHz part answers in three cycles at
+1 GHz, and the term is loaded at cycle 11.
+
+Tracker size of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 444 cycles an entry lives about 453 cycles (2 to send, 444 round trip, 7 to its fill),
+and 48 entries give 453 / 48 = 9.44 cycles per miss, 10% over the goal of 8.6. Neither
+locked bench shows this, because both run the network at 400 cycles.
+``TRACKER_ENTRIES`` was therefore set again by the workload's measured interval at 444
+cycles, on release 1.1's sequencer. 53 entries give 8.81 cycles per miss and 54 give
+8.48, so 54 is the smallest count that meets 8.6 (run record *Cycle account of the 1 GHz
+grade*).
+
+With release 1.1's sequencer the shared stream loses about 3% once the tracker no longer
+binds it (from 53 entries at 444 and 52 at 400). At 54 entries it takes 10.20 cycles per
+miss at 444 and 10.23 at 400, against release 1.1's 9.93 at 48 entries, and misses the
+shared-atom goal at both round trips.
+
+Sequencer change
+~~~~~~~~~~~~~~~~
+
+Release 1.1 lets a walker remote member that holds a credit go ahead of the release slot
+every other cycle (Scheduling). With 54 entries the shared stream has credits to spare, so
+walker and release members alternate and both slots empty together. Both then stay empty
+through the next replay read, the walker read that waits for its parked-slot credit, and
+the landing, three cycles in all. The grade keeps the release slot first once four
+credits are free, and lets the walker member go first only while fewer are free
+(``tracker_short``). The sequencer's ports are unchanged, and two assertions check the
+rule: the credit level is never above 4, and no walker member issues ahead of a ready
+release while four or more credits are free.
+
+The unique stream's cycle account is the same before and after the change. The change
+adds no cycle to a miss merge, the resident path, an entry's life (453.0 cycles before and
+after) or the release path. No later change may add a cycle to any of these unless the
+cycle account shows every goal met at both round trips. Each cycle added to an entry's
+life costs 1/54 cycle per miss. The shared-atom goal of 10.13 cycles is release 1.1's 9.93
+with 2% allowed, so a loss of up to 2% on that stream meets the goal and shows only in the
+cycle account.
+
+Cycle account of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table counts busy cycles per request as in Cycle account above, on the grade's RTL at
+1.000 ns and at both round trips. It was made by ``make cycle-count-r1p2`` (run record
+*Cycle account of the 1 GHz grade*). The tracker's bound is the life of an entry divided
+by 54.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource, cycles per request
+     - Unique, 400
+     - Unique, 444
+     - Shared, 400
+     - Shared, 444
+   * - Tag port (lookups, fill read and write)
+     - 4.03
+     - 4.03
+     - 8.18
+     - 8.01
+   * - Sequencer (member issues and table reads)
+     - 3.03
+     - 3.03
+     - 8.50
+     - 8.38
+   * - Fill engine
+     - 3.24
+     - 3.24
+     - 3.98
+     - 3.85
+   * - Table port
+     - 0.68
+     - 0.68
+     - 2.04
+     - 2.00
+   * - Request port
+     - 1.00
+     - 1.00
+     - 1.00
+     - 1.00
+   * - Tracker, entry life / 54
+     - 7.57
+     - 8.39
+     - 7.57
+     - 8.39
+   * - Measured interval
+     - 7.66
+     - 8.48
+     - 9.62
+     - 9.57
+   * - Measured before the sequencer change
+     - 7.66
+     - 8.48
+     - 10.23
+     - 10.20
+
+The unique stream stays within 0.1 cycle of the tracker's bound at both round trips. In
+the shared stream the sequencer change removes 1.1 cycles per request of empty slots at
+444, and the tag port, busy 8.01 cycles per request, is now the floor. Both streams meet
+their goals at both round trips.
+
+Design figures
+~~~~~~~~~~~~~~
+
+The grade passed the sign-off command in its recorded run (run record *Layout of the 1 GHz
+grade*). Its flow keeps release 1.1's settings and adds what its layout needed (floorplan
+guide, Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 243.00 x 121.50 um (29,524.5 um2), as the frozen block
+   * - Synthesized and placed cells
+     - 50,256 and 59,154
+   * - Setup slack, functional, SS, scaled rules
+     - +55.5 ps at 1.000 ns
+   * - Hold slack, worst of both modes and all corners, scaled rules
+     - +13.8 ps (FF)
+   * - SLVT share
+     - 1.3%
+   * - Static drop
+     - 1.24% at the worst rail
+   * - Power at the workload
+     - 63.5 mW
+   * - Remote-miss interval, unique and shared atoms, at 400 and 444 cycles
+     - 7.66 and 9.62, 8.48 and 9.57 cycles

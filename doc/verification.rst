@@ -1242,3 +1242,111 @@ What is not covered
   checks in Scan and reset checks.
 - The bench runs on RTL here. Gate-level runs, coverage and mutants are run by the sign-off
   command on the same runs.
+
+Release 1.2 bench of record
+---------------------------
+
+Release 1.2 (``design_r1p2.json``) is the 1 GHz grade of release 1.1, with 54 tracker
+entries. It is judged by ``bti_r1p2_tb`` in ``tb/r1p2/``, which runs the 30 tests of
+``bti_r1p1_tb`` on the locked testers of ``tb/r1p1/`` with the same stimulus and checks,
+and ``workload_444``. Its goals bind the remote-miss intervals at the 400-cycle round trip
+of the 900 MHz part and at 444 cycles, the same 444 ns at 1 GHz, so the bench prints both
+figures at both round trips and the sign-off command takes the worst of each name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/r1p2/bti_r1p2_tb.sv``
+     - Top level: that of release 1.1 with a fourth kind of tester, the workload tester
+   * - ``tb/r1p2/bti_workload_tests.sv``
+     - The workload test at a round trip of 400 or 444 cycles, as a tester on the
+       harness of ``tb/r1p1/``
+
+Runs are chosen as in ``bti_r1p1_tb``, and a run holds at most one workload test. The
+twelve runs are those of release 1.1 with ``workload_444`` added to ``stalls,park_mid_fill``.
+``workload`` stays alone in its run, because that run gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - Test
+     - What it drives and checks
+     - Covers
+     - Figures
+   * - ``workload_444``
+     - The terms, model settings and checks of ``workload`` with the network's round trip
+       at 444 cycles: a full table of dihedrals with three fresh remote members each, then
+       a table in which each remote atom is shared by three terms. Every parked term of
+       the first step must leave in table order.
+     - Release 1.2 goals
+     - ``remote_miss_interval``, ``remote_miss_interval_shared``
+
+The workload tester takes the seeds of ``bti_tb``, checks the ring registers at power-up
+and snapshots an unused index after each step as ``bti_tb`` does, so that it draws the
+same random numbers, and it gives remote members the home nodes of ``bti_tb``. Its terms
+are therefore those of ``workload`` bit for bit. Only the ring clock's phase differs, so
+register accesses fall on other cycles. ``+test=workload_400`` runs the tester at 400
+cycles and must print the FIGURE lines of ``workload``. Like ``workload``, the test checks
+no bar on its figures. The goals are judged by the sign-off command.
+
+Every run uses a 1.000 ns clock. The sign-off command passes ``+period_ns=1.0`` from the
+design file, and the targets below pass ``--period 1.0`` to ``scripts/run_bench.py``,
+whose default stays 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it runs
+   * - ``make bench-r1p2``
+     - The twelve runs of the bench of record, in ``build/bench_r1p2``
+   * - ``make bench-locked-r1p2``
+     - ``bti_tb`` with the runs of ``design.json`` and ``bti_r1p1_tb`` with the runs of
+       ``design_r1p1.json``, both on the grade's RTL, in ``build/bench_r1p2_locked_r1p0``
+       and ``build/bench_r1p2_locked_r1p1``
+   * - ``make bench-figures-r1p2``
+     - Both of the above, then a comparison that fails unless the ``workload`` and
+       ``resident`` FIGURE lines of each locked bench equal the bench of record's
+   * - ``make bench-figures-r1p2-fail``
+     - The same comparisons against the bench of record's workload run with seed 2, whose
+       shared-atom interval differs (9.83 cycles against 9.62). Each must fail on that
+       figure.
+
+Results on the grade's RTL at commit e4e927d, with the grade's own sequencer (run record
+*Bench of record of release 1.2*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench on the RTL
+     - All twelve runs pass in 7 to 10 s of simulation together. Every one of the 30 tests
+       of release 1.1 prints the same lines as in ``bti_r1p1_tb``.
+   * - Figures at 400 and 444 cycles
+     - 7.66 and 8.48 cycles per unique miss, 9.62 and 9.57 with shared atoms, so every
+       goal is met at both. Resident interval 4 cycles and latency 10.
+   * - Sustained figures, no bar
+     - 7.66 cycles per unique miss, 9.65 with shared atoms, and 23.08 with one atom in 64
+       answered after 800 cycles (8.80 on release 1.1)
+   * - Coverage
+     - 100% of lines (1,058) and branches (489) by ``bti_r1p2_tb`` alone
+   * - Mutants
+     - 27 of 30 caught, 20 of 20 in control logic, by ``bti_r1p2_tb`` alone without the
+       extra benches. The survivors are those of Release 1.1 survivors.
+
+The bench leaves some things unchecked:
+
+- The runs were not repeated on the netlists.
+- ``workload_444`` runs with seed 1 only. The shared-atom interval depends on the order of
+  members that the seed draws.
+- Cycle-exact equality with ``workload`` is not shown, because the ring clock's phase
+  differs. The figures, request counts and counters at 400 cycles are the same.
+- The slow-atom figure is a known limit of release 1.2 and is not fixed. A parked head can
+  wait a further round trip on an entry whose one-bit generation has come round again
+  (run record *Slow atoms on the 1 GHz grade*).

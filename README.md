@@ -4,18 +4,21 @@ Vanuatu-BTI is the bonded-term import unit of one geometry core of a molecular-d
 node ASIC. Each time step it walks a table of bonded terms (bonds, angles and dihedrals),
 reads local member positions from the atom memory, looks remote ones up in a two-way
 position cache, requests misses from their home nodes, and hands complete terms to the
-bonded-force pipeline. The block is implemented flat on the ASAP7 kit at 900 MHz with nine
-SRAM macros.
+bonded-force pipeline. The block is implemented flat on the ASAP7 kit at 900 MHz, and at
+1 GHz in its latest grade, with nine SRAM macros.
 
-<img src="doc/images/layout_r1p1.png" alt="Routed layout of release 1.1" width="480">
+<img src="doc/images/layout_r1p2.png" alt="Routed layout of release 1.2" width="480">
 
-The repository holds three levels. Release 1.0 has `bti`, the frozen block on today's kit,
+The repository holds four levels. Release 1.0 has `bti`, the frozen block on today's kit,
 and `bti_eco`, the same block taken through the kit owners' update by ECO. Release 1.1 has
 `bti_r1p1`, whose revised lookup and release scheduling sustains a remote miss every 8.51
 cycles at 48 tracker entries (10.93 in release 1.0), laid out anew on the updated kit as a
 drop-in for release 1.0. Release 1.1.1 is release 1.1's database with a testbench of record
-for its scheduling, `bti_r1p1_tb`. Each level reads SIGNOFF PASS from the sign-off command
-in its recorded run and at the release bars. The [release notes](doc/release.rst) say what
+for its scheduling, `bti_r1p1_tb`. Release 1.2 has `bti_r1p2`, the 1 GHz grade of release
+1.1: 54 tracker entries, so that the goals hold at the 444-cycle round trip that the
+network keeps at the faster clock, one sequencer change, and a layout on the updated kit as
+a drop-in for release 1.0. Each level reads SIGNOFF PASS from the sign-off command in its
+recorded run and at the release bars. The [release notes](doc/release.rst) say what
 changed and how to rebuild each release.
 
 ## Targets and results
@@ -26,43 +29,58 @@ Figures are from the sign-off runs named in the last column: `layout_signoff_fro
 (runs/layout_r1p1.rst, release 1.1 at commit 63160d8, recorded in e38d1dc), `release_1_1_1`
 (runs/release_1_1_1.rst, release 1.1.1: the run with `--record` at commit 1e4503d (recorded in 783562e) and
 the clean-checkout run of `make signoff` at commit 783562e), and the earlier release
-runs of `make signoff` (runs/release_1_0.rst and runs/release_1_1.rst). Paths into and out
+runs of `make signoff` (runs/release_1_0.rst and runs/release_1_1.rst). Release 1.2's
+figures are from `layout_r1p2` (runs/layout_r1p2.rst, the run with `--record` at commit
+7913fd6, recorded in 327af33) and `release_1_2` (runs/release_1_2.rst, the clean-checkout
+run of `make signoff` at commit 327af33). Paths into and out
 of the SRAM macros rest on their typical-only timing views, so slack figures there are
-estimates. `bti` is timed with the kit's wire capacitance, `bti_eco` and `bti_r1p1` with
-the update's.
+estimates. `bti` is timed with the kit's wire capacitance, `bti_eco`, `bti_r1p1` and
+`bti_r1p2` with the update's. `bti_r1p2` is timed at 1.000 ns with 30 ps of setup
+uncertainty and port budgets at the same shares of the period.
 
-| Target | Limit | `bti` | `bti_eco` | `bti_r1p1` | Run |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns (900 MHz), 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | +92.3 ps func SS | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
-| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it) |
-| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
-| Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | +72.2 ps slow | `make flow-clocks`, `make flow-r1p1-clocks` |
-| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | layout_signoff_frozen, release_1_1_1 |
-| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 56% used | layout_signoff_frozen, layout_r1p1 |
-| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
-| SLVT share | at most 28% of cells | 2.4% | 1.9% | 0.4% | cell report of each final netlist |
-| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
-| Kit update: banned cells | none left | | 0 of 1,230 | none used | eco_kit_update, layout_r1p1 (`make banned-r1p1`) |
-| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | | eco_kit_update |
-| Drop-in for release 1.0 | same ports, pins, pin order, outline | | | same, and the abstract pin for pin | layout_r1p1 (sign-off's `frozen` check, `make handoff HANDOFF_LEVEL=bti_r1p1`) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | layout_signoff_frozen, layout_r1p1 |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
-| Resident dihedral interval | at most 4 cycles | 4 | 4 | 4 | bench, run resident |
-| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | same | 10 | bench, run resident |
-| Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`) | **10.93** | **10.93** | 8.51 | bench, run workload; release_1_1_1 |
-| Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`) | 11.33 | 11.33 | 9.93 | bench, run workload; release_1_1_1 |
-| Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | layout_signoff_frozen, release_1_1_1 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 by `bti_r1p1_tb` alone; 23 and 20 by the release 1.0 bench alone | layout_signoff_frozen, release_1_1_1, bench_r1p1, bench_mutants_r1p1 |
-| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
-| Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1 |
+| Target | Limit | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 1.111 ns (900 MHz), 1.000 ns (1 GHz) for `bti_r1p2`, 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | +92.3 ps func SS | +55.5 ps func SS | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it) |
+| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | +13.8 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | +72.2 ps slow | +72.0 ps slow | `make flow-clocks`, `make flow-r1p1-clocks`, `make flow-r1p2-clocks` |
+| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | +328.3 ps shift SS | layout_signoff_frozen, release_1_1_1, layout_r1p2 |
+| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 56% used | same, 56.8% used | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
+| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | 59,154 placed, 50,256 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| SLVT share | at most 28% of cells | 2.4% | 1.9% | 0.4% | 1.3% | cell report of each final netlist |
+| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | 1.14%, 1.24% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Kit update: banned cells | none left | | 0 of 1,230 | none used | none used | eco_kit_update, layout_r1p1 (`make banned-r1p1`), layout_r1p2 (`make banned-r1p2`) |
+| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | | | eco_kit_update |
+| Drop-in for release 1.0 | same ports, pins, pin order, outline | | | same, and the abstract pin for pin | same, and the abstract pin for pin | layout_r1p1, layout_r1p2 (sign-off's `frozen` check, `make handoff HANDOFF_LEVEL=bti_r1p1` and `bti_r1p2`) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | same | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Resident dihedral interval | at most 4 cycles | 4 | 4 | 4 | 4 | bench, run resident |
+| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | same | 10 | 10 | bench, run resident |
+| Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`, `bti_r1p2`) | **10.93** | **10.93** | 8.51 | 7.66 | bench, run workload; release_1_1_1, layout_r1p2 |
+| Remote-miss interval, 444-cycle round trip | at most 8.6 cycles (`bti_r1p2`) | | | | 8.48 | bench of record, run workload_444; layout_r1p2 |
+| Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`), 10.13 at both round trips (`bti_r1p2`) | 11.33 | 11.33 | 9.93 | 9.62 at 400, 9.57 at 444 | bench, runs workload and workload_444; release_1_1_1, layout_r1p2 |
+| Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | 100% and 100% | layout_signoff_frozen, release_1_1_1, layout_r1p2 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 by `bti_r1p1_tb` alone; 23 and 20 by the release 1.0 bench alone | 27 and 20 by `bti_r1p2_tb` alone | layout_signoff_frozen, release_1_1_1, bench_r1p1, bench_mutants_r1p1, layout_r1p2, bench_r1p2 |
+| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | 63.5 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Global route before detailed routing | no overflow (`bti_r1p2`) | 2 edges | | 82 edges | none | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
 
 ## Status
 
 The release 1.0 RTL in `rtl/` is frozen (specification, RTL freeze), and so is the block:
 `make frozen` rebuilds its database from committed files at eight threads and checks it
 against the digests of commit 17069ed (specification, Frozen block). It still does with
-release 1.1 in the repository (runs/release_1_1.rst). Release 1.1 revises seven units in
-`rtl/r1p1/`, listed by `design_r1p1.json`.
+release 1.1 and 1.2 in the repository (runs/release_1_1.rst, runs/release_1_2.rst), and
+release 1.1's final DEF keeps its SHA-256 (ba22de7e...). Release 1.1 revises seven units in
+`rtl/r1p1/`, listed by `design_r1p1.json`. Release 1.2 adds its own top (54 tracker
+entries) and sequencer in `rtl/r1p2/`, listed by `design_r1p2.json`.
+
+Closed in release 1.2: the 1 GHz grade with the goals held at the 400- and 444-cycle round
+trips (specification, Release 1.2), its own bench of record `bti_r1p2_tb` (27 of 30
+mutants alone), hold of at least 10 ps at FF in every mode after detailed routing (13.8 ps,
+scan chains ordered by clock gate), a global route with no overflow before detailed
+routing (82 edges in release 1.1), and review findings R19 to R23 (design review, Release
+1.2 review).
 
 Closed in release 1.1.1: release 1.1 at the release bars, with a testbench of record that
 runs the release 1.0 bench's tests and those of the new scheduling (27 of 30 mutants, run
@@ -87,6 +105,13 @@ Open and known:
   metal to the cells' pins without extracting devices.
 - Started from a random state, 13 of 30 RTL runs of `ring_reset` stop at an assertion in
   the first cycle, before the reset tree has acted (verification plan).
+- With one atom in 64 answered after 800 cycles, release 1.2 sustains one remote miss
+  every 23.08 cycles, against 8.80 on release 1.1, because a parked term's one-bit entry
+  generation can alias once the larger tracker runs ahead. No goal covers this case, and
+  the fix was left out of the grade (runs/bench_slow_atoms_r1p2.rst, design review R24).
+- `make cycle-count DESIGN_JSON=design_r1p1.json` fails, because the probe binds only to a
+  bench top named `bti_tb`. `make cycle-count-r1p2` counts the grade from a renamed copy
+  of its bench top.
 
 ## Using the repository
 
@@ -97,21 +122,25 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, for release 1.0 and release 1.1: own checks, bench, coverage and mutants (release 1.1 with both benches, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks |
+| `make ci` | The test command, for releases 1.0, 1.1 and 1.2: own checks, bench, coverage and mutants (release 1.1 and 1.2 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. It took CI_TIME on a clean clone with an empty HOME |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
 | `make eco` | The kit update as an ECO on the frozen database: swap, repair, incremental route and fill, GDS, in `build/eco`, and the patch files in `eco/` |
 | `make signoff-eco` | The ECO, its own checks (banned cells, changed cells, macros, SLVT share, scan chains), then the sign-off command on `signoff/bti_eco.toml` |
 | `make frozen` | The frozen block's database at eight threads, checked against `signoff/frozen.sha256` |
-| `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1, its own checks and the sign-off command on it, all with the release bars (figures compared with `runs/signoff.csv`) |
+| `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1 and release 1.2, each with its own checks and the sign-off command, all with the release bars (figures compared with `runs/signoff.csv`) |
 | `make synth-r1p1`, `make flow-r1p1-final` | Release 1.1's synthesis and layout on the updated kit, in `build/r1p1` (the released flow's stages are all there as `flow-r1p1-STAGE`) |
 | `make signoff-r1p1` | Release 1.1's layout, its own checks (`make check-r1p1`: banned cells, SLVT share, floorplan, scan shift, equivalence), then the sign-off command on `signoff/bti_r1p1.toml` |
 | `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1), with `make cycle-count-fail` |
 | `make bench-r1p1`, `make bench-locked-r1p1` | Release 1.1's testbench of record, and the release 1.0 bench, on release 1.1's RTL |
 | `make bench-figures` | Both benches on release 1.1's RTL, failing unless their workload and resident figures are the same (`make bench-figures-fail` shows it failing); `make bench-r1p1-fail` runs the bench on two RTL copies with a planted fault |
+| `make synth-r1p2`, `make flow-r1p2-final` | Release 1.2's synthesis at 1 GHz and layout on the updated kit, in `build/r1p2` (every stage as `flow-r1p2-STAGE`, with `flow-r1p2-classes` for the setup classes and `flow-r1p2-congestion-map` for the global route's overflow) |
+| `make signoff-r1p2` | Release 1.2's layout, its own checks (`make check-r1p2`: banned cells, SLVT share, floorplan, scan shift, reset check, equivalence), the figures of its benches, then the sign-off command on `signoff/bti_r1p2.toml` |
+| `make bench-r1p2`, `make bench-locked-r1p2`, `make bench-figures-r1p2` | Release 1.2's bench of record, both locked benches on its RTL at 1.000 ns, and the comparison of their 400-cycle workload and resident figures (`make bench-figures-r1p2-fail` shows it failing) |
+| `make cycle-count-r1p2` | The cycle account of release 1.2 at the 400- and 444-cycle round trips, with `make cycle-count-fail-r1p2` |
 | `make replay-space-proof` | The proof that release 1.1's replay queue never runs out of room (outside CI; needs SymbiYosys) |
-| `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1 |
+| `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1, `HANDOFF_LEVEL=bti_r1p2` for release 1.2 |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
 | `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
