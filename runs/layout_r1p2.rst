@@ -178,8 +178,8 @@ Sign-off
 --------
 
 The layout of run 21 at commit 7913fd6 passed the sign-off command with ``--record`` in the
-working checkout (29 checks, 1,730 s at eight threads beside other jobs), and its row was
-committed as 327af33:
+working checkout (29 checks, about 29 minutes at eight threads beside other jobs), and its
+row was committed as 327af33:
 
 .. code-block:: text
 
@@ -254,4 +254,5 @@ Not checked here: the DRC deck ran on 65 of the 325 windows, and 88,381 markers 
 that stock blocks break too were not judged. LVS traced metal and vias to the cells' pins
 without extracting devices, as for the other levels. The facing queue layouts of runs 18 to
 20 were not routed to sign-off beyond the drop check, and run 19's full sign-off run was
-made before the final arrangement.
+made before the final arrangement. The message of commit 7913fd6 gives run 19's hold of
++14.0 ps; the layout it commits, run 21, has +13.8 ps.

@@ -122,7 +122,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, for releases 1.0, 1.1 and 1.2: own checks, bench, coverage and mutants (release 1.1 and 1.2 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. It took CI_TIME on a clean clone with an empty HOME |
+| `make ci` | The test command, for releases 1.0, 1.1 and 1.2: own checks, bench, coverage and mutants (release 1.1 and 1.2 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. It took 23 minutes on a clean clone of commit ce1c67b with an empty HOME, beside the release run of `make signoff` |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
