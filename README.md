@@ -40,29 +40,29 @@ uncertainty and port budgets at the same shares of the period.
 
 | Target | Limit | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns (900 MHz), 1.000 ns (1 GHz) for `bti_r1p2`, 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | +92.3 ps func SS | +55.5 ps func SS | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Core clock, setup | 1.111 ns (900 MHz), 1.000 ns (1 GHz) for `bti_r1p2`, 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | +92.3 ps func SS | +55.5 ps func SS | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
 | Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it) |
-| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | +13.8 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | +13.8 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
 | Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | +72.2 ps slow | +72.0 ps slow | `make flow-clocks`, `make flow-r1p1-clocks`, `make flow-r1p2-clocks` |
-| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | +328.3 ps shift SS | layout_signoff_frozen, release_1_1_1, layout_r1p2 |
+| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | +328.3 ps shift SS | layout_signoff_frozen, release_1_1_1, layout_r1p2, release_1_2 |
 | Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 56% used | same, 56.8% used | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
-| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | 59,154 placed, 50,256 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | 59,154 placed, 50,256 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
 | SLVT share | at most 28% of cells | 2.4% | 1.9% | 0.4% | 1.3% | cell report of each final netlist |
-| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | 1.14%, 1.24% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | 1.14%, 1.24% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
 | Kit update: banned cells | none left | | 0 of 1,230 | none used | none used | eco_kit_update, layout_r1p1 (`make banned-r1p1`), layout_r1p2 (`make banned-r1p2`) |
 | Kit update: changed cells | banned + 3% (2,979) | | 1,722 | | | eco_kit_update |
 | Drop-in for release 1.0 | same ports, pins, pin order, outline | | | same, and the abstract pin for pin | same, and the abstract pin for pin | layout_r1p1, layout_r1p2 (sign-off's `frozen` check, `make handoff HANDOFF_LEVEL=bti_r1p1` and `bti_r1p2`) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | same | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | same | layout_signoff_frozen, layout_r1p1, layout_r1p2, release_1_2 |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
 | Resident dihedral interval | at most 4 cycles | 4 | 4 | 4 | 4 | bench, run resident |
 | Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | same | 10 | 10 | bench, run resident |
-| Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`, `bti_r1p2`) | **10.93** | **10.93** | 8.51 | 7.66 | bench, run workload; release_1_1_1, layout_r1p2 |
-| Remote-miss interval, 444-cycle round trip | at most 8.6 cycles (`bti_r1p2`) | | | | 8.48 | bench of record, run workload_444; layout_r1p2 |
-| Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`), 10.13 at both round trips (`bti_r1p2`) | 11.33 | 11.33 | 9.93 | 9.62 at 400, 9.57 at 444 | bench, runs workload and workload_444; release_1_1_1, layout_r1p2 |
-| Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | 100% and 100% | layout_signoff_frozen, release_1_1_1, layout_r1p2 |
+| Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`, `bti_r1p2`) | **10.93** | **10.93** | 8.51 | 7.66 | bench, run workload; release_1_1_1, layout_r1p2, release_1_2 |
+| Remote-miss interval, 444-cycle round trip | at most 8.6 cycles (`bti_r1p2`) | | | | 8.48 | bench of record, run workload_444; layout_r1p2, release_1_2 |
+| Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`), 10.13 at both round trips (`bti_r1p2`) | 11.33 | 11.33 | 9.93 | 9.62 at 400, 9.57 at 444 | bench, runs workload and workload_444; release_1_1_1, layout_r1p2, release_1_2 |
+| Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | 100% and 100% | layout_signoff_frozen, release_1_1_1, layout_r1p2, release_1_2 |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 by `bti_r1p1_tb` alone; 23 and 20 by the release 1.0 bench alone | 27 and 20 by `bti_r1p2_tb` alone | layout_signoff_frozen, release_1_1_1, bench_r1p1, bench_mutants_r1p1, layout_r1p2, bench_r1p2 |
-| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
-| Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | 63.5 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2 |
+| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
+| Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | 63.5 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
 | Global route before detailed routing | no overflow (`bti_r1p2`) | 2 edges | | 82 edges | none | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
 
 ## Status
