@@ -20,3 +20,29 @@ r1p2-eco-rtl:
 	    || { cp $(R1P2_ECO_RTL).new/$$file $(R1P2_ECO_RTL)/$$file && echo "r1p2-eco-rtl: patched $$file"; }; \
 	done
 	@rm -rf $(R1P2_ECO_RTL).new
+
+# Start database: release 1.2 rebuilt at its recorded thread count, checked
+# against the digests of its final DEF, GDS and netlist
+R1P2_START_THREADS  = 8
+R1P2_START_MANIFEST = signoff/r1p2_start.sha256
+R1P2_START_VIEWS    = $(R1P2_FLOW)/final/bti.def $(R1P2_FLOW)/final/bti.gds $(R1P2_RESULTS)/6_final.v
+R1P2_START_BAD      = build/r1p2_start_bad
+
+.PHONY: r1p2-start r1p2-start-manifest r1p2-start-check-fail
+
+r1p2-start:
+	$(MAKE) --no-print-directory flow-r1p2-final FLOW_THREADS=$(R1P2_START_THREADS)
+	python3 scripts/frozen_digest.py $(R1P2_START_MANIFEST) $(R1P2_START_VIEWS)
+
+r1p2-start-manifest:
+	$(MAKE) --no-print-directory flow-r1p2-final FLOW_THREADS=$(R1P2_START_THREADS)
+	python3 scripts/frozen_digest.py --write --target "make r1p2-start-manifest" $(R1P2_START_MANIFEST) $(R1P2_START_VIEWS)
+
+# The same check with one cell of the final DEF moved by a site: it must fail
+r1p2-start-check-fail:
+	@mkdir -p $(R1P2_START_BAD)
+	python3 tests/cases/def_moved.py $(R1P2_FLOW)/final/bti.def $(R1P2_START_BAD)/bti.def
+	@if python3 scripts/frozen_digest.py $(R1P2_START_MANIFEST) $(R1P2_START_BAD)/bti.def \
+	     $(R1P2_FLOW)/final/bti.gds $(R1P2_RESULTS)/6_final.v; then \
+	   echo "FAIL: the start check passed a changed DEF"; exit 1; fi
+	@echo "PASS: the start check refused the changed DEF"

@@ -42,12 +42,13 @@ def main():
     parser.add_argument("manifest", help="file of 'digest name' lines")
     parser.add_argument("files", nargs="+", help="views, named in the manifest by their file name")
     parser.add_argument("--write", action="store_true", help="write the manifest instead of checking it")
+    parser.add_argument("--target", default="make frozen-manifest", help="the command named in a written manifest")
     args = parser.parse_args()
 
     digests = {path.rsplit("/", 1)[-1]: file_digest(path) for path in args.files}
     if args.write:
         with open(args.manifest, "w") as target:
-            target.write("# Written by scripts/frozen_digest.py (make frozen-manifest); GDS without its write times\n")
+            target.write(f"# Written by scripts/frozen_digest.py ({args.target}); GDS without its write times\n")
             for name, digest in digests.items():
                 target.write(f"{digest}  {name}\n")
         print(f"frozen_digest: wrote {args.manifest}")

@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+"""Copy of a DEF with its first placed standard cell moved by one site."""
+
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+placed = re.compile(r"^(\s*- \S+ \S+ .*\+ PLACED \( )(\d+)( \d+ \) \S+)")
+moved = None
+with open(source) as inp, open(target, "w") as out:
+    for line in inp:
+        match = placed.match(line) if moved is None else None
+        if match:
+            line = f"{match.group(1)}{int(match.group(2)) + 54}{match.group(3)}{line[match.end():]}"
+            moved = line.split()[1]
+        out.write(line)
+if moved is None:
+    sys.exit(f"def_moved: FAIL: no placed cell in {source}")
+print(f"def_moved: wrote {target} with {moved} moved by one site")
