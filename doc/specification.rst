@@ -105,8 +105,9 @@ discarded, and its record is written to the queue. The queue head is released wh
 entry that it waits on is no longer pending, or has been freed and allocated again since
 the park, which a one-bit generation per entry shows. A member of the head that has been
 seen clear once stays clear until the head leaves, because entries can be allocated again
-more than once while a head waits on a late response. Release reads the table entry again
-and replays every member through the lookup pipeline.
+more than once while a head waits on a late response. In release 1.2.1 a pending entry
+holds the head only if the head's own record allocated it (Release 1.2.1). Release reads
+the table entry again and replays every member through the lookup pipeline.
 
 Scheduling
 ~~~~~~~~~~
@@ -964,3 +965,264 @@ guide, Release 1.2).
      - 63.5 mW
    * - Remote-miss interval, unique and shared atoms, at 400 and 444 cycles
      - 7.66 and 9.62, 8.48 and 9.57 cycles
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 (level ``bti_r1p2_eco``, design file ``design_r1p2_eco.json``) is a
+functional ECO of release 1.2 on its routed database. It removes the loss of miss rate
+on the 1 GHz grade when some atoms are answered late (design review, R24). The ports,
+clocks, constraints, macros, floorplan and every rule but the release of the queue head
+are those of release 1.2. The RTL change touches the parked-term queue, the request
+tracker and the core that joins them, and is kept as a patch of release 1.1's three files
+(``eco/r1p2/rtl.patch``). You apply it with ``make r1p2-eco-rtl``, which writes the
+patched copies into ``build/r1p2_eco/rtl``, where the design file reads them.
+
+Slow atoms
+~~~~~~~~~~
+
+The sustained test's slow-atom step answers one remote atom in 64 after 800 cycles. On
+release 1.2 it sustains one remote miss every 23.08 cycles, against 7.66 in the same run
+without slow atoms. In time the 1 GHz part then takes 23.08 ns per miss and release 1.1
+at 900 MHz takes 9.78 ns (8.80 cycles of 1.111 ns), so the faster grade is 2.4 times
+slower in this case (run record *Slow atoms on the 1 GHz grade*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles per miss, without slow atoms
+     - Cycles per miss, with slow atoms
+     - Time per miss, with slow atoms
+   * - Release 1.1, 900 MHz, 48 entries
+     - 8.51
+     - 8.80
+     - 9.78 ns
+   * - Release 1.2, 1 GHz, 54 entries
+     - 7.66
+     - 23.08
+     - 23.08 ns
+
+A parked record notes, for each member it waits on, the entry's tag and its one-bit
+generation. While the record waits behind the head, that entry can be filled, freed and
+allocated again by later terms. Once it has been allocated an even number of times the
+generation reads as it did at the park, and the entry is pending again for a later term.
+The record, once it reaches the head, then waits for that term's round trip. Release
+1.1's rule that keeps a member clear once seen clear covers only allocations made while
+the record is the head.
+
+Release rule
+~~~~~~~~~~~~
+
+Each tracker entry keeps the 7-bit queue position of the record that allocated it, its
+owner. A pending entry holds the head only while the head's own record allocated it. A
+member of the head is clear when any of the following holds:
+
+1. It does not wait, or its tag names no entry.
+2. Its entry is not pending.
+3. Its entry was not allocated by the head's record (``head_owned`` low).
+4. Its entry's generation differs from the one in the record.
+5. It has been seen clear since its record became the head.
+
+The third condition is new, and the other four are release 1.1's. A head
+therefore never leaves with a member not yet filled for it. An entry allocated by a later
+record was filled for the head before it was freed and allocated again. An entry that the
+head merged onto was allocated by an older record, and that record left the queue only
+once the entry was filled. A changed generation and a member seen clear also show an
+entry filled since the park, so none of the old conditions releases a head early.
+
+The position written at an allocation (``alloc_position``) is the queue's write pointer,
+plus one if a record is being written in that cycle. The walker term that allocates
+resolves into the next record written, after any record still being written. This gives
+the allocating term's own record, because one walker term resolves at a time and every
+term that allocates an entry parks (an allocating member waits). A replay never
+allocates.
+
+Each entry registers, every cycle, whether its owner equals the queue's read pointer
+(``head_position``). The registered bit (``head_owned``) goes to the queue, which reads it
+in the same cycle as the entry's pending flag. The compare can be registered because the
+read pointer moves at a pop and the next head is read three cycles later (fetch, read,
+arrive), so the bit has settled before the head needs it. After an allocation the bit is
+stale for one cycle. That can only hold the head one cycle longer and never release it
+early, because a new owner equals the head's position only when the queue is empty.
+
+Two assertions check the rule in simulation. ``park_release_unfilled`` fails when a head
+leaves with a member whose entry is still pending for the head's own record, and
+``park_owner_behind_head`` fails when an entry that the head waits on is pending for a
+record that is neither behind the head nor the walker term's.
+
+Edge cases
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - Queue full, wrap of the position
+     - The parked-slot credits keep the queue's records and the admitted walker terms at
+       64 or fewer, so the owner of every pending entry lies within 64 positions of the
+       head. Positions are compared only for equality and wrap at 128, so no two owners
+       in that window alias.
+   * - Tracker full
+     - No entry is allocated and no owner is written. The walker waits for a credit as in
+       Scheduling, and the rule is unchanged.
+   * - Entry freed and allocated again in one cycle
+     - The allocator offers only an entry that was free in the cycle before, so this does
+       not occur (assertion ``entry_allocated_live``). The entry's state gives allocation
+       priority over a free, and every allocation writes the owner, so the entry would
+       belong to its new record.
+   * - Merge onto an older record's entry
+     - The entry is pending only while its owner is still in the queue. The owner leaves
+       only once the entry is filled, before the merging record can become the head.
+   * - Reset
+     - The owner and ``head_owned`` registers have no reset. An owner is written at each
+       allocation, and every entry is free after a reset, so an unwritten owner is never
+       read as pending. The queue's pointers restart at 0.
+   * - Bad or dropped response
+     - The response is dropped and counted (rule 2). The entry stays pending for its own
+       record, which holds the head until the right response arrives, as in release 1.2.
+   * - Step start with a new stamp
+     - A step starts only while the unit is idle, with the queue and the tracker empty, so
+       no owner is read across the stamp change. Positions count on from step to step.
+
+Registers and signals
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Flip-flops
+     - Clock
+     - Reset
+     - Contents
+   * - ``owner_here``
+     - Each tracker entry
+     - 54 x 7
+     - The entry's allocation clock gate (``id_gate``), as its ID register
+     - none
+     - Queue position of the record that allocated the entry
+   * - ``head_owned_here``
+     - Each tracker entry
+     - 54
+     - ``clk``, ungated
+     - none
+     - Owner equal to the read pointer, registered
+
+The 432 flip-flops are all new. No register of release 1.2 is removed. The queue's head
+decision (``head_ready_q``) and its seen-clear bits (``member_seen_q``) keep their
+registers and gain ``head_owned`` in their fan-in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Width
+     - Use
+   * - ``alloc_position``
+     - Queue
+     - Tracker
+     - 7
+     - Position written into the owner at an allocation
+   * - ``head_position``
+     - Queue
+     - Tracker
+     - 7
+     - The read pointer, a register
+   * - ``head_owned``
+     - Tracker
+     - Queue
+     - 54
+     - One registered bit per entry, read by the head decision
+   * - ``owner_position``
+     - Tracker
+     - Queue
+     - 54 x 7
+     - Every owner, read by the assertions only
+
+The position and its compare stay with each entry in the tracker, and only the registered
+bit per entry goes to the queue (design review, R26). The entries' ID registers and clock
+gates sit in the padded tag compare, about 120 um from the head decision beside the queue
+macros. Both long paths start at a register: the read pointer crosses to the compares,
+and ``head_owned`` crosses back to the decision, each in a cycle of its own. In the ECO
+the new cells are placed in free sites outside the padded compare, beside the clock gate
+that clocks them. No long clock net is added, and the padded region gets no denser.
+
+Cycle account of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds no cycle to a miss merge, the resident path, an entry's life or the
+release path. The owner is written at the same edge as the entry's state, and the head
+decision reads ``head_owned`` in the same cycle as the pending flag. The table gives the
+figures of release 1.2's bench of record at 1.000 ns, seed 1, on release 1.2 (run record
+*Bench of record of release 1.2*) and on the patched RTL (run record *Slow atoms on
+release 1.2.1*).
+
+Slow atoms are judged against the same run without them, at each round trip. The goals
+``slow_atom_cost`` and ``slow_atom_cost_444`` are the sustained interval with slow atoms
+divided by the interval without them, and each must be at most 1.05. At 400 cycles slow
+atoms are answered after 800 cycles, and at 444 after 889, the 889 ns that 800 cycles
+take at 900 MHz. At 400 cycles the patched RTL gives 7.92 cycles per miss with slow
+atoms against 7.66 without, a cost of 1.034, where release 1.2 gives 23.08 and 3.01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1
+   * - Remote-miss interval at 400 and 444 cycles
+     - 7.66 and 8.48
+     - 7.66 and 8.48
+   * - Shared-atom interval at 400 and 444 cycles
+     - 9.62 and 9.57
+     - 9.62 and 9.57
+   * - Resident dihedral interval and dispatch latency
+     - 4 and 10
+     - 4 and 10
+   * - Sustained interval, unique and shared atoms, 400 cycles
+     - 7.66 and 9.65
+     - 7.66 and 9.65
+   * - Sustained interval with slow atoms and ``slow_atom_cost``, 400 cycles
+     - 23.08 and 3.01
+     - 7.92 and 1.034
+
+Patch size
+~~~~~~~~~~
+
+Synthesis of the patched RTL at 1.000 ns, with the banned cells barred as for release 1.2,
+gives 51,540 cells against release 1.2's 50,256. The patch is therefore 1,284 cells, 432
+of them flip-flops, about 2.2% of release 1.2's 59,154 placed cells. The ECO was planned
+at about 1,500 cells, under 3% of the block.
+
+ECO method
+~~~~~~~~~~
+
+The ECO adds the patch to release 1.2's routed database and leaves every start cell in
+its place.
+
+1. The start database is release 1.2 rebuilt from committed files at its recorded eight
+   flow threads. The digests of its final DEF, GDS (without its write times) and netlist
+   are committed as a manifest of their own (``signoff/r1p2_start.sha256``). ``make
+   r1p2-start`` rebuilds and checks them, and ``make r1p2-start-check-fail`` shows the
+   check refusing a DEF with one cell moved by a site. The rebuild gave the released DEF,
+   and sign-off at the release bars matched all 22 recorded figures (run record *Start
+   database of release 1.2.1*).
+2. The fan-in cones of the new and changed registers are taken from the synthesized
+   patched RTL and copied into the routed database, with their register names kept.
+   Start gates left without a load are swept.
+3. New cells are placed in free sites outside the padded compare, beside the clock gate
+   of their entry, with every start cell locked.
+4. Each new flip-flop joins the scan chain that holds its clock gate's group, beside it.
+   Chain ends are cut again at group boundaries, so that the longest chain stays within
+   2% of the mean and each new group adds at most one link between clock gates (design
+   review, R27).
+5. The new and changed nets are routed incrementally on the start's routing.
+6. Sign-off's frozen check starts from release 1.2's final DEF and keeps its ports, pins,
+   pin order, outline, placement and clock tree. Its targets are that no start cell
+   moves, that cells are removed only from the changed cones, and that fewer than 5% of
+   the block's nets are rerouted.
