@@ -287,20 +287,87 @@ figure with slow atoms.
        8.80 on release 1.1 at 48. A parked record's entry can be reallocated an even number
        of times before the record reaches the head, so its one-bit generation reads as
        unchanged and the head waits a later term's round trip.
-     - None in release 1.2, which keeps release 1.1's scheduling apart from the change a
-       goal required. A fix adds about 430 registers and 54 comparators to the release
-       path's decision, and no goal needs it.
-     - Bench figure ``sustained_miss_interval_slow_atoms`` of the bench of record's
-       ``sustained`` run; run record *Slow atoms on the 1 GHz grade*
+     - Fixed in release 1.2.1, where a pending entry holds the head only while the head's
+       own record allocated it (specification, Release 1.2.1). Release 1.2 keeps the
+       limit.
+     - Goals ``slow_atom_cost`` and ``slow_atom_cost_444`` of the bench of record's
+       ``sustained`` runs at 400 and 444 cycles; run records *Slow atoms on the 1 GHz
+       grade* and *Slow atoms on release 1.2.1*
+
+Release 1.2.1 review
+--------------------
+
+Release 1.2.1 fixes R24 by a functional ECO of release 1.2. R25 to R28 were found in its
+plan. The review worked the new release rule through the head's own allocation, a merge
+onto an older record's entry, an entry reallocated by a later record, 64 records with
+7-bit positions, a full tracker, a reset, a step start and a dropped response, and found
+no case in which a head leaves with a member unfilled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R25
+     - high
+     - A bar of 8.89 cycles per miss with slow atoms at both round trips is 16% over the
+       400-cycle run's 7.66, so a fix that kept five times release 1.1's loss would pass.
+       At 444 cycles nothing had been run, and slow atoms should be answered after 889
+       cycles there.
+     - The goal is relative at each round trip, and slow atoms may cost at most 5% of the
+       same run's interval without them. The 444-cycle run answers slow atoms after 889
+       cycles and prints its figures with the suffix ``_444``.
+     - Goals ``slow_atom_cost`` and ``slow_atom_cost_444``; release 1.2's and the fix's
+       figures at both round trips over ten seeds (run record *Slow atoms on release
+       1.2.1*)
+   * - R26
+     - high
+     - The new registers of each entry take their clock from the entry's ID gate inside
+       the padded tag compare, about 120 um from the head decision. Placed by their loads
+       they need 54 long gated clock nets with no tree rebuilt. Placed by their gates they
+       add about 1,000 cells to the region whose overflow took fifteen runs to clear, and
+       the head's position crosses the block and back in one cycle.
+     - The position and its compare stay with each entry, and one registered bit per entry
+       goes to the queue. The head's position is known three cycles before its decision.
+       The new registers sit beside their clock gate, so no long clock net is added and
+       the padded region gets no denser.
+     - Global route of the patched database with no overflow; clock slew and skew of the
+       new sinks in sign-off's clocks check; the release path's slack at SS
+   * - R27
+     - medium
+     - Stitching about 430 new flip-flops into the nearest chain lengthens one or two
+       chains by up to 21%. Flip-flops stitched away from their gate's group add up to 54
+       links between clock gates, the kind of shift path that gave release 1.1 its
+       +7.4 ps and the trial +9.25 ps of hold.
+     - Each new flip-flop joins the chain that holds its gate's group, beside it. Chain
+       ends are cut again at group boundaries. The longest chain stays within 2% of the
+       mean, with at most one added link between gates per new group.
+     - Chain lengths and links between gates in the scan order report; scan shift
+       simulation through every chain; hold at FF in both modes
+   * - R28
+     - medium
+     - The ECO's start had no committed digest. The frozen manifest holds only release
+       1.0's views, and release 1.2's recorded sign-off ran in a working checkout.
+     - Release 1.2 is rebuilt from committed files at its recorded eight threads and its
+       figures are matched against its sign-off record. The digests of its final DEF, GDS
+       and netlist are committed as a manifest of their own (``signoff/r1p2_start.sha256``),
+       with a failing case on a changed DEF.
+     - ``make r1p2-start`` and ``make r1p2-start-check-fail``; the record check of sign-off
+       at the release bars (run record *Start database of release 1.2.1*)
 
 Status
 ------
 
 The table gives the outcome of each covering test or run on the design as it stands.
 Bench results are from the sign-off bench check on the RTL (twelve runs, all passing),
-and layout results from the full sign-off run recorded in the run records. The 1 GHz
-grade has not been signed off, so its rows give the runs of its cycle account (run record
-*Cycle account of the 1 GHz grade*) and its trial layout.
+and layout results from the full sign-off run recorded in the run records. The rows of
+release 1.2 give the runs of its cycle account (run record *Cycle account of the 1 GHz
+grade*), its trial layout and its bench of record. Release 1.2.1 has not been laid out,
+so its rows give the runs on its RTL and its start database.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +487,23 @@ grade has not been signed off, so its rows give the runs of its cycle account (r
        10.23 before the change). With release 1.1's rule put back,
        ``sequencer_release_first`` stops ``stalls`` and ``workload``.
    * - R24
-     - open, known limit
-     - ``sustained_miss_interval_slow_atoms`` is 23.08 cycles on the grade's bench of
-       record. A trial fix, not adopted, gave 7.92 with every goal figure unchanged.
+     - fixed in release 1.2.1, passes at 400 cycles
+     - ``sustained_miss_interval_slow_atoms`` is 7.92 cycles on release 1.2.1's RTL against
+       7.66 without slow atoms, a ``slow_atom_cost`` of 1.034, with every goal figure
+       unchanged. Release 1.2 gives 23.08 cycles, a cost of 3.01, and keeps the limit.
+   * - R25
+     - fixed, passes at 400 cycles
+     - ``slow_atom_cost`` is 1.034 on release 1.2.1's RTL, under 1.05
+   * - R26
+     - fixed, not run
+     - The ECO's layout has not been run. Synthesis of the patched RTL clocks the 378
+       owner bits behind the entries' ID gates and the 54 compare bits on the ungated
+       clock.
+   * - R27
+     - fixed, not run
+     - The ECO's scan stitching has not been run
+   * - R28
+     - fixed, passes
+     - ``make r1p2-start`` rebuilt release 1.2 with its released DEF (e03c098d), GDS and
+       netlist digests, ``make r1p2-start-check-fail`` refuses a DEF with one cell moved
+       by a site, and sign-off at the release bars matched 22 of 22 recorded figures
