@@ -329,12 +329,21 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routed wires may also use M1, where the router reaches the cells' pins
+set wire_layers [linsert $signal_layers 0 M1]
+set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if { $wire ne "NULL" && ![$net isSpecial] } {
-    foreach shape [$wire getGeometry] {
-      set layer [[$shape getTechLayer] getName]
-      if { [regexp {^M} $layer] && $layer ni $signal_layers } {
+  if { $wire eq "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op in $wire_ops } {
+      set layer [[$decoder getLayer] getName]
+      if { $layer ni $wire_layers } {
         fail layers "net [$net getName] is wired on $layer"
         break
       }
@@ -427,7 +436,7 @@ proc source_of { net } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|HB|ICG)} $master] } {
+    if { [regexp {^(BUF|INV|CKINV|HB|ICG)} $master] } {
       set input [expr {[regexp {^ICG} $master] ? [$inst findITerm CLK] : ""}]
       if { $input eq "" } {
         foreach iterm [$inst getITerms] {

@@ -37,7 +37,8 @@ PINS 4 ;
 END PINS
 NETS 5 ;
     - dispatch_data[0] ( PIN dispatch_data[0] ) ( flop_a QN ) ;
-    - dispatch_data[1] ( PIN dispatch_data[1] ) ( flop_b QN ) ;
+    - dispatch_data[1] ( PIN dispatch_data[1] ) ( flop_b QN )
+      + ROUTED M8 ( 1000 1000 ) ( 5000 1000 ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_a SI ) ;
     - chain_break ( flop_b SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ;
