@@ -267,6 +267,7 @@ flow-check-fail:
 	for section in $(FLOW_BAD_SECTIONS); do \
 	  grep -q "^FAIL $$section:" $$log || missing="$$missing $$section"; \
 	done; \
+	grep -q "^FAIL layers: net .* is wired on M8" $$log || missing="$$missing wire"; \
 	grep -q "^Floorplan check: .* failures" $$log || missing="$$missing verdict"; \
 	if [ -n "$$missing" ]; then echo "FAIL: the floorplan check did not fail in:$$missing"; exit 1; fi; \
 	echo "PASS: the floorplan check failed on the bad placement in every expected section"
