@@ -5,11 +5,15 @@ CI_THREADS ?= 8
 
 .PHONY: ci ci-own ci-function ci-functions ci-places ci-early ci-earlies ci-flow ci-equivalence \
         ci-r1p1-own ci-r1p1-function ci-r1p1-early ci-r1p1-flow \
-        ci-r1p2-own ci-r1p2-function ci-r1p2-early ci-r1p2-flow
+        ci-r1p2-own ci-r1p2-function ci-r1p2-early ci-r1p2-flow \
+        ci-r1p2-eco-own ci-r1p2-eco-function ci-r1p2-eco-early
 
 # Each level's flow runs alone on all the threads; the sign-off runs of the
-# three levels go side by side on half of them each
-ci: ci-own ci-r1p1-own ci-r1p2-own ci-functions ci-places ci-earlies ci-flow ci-r1p1-flow ci-r1p2-flow
+# levels go side by side on a share of them each. Release 1.2.1 is an ECO of
+# release 1.2's routed database, which ci does not build: its RTL checks and
+# the early sign-off of its synthesized netlist run here, the ECO itself in
+# make signoff.
+ci: ci-own ci-r1p1-own ci-r1p2-own ci-r1p2-eco-own ci-functions ci-places ci-earlies ci-flow ci-r1p1-flow ci-r1p2-flow
 	@echo "ci: PASS"
 
 # Own checks, each also shown failing on its bad input; the reset check runs the RTL and the synthesized netlist
@@ -29,10 +33,10 @@ ci-own:
 ci-function:
 	signoff run $(FLOW_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
 
-# The levels' RTL checks side by side, on half the threads each
+# The levels' RTL checks side by side, on a third of the threads each
 ci-functions:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-r1p1-function ci-r1p2-function \
-	  CI_THREADS=$$(( $(CI_THREADS) / 2 ))
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-r1p1-function ci-r1p2-function \
+	  ci-r1p2-eco-function CI_THREADS=$$(( $(CI_THREADS) * 3 / 8 ))
 
 # Flow through placement of each level, one after the other
 ci-places:
@@ -40,10 +44,11 @@ ci-places:
 	$(MAKE) --no-print-directory flow-r1p1-def
 	$(MAKE) --no-print-directory flow-r1p2-def
 
-# Early sign-off of the levels' placement side by side
+# Early sign-off of the levels' placement, and of release 1.2.1's synthesized
+# netlist, side by side
 ci-earlies:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-early ci-r1p1-early ci-r1p2-early \
-	  CI_THREADS=$$(( $(CI_THREADS) / 2 ))
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-early ci-r1p1-early ci-r1p2-early ci-r1p2-eco-early \
+	  CI_THREADS=$$(( $(CI_THREADS) * 3 / 8 ))
 
 # Equivalence, the floorplan check and the scan shift of the placed netlist
 ci-flow: ci-equivalence
@@ -113,3 +118,21 @@ ci-r1p2-flow: kit-r1p2
 	$(MAKE) --no-print-directory banned-r1p2-fail R1P2_BANNED_DEF=$(R1P2_FLOW)/bti_placed.def \
 	  R1P2_BANNED_NETLIST=$(R1P2_FLOW)/bti_placed.v
 	$(MAKE) --no-print-directory cell-report NETLIST=$(R1P2_FLOW)/bti_placed.v SYNTH_DIR=$(R1P2_DIR)/synth
+
+# Release 1.2.1: synthesis of the patched RTL, the reset check, its bench
+# of record's figures against the three released benches on its RTL with the
+# comparison's failing case, and the cycle account at both round trips
+ci-r1p2-eco-own:
+	$(MAKE) --no-print-directory synth-r1p2-eco
+	$(MAKE) --no-print-directory xcheck-r1p2-eco
+	$(MAKE) --no-print-directory bench-figures-r1p2-eco
+	$(MAKE) --no-print-directory bench-figures-r1p2-eco-fail
+	$(MAKE) --no-print-directory cycle-count-r1p2-eco
+	$(MAKE) --no-print-directory cycle-count-fail-r1p2-eco
+
+ci-r1p2-eco-function: kit-r1p2 r1p2-eco-rtl
+	$(MAKE) --no-print-directory ci-function $(R1P2_ECO_VARS)
+
+# Early sign-off of the synthesized netlist: no placement, so no taps
+ci-r1p2-eco-early: synth-r1p2-eco
+	signoff run $(R1P2_ECO_SIGNOFF) --early $(R1P2_ECO_DIR)/synth/bti.v --out $(R1P2_ECO_DIR)/ci/early -j $(CI_THREADS)

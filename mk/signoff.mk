@@ -3,11 +3,11 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?= --release
 
-.PHONY: signoff signoff-own signoff-bti signoff-r1p1 signoff-r1p2
+.PHONY: signoff signoff-own signoff-bti signoff-r1p1 signoff-r1p2 signoff-r1p2-eco
 
 # Every level with the release bars, which compare each run with its figures
 # in runs/signoff.csv (written by a run of its own with --record)
-signoff: signoff-own signoff-bti signoff-eco signoff-r1p1 signoff-r1p2
+signoff: signoff-own signoff-bti signoff-eco signoff-r1p1 signoff-r1p2 signoff-r1p2-eco
 
 # Own scripts on the final layout: the frozen block's digests, clock report, timing under the kit update's
 # wire capacitance, drop analysis, scan shift, reset check and cell counts, then
@@ -137,3 +137,13 @@ signoff-r1p2:
 	$(MAKE) --no-print-directory check-r1p2
 	$(MAKE) --no-print-directory bench-figures-r1p2
 	signoff run $(R1P2_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p2 -j $(SIGNOFF_THREADS)
+
+# Release 1.2.1: release 1.2's database checked against the start manifest,
+# with the check's failing case, then the ECO on it, its own checks, the
+# benches' figures and the sign-off command
+signoff-r1p2-eco:
+	$(MAKE) --no-print-directory r1p2-start
+	$(MAKE) --no-print-directory r1p2-start-check-fail
+	$(MAKE) --no-print-directory check-r1p2-eco
+	$(MAKE) --no-print-directory bench-figures-r1p2-eco
+	signoff run $(R1P2_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p2_eco -j $(SIGNOFF_THREADS)
