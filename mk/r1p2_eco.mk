@@ -121,3 +121,34 @@ signoff/bti_r1p2_eco_power.toml: $(R1P2_DEF) scripts/power_sources.py
 
 r1p2-eco-power-sources:
 	$(MAKE) --no-print-directory -W $(R1P2_DEF) signoff/bti_r1p2_eco_power.toml
+
+# Timing arcs of the hand-off model that moved by more than 5 ps against
+# release 1.2's, at each corner, for the integration guide
+R1P2_ECO_HANDOFF = build/handoff/bti_r1p2_eco
+R1P2_HANDOFF     = build/handoff/bti_r1p2
+R1P2_ECO_CORNERS = slow typical fast
+
+.PHONY: liberty-moved-r1p2-eco liberty-moved-fail
+
+liberty-moved-r1p2-eco:
+	@for corner in $(R1P2_ECO_CORNERS); do \
+	  test -s $(R1P2_HANDOFF)/bti_$$corner.lib \
+	    || { echo "liberty-moved: FAIL: no model of release 1.2 at $$corner: make handoff HANDOFF_LEVEL=bti_r1p2"; exit 1; }; \
+	  test -s $(R1P2_ECO_HANDOFF)/bti_$$corner.lib \
+	    || { echo "liberty-moved: FAIL: no model of release 1.2.1 at $$corner: make handoff HANDOFF_LEVEL=bti_r1p2_eco"; exit 1; }; \
+	  echo "liberty-moved: $$corner"; \
+	  python3 scripts/liberty_moved.py $(R1P2_HANDOFF)/bti_$$corner.lib $(R1P2_ECO_HANDOFF)/bti_$$corner.lib \
+	    --out $(R1P2_ECO_HANDOFF)/liberty_moved_$$corner.tsv || exit 1; \
+	done
+
+# The comparison against a copy of release 1.2's slow model with one table
+# 10 ps later and one timing group left out: it must list the first and fail
+liberty-moved-fail:
+	@mkdir -p build/liberty_bad
+	python3 tests/cases/liberty_bad.py $(R1P2_HANDOFF)/bti_slow.lib build/liberty_bad/bti_slow.lib
+	@python3 scripts/liberty_moved.py $(R1P2_HANDOFF)/bti_slow.lib build/liberty_bad/bti_slow.lib \
+	  > build/liberty_bad/compare.txt 2>&1; echo $$? > build/liberty_bad/compare.exit; cat build/liberty_bad/compare.txt
+	@grep -q '^moved .* +10.0 ps' build/liberty_bad/compare.txt && grep -q '^FAIL arc .* is only in' build/liberty_bad/compare.txt \
+	  && test "$$(cat build/liberty_bad/compare.exit)" = 1 \
+	  || { echo "FAIL: the arc comparison did not list the shifted table and refuse the missing group"; exit 1; }
+	@echo "PASS: the arc comparison listed the shifted table and refused the missing group"
