@@ -53,7 +53,7 @@ cycle_count_build = mkdir -p $(1); \
   defines=$$($(CYCLE_COUNT_RELEASE) $(2)) || exit 1; \
   echo "cycle-count: building $$top of $(2)$(if $(3), with $(3)$${defines:+ $$defines}) in $(1)"; \
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $${scale:-1ns/1ps} \
-    -j $(CYCLE_COUNT_THREADS) --top-module $$top -Mdir $(1)/obj $(if $(3),$$defines) \
+    -j $(CYCLE_COUNT_THREADS) --top-module $$top -Mdir $(1)/obj $(if $(3),$$defines +define+CC_BENCH=$$top) \
     $$($(CYCLE_COUNT_FIELD) $(2) inc | sed 's/^/-I/') $$($(CYCLE_COUNT_FIELD) $(2) bench.inc | sed 's/^/-I/') \
     $$($(CYCLE_COUNT_FIELD) $(2) macros | sed 's|.*|tb/macros/&.v|') tb/cells/*.v \
     $$($(CYCLE_COUNT_FIELD) $(2) files) $$($(CYCLE_COUNT_FIELD) $(2) bench.files) $(3) \

@@ -83,7 +83,12 @@
 `define CC_LOOKUP `CC_DUT.core.lookup
 `endif
 
-bind bti_tb bti_cycle_count cycle_count (
+// Bind into the bench top that the build names, bti_tb when none is named
+`ifndef CC_BENCH
+`define CC_BENCH bti_tb
+`endif
+
+bind `CC_BENCH bti_cycle_count cycle_count (
   .clk                 (clk),
   .dispatch_valid      (`CC_DUT.dispatch_valid),
   .dispatch_ready      (`CC_DUT.dispatch_ready),
