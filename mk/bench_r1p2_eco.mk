@@ -17,7 +17,7 @@ bench_r1p2_eco_design = mkdir -p $(dir $(3)); python3 -c 'import json, sys; desi
   $(1) $(2) $(3)
 
 .PHONY: r1p2-eco-tb bench-r1p2-eco bench-locked-r1p2-eco bench-figures-r1p2-eco bench-figures-r1p2-eco-fail \
-        bench-r1p2-eco-fail
+        bench-r1p2-eco-fail slow-atoms-r1p2-eco slow-atoms-r1p2-eco-fail
 
 # Patch a copy of release 1.2's bench top into the new top and its slow-atom tester. A copy
 # is replaced only when its content changes.
@@ -84,3 +84,24 @@ bench-r1p2-eco-fail: r1p2-eco-tb
 	@$(call bench_r1p2_eco_design,design_r1p2.json,$(BENCH_R1P2_ECO_DESIGN),$(BENCH_R1P2_ECO_BAD)/release_1_2/design.json)
 	$(BENCH_R1P2_ECO_RUN) --design $(BENCH_R1P2_ECO_BAD)/release_1_2/design.json --work $(BENCH_R1P2_ECO_BAD)/release_1_2 \
 	  --run "+test=sustained_444" --expect '^ERROR: slow-atom cost [0-9.]+, above 1.05'
+
+# Slow-atom runs outside sign-off, on release 1.2's RTL and on the fix, over seeds, rates
+# and delays (run record Slow atoms on release 1.2.1)
+SLOW_ATOMS_WORK ?= build/slow_atoms
+SLOW_ATOMS_JOBS ?= 4
+
+slow-atoms-r1p2-eco: r1p2-eco-rtl r1p2-eco-tb
+	python3 scripts/slow_atoms.py --work $(SLOW_ATOMS_WORK) --threads $(BENCH_R1P2_ECO_THREADS) --jobs $(SLOW_ATOMS_JOBS)
+
+# The same runs with a rate that is no power of two, which the tester refuses: the table
+# must fail
+slow-atoms-r1p2-eco-fail: r1p2-eco-rtl r1p2-eco-tb
+	@rm -rf $(SLOW_ATOMS_WORK)_bad && mkdir -p $(SLOW_ATOMS_WORK)_bad
+	@status=0; python3 scripts/slow_atoms.py --work $(SLOW_ATOMS_WORK)_bad --threads $(BENCH_R1P2_ECO_THREADS) \
+	  --jobs $(SLOW_ATOMS_JOBS) --seeds 0 --rates 48 --delays 800 --round-trips 400 \
+	  > $(SLOW_ATOMS_WORK)_bad/table.txt 2>&1 || status=$$?; cat $(SLOW_ATOMS_WORK)_bad/table.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^slow-atoms: FAIL: 2 runs failed' $(SLOW_ATOMS_WORK)_bad/table.txt \
+	   || ! grep -q '^ERROR: +slow_rate=48 is no power of two' $(SLOW_ATOMS_WORK)_bad/release_1_2_1/*.log; then \
+	  echo "slow-atoms-r1p2-eco-fail: FAIL: the table did not refuse the bad rate"; exit 1; \
+	fi; \
+	echo "slow-atoms-r1p2-eco-fail: PASS: the table refused the bad rate on both releases"

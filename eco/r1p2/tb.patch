@@ -84,7 +84,7 @@ this patch there (target r1p2-eco-tb).
        list = "workload";
 --- /dev/null
 +++ b/bti_slow_atom_tests.sv
-@@ -0,0 +1,194 @@
+@@ -0,0 +1,195 @@
 +// Slow-atom tester at a chosen round trip
 +
 +`timescale 1ns/1ps
@@ -122,8 +122,9 @@ this patch there (target r1p2-eco-tb).
 +  endfunction
 +
 +  // Bench procedures of the slow-atom runs
-+  // The draws and the model settings are those of the sustained test of the scheduling
-+  // tester, so that at 400 cycles and 800 for the slow atoms the run repeats that test.
++  // The terms and the model settings are those of the sustained test of the scheduling
++  // tester. Their members come in another order than in that test, because the harness
++  // draws there follow another sequence.
 +  class SlowAtoms extends Harness;
 +
 +    // Check that every remote atom of the step was requested exactly once
