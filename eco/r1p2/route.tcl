@@ -1,0 +1,196 @@
+# Release 1.2.1 ECO, step 5: repair, incremental route and fill
+
+source $::env(ECO_SCRIPTS)/load.tcl
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+
+# Routing layers and reserves of the flow's global route
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/route_prepare.tcl
+
+# Nets of the start with their pins
+set start_nets [dict create]
+set handle [open $::env(ECO_DIR)/start_nets.txt]
+while { [gets $handle line] >= 0 } {
+  dict set start_nets [lindex $line 0] [lindex $line 1]
+}
+close $handle
+set start [dict create]
+foreach name [eco_start_cells] {
+  dict set start $name 1
+}
+
+# Nets whose pins differ from the start's
+proc touched_nets {} {
+  set names {}
+  dict for {name pins} [eco_net_state] {
+    if { ![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne $pins } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Hold every start cell, every clock net and every start net that the patch
+# left as it was, so that repair works on the patch's cells and nets alone
+proc hold_start {} {
+  set touched [dict create]
+  foreach name [touched_nets] {
+    dict set touched $name 1
+  }
+  set held_cells 0
+  set held_nets 0
+  foreach inst [$::eco_block getInsts] {
+    if { [dict exists $::start [$inst getName]] } {
+      $inst setDoNotTouch 1
+      incr held_cells
+    }
+  }
+  foreach net [$::eco_block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" || ![dict exists $touched [$net getName]] } {
+      $net setDoNotTouch 1
+      incr held_nets
+    }
+  }
+  puts "ECO: $held_cells start cells and $held_nets nets held, [dict size $touched] nets free"
+}
+
+proc release_start {} {
+  foreach inst [$::eco_block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$::eco_block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+# Route again the nets whose pins changed since a state: their wires go,
+# and global routing takes them up incrementally. Detailed routing then
+# joins them to the rest.
+set ::routed [dict create]
+proc reroute { before } {
+  set count 0
+  dict for {name pins} [eco_net_state] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      set net [$::eco_block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set ::routed $name 1
+      incr count
+    }
+  }
+  return $count
+}
+
+proc route_patch { label } {
+  global_route -start_incremental
+  set count [reroute $::start_nets]
+  global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_$label.rpt
+  puts "ECO: $label: $count nets routed again"
+}
+
+proc detailed { label } {
+  detailed_route -output_drc $::env(ECO_DIR)/${label}_drc.rpt -verbose 1
+  set open {}
+  foreach net [$::eco_block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend open [$net getName]
+    }
+  }
+  if { [llength $open] > 0 } {
+    error "ECO: [llength $open] nets without wire after routing: [lrange $open 0 9]"
+  }
+}
+
+# One round of repair on global-route estimates, with the changed cells
+# legalized and their nets routed again inside the incremental route
+proc repair_round { label } {
+  set masters [dict create]
+  foreach inst [$::eco_block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [eco_net_state]
+  global_route -start_incremental
+  hold_start
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+  release_start
+  set movable {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      if { [dict exists $::start $name] } {
+        error "ECO: repair changed start cell $name"
+      }
+      lappend movable $inst
+    }
+  }
+  puts "ECO: $label: [llength $movable] cells added or resized by the repair"
+  if { [llength $movable] > 0 } {
+    eco_legalize $movable
+  }
+  set count [reroute $before]
+  global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_$label.rpt
+  puts "ECO: $label: $count nets routed again"
+}
+
+proc estimate { label } {
+  estimate_parasitics -global_routing
+  if { ![info exists ::eco_sdc_read] } {
+    eco_read_sdc
+    estimate_parasitics -global_routing
+  }
+  eco_report_slack $label
+}
+
+proc timing_met {} {
+  foreach corner {slow fast} {
+    if { [worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# First route of the patch, then repair on its estimates and route again
+route_patch patch
+estimate patch_grt
+repair_round repair
+estimate repair_grt
+detailed route
+eco_extract 5_route
+eco_report_slack route
+
+# Further rounds while the routed block misses
+set round 1
+while { ![timing_met] && $round <= $::env(ECO_REPAIR_ROUNDS) } {
+  estimate_parasitics -global_routing
+  repair_round round$round
+  detailed round$round
+  eco_extract 5_route
+  eco_report_slack round$round
+  incr round
+}
+
+# Fill, and the final timing and limits
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+eco_extract 5_route
+eco_report_slack final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_DIR)/limits.txt
+set out [open $::env(ECO_DIR)/routed_nets.txt w]
+puts $out [join [lsort [dict keys $::routed]] "\n"]
+close $out
+eco_finish $::env(ECO_DIR)/5_route.odb
+
+# Layout, netlist and parasitics, where the flow's GDS merge reads them
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+file copy -force $::env(ECO_DIR)/5_route.spef $::env(RESULTS_DIR)/6_final.spef
