@@ -97,7 +97,21 @@ proc eco_read_list { file } {
 
 # Instance names of the start database, one a line
 proc eco_start_cells {} {
-  return [eco_read_list $::env(ECO_DIR)/start_cells.txt]
+  return [lmap line [eco_read_list $::env(ECO_DIR)/start_cells.txt] { lindex $line 0 }]
+}
+
+# Start cells that no longer stand where they stood
+proc eco_moved_start { label } {
+  set moved {}
+  foreach line [eco_read_list $::env(ECO_DIR)/start_cells.txt] {
+    lassign $line name x y
+    set inst [$::eco_block findInst $name]
+    if { $inst ne "NULL" && [$inst getLocation] ne [list $x $y] } {
+      lappend moved $name
+    }
+  }
+  puts "ECO: $label: [llength $moved] start cells moved [lrange $moved 0 4]"
+  return $moved
 }
 
 # Legalize the given cells with every other cell locked, so that only

@@ -8,7 +8,7 @@ file delete $::env(ECO_DIR)/slack.txt $::env(ECO_DIR)/seconds.txt
 set out [open $::env(ECO_DIR)/start_cells.txt w]
 foreach inst [$::eco_block getInsts] {
   if { ![[$inst getMaster] isFiller] } {
-    puts $out [$inst getName]
+    puts $out [list [$inst getName] {*}[$inst getLocation]]
   }
 }
 close $out

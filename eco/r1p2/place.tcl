@@ -104,12 +104,14 @@ foreach inst $compare {
 }
 puts "ECO: [llength $compare] cells of the padded compare close [dict size $closed] bins of [expr {$columns * $rows}]"
 
-# Room left in each bin under the density limit
+# Room left in each bin under the density limit. The patch may take only
+# a share of each bin, so that its wires spread over the area around its
+# targets instead of crowding one cluster.
 set room [dict create]
 dict for {key area} $row_area {
   set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
   if { ![dict exists $closed $key] } {
-    dict set room $key [expr {$::env(ECO_DENSITY) * $area - $taken}]
+    dict set room $key [expr {min($::env(ECO_DENSITY) * $area - $taken, $::env(ECO_PATCH_SHARE) * $area)}]
   }
 }
 
@@ -182,7 +184,7 @@ foreach inst $ordered {
   set row [expr {int(($ty - $y0) / $bin)}]
   set area [expr {wide([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   set found ""
-  for { set ring 0 } { $ring < 40 && $found eq "" } { incr ring } {
+  for { set ring 0 } { $ring < 60 && $found eq "" } { incr ring } {
     set best ""
     set best_distance 1e18
     for { set c [expr {$column - $ring}] } { $c <= $column + $ring } { incr c } {

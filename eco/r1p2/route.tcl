@@ -30,7 +30,8 @@ proc touched_nets {} {
   return $names
 }
 
-# Hold every start cell, every clock net and every start net that the patch
+# Hold every start cell in its place (the repair's own legalization moves
+# dont_touch cells, but not locked ones), every clock net and every start net that the patch
 # left as it was, so that repair works on the patch's cells and nets alone
 proc hold_start {} {
   set touched [dict create]
@@ -42,6 +43,9 @@ proc hold_start {} {
   foreach inst [$::eco_block getInsts] {
     if { [dict exists $::start [$inst getName]] } {
       $inst setDoNotTouch 1
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+      }
       incr held_cells
     }
   }
@@ -60,6 +64,9 @@ proc hold_start {} {
 proc release_start {} {
   foreach inst [$::eco_block getInsts] {
     $inst setDoNotTouch 0
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
   }
   foreach net [$::eco_block getNets] {
     $net setDoNotTouch 0
@@ -94,6 +101,7 @@ proc route_patch { label } {
 
 proc detailed { label } {
   detailed_route -output_drc $::env(ECO_DIR)/${label}_drc.rpt -verbose 1
+  eco_moved_start "$label detailed"
   set open {}
   foreach net [$::eco_block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -120,6 +128,7 @@ proc repair_round { label } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
   release_start
+  eco_moved_start "$label repaired"
   set movable {}
   foreach inst [$::eco_block getInsts] {
     set name [$inst getName]
@@ -134,6 +143,7 @@ proc repair_round { label } {
   if { [llength $movable] > 0 } {
     eco_legalize $movable
   }
+  eco_moved_start "$label legalized"
   set count [reroute $before]
   global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_$label.rpt
   puts "ECO: $label: $count nets routed again"
@@ -181,6 +191,7 @@ while { ![timing_met] && $round <= $::env(ECO_REPAIR_ROUNDS) } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+eco_moved_start filled
 eco_extract 5_route
 eco_report_slack final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_DIR)/limits.txt
