@@ -12,6 +12,7 @@ ECO_R1P2_THREADS ?= 8
 # bin's edge in rows
 ECO_R1P2_DENSITY ?= 0.70
 ECO_R1P2_BIN_ROWS ?= 10
+ECO_R1P2_PATCH_SHARE ?= 0.10
 
 # Scan: the longest core chain may exceed the core chains' mean by this share
 ECO_R1P2_CHAIN_SPREAD ?= 0.02
@@ -45,6 +46,7 @@ ECO_R1P2_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
   ECO_CHAINS_IN=$(ECO_R1P2_DIR)/scan_chains_start.txt \
   ECO_DENSITY=$(ECO_R1P2_DENSITY) \
   ECO_BIN_ROWS=$(ECO_R1P2_BIN_ROWS) \
+  ECO_PATCH_SHARE=$(ECO_R1P2_PATCH_SHARE) \
   ECO_CHAIN_SPREAD=$(ECO_R1P2_CHAIN_SPREAD) \
   ECO_SETUP_MARGIN=$(ECO_R1P2_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_R1P2_HOLD_MARGIN) \
@@ -67,7 +69,7 @@ define eco_r1p2_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: eco-r1p2 eco-r1p2-synth eco-r1p2-stages eco-r1p2-targets eco-r1p2-clean FORCE
+.PHONY: eco-r1p2 eco-r1p2-synth eco-r1p2-stages eco-r1p2-targets eco-r1p2-targets-fail eco-r1p2-scan eco-r1p2-clean FORCE
 
 # New RTL and its synthesis, then the stages from release 1.2's database
 eco-r1p2:
@@ -81,7 +83,7 @@ eco-r1p2-synth:
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(R1P2_ECO_DESIGN) SYNTH_DIR=$(R1P2_ECO_DIR)/synth \
 	  SYNTH_DONT_USE=$(R1P2_DIR)/kit/dont_use.txt SYNTH_SDC=constraints/r1p2/bti_func.sdc
 
-eco-r1p2-stages: $(ECO_R1P2_OUTPUTS)
+eco-r1p2-stages: $(ECO_R1P2_OUTPUTS) $(ECO_R1P2_FINAL)/scan_chains.txt
 	@cat $(ECO_R1P2_DIR)/slack.txt $(ECO_R1P2_DIR)/seconds.txt
 
 # Start: release 1.2's database and chain list, copied when their content changes
@@ -105,7 +107,7 @@ ECO_R1P2_INPUT_3_clock = $(ECO_R1P2_DIR)/2_place.odb
 ECO_R1P2_INPUT_4_scan  = $(ECO_R1P2_DIR)/3_clock.odb
 ECO_R1P2_INPUT_5_route = $(ECO_R1P2_DIR)/4_scan.odb
 ECO_R1P2_SETTINGS_1_patch =
-ECO_R1P2_SETTINGS_2_place = $(ECO_R1P2_DENSITY) $(ECO_R1P2_BIN_ROWS)
+ECO_R1P2_SETTINGS_2_place = $(ECO_R1P2_DENSITY) $(ECO_R1P2_BIN_ROWS) $(ECO_R1P2_PATCH_SHARE)
 ECO_R1P2_SETTINGS_3_clock =
 ECO_R1P2_SETTINGS_4_scan  = $(ECO_R1P2_CHAIN_SPREAD)
 ECO_R1P2_SETTINGS_5_route = $(ECO_R1P2_SETUP_MARGIN) $(ECO_R1P2_HOLD_MARGIN) $(ECO_R1P2_SETUP_ARGS) \
@@ -134,6 +136,26 @@ $(ECO_R1P2_FINAL)/bti.%: $(ECO_R1P2_RESULTS)/6_final.gds
 $(ECO_R1P2_FINAL)/scan_chains.txt: $(ECO_R1P2_DIR)/4_scan.odb
 	@mkdir -p $(dir $@)
 	cp $(ECO_R1P2_DIR)/scan_chains.txt $@
+
+# Targets of the change on the final DEF: no start cell moved, cells removed
+# only from the changed cones, start nets rerouted under 5% of the block's
+eco-r1p2-targets: $(ECO_R1P2_FINAL)/bti.def
+	python3 scripts/eco_targets.py $(R1P2_DEF) $(ECO_R1P2_FINAL)/bti.def --removed $(ECO_R1P2_DIR)/removed_cells.txt
+
+# The same check told that no cell was swept: it must fail on the removed cells
+eco-r1p2-targets-fail: $(ECO_R1P2_FINAL)/bti.def
+	@: > $(ECO_R1P2_DIR)/removed_none.txt
+	@python3 scripts/eco_targets.py $(R1P2_DEF) $(ECO_R1P2_FINAL)/bti.def --removed $(ECO_R1P2_DIR)/removed_none.txt \
+	  > $(ECO_R1P2_DIR)/targets_fail.log 2>&1; echo $$? > $(ECO_R1P2_DIR)/targets_fail.exit; cat $(ECO_R1P2_DIR)/targets_fail.log
+	@grep -q "^FAIL cells removed outside the changed cones" $(ECO_R1P2_DIR)/targets_fail.log \
+	  && test "$$(cat $(ECO_R1P2_DIR)/targets_fail.exit)" = 1 \
+	  || { echo "FAIL: the target check passed cells removed outside the changed cones"; exit 1; }
+	@echo "PASS: the target check refused cells removed outside the changed cones"
+
+# Scan shift through the ECO's chains on its final netlist
+eco-r1p2-scan: $(ECO_R1P2_FINAL)/scan_chains.txt $(ECO_R1P2_FINAL)/bti.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_R1P2_FINAL)/bti.v \
+	  SCAN_CHAIN_LIST=$(ECO_R1P2_FINAL)/scan_chains.txt SCAN_DIR=build/r1p2_eco/scan
 
 eco-r1p2-clean:
 	rm -rf $(ECO_R1P2_DIR) $(ECO_R1P2_FINAL)
