@@ -37,3 +37,7 @@ layout_r1p2_facing,2026-12-22,sign-off,60.3,0.0,14.0,0,0,10674.3,59108
 layout_r1p2,2026-12-23,sign-off --record,55.5,0.0,13.8,0,0,10693.5,59154
 release_1_2,2026-12-23,sign-off --release,67.9 / 41.6 / 92.3 / 55.5,0.0,4.0 / 9.5 / 7.4 / 13.8,,0,,58303 / 58593 / 60720 / 59154
 r1p2_start,2026-12-23,sign-off --release,55.5,0.0,13.8,0,0,10693.5,59154
+eco_r1p2_run1,2026-12-23,ECO route (own extraction),36.5,0.0,14.4,347,0,,
+eco_r1p2_run3,2026-12-23,ECO route (own extraction),39.9,0.0,11.1,164,0,,
+eco_r1p2_run4,2026-12-23,ECO route (own extraction),-15.7,-15.7,14.0,69,0,,
+eco_r1p2,2026-12-23,sign-off --only frozen placement routing timing,52.0,0.0,12.6,141,0,11014.0,61190

@@ -1,0 +1,291 @@
+Functional ECO of release 1.2.1
+===============================
+
+Release 1.2.1 adds an owner position and a registered compare with the head to each of the
+54 tracker entries, and a pending entry now holds the head of the park only while the head's
+own record allocated it. ``make eco-r1p2`` applies the change to release 1.2's routed
+database (run ``layout_r1p2``, final DEF ``e03c098d``) instead of laying the block out again.
+It synthesizes the new RTL with release 1.2's settings and takes the database through five
+steps, each of which writes a database of its own in ``build/r1p2_eco/eco`` and is redone only
+when the content of its inputs or settings changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - 1_patch
+     - ``eco/r1p2/patch.tcl``
+     - copies the cones of the new and changed registers, reconnects the changed ones and
+       removes the cells left without a load
+   * - 2_place
+     - ``eco/r1p2/place.tcl``
+     - places the new cells in bins under a density limit, outside the padded tag compare,
+       with every start cell locked
+   * - 3_clock
+     - ``eco/r1p2/clock.tcl``
+     - clocks each new register from the nearest leaf of its clock gate's tree (owner
+       position) or of the ungated tree (compare), and gives it the scan enable of that leaf
+   * - 4_scan
+     - ``eco/r1p2/scan.tcl``
+     - inserts each new register into the chain that holds its clock group, and cuts the core
+       chains again between clock groups
+   * - 5_route
+     - ``eco/r1p2/route.tcl``
+     - incremental global route, repair, detailed route and fill, then DEF, netlist and
+       parasitics for the GDS merge
+
+All runs below used eight threads (``ECO_R1P2_THREADS``). The steps take about two minutes
+together, of which the routing step takes one.
+
+Patch
+-----
+
+Synthesis renames every gate, and it also rebuilt much unchanged logic: the fan-in cones of
+8,682 register inputs differ in structure between release 1.2's synthesized netlist and the
+new one. ``scripts/eco_netlist.py`` therefore compares those cones by function. It builds one
+miter of every pair, with registers, ports and macro pins as shared inputs, and gives it to
+ABC (``fraig``), then proves each output left open on its own. Two faults in the first
+version are worth noting. A macro's bus pins are written as concatenations, which the first
+parser took for one net, so that 9,097 cones differed and 1,190 stayed open. The second was a
+constant-zero output written by ABC as a row ``0``, which was not recognized at first.
+
+.. code-block:: text
+
+   Netlist patch: 8682 endpoints differ in structure, compared by function
+   Netlist patch: 8677 proven equal by function, 5 differ
+   Netlist patch: 432 new registers, 5 changed endpoints:
+     changed core.park.head_ready_q$_SDFF_PP0_/D
+     changed core.park.member_seen_q[0]$_SDFFE_PP0P_/D  (and [1] to [3])
+     new core.tracker.entries[*].head_owned_here$_DFF_P_: 54
+     new core.tracker.entries[*].owner_here[*]$_DFF_P_: 378
+   Netlist patch: 1286 logic cells in the cones
+
+The four ``member_seen_q`` registers change along with ``head_ready_q``, because the member
+clear that both read now includes the head's ownership bit. The new registers are scan flops
+of the synthesized drive and threshold voltage, under the database's escaped names. The sweep
+removed 343 cells of release 1.2 that fed only the old inputs of the five changed registers.
+
+Placement and clocks
+--------------------
+
+Each new register is aimed at its entry's clock gate, and each logic cell at the mean of its
+pins, in twelve rounds. A cell goes into the nearest bin of ten rows square that has room
+under 0.70 of its row area. Every bin that holds a cell of the tag compare, as
+``flow/compare_padding.tcl`` finds them, is closed (305 of 4,050 bins). The entries' clock
+gates stand among their ID registers, inside the compare, so the owner registers land at
+the compare's edge. Their leaf drivers are 37.6 um away at most.
+
+Scan chains
+-----------
+
+Every new register follows the last flop of its own leaf in the chain that holds it. Each
+link keeps the net that fed its end before, so the hold buffers of a link stay with the flop
+that drives it and no start cell is removed. The inserts made chains 6 and 7 too long (2,155
+and 2,338), so the core chains were cut again by dynamic programming over the links between
+clock leaves, keeping each old cut where the limit allowed. The limit is 2% over the mean of
+16,674 flops in eight chains, 2,125. The ring chain keeps its 115 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops before
+     - Flops after
+     - Links between gates before
+     - After
+   * - core0
+     - 2,030
+     - 2,030
+     - 63
+     - 63
+   * - core1
+     - 2,030
+     - 2,030
+     - 71
+     - 71
+   * - core2
+     - 2,031
+     - 2,031
+     - 71
+     - 71
+   * - core3
+     - 2,030
+     - 2,094
+     - 71
+     - 75
+   * - core4
+     - 2,030
+     - 2,122
+     - 71
+     - 102
+   * - core5
+     - 2,030
+     - 2,125
+     - 61
+     - 30
+   * - core6
+     - 2,031
+     - 2,125
+     - 59
+     - 62
+   * - core7
+     - 2,030
+     - 2,117
+     - 59
+     - 56
+
+The links between gates add up to 526 before and 530 after. No new clock group was made, but
+the moved cuts shift whole runs of gate groups between chains, so chain 4 took 31 links from
+the head of chain 5. ``make eco-r1p2-scan`` shifted through all nine chains of the final
+netlist with the new chain list (19,701 bits compared, 0 failed).
+
+Routing
+-------
+
+The repair works on the patch alone. Every start cell is set dont_touch and locked, every
+clock net and every start net whose pins the patch did not change is dont_touch, and the repair
+runs inside the incremental global route. Its margins are the flow's 40 ps of setup and
+release 1.2's 15 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edges over, first route
+     - Edges over, after repair
+     - Setup SS / hold FF, ECO extraction
+   * - 1
+     - bins to 0.70
+     - 531
+     - 347
+     - +36.5 / +14.4 ps
+   * - 2
+     - bins to 0.60
+     - 348
+     - 235
+     - not routed to the end
+   * - 3
+     - bins to 0.70, the patch at most 10% of a bin
+     - 111
+     - 164
+     - +39.9 / +11.1 ps
+   * - 4
+     - the patch at most 5% of a bin
+     - 58
+     - 69
+     - -15.7 ps / +14.0 ps, taken back
+   * - 5
+     - run 3 with start cells locked in the repair
+     - 111
+     - 141
+     - +38.6 / +12.2 ps
+
+The congestion lay where the patch cells clustered. In run 1 it was between the park's
+pointers (141, 26 um) and the tracker's generation registers (151, 69 um), where the copies
+of the four 54-way member-clear selects landed. Limiting the patch's share of each bin spread
+those cells, and the hot spot moved to the east edge of the compare (180 to 190 um, 80 to
+90 um), where the owner registers and their compare logic meet the repair's buffers. Every
+edge over the adjusted capacity still had free tracks, and detailed routing ended with no
+violation in every run. Run 4 spread the patch so far that its paths missed setup after two
+repair rounds, so it was not kept. That path was not analysed.
+
+In run 3 the repair moved 7 start cells by one or two sites (``_058362_`` and others),
+although each start cell was dont_touch. Its own legalization moves dont_touch neighbours but
+not locked ones, so run 5 locks them during the repair (see
+``tools/r1p2_eco_repair_moves.log``).
+
+Targets
+-------
+
+``make eco-r1p2-targets`` (``scripts/eco_targets.py``) compares release 1.2's final DEF
+with the ECO's. ``make eco-r1p2-targets-fail`` shows that it refuses removed cells that the
+sweep did not list.
+
+.. code-block:: text
+
+   ECO targets: 59163 start cells, 60182 start nets
+   PASS start cells moved: 0
+   PASS start cells resized: 0
+   PASS cells removed: 343, all from the changed cones
+   INFO cells added: 2379; new nets: 2379
+   PASS nets rerouted: 1998 start nets with other wiring, under 3009 (5% of 60182 start nets); 2379 new nets routed besides
+
+A start net counts as rerouted when its wiring in the final DEF differs from release 1.2's.
+That includes the 729 start nets whose wires the ECO removed because their pins changed, and
+the nets whose wires the detailed router moved to make way. The bar is 5% of the 60,182 nets of release 1.2's DEF,
+3,009. The added cells are 432 registers, 1,286 cone cells and 661 repair buffers and
+resized copies.
+
+Sign-off
+--------
+
+The final layout of run 5 was judged by the sign-off command in two partial runs:
+
+.. code-block:: text
+
+   signoff run signoff/bti_r1p2_eco.toml --only frozen,placement,routing --out build/signoff_eco_frozen -j 4
+   signoff run signoff/bti_r1p2_eco.toml --only timing --out build/signoff_eco_timing -j 4
+
+   PASS  placement    4 of 4 items passed
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 343 changes
+           note: clock_tree: frozen.except allows 432 changes
+   PASS  routing      6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      14 of 14 items passed
+
+The configuration's ``[frozen]`` table lists the 343 swept cells and the two groups of new
+registers under ``except``, and a goal keeps the rerouted nets under 3,009.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1 (ECO)
+   * - Setup slack, func, SS
+     - +55.5 ps
+     - +52.0 ps, from ``core.tracker.response_q[117]`` to an entry's data gate
+   * - Hold slack, worst mode and corner (FF)
+     - +13.8 ps
+     - +12.6 ps, on ``tload_data[0]``
+   * - Placed cells
+     - 59,154
+     - 61,190
+   * - Standard-cell area
+     - 10,693 um2
+     - 11,014 um2
+   * - Wire length
+     - 557,483 um
+     - 645,599 um
+   * - Frozen figures
+     -
+     - cells_added 2,379, cells_removed 343, cells_resized 0, cells_moved 0,
+       nets_rerouted 4,717
+   * - Router violations
+     - 0
+     - 0
+
+The frozen check's ``nets_rerouted`` of 4,717 counts the 2,379 new nets with the start nets
+whose wiring changed, and is over the goal of 3,009, so that goal fails. Only the start nets,
+1,998 of 60,182 (3.3%), stay under it. The new nets alone are 3.9% of the start's nets, so a
+patch of this size cannot meet the goal as the check counts it.
+
+Not done
+--------
+
+- Global routing leaves 141 gcell edges over the adjusted capacity after the repair, against
+  none in release 1.2. Detailed routing closes them without violation, but the target of no
+  overflow is missed.
+- The owner registers of the entries stand up to 37.6 um from the leaf drivers of their
+  gates, because the gates lie inside the compare that the patch must keep clear.
+- The frozen check counts 4,717 rerouted nets, over the goal of 3,009 (5% of the start's
+  nets). It stands in ``signoff/pending``.
+- The sign-off command's clocks check of the new sinks had not ended when this record was
+  written, so the clock slew and skew of the new sinks are not given here.
+- Equivalence of the final netlist with the new synthesized netlist, the full sign-off run,
+  the goals group and the drop check were not run.
