@@ -237,8 +237,13 @@ The final layout of run 5 was judged by the sign-off command in two partial runs
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      14 of 14 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
 
-The configuration's ``[frozen]`` table lists the 343 swept cells and the two groups of new
+The timing run took 19 minutes, most of it in the audit of the shift mode. The
+configuration's ``[frozen]`` table lists the 343 swept cells and the two groups of new
 registers under ``except``, and a goal keeps the rerouted nets under 3,009.
 
 .. list-table::
@@ -285,7 +290,7 @@ Not done
   gates, because the gates lie inside the compare that the patch must keep clear.
 - The frozen check counts 4,717 rerouted nets, over the goal of 3,009 (5% of the start's
   nets). It stands in ``signoff/pending``.
-- The sign-off command's clocks check of the new sinks had not ended when this record was
-  written, so the clock slew and skew of the new sinks are not given here.
+- The clocks check passed with the new sinks, but its slew and skew figures of the new
+  leaves were not read out here.
 - Equivalence of the final netlist with the new synthesized netlist, the full sign-off run,
   the goals group and the drop check were not run.
