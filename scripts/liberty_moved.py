@@ -11,13 +11,27 @@ TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition",
 SCALE_PS = {"1ns": 1000.0, "1ps": 1.0, "100ps": 100.0, "10ps": 10.0}
 
 
+def numbers(text):
+    return [float(value) for value in text.replace(",", " ").split()]
+
+
+def index_values(group, name):
+    values = group.attributes.get(name)
+    return numbers(" ".join(values)) if values else None
+
+
 def arcs(path, top):
-    """Every timing table of the cell as {(pin, timing type, related pin, table): values in ps}."""
+    """Every timing table of the cell as {(pin, timing type, related pin, table): table} in ps."""
     library = read_liberty(path)
     unit = library.attributes.get("time_unit", "1ns")
     if unit not in SCALE_PS:
         raise ReadError(f"{path}: time unit {unit} is not known")
     scale = SCALE_PS[unit]
+    templates = {}
+    for template in library.find("lu_table_template"):
+        variables = [template.attributes.get(f"variable_{axis}") for axis in (1, 2)]
+        indexes = [index_values(template, f"index_{axis}") for axis in (1, 2)]
+        templates[template.args[0]] = (variables, indexes)
     cell = model_ports(library, top)[0]
     pins = list(cell.find("pin"))
     for bus in cell.find("bus"):
@@ -30,14 +44,74 @@ def arcs(path, top):
             for table in timing.groups:
                 if table.kind not in TABLES:
                     continue
-                values = [float(value) * scale for row in table.attributes.get("values", [])
-                          for value in row.replace(",", " ").split()]
-                if not values:
+                rows = [numbers(row) for row in table.attributes.get("values", [])]
+                if not rows or not rows[0]:
                     raise ReadError(f"{path}: {pin.args[0]} {kind} {table.kind} has no values")
-                found[(pin.args[0], kind, related, table.kind)] = values
+                variables, indexes = templates.get(table.args[0] if table.args else "", ([None, None], [None, None]))
+                axes = []
+                for axis in (0, 1):
+                    index = index_values(table, f"index_{axis + 1}") or indexes[axis]
+                    if variables[axis] is not None and index is not None:
+                        axes.append((variables[axis], index))
+                grid = [[value * scale for value in row] for row in rows]
+                if len(axes) == 1 and len(grid) == 1:
+                    grid = [[value] for value in grid[0]]
+                shape = [len(grid), len(grid[0])]
+                if [len(index) for _, index in axes] + [1] * (2 - len(axes)) != shape:
+                    raise ReadError(f"{path}: {pin.args[0]} {kind} {table.kind} has {shape} values "
+                                    f"for indexes of {[len(index) for _, index in axes]}")
+                found[(pin.args[0], kind, related, table.kind)] = (axes, grid)
     if not found:
         raise ReadError(f"{path}: cell {top} has no timing arc")
     return found
+
+
+def locate(index, point):
+    """Segment of index for point and the weight of its upper end, extrapolating at the ends."""
+    if len(index) == 1:
+        return 0, 0, 0.0
+    upper = next((at for at in range(1, len(index)) if point <= index[at]), len(index) - 1)
+    lower = upper - 1
+    return lower, upper, (point - index[lower]) / (index[upper] - index[lower])
+
+
+def evaluate(table, point):
+    """The table's value at a point given as {variable: value}, interpolated linearly."""
+    axes, grid = table
+    picks = []
+    for variable, index in axes:
+        if variable not in point:
+            raise ReadError(f"variable {variable} is not an axis of the other table")
+        picks.append(locate(index, point[variable]))
+    while len(picks) < 2:
+        picks.append((0, 0, 0.0))
+    (r0, r1, rw), (c0, c1, cw) = picks
+    top = grid[r0][c0] * (1 - cw) + grid[r0][c1] * cw
+    bottom = grid[r1][c0] * (1 - cw) + grid[r1][c1] * cw
+    return top * (1 - rw) + bottom * rw
+
+
+def inside(table, point):
+    """Whether a point lies within the table's indexes, where no value is extrapolated."""
+    return all(index[0] <= point[variable] <= index[-1] for variable, index in table[0])
+
+
+def shift_of(old, new):
+    """Largest change of the new table against the old one, at the old table's points that
+    lie within the new table's indexes."""
+    axes, grid = old
+    largest = 0.0
+    for row in range(len(grid)):
+        for column in range(len(grid[0])):
+            point = {}
+            for axis, (variable, index) in enumerate(axes):
+                point[variable] = index[row if axis == 0 else column]
+            if not inside(new, point):
+                continue
+            change = evaluate(new, point) - grid[row][column]
+            if abs(change) > abs(largest):
+                largest = change
+    return largest
 
 
 def main():
@@ -64,13 +138,16 @@ def main():
     moved = []
     for key in sorted(set(before) & set(after)):
         old, new = before[key], after[key]
-        if len(old) != len(new):
-            print(f"FAIL arc {' '.join(key)} has {len(old)} values before and {len(new)} after")
+        if [variable for variable, _ in old[0]] != [variable for variable, _ in new[0]] and \
+           sorted(variable for variable, _ in old[0]) != sorted(variable for variable, _ in new[0]):
+            print(f"FAIL arc {' '.join(key)} has other table axes before and after")
             failures += 1
             continue
-        shift = max((b - a for a, b in zip(old, new)), key=abs)
+        shift = shift_of(old, new)
+        least_old = min(min(row) for row in old[1])
+        least_new = min(min(row) for row in new[1])
         if abs(shift) > args.threshold_ps:
-            moved.append((key, shift, min(old), min(new)))
+            moved.append((key, shift, least_old, least_new))
 
     if args.out:
         with open(args.out, "w") as table:
