@@ -29,6 +29,14 @@ HANDOFF_RULES   ?= $(CURDIR)/build/r1p2/kit/rcx_patterns_scaled.rules
 HANDOFF_BANNED  ?= $(CURDIR)/build/r1p2/kit/banned_cells.txt
 HANDOFF_SDC_DIR ?= $(CURDIR)/constraints/r1p2
 HANDOFF_RELEASED_DEF ?= $(CURDIR)/build/flow/final/bti.def
+else ifeq ($(HANDOFF_LEVEL),bti_r1p2_eco)
+HANDOFF_FLOW    ?= $(CURDIR)/build/r1p2_eco
+HANDOFF_DB      ?= $(HANDOFF_FLOW)/eco/5_route.odb
+HANDOFF_NETLIST ?= $(CURDIR)/build/r1p2_eco/synth/bti.v
+HANDOFF_RULES   ?= $(CURDIR)/build/r1p2/kit/rcx_patterns_scaled.rules
+HANDOFF_BANNED  ?= $(CURDIR)/build/r1p2/kit/banned_cells.txt
+HANDOFF_SDC_DIR ?= $(CURDIR)/constraints/r1p2
+HANDOFF_RELEASED_DEF ?= $(CURDIR)/build/flow/final/bti.def
 else
 HANDOFF_FLOW    ?= $(FLOW_WORK)
 HANDOFF_NETLIST ?= $(CURDIR)/build/synth/bti.v
