@@ -115,6 +115,28 @@ dict for {key area} $row_area {
   }
 }
 
+# Cut the share further in the bins around the compare, where the owner
+# registers, their compare logic and the compare's own wires meet
+set edge_bins [expr {[info exists ::env(ECO_EDGE_BINS)] ? $::env(ECO_EDGE_BINS) : 0}]
+set edge_share [expr {[info exists ::env(ECO_EDGE_SHARE)] ? $::env(ECO_EDGE_SHARE) : $::env(ECO_PATCH_SHARE)}]
+set edge [dict create]
+if { $edge_bins > 0 && $edge_share < $::env(ECO_PATCH_SHARE) } {
+  foreach key [dict keys $closed] {
+    lassign [split $key ,] column row
+    for { set c [expr {$column - $edge_bins}] } { $c <= $column + $edge_bins } { incr c } {
+      for { set r [expr {$row - $edge_bins}] } { $r <= $row + $edge_bins } { incr r } {
+        if { [dict exists $room "$c,$r"] } {
+          dict set edge "$c,$r" 1
+        }
+      }
+    }
+  }
+  foreach key [dict keys $edge] {
+    dict set room $key [expr {min([dict get $room $key], $edge_share * [dict get $row_area $key])}]
+  }
+}
+puts "ECO: [dict size $edge] bins within $edge_bins of the compare take at most $edge_share of their rows"
+
 # Targets: each new register beside the clock gate of its entry, or for the
 # ungated ones beside the gate of the same entry; logic at the mean of its
 # pins, with the new cells' own places refined a few rounds
