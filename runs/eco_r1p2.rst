@@ -280,16 +280,179 @@ whose wiring changed, and is over the goal of 3,009, so that goal fails. Only th
 1,998 of 60,182 (3.3%), stay under it. The new nets alone are 3.9% of the start's nets, so a
 patch of this size cannot meet the goal as the check counts it.
 
+Overflow and rerouted nets
+--------------------------
+
+Three further runs started from run 5 and were judged at the global route after repair, with
+setup and hold from the flow's own extraction. They ran in their own folders under
+``build/eco2`` at eight threads.
+
+Of the 141 edges over capacity in run 5, 120 were vertical. They lay in two clusters of about
+the same size: at the east edge of the compare (170 to 200 um, 80 to 90 um) and at its west
+side (130 to 150 um, 70 to 90 um). The nets that cross them were 191 nets of the patch, 171
+nets of the repair's buffers and 54 start nets. The first route of the patch, before any
+repair, already left 111 edges over capacity, so the patch's placement and not the repair
+caused most of the overflow. In run 5 the repair added 338 buffers for 125 slew and 12
+capacitance misses, then 300 buffers and 403 resized cells for setup and 23 hold buffers.
+
+Run 6 gave the incremental global route 100 rounds against congestion instead of its own
+passes. It reported the same 111 and 141 edges and the same slack, because the incremental
+route reroutes the nets around the congestion in three passes whatever the round limit, so the
+option was not kept. Release 1.2's layer adjustments (10% reserve on M4 to M7, none over the
+queue macros) already apply to every incremental route of the ECO.
+
+Run 7 cut the patch's share to 5% in the bins within three bins (8.1 um) of the compare's
+closed bins (806 bins), and left it at 10% elsewhere. Run 8 took the same share out to five
+bins (1,246 bins).
+
+.. code-block:: text
+
+   run 7  ECO: 806 bins within 3 of the compare take at most 0.05 of their rows
+          ECO: new cells placed 26.17 um from their targets on average, 56.43 um at most
+          [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+          [INFO RSZ-0038] Inserted 470 buffers in 386 nets.
+          [INFO RSZ-0040] Inserted 342 buffers.
+          [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
+   run 8  [INFO GRT-9010] 38 gcell edges exceed the adjusted capacity by 40 tracks; all have free tracks.
+          ECO: final      slow  setup   -14.6 ps  tns    -14.6 ps  hold   30.8 ps  tns      0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run 5
+     - Edges over, first route / after repair
+     - Setup SS after repair (global route)
+     - Setup SS / hold FF, ECO extraction
+     - Cells added
+   * - 5
+     -
+     - 111 / 141
+     - +23.3 ps
+     - +38.6 / +12.2 ps
+     - 2,379
+   * - 6
+     - 100 rounds in the incremental route
+     - 111 / 141
+     - +23.3 ps
+     - +38.6 / +12.2 ps
+     - 2,379
+   * - 7
+     - 5% within 3 bins of the compare
+     - 26 / 28
+     - +16.5 ps
+     - +37.7 / +11.0 ps
+     - 2,545
+   * - 8
+     - 5% within 5 bins of the compare
+     - 51 / 38
+     - -56.4 ps
+     - -14.6 / +6.7 ps, taken back
+     - not counted
+
+Run 7 leaves 28 edges over capacity: 12 at the compare's east edge, 7 at its west side and 7
+near 140 um, 40 um. Spreading the patch away from the compare lengthens its wires, so the
+repair inserts more buffers (812 against 638 in run 5) and the patch adds 166 cells more. In
+run 8 the patch was spread so far that its first global route missed setup at SS by 1,157 ps
+and the repair could not close it, as in run 4.
+
+Run 7 also changes the wiring of fewer start nets, 1,618 against 1,998, of which 854 against
+1,269 keep their pins. ``make eco-r1p2-targets`` on its final DEF:
+
+.. code-block:: text
+
+   PASS start cells moved: 0
+   PASS cells removed: 343, all from the changed cones
+   INFO cells added: 2545; new nets: 2545
+   PASS nets rerouted: 1618 start nets with other wiring, under 3009 (5% of 60182 start nets); 2545 new nets routed besides
+
+The frozen check's ``nets_rerouted`` counts three kinds of nets, as a count over both DEFs
+shows for run 5: the 2,379 new nets, the 343 start nets whose drivers the sweep removed, and
+the 1,998 start nets whose wiring changed (729 of them because their pins changed, and 1,269
+with the same pins, moved by the detailed router). That adds up to 4,720 against the check's
+4,717. The first three sets cannot be avoided by routing, and already add up to 3,451 in
+run 5 and 3,652 in run 7 (2,545, 343 and 764), over the goal of 3,009. Even with no
+repair buffer at all, 1,718 new cells, 343 removed nets and some 730 nets with new pins leave
+room for about 220 ripped nets only. The goal therefore cannot be met by holding the
+neighbours' wires alone; it needs a patch with fewer new nets, or a goal that counts start
+nets only. Holding the wires was not tried.
+
+Sign-off of run 7
+~~~~~~~~~~~~~~~~~
+
+The final layout of run 7 was judged by the sign-off command with a copy of the release 1.2.1
+configuration whose ``def`` and ``gds`` point at ``build/eco2/a2_final``. Its settings are now
+the defaults of ``make eco-r1p2``, but ``build/r1p2_eco`` still holds run 5 until the target
+runs again. The timing run took 33 minutes beside another sign-off run.
+
+.. code-block:: text
+
+   signoff run build/eco2/bti_r1p2_eco.toml --only frozen,placement,routing --out build/signoff_eco2_frozen -j 4
+   signoff run build/eco2/bti_r1p2_eco.toml --only timing --out build/signoff_eco2_timing -j 4
+
+   PASS  placement    4 of 4 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5
+     - Run 7
+   * - Setup slack, func, SS
+     - +52.0 ps
+     - +51.1 ps, on the same path
+   * - Hold slack, worst mode and corner (FF)
+     - +12.6 ps
+     - +6.6 ps, on ``tload_data[0]``
+   * - Standard-cell area
+     - 11,014 um2
+     - 11,034 um2
+   * - Wire length
+     - 645,599 um
+     - 665,440 um
+   * - Frozen figures
+     - cells_added 2,379, nets_rerouted 4,717
+     - cells_added 2,545, nets_rerouted 4,502
+   * - Global-route edges over capacity after repair
+     - 141
+     - 28
+   * - Router violations
+     - 0
+     - 0
+
+Hold lost 6 ps on the path from ``tload_data[0]`` to ``core.term_table.load_data_q[0]``.
+Its data arrival is unchanged, but three more of the new registers hang on the leaf buffer
+``clkbuf_leaf_335_clk_centre8832`` in run 7 (17 sinks and 13.1 fF in run 5, 20 and 19.3 fF
+now), so the capture clock arrives 5.5 ps later. The flow's own extraction saw +11.0 ps, so
+its estimate of this port's hold is 4 ps optimistic. Hold still passes, but the clock step
+should keep the new registers off the leaves of port registers before the margin is spent
+further.
+
 Not done
 --------
 
-- Global routing leaves 141 gcell edges over the adjusted capacity after the repair, against
-  none in release 1.2. Detailed routing closes them without violation, but the target of no
-  overflow is missed.
-- The owner registers of the entries stand up to 37.6 um from the leaf drivers of their
-  gates, because the gates lie inside the compare that the patch must keep clear.
-- The frozen check counts 4,717 rerouted nets, over the goal of 3,009 (5% of the start's
-  nets). It stands in ``signoff/pending``.
+- Global routing leaves 28 gcell edges over the adjusted capacity after the repair with the
+  default settings (run 7), against none in release 1.2. Detailed routing closes them without
+  violation, but the target of no overflow is missed. A smaller share near the compare spreads
+  the patch so far that setup fails (run 8), so the rest needs another means, such as a
+  buffer spine for the broadcast nets of the head position outside the compare, which was not
+  tried.
+- The owner registers of the entries stand up to 41.5 um (run 7, 37.6 um in run 5) from the
+  leaf drivers of their gates, because the gates lie inside the compare that the patch must
+  keep clear.
+- The frozen check counts 4,502 rerouted nets on run 7, over the goal of 3,009 (5% of the
+  start's nets). The new nets, the nets of swept cells and the start nets with new pins alone
+  exceed it. It stands in ``signoff/pending``.
 - The clocks check passed with the new sinks, but its slew and skew figures of the new
   leaves were not read out here.
 - Equivalence of the final netlist with the new synthesized netlist, the full sign-off run,
