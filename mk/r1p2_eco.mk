@@ -152,3 +152,26 @@ liberty-moved-fail:
 	  && test "$$(cat build/liberty_bad/compare.exit)" = 1 \
 	  || { echo "FAIL: the arc comparison did not list the shifted table and refuse the missing group"; exit 1; }
 	@echo "PASS: the arc comparison listed the shifted table and refused the missing group"
+
+# Picture of the patch over the dimmed routed layout: new cells green, new
+# registers yellow, the start's padded tag compare cyan
+R1P2_ECO_IMAGE_DEF ?= $(R1P2_ECO_DEF)
+R1P2_ECO_IMAGE      = $(R1P2_ECO_DIR)/image
+R1P2_ECO_IMAGE_DOC  = doc/images/eco_r1p2_patch.png
+
+.PHONY: eco-r1p2-image
+
+eco-r1p2-image:
+	@test -s $(R1P2_ECO_IMAGE_DEF) || { echo "eco-r1p2-image: FAIL: no $(R1P2_ECO_IMAGE_DEF): make eco-r1p2"; exit 1; }
+	@test -s $(R1P2_DEF) || { echo "eco-r1p2-image: FAIL: no start DEF $(R1P2_DEF): make r1p2-start"; exit 1; }
+	@mkdir -p $(R1P2_ECO_IMAGE) && rm -f $(R1P2_ECO_IMAGE)/layout.png $(R1P2_ECO_IMAGE)/patch.png
+	env QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(R1P2_ECO_IMAGE_DEF)) START_DEF=$(R1P2_DEF) \
+	  IMAGE_LAYOUT=$(CURDIR)/$(R1P2_ECO_IMAGE)/layout.png IMAGE_PATCH=$(CURDIR)/$(R1P2_ECO_IMAGE)/patch.png \
+	  $(ORFS) run OPENROAD_EXE=/usr/local/bin/openroad OPENROAD_ARGS="-no_init -gui" \
+	  WORK_HOME=$(CURDIR)/$(R1P2_ECO_IMAGE) DESIGN_CONFIG=$(CURDIR)/$(R1P2_CONFIG) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/patch_image.tcl RUN_LOG_NAME_STEM=patch_image
+	@test -s $(R1P2_ECO_IMAGE)/layout.png && test -s $(R1P2_ECO_IMAGE)/patch.png \
+	  || { echo "eco-r1p2-image: FAIL: the picture was not written"; exit 1; }
+	convert $(R1P2_ECO_IMAGE)/layout.png -colorspace Gray -fill black -colorize 55% -colorspace sRGB \
+	  \( $(R1P2_ECO_IMAGE)/patch.png -transparent black \) -composite -colors 64 PNG8:$(R1P2_ECO_IMAGE_DOC)
+	@echo "eco-r1p2-image: wrote $(R1P2_ECO_IMAGE_DOC) from $(R1P2_ECO_IMAGE_DEF)"
