@@ -15,8 +15,10 @@ ECO_R1P2_BIN_ROWS ?= 10
 ECO_R1P2_PATCH_SHARE ?= 0.10
 
 # A smaller share in the bins this close to the compare, where the owner
-# registers and the repair's buffers overfilled the global route
-ECO_R1P2_EDGE_BINS ?= 3
+# registers and the repair's buffers overfill the global route. Off: three
+# bins at 5% left 28 edges over capacity in place of 141 but hold at FF
+# fell to +6.6 ps, under the 10 ps that release 1.2 keeps.
+ECO_R1P2_EDGE_BINS ?= 0
 ECO_R1P2_EDGE_SHARE ?= 0.05
 
 # Scan: the longest core chain may exceed the core chains' mean by this share
