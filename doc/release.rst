@@ -1,11 +1,168 @@
 Releases
 ========
 
-Vanuatu-BTI is released as four levels of one repository. Release 1.0 holds ``bti``, the
+Vanuatu-BTI is released as five levels of one repository. Release 1.0 holds ``bti``, the
 frozen block, and ``bti_eco``, the same block taken through the kit owners' update by ECO.
 Release 1.1 holds ``bti_r1p1``, the revised scheduling laid out anew on the updated kit as
 a drop-in for release 1.0. Release 1.1.1 is release 1.1's database with a bench of record
-for its scheduling. Release 1.2 holds ``bti_r1p2``, the 1 GHz grade of release 1.1.
+for its scheduling. Release 1.2 holds ``bti_r1p2``, the 1 GHz grade of release 1.1, and
+release 1.2.1 holds ``bti_r1p2_eco``, release 1.2's routed database with the slow-atom fix
+added by a functional ECO.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 removes the loss of miss rate that release 1.2 shows when some remote atoms
+are answered late. It keeps release 1.2's function, ports, clocks, constraints, macros and
+floorplan, and changes only the rule by which the parked-term queue releases its head
+(specification, Release 1.2.1). The change is made on release 1.2's routed database, and
+every cell of release 1.2 that the change does not remove stays in its place.
+
+What changed
+~~~~~~~~~~~~
+
+- A parked record's one-bit entry generation could read as unchanged after its entry had
+  been allocated an even number of times, and the head then waited for a later term's
+  round trip (design review, R24). Each tracker entry now keeps the 7-bit queue position of
+  the record that allocated it and a registered compare of that position with the queue's
+  head, and a pending entry holds the head only while the head's own record allocated it.
+- The RTL change is a patch of release 1.1's park, tracker and core
+  (``eco/r1p2/rtl.patch``), applied by ``make r1p2-eco-rtl``. It adds 432 flip-flops
+  (54 x 7 owner bits and 54 compare bits) and removes none. Synthesis of the patched RTL
+  gives 1,284 cells more than release 1.2.
+- With one atom in 64 answered after 800 cycles, the sustained test gives 7.92 cycles per
+  miss at the 400-cycle round trip, against 23.08 on release 1.2 and 7.66 without slow
+  atoms. At 444 cycles, with slow atoms answered after 889 cycles, it gives 8.78 against
+  8.48. Two new goals bound this slow-atom cost at 1.05, and the level reads 1.034 and
+  1.035 (run records *Bench of record of release 1.2.1* and *Slow atoms on release
+  1.2.1*).
+- Every goal of release 1.2 is unchanged and every figure of its bench of record is the
+  same: 7.66 and 8.48 cycles per unique miss at 400 and 444 cycles, 9.62 and 9.57 with
+  shared atoms, a resident interval of 4 cycles and a dispatch latency of 10.
+- The level has its own bench of record, ``bti_r1p2_eco_tb``, which runs every test of
+  release 1.2's bench and ``sustained_444`` (verification plan, Release 1.2.1 bench of
+  record).
+- The layout is an ECO: the cones of the new and changed registers are copied into the
+  routed database, placed in free sites outside the padded tag compare with every start
+  cell locked, clocked from their entries' clock gates, stitched into the scan chains of
+  their clock groups and routed incrementally (floorplan guide, Release 1.2.1). The patch
+  keeps to 5% of each placement bin within three bins of the compare, which left 28
+  global-route edges over capacity after repair where 10% everywhere left 141 (run record
+  *Functional ECO of release 1.2.1*, run 7).
+
+The level's sign-off figures come from the runs named in its run records. At the time of
+writing the layout has been judged in partial sign-off runs of the frozen, placement,
+routing and timing groups, on the final layout of run 7 of the ECO, whose settings are the
+defaults of ``make eco-r1p2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1
+     - Source for release 1.2.1
+   * - Setup slack, func, SS, scaled rules
+     - +55.5 ps
+     - +51.1 ps
+     - run ``eco_r1p2_run7_signoff``
+   * - Hold slack, worst mode and corner (FF)
+     - +13.8 ps
+     - +6.6 ps, at ``tload_data[0]``
+     - run ``eco_r1p2_run7_signoff``
+   * - Placed cells
+     - 59,154
+     - 61,356
+     - run ``eco_r1p2_run7_signoff``
+   * - Standard-cell area
+     - 10,693 um2
+     - 11,034 um2
+     - run ``eco_r1p2_run7_signoff``
+   * - Cells added and removed
+     -
+     - 2,545 and 343, no start cell moved
+     - ``make eco-r1p2-targets`` on run 7
+   * - Router violations
+     - 0
+     - 0
+     - run ``eco_r1p2_run7_signoff``
+
+Power, static drop, the goals group and the full sign-off run at the release bars had not
+been run for the level when this was written, so their figures are not given here.
+
+Rebuilding release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, run::
+
+    make frozen
+    make r1p2-start
+    make eco-r1p2
+    make signoff-r1p2-eco
+    make handoff HANDOFF_LEVEL=bti_r1p2_eco
+
+``make r1p2-start`` rebuilds release 1.2 at its recorded eight threads and checks its
+final DEF, GDS and netlist against the start manifest (``signoff/r1p2_start.sha256``). A
+start that does not match stops here, because the ECO is defined only on that database.
+``make eco-r1p2`` patches the RTL, synthesizes it with release 1.2's settings and takes the
+start through the ECO's five steps to the final DEF, GDS, netlist and parasitics in
+``build/r1p2_eco/final``, then checks its targets. Each step is redone only when the
+content of its inputs or settings changes. ``make signoff-r1p2-eco`` repeats the start
+check and its failing case, runs the level's own checks (banned cells, SLVT share,
+floorplan, scan shift, reset check, equivalence), compares the benches' figures and runs
+the sign-off command on ``signoff/bti_r1p2_eco.toml``. ``make handoff
+HANDOFF_LEVEL=bti_r1p2_eco`` writes the views into ``build/handoff/bti_r1p2_eco`` and
+checks the abstract against release 1.0's final DEF, which ``make frozen`` builds.
+
+What release 1.2.1 keeps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds cells to release 1.2's database and rebuilds nothing else in it. The level's
+``frozen`` check starts from release 1.2's final DEF and holds the following to it:
+
+- the outline, 243.00 x 121.50 um
+- the ports, the pins with their shapes and layers, and the pin order. The abstract is
+  therefore release 1.0's, and the hand-off checks ``bti.lef`` against release 1.0's final
+  DEF pin for pin.
+- the placement: the nine macros and every start cell stay in their places. Only the 343
+  cells that fed the old inputs of the five changed registers are removed, and they are
+  listed in the level's sign-off configuration.
+- the clock tree of release 1.2. The 432 new registers hang on its existing leaves and are
+  listed as exceptions.
+
+The supply grid is release 1.2's, and the level's sign-off reads its supply bumps from
+release 1.2's final DEF (``make r1p2-eco-power-sources``), so the bump model is unchanged.
+
+Known limits of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The goal that fewer than 5% of release 1.2's nets (3,009 of 60,182) are rerouted fails.
+  The frozen check counts 4,502 on run 7 (4,717 on run 5), which include the 2,545 new
+  nets. The new nets, the nets of the swept cells and the start nets with changed pins
+  already add up to 3,652, so routing alone cannot meet the goal. Only a patch with fewer
+  new nets could. The goal stands in ``signoff/pending``.
+- Global routing leaves 28 gcell edges over the adjusted capacity after the repair, where
+  release 1.2 has none. Detailed routing closes them with no violation.
+- Hold at FF is +6.6 ps at ``tload_data[0]``, 7.2 ps below release 1.2's. Three more new
+  registers on a port register's clock leaf delay its capture clock by 5.5 ps (run record
+  *Functional ECO of release 1.2.1*, Sign-off of run 7).
+- The owner registers stand up to 41.5 um from the leaf drivers of their clock gates,
+  because the gates lie inside the compare that the patch must keep clear.
+- One hand-written mutant of the new rule survives the bench: ``alloc_position`` without
+  ``write_enable``, which changes the owner only for an allocation made in the cycle in
+  which a record is written. The formal proof of the release rule at 4 entries and 4
+  records is undecided, and only a bounded check to 40 cycles supports it (run record
+  *Proof of release 1.2.1's release rule*).
+- The goals bind slow atoms only at one in 64 answered after 800 cycles at 400 and after
+  889 at 444. Outside that case the fix still costs more than 1.05: 1.085 and 1.166 with
+  one atom in 16 answered after 800 and 1,600 cycles at 400 (1.062 and 1.144 at 444), and
+  1.091 with one in 64 after 1,600 cycles at 400. A head whose own atom is late still holds
+  the records behind it, because parked terms leave in table order.
+- Equivalence of the final netlist with the synthesized netlist, power, static drop, the
+  goals group and a full sign-off run at the release bars had not been run when this was
+  written. The bench has not been run on a netlist.
+- The limits of releases 1.0 to 1.2 that concern the macros' timing views, the DRC and LVS
+  decks and the ring reset from a random state hold for release 1.2.1 too.
 
 Release 1.2
 -----------
