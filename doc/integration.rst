@@ -677,6 +677,75 @@ at ``lrd_resp_data`` and 122.2 ps at ``dispatch_ready`` (the largest entry of ea
 hold table), so check the chip's paths on those channels against the new models. In
 ``shift`` the paths from ``scan_en`` meet hold by 72.0 ps at the slow corner.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 (level ``bti_r1p2_eco``) is release 1.2 with the slow-atom fix added to its
+routed database by a functional ECO, and a drop-in for release 1.2 and for release 1.0. The
+ports, the interface specification, the clocks and the constraints in ``constraints/r1p2``
+are those of release 1.2, so the chip's netlist and constraints need no edit. Every cell of
+release 1.2 that the ECO keeps stays in its place, and the new cells lie east of the
+centre (floorplan guide, Release 1.2.1).
+
+Views
+~~~~~
+
+``make handoff HANDOFF_LEVEL=bti_r1p2_eco`` writes the views into
+``build/handoff/bti_r1p2_eco`` from the ECO's routed database and its final DEF and GDS in
+``build/r1p2_eco``, with release 1.2's scaled extraction rules and banned-cell list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``bti.gds``
+     - Layout, a copy of the ECO's final GDS
+   * - ``bti.lef``
+     - Abstract
+   * - ``bti_slow.lib``, ``bti_typical.lib``, ``bti_fast.lib``
+     - Timing model of the ``func`` mode at each corner
+   * - ``bti.v``, ``bti_physical.v``
+     - Netlist without and with supply connections and physical cells
+   * - ``bti_slow.spef``, ``bti_typical.spef``, ``bti_fast.spef``
+     - Extracted parasitics with the scaled rules
+   * - ``bti_func.sdc``, ``bti_shift.sdc``
+     - Block constraints of each mode, written from ``constraints/r1p2``
+   * - ``banned_cells.txt``
+     - The kit update's banned cells, as in release 1.2
+
+The abstract is unchanged pin for pin. Sign-off's ``frozen`` check holds the ports, pins,
+pin order and outline to release 1.2's final DEF, and the hand-off stops unless the new
+``bti.lef`` matches release 1.0's final DEF in size, pins, directions, uses and shapes, so
+the outline, the pins with their layers and order, the supply straps and the bump model
+are those of the frozen block. The SDC files name a reference register for each clock's
+mean arrival, so take them from this level's views and not from release 1.2's.
+
+The new registers hang on the leaves of release 1.2's clock tree. In the partial sign-off
+of the ECO's run 7 the worst hold in the block is +6.6 ps at the ``tload_data[0]`` input at
+FF, against +13.8 ps in release 1.2, because three more new registers on the leaf of that
+port's register delay its capture clock (run ``eco_r1p2_run7_signoff``). Check the chip's
+term-load paths for hold against the new fast model.
+
+Power
+~~~~~
+
+Sign-off's power at the workload is 63.5 mW at the typical corner for release 1.2 (run
+``layout_r1p2``), and release 1.2.1 changes it only by the patch's 432 registers and about
+1,300 cells of their cones.
+
+Timing arcs moved against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds loads to the leaves of release 1.2's clock tree and reroutes some of its
+nets, so arcs of the timing models can move. ``make liberty-moved-r1p2-eco`` compares
+release 1.2.1's models with release 1.2's at each corner, once both hand-offs have been
+written, and fails on an arc that only one model has. It writes
+``build/handoff/bti_r1p2_eco/liberty_moved_CORNER.tsv`` for the slow, typical and fast
+corners. The table below lists, at each corner, every timing table of the model that moved
+by more than 5 ps at some point of release 1.2's table, with its pin, timing type, related
+pin and table name, the largest shift and the least value before and after.
+
 Known limits
 ------------
 
