@@ -150,7 +150,8 @@ Known limits of release 1.2.1
   because the gates lie inside the compare that the patch must keep clear.
 - One hand-written mutant of the new rule survives the bench: ``alloc_position`` without
   ``write_enable``, which changes the owner only for an allocation made in the cycle in
-  which a record is written. The formal proof of the release rule at 4 entries and 4
+  which a record is written. The formal harness refuses the same fault, but in an
+  environment freer than the unit's own. The proof of the release rule at 4 entries and 4
   records is undecided, and only a bounded check to 40 cycles supports it (run record
   *Proof of release 1.2.1's release rule*).
 - The goals bind slow atoms only at one in 64 answered after 800 cycles at 400 and after

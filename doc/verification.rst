@@ -1350,3 +1350,289 @@ The bench leaves some things unchecked:
 - The slow-atom figure is a known limit of release 1.2 and is not fixed. A parked head can
   wait a further round trip on an entry whose one-bit generation has come round again
   (run record *Slow atoms on the 1 GHz grade*).
+
+Release 1.2.1 bench of record
+-----------------------------
+
+Release 1.2.1 (``design_r1p2_eco.json``) changes only the release of the parked-term
+queue's head (specification, Release 1.2.1). It is judged by ``bti_r1p2_eco_tb``, which
+runs every test of release 1.2's bench of record with the same stimulus and checks and adds
+``sustained_444``, within the same twelve runs. Two goals are added, ``slow_atom_cost`` and
+``slow_atom_cost_444``, each the sustained interval with slow atoms divided by the same
+run's interval without them, at most 1.05.
+
+The bench is kept as a test patch, ``eco/r1p2/tb.patch``, so the locked benches stay as
+they are. ``make r1p2-eco-tb`` copies release 1.2's top level to
+``build/r1p2_eco/tb/bti_r1p2_eco_tb.sv`` and applies the patch there, and ``make
+r1p2-eco-rtl`` makes these copies with the patched RTL, because the design file names
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``bti_r1p2_eco_tb.sv``
+     - Release 1.2's top level, renamed, with a fifth kind of tester, the slow-atom tester
+   * - ``bti_slow_atom_tests.sv``
+     - The slow-atom tester on the harness of ``tb/r1p1/``: 512 dihedrals with one local
+       and three fresh remote members, a step without slow atoms, then the same table
+       with one atom in N answered after D cycles
+
+``sustained_444`` joins ``random:8,sustained_shared``, so the bench keeps twelve runs. The
+cost at 400 cycles comes from the locked ``sustained`` test, which already answers one
+atom in 64 after 800 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - Test
+     - What it drives and checks
+     - Covers
+     - Figures
+   * - ``sustained_444``
+     - The slow-atom procedure at the 444-cycle round trip, with one atom in 64 answered
+       after 889 cycles, the 889 ns that 800 cycles take at 900 MHz. Besides the checks of
+       every run, each step must dispatch all its terms with parked terms in table order,
+       request every remote atom exactly once and hold at most 68 terms. The test fails
+       when the unique-miss interval is above 8.6 cycles or the slow-atom cost is above
+       1.05.
+     - Release 1.2.1 goals
+     - ``sustained_miss_interval_444``, ``sustained_miss_interval_slow_atoms_444``
+
+``+test=slow_atoms`` runs the same procedure without bars, set by ``+round_trip``,
+``+slow_rate`` and ``+slow_delay``. It is not a run of the bench and serves the slow-atom
+runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it runs
+   * - ``make bench-r1p2-eco``
+     - The twelve runs of the bench of record at 1.000 ns, in ``build/bench_r1p2_eco``
+   * - ``make bench-locked-r1p2-eco``
+     - ``bti_tb``, ``bti_r1p1_tb`` and ``bti_r1p2_tb`` with the runs of their own design
+       files, all on the patched RTL at 1.000 ns
+   * - ``make bench-figures-r1p2-eco``
+     - Both of the above, then a comparison that fails unless every test that prints
+       figures and runs once in a locked bench prints the same FIGURE lines in the bench
+       of record
+   * - ``make bench-figures-r1p2-eco-fail``
+     - The same comparisons against the bench of record's workload run with seed 2, whose
+       shared-atom interval differs (9.83 cycles against 9.62). Each must fail.
+   * - ``make bench-r1p2-eco-fail``
+     - ``sustained_444`` on release 1.2's RTL, which must fail on its slow-atom cost
+   * - ``make slow-atoms-r1p2-eco``
+     - The slow-atom runs outside sign-off, on release 1.2's RTL and on the fix
+   * - ``make cycle-count-r1p2-eco``
+     - The cycle account of the bench of record's workload streams at both round trips
+
+Results on the patched RTL at commit 5d6c000 (run record *Bench of record of release
+1.2.1*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench on the RTL
+     - All twelve runs pass in 10.9 s of simulation
+   * - Figures at 400 and 444 cycles
+     - 7.66 and 8.48 cycles per unique miss, 9.62 and 9.57 with shared atoms, resident
+       interval 4 and latency 10, each equal to release 1.2's
+   * - Slow atoms at 400 and 444 cycles
+     - 7.92 and 8.78 cycles per miss against 7.66 and 8.48 without slow atoms, a
+       ``slow_atom_cost`` of 1.034 and a ``slow_atom_cost_444`` of 1.035. Release 1.2
+       gives 3.013 and 2.025.
+   * - Coverage
+     - 100% of lines (1,066) and 99.8% of branches (492 of 493) by ``bti_r1p2_eco_tb``
+       alone
+   * - Mutants
+     - 27 of 30 caught, 20 of 20 in control logic, by ``bti_r1p2_eco_tb`` alone, without
+       the extra benches
+   * - Locked benches
+     - ``bti_tb``, ``bti_r1p1_tb`` and ``bti_r1p2_tb`` pass every run on the patched RTL
+   * - Figure comparison
+     - All 20 compared FIGURE lines are the same. The failing case fails against each of
+       the three locked benches, and ``sustained_444`` fails on release 1.2's RTL with
+       ``slow-atom cost 2.025, above 1.05``.
+
+The branch left out is the else arm of ``owner`` in ``bti_park.sv`` line 209, which reads
+a tag of 54 or more. Only assertions read it. The three surviving mutants are those of
+release 1.2 (Release 1.1 survivors), and no mutant of the default draw falls in the new
+rule. The sign-off configuration runs the three locked benches as ``[[extra_bench]]``
+entries beside the bench of record, and with them the bench, coverage and mutant checks
+give the same results.
+
+Assertions of the release rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two assertions in the patched park check the rule in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Fails when
+   * - ``park_release_unfilled``
+     - A head leaves with a member whose entry is still pending for the head's own record
+   * - ``park_owner_behind_head``
+     - An entry that the head waits on is pending for a record that is neither behind the
+       head nor the walker term's
+
+Mutants of the release rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the new logic were written by hand and run through
+``tests/mutants/mutate.py`` against the twelve runs, two of them also without assertions
+(``+verilator+noassert``), as the mutant check runs the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Result
+   * - Owner compare left out of the member clear (release 1.2's rule)
+     - Caught by ``sustained_444``, slow-atom cost 2.025. The locked ``sustained`` prints
+       23.08 and passes, because its figure has no bar in the test.
+   * - ``head_owned`` of every entry stuck at 0
+     - Caught in every run by ``park_release_unfilled``, and without assertions by a
+       stalled step or the watchdog
+   * - ``alloc_position`` one record late
+     - Caught in every run by ``replay_missed``, and without assertions by a stalled step
+   * - ``alloc_position`` without ``write_enable``
+     - Survives: every run passes with the same figures
+
+The survivor changes the owner only for an allocation made in the cycle in which a record
+is written. No run of the bench reaches a case in which this moves a release. The proof
+harness below plants the same fault and refuses it, but its environment allows more than
+the unit's lookup and network do, so whether the unit itself can reach such a case is not
+known.
+
+Proof of the release rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-rule-proof`` proves, on a harness that holds the patched park and tracker at
+4 tracker entries and 4 parked records, that a head never leaves with a member whose entry
+has not been filled since the member waited on it. The harness plays the lookup, the
+sequencer, the network and the fill engine more freely than they act, and the check keeps
+its own copy of every record. The target fails unless the proof ends in a pass, and
+``make release-rule-proof-fail`` shows it failing on a park whose allocation position
+leaves out the record being written, the fault of the surviving mutant above.
+
+The proof is undecided (run record *Proof of release 1.2.1's release rule*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Unbounded proof (PDR), stopped at 1,200 s
+     - Undecided: 33 of 90 assertions proved. ``release_filled``, both assertions of the
+       patch and the invariants on owners and the head are still open.
+   * - k-induction to depth 3, stopped at 900 s
+     - Undecided: the base case passes and the first induction step did not return
+   * - Bounded check, 40 cycles
+     - No assertion fails, in 176 s
+   * - Covers, 30 cycles
+     - All 5 reached, among them a head that leaves past an entry allocated again for
+       another record (cycle 9)
+   * - Planted fault
+     - Fails at cycle 5 on ``entry_owned_parked``. With only the release checks kept, a
+       bounded check fails at cycle 12 on ``park_release_unfilled``.
+
+Until a proof ends in a pass, the rule is supported by the bounded check, the covers, the
+assertions in the bench and the slow-atom runs. Sizes above 4 entries and 4 records, and a
+wrap of the 7-bit queue position, were not reached.
+
+Slow-atom runs
+~~~~~~~~~~~~~~
+
+``make slow-atoms-r1p2-eco`` runs the bench of record on release 1.2's RTL and on the fix
+outside sign-off, 38 cases on each: ``sustained`` at 400 cycles and ``slow_atoms`` at 444
+over seeds 1 to 10, and ``slow_atoms`` at both round trips with one atom in 16, 64 or 256
+answered after 400, 800 or 1,600 cycles. It fails unless every run passes with every term
+of both steps dispatched, and ``make slow-atoms-r1p2-eco-fail`` shows it failing on a rate
+that the tester refuses. At commit bc5f04d all 76 runs passed (run record *Slow atoms on
+release 1.2.1*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2
+     - Release 1.2.1
+   * - One in 64 after 800 cycles at 400, seeds 1 to 10
+     - cost 1.909 to 3.013
+     - cost 1.034 on every seed
+   * - One in 64 after 889 cycles at 444, seeds 1 to 10
+     - cost 1.991 to 2.771
+     - cost 1.035 on every seed
+   * - Worst of the other rates and delays, seed 1
+     - cost 5.751 (one in 16 after 1,600 cycles at 444)
+     - cost 1.166 (one in 16 after 1,600 cycles at 400)
+
+On the fix the cost stays over 1.05 with one atom in 16 answered after 800 or 1,600 cycles
+and with one in 64 after 1,600 cycles at 400 cycles, because a head whose own atom is late
+still holds the records behind it. The goals bind only one in 64 after 800 or 889 cycles.
+
+Cycle account
+~~~~~~~~~~~~~
+
+``make cycle-count-r1p2-eco`` binds the cycle-count probe into the bench of record and
+counts the workload streams at both round trips. At commit 1aedaff it gave the bench's
+figures, 7.66 and 9.62 cycles per request at 400 and 8.48 and 9.57 at 444, and ``make
+cycle-count-fail-r1p2-eco`` refused the wrong instance, a miscounted class and release
+1.1's tracker and parked-term queue faults moved to the patched copies. The probe models
+release 1.1's release rule, so it has no fault of the new rule, and the workload streams
+have no slow atom on which the two rules differ.
+
+Scan, reset and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it runs
+     - Result
+   * - Scan shift (``make eco-r1p2-scan``, or ``make scan-shift-r1p2-eco`` in
+       ``make check-r1p2-eco``)
+     - Trace and shift of all nine chains of the ECO's final netlist, with the ECO's
+       chain list
+     - 19,701 bits compared, 0 failed, on the final netlist of the ECO's run 5 (run
+       record *Functional ECO of release 1.2.1*)
+   * - Reset check (``make xcheck-r1p2-eco``)
+     - The reset check on the patched RTL and on its synthesized netlist
+     - 8,202 passed and 0 failed on each, in the level's ``make ci`` run at commit
+       0a2dbee
+   * - Equivalence (``make equivalence-r1p2-eco``)
+     - The synthesized netlist against the patched RTL with ``scan_en`` held at 0, then
+       the ECO's final netlist against the synthesized netlist
+     - Synthesized netlist against the patched RTL: equivalent, in the level's ``make ci``
+       run at commit 0a2dbee. Final netlist against the synthesized netlist: run only by ``make
+       check-r1p2-eco``, and not run yet.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The bench was not run on a netlist. Only sign-off's ``gatesim`` check runs it on the
+  synthesized and final netlists, and it is part of the full sign-off run of the level,
+  which had not been run.
+- The final netlist was not checked for equivalence with the synthesized netlist, and the
+  reset check was not run on it.
+- The hand-written mutant ``alloc_position`` without ``write_enable`` survives the bench.
+  The proof harness refuses the same fault in its freer environment, and the proof of the
+  rule on the correct RTL is undecided.
+- The scan shift was run on the final netlist of the ECO's run 5. The final netlist of
+  run 7, whose settings are now the ECO's defaults, has not been shifted.
+- The slow-atom rates and delays were run with seed 1 only, with fresh atoms only, and on
+  the RTL only. Shared slow atoms, reordered responses and back-pressure were not combined
+  with them.
