@@ -604,9 +604,8 @@ to five bins spread the patch so far that setup failed at SS, so it was not kept
    Drawn by ``make eco-r1p2-image R1P2_ECO_IMAGE_DEF=build/eco2/a2_final/bti.def``.
 
 The picture shows the 2,545 cells that run 7 adds: 432 registers, 1,286 cells of their
-cones and 827 cells of the repair. They all lie east of the block's centre, in the upper
-half around the compare and along its south-west side, where the compare's fan-out meets
-the park. The compare is drawn as the placement padding finds it, 3,108 cells in two blocks
+cones and 827 cells of the repair. They all lie east of the block's centre, around the
+compare and south-west of it. The compare is drawn as the placement padding finds it, 3,108 cells in two blocks
 between about 160 and 205 um east and 63 and 107 um north, and no new cell lies inside it.
 
 - The new registers ring the compare, from 142.9 to 223.2 um east and 45.8 to 118.4 um
