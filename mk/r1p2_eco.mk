@@ -73,8 +73,8 @@ xcheck-r1p2-eco: synth-r1p2-eco
 # No banned cell in the ECO's layout, its netlist or the new synthesized
 # netlist, and the check's planted case on the ECO's views
 banned-r1p2-eco:
-	$(MAKE) --no-print-directory banned-r1p2 R1P2_BANNED_DEF=$(R1P2_ECO_DEF) R1P2_BANNED_NETLIST=$(R1P2_ECO_NETLIST) \
-	  R1P2_DIR=$(R1P2_ECO_DIR)
+	python3 scripts/banned_check.py --banned $(R1P2_KIT)/banned_cells.txt --def $(R1P2_ECO_DEF) \
+	  --netlist $(R1P2_ECO_NETLIST) --netlist $(R1P2_ECO_DIR)/synth/bti.v
 	$(MAKE) --no-print-directory banned-r1p2-fail R1P2_BANNED_DEF=$(R1P2_ECO_DEF) R1P2_BANNED_NETLIST=$(R1P2_ECO_NETLIST) \
 	  R1P2_BANNED_BAD=$(R1P2_ECO_DIR)/banned_bad
 

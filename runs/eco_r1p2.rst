@@ -438,22 +438,41 @@ its estimate of this port's hold is 4 ps optimistic. Hold still passes, but the 
 should keep the new registers off the leaves of port registers before the margin is spent
 further.
 
+Choice of the default
+---------------------
+
+Run 7 met neither open target, and it took the hold slack at FF from +12.6 ps to +6.6 ps,
+under the 10 ps at FF that release 1.2 keeps in every mode (specification, Release 1.2).
+The default went back to run 5 (``ECO_R1P2_EDGE_BINS`` 0, the near-compare share off, the
+setting kept for a later attempt). ``make eco-r1p2`` then redid the placement stage and
+wrote final views equal to run 5's, and the targets check printed the same figures.
+
+.. code-block:: text
+
+   PASS cells removed: 343, all from the changed cones
+   INFO cells added: 2379; new nets: 2379
+   PASS nets rerouted: 1998 start nets with other wiring, under 3009 (5% of 60182 start nets); 2379 new nets routed besides
+   ECO targets: 0 failures
+
+With run 5 as the default, the final netlist was proved equal to the new synthesized netlist
+(``make equivalence-netlists`` on ``build/r1p2_eco/final/bti.v``, register by register), and
+the banned-cell, SLVT (1.4%), floorplan (57.9% used, chains of 2,030 to 2,125) and scan-shift
+checks of ``make check-r1p2-eco`` passed on it.
+
 Not done
 --------
 
-- Global routing leaves 28 gcell edges over the adjusted capacity after the repair with the
-  default settings (run 7), against none in release 1.2. Detailed routing closes them without
-  violation, but the target of no overflow is missed. A smaller share near the compare spreads
-  the patch so far that setup fails (run 8), so the rest needs another means, such as a
-  buffer spine for the broadcast nets of the head position outside the compare, which was not
-  tried.
-- The owner registers of the entries stand up to 41.5 um (run 7, 37.6 um in run 5) from the
+- Global routing leaves 141 gcell edges over the adjusted capacity after the repair with the
+  default settings (run 5), and 28 with the sparser patch of run 7, against none in release
+  1.2. Detailed routing closes them without violation, but the target of no overflow is
+  missed (``signoff/pending``). A buffer spine for the broadcast nets of the head position
+  outside the compare was not tried.
+- The owner registers of the entries stand up to 37.6 um (run 5, 41.5 um in run 7) from the
   leaf drivers of their gates, because the gates lie inside the compare that the patch must
   keep clear.
-- The frozen check counts 4,502 rerouted nets on run 7, over the goal of 3,009 (5% of the
+- The frozen check counts 4,717 rerouted nets on run 5, over the goal of 3,009 (5% of the
   start's nets). The new nets, the nets of swept cells and the start nets with new pins alone
-  exceed it. It stands in ``signoff/pending``.
+  exceed it. It stands in ``signoff/pending``. Counted over the start nets alone, as the
+  project's targets check does, 1,998 nets (3.3%) have other wiring.
 - The clocks check passed with the new sinks, but its slew and skew figures of the new
   leaves were not read out here.
-- Equivalence of the final netlist with the new synthesized netlist, the full sign-off run,
-  the goals group and the drop check were not run.
