@@ -366,8 +366,9 @@ The table gives the outcome of each covering test or run on the design as it sta
 Bench results are from the sign-off bench check on the RTL (twelve runs, all passing),
 and layout results from the full sign-off run recorded in the run records. The rows of
 release 1.2 give the runs of its cycle account (run record *Cycle account of the 1 GHz
-grade*), its trial layout and its bench of record. Release 1.2.1 has not been laid out,
-so its rows give the runs on its RTL and its start database.
+grade*), its trial layout and its bench of record. The rows of release 1.2.1 give its bench
+of record, its start database and its ECO (run records *Bench of record of release 1.2.1*,
+*Start database of release 1.2.1* and *Functional ECO of release 1.2.1*).
 
 .. list-table::
    :header-rows: 1
@@ -487,21 +488,29 @@ so its rows give the runs on its RTL and its start database.
        10.23 before the change). With release 1.1's rule put back,
        ``sequencer_release_first`` stops ``stalls`` and ``workload``.
    * - R24
-     - fixed in release 1.2.1, passes at 400 cycles
+     - fixed in release 1.2.1, passes
      - ``sustained_miss_interval_slow_atoms`` is 7.92 cycles on release 1.2.1's RTL against
-       7.66 without slow atoms, a ``slow_atom_cost`` of 1.034, with every goal figure
-       unchanged. Release 1.2 gives 23.08 cycles, a cost of 3.01, and keeps the limit.
+       7.66 without slow atoms, a ``slow_atom_cost`` of 1.034, and 8.78 against 8.48 at 444
+       cycles, a cost of 1.035, with every goal figure unchanged. Release 1.2 gives 23.08
+       cycles at 400, a cost of 3.01, and keeps the limit.
    * - R25
-     - fixed, passes at 400 cycles
-     - ``slow_atom_cost`` is 1.034 on release 1.2.1's RTL, under 1.05
+     - fixed, passes
+     - ``slow_atom_cost`` is 1.034 and ``slow_atom_cost_444`` 1.035 on release 1.2.1's RTL,
+       under 1.05, on every one of ten seeds. Release 1.2 gives 1.91 to 3.01 at 400 and 1.99
+       to 2.77 at 444 over the same seeds.
    * - R26
-     - fixed, not run
-     - The ECO's layout has not been run. Synthesis of the patched RTL clocks the 378
-       owner bits behind the entries' ID gates and the 54 compare bits on the ungated
-       clock.
+     - fixed, global route open
+     - The 432 new registers hang on the nearest leaf of their entry's gate tree or of the
+       ungated tree (129 leaves, at most 8 new sinks a leaf), with no new clock gate, and
+       sign-off's clocks check passes. The release path keeps +52.0 ps of setup at SS. The
+       patch stays out of the padded compare, but the global route after repair leaves 141
+       edges over capacity at the compare's east and west edges, which detailed routing
+       clears (``signoff/pending``).
    * - R27
-     - fixed, not run
-     - The ECO's scan stitching has not been run
+     - fixed, passes
+     - Core chains of 2,030 to 2,125 flip-flops, the longest within 2% of their mean of
+       2,084; links between clock gates 526 before and 530 after; scan shift through all
+       nine chains; hold at FF +12.6 ps in sign-off in both modes
    * - R28
      - fixed, passes
      - ``make r1p2-start`` rebuilt release 1.2 with its released DEF (e03c098d), GDS and
