@@ -1167,7 +1167,10 @@ Slow atoms are judged against the same run without them, at each round trip. The
 divided by the interval without them, and each must be at most 1.05. At 400 cycles slow
 atoms are answered after 800 cycles, and at 444 after 889, the 889 ns that 800 cycles
 take at 900 MHz. At 400 cycles the patched RTL gives 7.92 cycles per miss with slow
-atoms against 7.66 without, a cost of 1.034, where release 1.2 gives 23.08 and 3.01.
+atoms against 7.66 without, a cost of 1.034, where release 1.2 gives 23.08 and 3.01. At
+444 cycles it gives 8.78 against 8.48, a cost of 1.035, where release 1.2 gives 17.17 and
+2.025 (the 444-cycle row comes from release 1.2.1's bench of record, run
+``sustained_444``, and from the same procedure on release 1.2's RTL).
 
 .. list-table::
    :header-rows: 1
@@ -1190,6 +1193,10 @@ atoms against 7.66 without, a cost of 1.034, where release 1.2 gives 23.08 and 3
    * - Sustained interval with slow atoms and ``slow_atom_cost``, 400 cycles
      - 23.08 and 3.01
      - 7.92 and 1.034
+   * - Sustained interval without and with slow atoms, ``slow_atom_cost_444``, 444 cycles
+       (slow atoms after 889 cycles)
+     - 8.48 and 17.17, 2.025
+     - 8.48 and 8.78, 1.035
 
 Patch size
 ~~~~~~~~~~
