@@ -573,8 +573,8 @@ ECO method), with the settings in ``tools/r1p2_eco.mk`` and the scripts in ``eco
      - every bin that holds a cell of the tag compare, as ``flow/compare_padding.tcl``
        finds it, is closed to the patch (305 of 4,050 bins)
    * - Patch share of a bin (``ECO_R1P2_PATCH_SHARE``)
-     - at most 10% of a bin's row area, and 5% in the 806 bins within three bins (8.1 um)
-       of the closed ones
+     - at most 10% of a bin's row area. A smaller share near the compare
+       (``ECO_R1P2_EDGE_BINS``) is off.
    * - Start cells
      - locked during placement and repair
    * - New registers
@@ -589,39 +589,42 @@ ECO method), with the settings in ``tools/r1p2_eco.mk`` and the scripts in ``eco
 
 The entries' clock gates stand among their ID registers inside the compare, which the
 patch must leave as dense as it was, so the owner registers land at the compare's edge, up
-to 41.5 um from their leaf drivers. The 5% share near the compare spreads the cells whose
-wires crowded its edges. On the ECO's run 7, whose settings are the defaults, global
-routing leaves 28 gcell edges over the adjusted capacity after repair (141 with 10% in
-every bin), all with free tracks, and detailed routing ends with no violation (run record
-*Functional ECO of release 1.2.1*). Release 1.2 has none over capacity. A share of 5% out
-to five bins spread the patch so far that setup failed at SS, so it was not kept.
+to 37.6 um from their leaf drivers. With these settings (run 5 of run record *Functional
+ECO of release 1.2.1*) global routing leaves 141 gcell edges over the adjusted capacity
+after repair, all with free tracks, at the compare's east edge and west side, and detailed
+routing ends with no violation. Release 1.2 has none over capacity. A share of 5% within
+three bins of the compare (run 7) left 28 edges but took hold at FF from +12.6 to +6.6 ps,
+and the same share out to five bins (run 8) missed setup at SS, so neither was kept. The
+floorplan check of ``make check-r1p2-eco`` passes on the final layout with 57.9% of the
+core used and chains of 2,030 to 2,125 flip-flops.
 
 .. figure:: images/eco_r1p2_patch.png
    :width: 100%
 
-   Release 1.2.1's patch over the dimmed routed layout of the ECO's run 7: new logic and
-   repair cells green, new registers yellow, and release 1.2's padded tag compare cyan.
-   Drawn by ``make eco-r1p2-image R1P2_ECO_IMAGE_DEF=build/eco2/a2_final/bti.def``.
+   Release 1.2.1's patch over the dimmed routed layout: new logic and repair cells green,
+   new registers yellow, and release 1.2's padded tag compare cyan. Drawn from the ECO's
+   final DEF (run 5) by ``make eco-r1p2-image``.
 
-The picture shows the 2,545 cells that run 7 adds: 432 registers, 1,286 cells of their
-cones and 827 cells of the repair. They all lie east of the block's centre, around the
-compare and south-west of it. The compare is drawn as the placement padding finds it, 3,108 cells in two blocks
-between about 160 and 205 um east and 63 and 107 um north, and no new cell lies inside it.
+The picture shows the 2,379 cells that the ECO adds: 432 registers, 1,286 cells of their
+cones and 661 cells of the repair. They all lie east of the block's centre, around the
+compare and west and south-west of it. The compare is drawn as the placement padding finds
+it, 3,108 cells in two blocks between about 160 and 205 um east and 63 and 107 um north,
+and no new cell lies inside it.
 
-- The new registers ring the compare, from 142.9 to 223.2 um east and 45.8 to 118.4 um
-  north, with a mean at 186.9, 88.9 um. They stand in rows from the compare's north side
+- The new registers ring the compare, from 147.2 to 218.7 um east and 50.9 to 118.7 um
+  north, with a mean at 183.3, 92.5 um. They stand in rows from the compare's north side
   up to the north edge, east of it above the west term-table bank and down the channel
   between the two banks, in the gap between the compare's two blocks, and below it.
-- The other new cells, the copied cones and the repair's buffers, spread west and
-  south-west of the compare in the regular pattern of the bins, from 122.8 to 224.0 um
-  east and 17.1 to 117.9 um north, with a mean at 158.1, 65.2 um. 235 of them lie south
-  of 45 um and west of 150 um, around the head decision (``core.park.head_ready_q`` at
-  144.5, 35.1 um).
+- The other new cells, the copied cones and the repair's buffers, fill the bins west and
+  south-west of the compare in a regular pattern, from 115.9 to 219.3 um east and 17.1 to
+  117.9 um north, with a mean at 159.5, 66.7 um. They are densest along the compare's west
+  side, and 100 of them lie south of 45 um and west of 150 um, around the head decision
+  (``core.park.head_ready_q`` at 144.5, 35.1 um).
 - The queue macros, at 102.4 to 115.6 um east and 14.9 to 31.7 um north, get no new cell
-  over or beside them. The nearest new cells stand about 7 um east of the pair, and the
-  route's closure of M4 and M6 over the macros is kept.
+  over or beside them. The nearest new cell stands 9.5 um from the pair, to the east, and
+  the route's closure of M4 and M6 over the macros is kept.
 
-The positions are from the log of ``make eco-r1p2-image`` and the ECO's final DEF. The
-picture was drawn from run 7's final DEF in ``build/eco2/a2_final``, because
-``build/r1p2_eco`` still held run 5 when it was made. Once ``make eco-r1p2`` has rerun with
-its defaults, ``make eco-r1p2-image`` draws from ``build/r1p2_eco/final/bti.def``.
+The extents and means are from the log of ``make eco-r1p2-image``
+(``build/r1p2_eco/image``), which takes as new every cell of the final DEF that release
+1.2's final DEF lacks, filler, decap and tap cells aside. The other positions are from the
+two DEF files.

@@ -46,14 +46,13 @@ What changed
   routed database, placed in free sites outside the padded tag compare with every start
   cell locked, clocked from their entries' clock gates, stitched into the scan chains of
   their clock groups and routed incrementally (floorplan guide, Release 1.2.1). The patch
-  keeps to 5% of each placement bin within three bins of the compare, which left 28
-  global-route edges over capacity after repair where 10% everywhere left 141 (run record
-  *Functional ECO of release 1.2.1*, run 7).
+  takes at most 10% of each placement bin (run record *Functional ECO of release 1.2.1*,
+  run 5).
 
 The level's sign-off figures come from the runs named in its run records. At the time of
 writing the layout has been judged in partial sign-off runs of the frozen, placement,
-routing and timing groups, on the final layout of run 7 of the ECO, whose settings are the
-defaults of ``make eco-r1p2``:
+routing and timing groups, on the final layout of run 5 of the ECO, which ``make eco-r1p2``
+builds with its default settings:
 
 .. list-table::
    :header-rows: 1
@@ -64,28 +63,32 @@ defaults of ``make eco-r1p2``:
      - Source for release 1.2.1
    * - Setup slack, func, SS, scaled rules
      - +55.5 ps
-     - +51.1 ps
-     - run ``eco_r1p2_run7_signoff``
+     - +52.0 ps
+     - run ``eco_r1p2``
    * - Hold slack, worst mode and corner (FF)
      - +13.8 ps
-     - +6.6 ps, at ``tload_data[0]``
-     - run ``eco_r1p2_run7_signoff``
+     - +12.6 ps, at ``tload_data[0]``
+     - run ``eco_r1p2``
    * - Placed cells
      - 59,154
-     - 61,356
-     - run ``eco_r1p2_run7_signoff``
+     - 61,190
+     - run ``eco_r1p2``
    * - Standard-cell area
      - 10,693 um2
-     - 11,034 um2
-     - run ``eco_r1p2_run7_signoff``
+     - 11,014 um2
+     - run ``eco_r1p2``
    * - Cells added and removed
      -
-     - 2,545 and 343, no start cell moved
-     - ``make eco-r1p2-targets`` on run 7
+     - 2,379 and 343, no start cell moved or resized
+     - ``make eco-r1p2-targets``
+   * - SLVT share
+     - 1.3%
+     - 1.4%
+     - ``make check-r1p2-eco``
    * - Router violations
      - 0
      - 0
-     - run ``eco_r1p2_run7_signoff``
+     - run ``eco_r1p2``
 
 Power, static drop, the goals group and the full sign-off run at the release bars had not
 been run for the level when this was written, so their figures are not given here.
@@ -137,16 +140,16 @@ Known limits of release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The goal that fewer than 5% of release 1.2's nets (3,009 of 60,182) are rerouted fails.
-  The frozen check counts 4,502 on run 7 (4,717 on run 5), which include the 2,545 new
-  nets. The new nets, the nets of the swept cells and the start nets with changed pins
-  already add up to 3,652, so routing alone cannot meet the goal. Only a patch with fewer
-  new nets could. The goal stands in ``signoff/pending``.
-- Global routing leaves 28 gcell edges over the adjusted capacity after the repair, where
-  release 1.2 has none. Detailed routing closes them with no violation.
-- Hold at FF is +6.6 ps at ``tload_data[0]``, 7.2 ps below release 1.2's. Three more new
-  registers on a port register's clock leaf delay its capture clock by 5.5 ps (run record
-  *Functional ECO of release 1.2.1*, Sign-off of run 7).
-- The owner registers stand up to 41.5 um from the leaf drivers of their clock gates,
+  The frozen check counts 4,717, which include the 2,379 new nets. The new nets, the 343
+  nets of the swept cells and the 729 start nets whose pins changed already add up to
+  3,451, so routing alone cannot meet the goal. Only a patch with fewer new nets could.
+  Counted over the start nets alone, 1,998 (3.3%) have other wiring. The goal stands in
+  ``signoff/pending``.
+- Global routing leaves 141 gcell edges over the adjusted capacity after the repair, where
+  release 1.2 has none. Detailed routing closes them with no violation. A sparser patch near
+  the compare (run 7) left 28 edges but took hold at FF to +6.6 ps, under the 10 ps that
+  release 1.2 keeps, so it was not kept. The overflow stands in ``signoff/pending``.
+- The owner registers stand up to 37.6 um from the leaf drivers of their clock gates,
   because the gates lie inside the compare that the patch must keep clear.
 - One hand-written mutant of the new rule survives the bench: ``alloc_position`` without
   ``write_enable``, which changes the owner only for an allocation made in the cycle in
@@ -159,9 +162,8 @@ Known limits of release 1.2.1
   one atom in 16 answered after 800 and 1,600 cycles at 400 (1.062 and 1.144 at 444), and
   1.091 with one in 64 after 1,600 cycles at 400. A head whose own atom is late still holds
   the records behind it, because parked terms leave in table order.
-- Equivalence of the final netlist with the synthesized netlist, power, static drop, the
-  goals group and a full sign-off run at the release bars had not been run when this was
-  written. The bench has not been run on a netlist.
+- Power, static drop, the goals group and a full sign-off run at the release bars had not
+  been run when this was written. The bench has not been run on a netlist.
 - The limits of releases 1.0 to 1.2 that concern the macros' timing views, the DRC and LVS
   decks and the ring reset from a random state hold for release 1.2.1 too.
 

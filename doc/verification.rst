@@ -1607,8 +1607,8 @@ Scan, reset and equivalence
        ``make check-r1p2-eco``)
      - Trace and shift of all nine chains of the ECO's final netlist, with the ECO's
        chain list
-     - 19,701 bits compared, 0 failed, on the final netlist of the ECO's run 5 (run
-       record *Functional ECO of release 1.2.1*)
+     - 19,701 bits compared, 0 failed, on the ECO's final netlist (run record
+       *Functional ECO of release 1.2.1*), and passed again in ``make check-r1p2-eco``
    * - Reset check (``make xcheck-r1p2-eco``)
      - The reset check on the patched RTL and on its synthesized netlist
      - 8,202 passed and 0 failed on each, in the level's ``make ci`` run at commit
@@ -1617,8 +1617,9 @@ Scan, reset and equivalence
      - The synthesized netlist against the patched RTL with ``scan_en`` held at 0, then
        the ECO's final netlist against the synthesized netlist
      - Synthesized netlist against the patched RTL: equivalent, in the level's ``make ci``
-       run at commit 0a2dbee. Final netlist against the synthesized netlist: run only by ``make
-       check-r1p2-eco``, and not run yet.
+       run at commit 0a2dbee. Final netlist against the synthesized netlist: equal register
+       by register, in ``make check-r1p2-eco`` on the default ECO (run record *Functional
+       ECO of release 1.2.1*, Choice of the default).
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -1626,13 +1627,10 @@ What was not run
 - The bench was not run on a netlist. Only sign-off's ``gatesim`` check runs it on the
   synthesized and final netlists, and it is part of the full sign-off run of the level,
   which had not been run.
-- The final netlist was not checked for equivalence with the synthesized netlist, and the
-  reset check was not run on it.
+- The reset check was not run on the final netlist.
 - The hand-written mutant ``alloc_position`` without ``write_enable`` survives the bench.
   The proof harness refuses the same fault in its freer environment, and the proof of the
   rule on the correct RTL is undecided.
-- The scan shift was run on the final netlist of the ECO's run 5. The final netlist of
-  run 7, whose settings are now the ECO's defaults, has not been shifted.
 - The slow-atom rates and delays were run with seed 1 only, with fresh atoms only, and on
   the RTL only. Shared slow atoms, reordered responses and back-pressure were not combined
   with them.
