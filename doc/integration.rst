@@ -730,8 +730,8 @@ Power
 ~~~~~
 
 Sign-off's power at the workload is 63.5 mW at the typical corner for release 1.2 (run
-``layout_r1p2``), and release 1.2.1 changes it only by the patch's 432 registers and about
-1,300 cells of their cones.
+``layout_r1p2``). The change in release 1.2.1 is the patch's 432 registers and about
+1,300 cells of their cones, with the 661 cells that the repair added.
 
 Timing arcs moved against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
