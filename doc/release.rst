@@ -120,7 +120,8 @@ checks the abstract against release 1.0's final DEF, which ``make frozen`` build
 What release 1.2.1 keeps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO adds cells to release 1.2's database and rebuilds nothing else in it. The level's
+The ECO adds the patch to release 1.2's database, sweeps the cells it leaves without a
+load and reroutes only what the patch needs. The level's
 ``frozen`` check starts from release 1.2's final DEF and holds the following to it:
 
 - the outline, 243.00 x 121.50 um
