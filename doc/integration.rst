@@ -741,9 +741,56 @@ nets, so arcs of the timing models can move. ``make liberty-moved-r1p2-eco`` com
 release 1.2.1's models with release 1.2's at each corner, once both hand-offs have been
 written, and fails on an arc that only one model has. It writes
 ``build/handoff/bti_r1p2_eco/liberty_moved_CORNER.tsv`` for the slow, typical and fast
-corners. The table below lists, at each corner, every timing table of the model that moved
-by more than 5 ps at some point of release 1.2's table, with its pin, timing type, related
-pin and table name, the largest shift and the least value before and after.
+corners. Each file lists every timing table of the model that moved by more than 5 ps at
+some point of release 1.2's table, with its pin, timing type, related pin and table name,
+the largest shift and the least value before and after. The table below sums the three
+files of the hand-off written from the ECO's final database (run 5 of its run record) by class, with
+the count of moved tables and the range of their largest shifts in ps. 4,086 tables were
+compared at each corner, and no arc was added or lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slow
+     - Typical
+     - Fast
+   * - Clock latency (``clk`` clock tree path)
+     - 2, +11.2 to +14.2
+     - 2, +11.1 to +11.4
+     - 2, +8.8 to +9.9
+   * - ``clk`` pulse width and period
+     - 3, +10.1 to +11.5
+     - 1, +11.8
+     - 1, +9.6
+   * - Clock to output
+     - 334, -21.9 to +49.7
+     - 311, -12.2 to +35.3
+     - 225, -6.9 to +30.0
+   * - Output transition
+     - 103, -45.4 to +44.2
+     - 122, -43.9 to +48.3
+     - 136, -42.9 to +49.9
+   * - Setup of inputs
+     - 195, -22.9 to +10.0
+     - 147, -16.1 to +6.2
+     - 102, -14.9 to -5.0
+   * - Hold of inputs
+     - 341, -9.0 to +27.1
+     - 170, -6.8 to +18.5
+     - 87, +5.0 to +12.6
+   * - Scan ports
+     - 20, -101.5 to +73.7
+     - 19, -61.7 to +47.6
+     - 14, -40.2 to +35.1
+
+Most moves follow the clock. The new registers load the leaves of release 1.2's tree, so
+the latency to the port registers rises by 9 to 14 ps, and their clock-to-output and hold
+arcs rise with it while setup falls. The scan outputs move most, because the chain ends
+were cut again and other flip-flops now drive ``scan_out[3]`` to ``scan_out[7]``. Time the
+chip again against these models at every corner. The largest transitions move with the
+extracted index points of each table, and are worth checking on the nets of your own that
+the ports drive.
 
 Known limits
 ------------
