@@ -459,6 +459,63 @@ With run 5 as the default, the final netlist was proved equal to the new synthes
 the banned-cell, SLVT (1.4%), floorplan (57.9% used, chains of 2,030 to 2,125) and scan-shift
 checks of ``make check-r1p2-eco`` passed on it.
 
+Sign-off run
+------------
+
+The level's whole sign-off ran with ``--record`` on the default database at commit 9a26c8e
+(``signoff run signoff/bti_r1p2_eco.toml --record``, eight threads, 41 minutes), run
+``eco_r1p2_signoff``. Every check passed but the goal on the frozen check's rerouted nets,
+which stands in ``signoff/pending``, so the verdict is open and the level is not signed off.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 387 s
+   PASS  slack        36 of 36 items passed, 590 s
+   PASS  clocks       16 of 16 items passed, 2407 s
+   PASS  mutants      2 of 2 items passed, 2240 s
+   OPEN  goals        7 of 8 items passed, 0 s
+   SIGNOFF OPEN bti_r1p2_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``layout_r1p2``)
+     - Release 1.2.1 (``eco_r1p2_signoff``)
+   * - Setup slack, func SS
+     - +55.5 ps
+     - +52.0 ps
+   * - Hold slack, FF, both modes
+     - +13.8 ps
+     - +12.6 ps
+   * - Scan shift setup, SS
+     - +328.3 ps
+     - +328.5 ps
+   * - Clock skew, slew at typical
+     - not given in its record
+     - 32.2 ps, 49.1 ps
+   * - Static drop, worst rail
+     - 1.24%
+     - 1.24%
+   * - Power at the workload
+     - 63.5 mW
+     - 63.7 mW
+   * - Placed cells, synthesized cells
+     - 59,154, 50,256
+     - 61,190, 51,531
+   * - Frozen figures
+     - laid out anew
+     - 2,379 added, 343 removed, 0 resized, 0 moved, 4,717 nets rerouted
+   * - Slow-atom cost, 400 and 444 cycles
+     - 3.01 (no goal)
+     - 1.034 and 1.035
+   * - Mutants, coverage
+     - 27 of 30, 20 of 20; 100% and 100%
+     - 27 of 30, 20 of 20; 100% of lines, 99.8% of branches
+   * - Gate-level bench
+     - 24 of 24
+     - 24 of 24
+
 Not done
 --------
 

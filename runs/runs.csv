@@ -45,3 +45,4 @@ eco_r1p2_run6,2026-12-23,ECO route (own extraction),38.6,0.0,12.2,141,0,,
 eco_r1p2_run7,2026-12-23,ECO route (own extraction),37.7,0.0,11.0,28,0,,
 eco_r1p2_run8,2026-12-23,ECO route (own extraction),-14.6,-14.6,6.7,38,0,,
 eco_r1p2_run7_signoff,2026-12-23,sign-off --only frozen placement routing timing,51.1,0.0,6.6,28,0,11034.0,61356
+eco_r1p2_signoff,2026-12-23,sign-off --record,52.0,0.0,12.6,141,0,11014.0,61190
