@@ -9,7 +9,7 @@ bonded-force pipeline. The block is implemented flat on the ASAP7 kit at 900 MHz
 
 <img src="doc/images/layout_r1p2.png" alt="Routed layout of release 1.2" width="480">
 
-The repository holds four levels. Release 1.0 has `bti`, the frozen block on today's kit,
+The repository holds five levels. Release 1.0 has `bti`, the frozen block on today's kit,
 and `bti_eco`, the same block taken through the kit owners' update by ECO. Release 1.1 has
 `bti_r1p1`, whose revised lookup and release scheduling sustains a remote miss every 8.51
 cycles at 48 tracker entries (10.93 in release 1.0), laid out anew on the updated kit as a
@@ -17,7 +17,11 @@ drop-in for release 1.0. Release 1.1.1 is release 1.1's database with a testbenc
 for its scheduling, `bti_r1p1_tb`. Release 1.2 has `bti_r1p2`, the 1 GHz grade of release
 1.1: 54 tracker entries, so that the goals hold at the 444-cycle round trip that the
 network keeps at the faster clock, one sequencer change, and a layout on the updated kit as
-a drop-in for release 1.0. Each level reads SIGNOFF PASS from the sign-off command in its
+a drop-in for release 1.0. Release 1.2.1 has `bti_r1p2_eco`, a functional ECO of release
+1.2's routed database with a new release rule for the parked-term queue, so that an atom
+answered late no longer holds the terms parked behind it for further round trips (23.08 to
+7.92 cycles per remote miss with one atom in 64 answered after 800 cycles). Each level up
+to release 1.2 reads SIGNOFF PASS from the sign-off command in its
 recorded run and at the release bars. The [release notes](doc/release.rst) say what
 changed and how to rebuild each release.
 
@@ -32,38 +36,43 @@ the clean-checkout run of `make signoff` at commit 783562e), and the earlier rel
 runs of `make signoff` (runs/release_1_0.rst and runs/release_1_1.rst). Release 1.2's
 figures are from `layout_r1p2` (runs/layout_r1p2.rst, the run with `--record` at commit
 7913fd6, recorded in 327af33) and `release_1_2` (runs/release_1_2.rst, the clean-checkout
-run of `make signoff` at commit 327af33). Paths into and out
+run of `make signoff` at commit 327af33). Release 1.2.1's figures are from
+`eco_r1p2_signoff` (runs/eco_r1p2.rst, the run with `--record` at commit 9a26c8e, recorded
+in f7cde1b), its bench of record (runs/bench_r1p2_eco.rst) and the own checks of
+`make check-r1p2-eco` in the same record. Paths into and out
 of the SRAM macros rest on their typical-only timing views, so slack figures there are
 estimates. `bti` is timed with the kit's wire capacitance, `bti_eco`, `bti_r1p1` and
-`bti_r1p2` with the update's. `bti_r1p2` is timed at 1.000 ns with 30 ps of setup
+`bti_r1p2` and `bti_r1p2_eco` with the update's. `bti_r1p2` and `bti_r1p2_eco` are timed at 1.000 ns with 30 ps of setup
 uncertainty and port budgets at the same shares of the period.
 
-| Target | Limit | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns (900 MHz), 1.000 ns (1 GHz) for `bti_r1p2`, 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | +92.3 ps func SS | +55.5 ps func SS | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it) |
-| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | +13.8 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | +72.2 ps slow | +72.0 ps slow | `make flow-clocks`, `make flow-r1p1-clocks`, `make flow-r1p2-clocks` |
-| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | +328.3 ps shift SS | layout_signoff_frozen, release_1_1_1, layout_r1p2, release_1_2 |
-| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 56% used | same, 56.8% used | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
-| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | 59,154 placed, 50,256 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| SLVT share | at most 28% of cells | 2.4% | 1.9% | 0.4% | 1.3% | cell report of each final netlist |
-| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | 1.14%, 1.24% | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| Kit update: banned cells | none left | | 0 of 1,230 | none used | none used | eco_kit_update, layout_r1p1 (`make banned-r1p1`), layout_r1p2 (`make banned-r1p2`) |
-| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | | | eco_kit_update |
-| Drop-in for release 1.0 | same ports, pins, pin order, outline | | | same, and the abstract pin for pin | same, and the abstract pin for pin | layout_r1p1, layout_r1p2 (sign-off's `frozen` check, `make handoff HANDOFF_LEVEL=bti_r1p1` and `bti_r1p2`) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | same | layout_signoff_frozen, layout_r1p1, layout_r1p2, release_1_2 |
-| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| Resident dihedral interval | at most 4 cycles | 4 | 4 | 4 | 4 | bench, run resident |
-| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | same | 10 | 10 | bench, run resident |
-| Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`, `bti_r1p2`) | **10.93** | **10.93** | 8.51 | 7.66 | bench, run workload; release_1_1_1, layout_r1p2, release_1_2 |
-| Remote-miss interval, 444-cycle round trip | at most 8.6 cycles (`bti_r1p2`) | | | | 8.48 | bench of record, run workload_444; layout_r1p2, release_1_2 |
-| Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`), 10.13 at both round trips (`bti_r1p2`) | 11.33 | 11.33 | 9.93 | 9.62 at 400, 9.57 at 444 | bench, runs workload and workload_444; release_1_1_1, layout_r1p2, release_1_2 |
-| Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | 100% and 100% | layout_signoff_frozen, release_1_1_1, layout_r1p2, release_1_2 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 by `bti_r1p1_tb` alone; 23 and 20 by the release 1.0 bench alone | 27 and 20 by `bti_r1p2_tb` alone | layout_signoff_frozen, release_1_1_1, bench_r1p1, bench_mutants_r1p1, layout_r1p2, bench_r1p2 |
-| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | 63.5 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2 |
-| Global route before detailed routing | no overflow (`bti_r1p2`) | 2 edges | | 82 edges | none | layout_signoff_frozen, layout_r1p1, layout_r1p2 |
+| Target | Limit | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 1.111 ns (900 MHz), 1.000 ns (1 GHz) for `bti_r1p2`, 3% uncertainty, 5% OCV | +67.9 ps func SS | +41.6 ps func SS | +92.3 ps func SS | +55.5 ps func SS | +52.0 ps func SS | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Setup margin of the frozen block (R11) | 40 ps at SS | +67.9 ps; +44.6 ps under scaled capacitance (flow extraction) | | | | | layout_signoff_frozen (the scaled figure from `make flow-scaled-timing` on it) |
+| Hold, every mode and corner | 8 ps uncertainty | +4.0 ps (FF) | +9.5 ps (FF) | +7.4 ps (FF) | +13.8 ps (FF) | +12.6 ps (FF) | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Scan-shift hold of `scan_en` | 0 | +61.5 ps slow, +34.4 ps fast | | +72.2 ps slow | +72.0 ps slow | not run | `make flow-clocks`, `make flow-r1p1-clocks`, `make flow-r1p2-clocks` |
+| Ring clock and scan shift | 10 ns | +419.8 ps shift SS | | +408.7 ps shift SS | +328.3 ps shift SS | +328.5 ps shift SS | layout_signoff_frozen, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Outline | 2:1, 50% starting utilization, die at most 29,600 um2 | 243.00 x 121.50 um, 29,524.5 um2, 54.5% used | same | same, 56% used | same, 56.8% used | same, 57.9% used | layout_signoff_frozen, layout_r1p1, layout_r1p2, eco_r1p2 (`make check-r1p2-eco`) |
+| Placed cells | about 50,000 (ceiling 100,000) | 58,303 placed, 47,717 synthesized | 58,593 | 60,720 placed, 50,630 synthesized | 59,154 placed, 50,256 synthesized | 61,190 placed, 51,531 synthesized | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| SLVT share | at most 28% of cells | 2.4% | 1.9% | 0.4% | 1.3% | 1.4% | cell report of each final netlist |
+| Static IR drop | 2% per rail | 1.03% VDD, 1.12% VSS | 1.03%, 1.12% | 1.03%, 1.12% | 1.14%, 1.24% | 1.24% worst rail | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Kit update: banned cells | none left | | 0 of 1,230 | none used | none used | none used | eco_kit_update, layout_r1p1 (`make banned-r1p1`), layout_r1p2 (`make banned-r1p2`), eco_r1p2 (`make banned-r1p2-eco`) |
+| Kit update: changed cells | banned + 3% (2,979) | | 1,722 | | | | eco_kit_update |
+| Drop-in for release 1.0 | same ports, pins, pin order, outline | | | same, and the abstract pin for pin | same, and the abstract pin for pin | same, and the abstract pin for pin | layout_r1p1, layout_r1p2 (sign-off's `frozen` check, `make handoff HANDOFF_LEVEL=bti_r1p1` and `bti_r1p2`), eco_r1p2_signoff (`make handoff HANDOFF_LEVEL=bti_r1p2_eco`) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same | same | same | layout_signoff_frozen, layout_r1p1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | same | same | same | same | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| ECO of release 1.2 (`bti_r1p2_eco`) | no start cell moved, cells removed only from the changed cones, nets rerouted under 5% (3,009) | | | | | 0 moved, 343 removed from the changed cones, 2,379 added (432 registers), 0 resized; **4,717** nets rerouted by sign-off's count (2,379 of them new), 1,998 start nets with other wiring by the project's | eco_r1p2_signoff, eco_r1p2 (`make eco-r1p2-targets`) |
+| Slow-atom cost, one atom in 64 answered late | at most 1.05 at 400 and at 444 cycles (`bti_r1p2_eco`) | | | | 3.01 at 400, 2.025 at 444 (no goal) | 1.034 at 400, 1.035 at 444 | bench of record, runs sustained and sustained_444; bench_slow_atoms_r1p2_eco, eco_r1p2_signoff |
+| Resident dihedral interval | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | bench, run resident, eco_r1p2_signoff |
+| Resident dispatch latency | at most 10 cycles | 10 (four local members), 8 (one) | same | 10 | 10 | 10 | bench, run resident, eco_r1p2_signoff |
+| Remote-miss interval, 400-cycle round trip | at most 8.6 cycles (`bti_r1p1`, `bti_r1p2`) | **10.93** | **10.93** | 8.51 | 7.66 | 7.66 | bench, run workload; release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Remote-miss interval, 444-cycle round trip | at most 8.6 cycles (`bti_r1p2`) | | | | 8.48 | 8.48 | bench of record, run workload_444; layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Remote-miss interval, shared atoms | at most 11.33 cycles (`bti_r1p1`), 10.13 at both round trips (`bti_r1p2`) | 11.33 | 11.33 | 9.93 | 9.62 at 400, 9.57 at 444 | 9.62 at 400, 9.57 at 444 | bench, runs workload and workload_444; release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Coverage | 90% of lines and branches | 100% and 100% | same | 100% and 100% | 100% and 100% | 100% and 99.8% | layout_signoff_frozen, release_1_1_1, layout_r1p2, release_1_2, bench_r1p2_eco |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 27 and 20 | same | 27 and 20 by `bti_r1p1_tb` alone; 23 and 20 by the release 1.0 bench alone | 27 and 20 by `bti_r1p2_tb` alone | 27 and 20 by `bti_r1p2_eco_tb` alone | layout_signoff_frozen, release_1_1_1, bench_r1p1, bench_mutants_r1p1, layout_r1p2, bench_r1p2, bench_r1p2_eco |
+| Gate-level bench | synthesized and final netlist | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | 63.5 mW | 63.7 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_signoff |
+| Global route before detailed routing | no overflow (`bti_r1p2`) | 2 edges | | 82 edges | none | **141 edges** | layout_signoff_frozen, layout_r1p1, layout_r1p2, eco_r1p2 |
 
 ## Status
 
@@ -74,6 +83,17 @@ release 1.1 and 1.2 in the repository (runs/release_1_1.rst, runs/release_1_2.rs
 release 1.1's final DEF keeps its SHA-256 (ba22de7e...). Release 1.1 revises seven units in
 `rtl/r1p1/`, listed by `design_r1p1.json`. Release 1.2 adds its own top (54 tracker
 entries) and sequencer in `rtl/r1p2/`, listed by `design_r1p2.json`.
+
+Release 1.2.1 is not signed off. Its sign-off run (`eco_r1p2_signoff`, runs/eco_r1p2.rst)
+passes every check of the command but the goal on the frozen check's rerouted nets, which
+stands in `signoff/pending` with the global-route overflow before detailed routing.
+Closed in release 1.2.1: the slow-atom loss (design review, R24), with a slow-atom cost of
+1.034 at the 400-cycle round trip and 1.035 at 444 (3.01 and 2.025 on release 1.2), as a
+functional ECO of release 1.2's routed database: no start cell moved, 343 cells removed
+only from the changed cones, 432 registers and 1,947 other cells added, every limit of
+release 1.2 held, and the abstract unchanged pin for pin; its own bench of record
+(`bti_r1p2_eco_tb`, 27 of 30 mutants alone), the committed start manifest of release 1.2
+(R28), and review findings R25 and R27.
 
 Closed in release 1.2: the 1 GHz grade with the goals held at the 400- and 444-cycle round
 trips (specification, Release 1.2), its own bench of record `bti_r1p2_tb` (27 of 30
@@ -106,14 +126,23 @@ Open and known:
 - Started from a random state, 13 of 30 RTL runs of `ring_reset` stop at an assertion in
   the first cycle, before the reset tree has acted (verification plan).
 - With one atom in 64 answered after 800 cycles, release 1.2 sustains one remote miss
-  every 23.08 cycles, against 8.80 on release 1.1, because a parked term's one-bit entry
-  generation can alias once the larger tracker runs ahead. No goal covers this case, and
-  the fix was left out of the grade (runs/bench_slow_atoms_r1p2.rst, design review R24).
-- `make cycle-count DESIGN_JSON=design_r1p1.json` fails, because the probe binds only to a
-  bench top named `bti_tb`. `make cycle-count-r1p2` counts the grade from a renamed copy
-  of its bench top.
-
-## Using the repository
+  every 23.08 cycles, against 8.80 on release 1.1 (runs/bench_slow_atoms_r1p2.rst, design
+  review R24). Release 1.2.1 removes this loss.
+- Release 1.2.1's frozen check counts 4,717 rerouted nets against its goal of 3,009 (5% of
+  release 1.2's 60,182 nets). The patch's 2,379 new nets, 343 nets of swept cells and 729
+  start nets whose pins changed already add up to 3,451, so only a patch with fewer new nets
+  can meet it. Counted over the start nets alone, 1,998 (3.3%) have other wiring
+  (`make eco-r1p2-targets`).
+- Release 1.2.1's incremental global route leaves 141 gcell edges over capacity at the tag
+  compare's edges after the repair, where none are asked for. Detailed routing clears them
+  with no violation. A sparser patch cut them to 28 but took hold at FF to +6.6 ps, under
+  release 1.2's 10 ps (runs/eco_r1p2.rst).
+- The proof of release 1.2.1's release rule at 4 tracker entries and 4 records is undecided
+  after 1,200 s (`make release-rule-proof`, runs/proof_release_rule.rst). A bounded check of
+  40 cycles found no failure. One hand-written mutant of the rule (the allocation position
+  without the record being written) survives the bench (runs/bench_r1p2_eco.rst).
+- With one atom in 16 answered late, or answers after 1,600 cycles, release 1.2.1 still
+  loses 6 to 17% (runs/bench_slow_atoms_r1p2_eco.rst). No goal covers those cases.
 
 Tools that the project needs: `signoff` (the sign-off command, installed on the machine),
 the OpenROAD flow scripts (`$FLOW_HOME`), Yosys, OpenROAD, KLayout, Verilator, Python 3,
@@ -122,7 +151,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, for releases 1.0, 1.1 and 1.2: own checks, bench, coverage and mutants (release 1.1 and 1.2 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. It took 23 minutes on a clean clone of commit ce1c67b with an empty HOME, beside the release run of `make signoff` |
+| `make ci` | The test command, for releases 1.0, 1.1, 1.2 and 1.2.1: own checks, bench, coverage and mutants (release 1.1, 1.2 and 1.2.1 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. Release 1.2.1 is an ECO of release 1.2's routed database, which CI does not build: CI runs its synthesis, reset check, bench, coverage, mutants, cycle account and early sign-off on its synthesized netlist, and leaves the ECO, its own checks on the layout and its full sign-off to `make signoff`. It took 46 minutes on a clean clone of commit 51a9081 with an empty HOME, beside a whole sign-off run and layout runs on the same machine |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
@@ -132,15 +161,23 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1 and release 1.2, each with its own checks and the sign-off command, all with the release bars (figures compared with `runs/signoff.csv`) |
 | `make synth-r1p1`, `make flow-r1p1-final` | Release 1.1's synthesis and layout on the updated kit, in `build/r1p1` (the released flow's stages are all there as `flow-r1p1-STAGE`) |
 | `make signoff-r1p1` | Release 1.1's layout, its own checks (`make check-r1p1`: banned cells, SLVT share, floorplan, scan shift, equivalence), then the sign-off command on `signoff/bti_r1p1.toml` |
-| `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1), with `make cycle-count-fail` |
+| `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1, whose bench top the probe now binds to), with `make cycle-count-fail` |
 | `make bench-r1p1`, `make bench-locked-r1p1` | Release 1.1's testbench of record, and the release 1.0 bench, on release 1.1's RTL |
 | `make bench-figures` | Both benches on release 1.1's RTL, failing unless their workload and resident figures are the same (`make bench-figures-fail` shows it failing); `make bench-r1p1-fail` runs the bench on two RTL copies with a planted fault |
 | `make synth-r1p2`, `make flow-r1p2-final` | Release 1.2's synthesis at 1 GHz and layout on the updated kit, in `build/r1p2` (every stage as `flow-r1p2-STAGE`, with `flow-r1p2-classes` for the setup classes and `flow-r1p2-congestion-map` for the global route's overflow) |
 | `make signoff-r1p2` | Release 1.2's layout, its own checks (`make check-r1p2`: banned cells, SLVT share, floorplan, scan shift, reset check, equivalence), the figures of its benches, then the sign-off command on `signoff/bti_r1p2.toml` |
 | `make bench-r1p2`, `make bench-locked-r1p2`, `make bench-figures-r1p2` | Release 1.2's bench of record, both locked benches on its RTL at 1.000 ns, and the comparison of their 400-cycle workload and resident figures (`make bench-figures-r1p2-fail` shows it failing) |
 | `make cycle-count-r1p2` | The cycle account of release 1.2 at the 400- and 444-cycle round trips, with `make cycle-count-fail-r1p2` |
+| `make r1p2-start` | Release 1.2's database at eight threads, checked against the start manifest `signoff/r1p2_start.sha256`, with `make r1p2-start-check-fail` |
+| `make eco-r1p2` | Release 1.2.1: the patched RTL's synthesis, then the functional ECO on release 1.2's routed database (patch, placement, clocks, scan, route), in `build/r1p2_eco` |
+| `make signoff-r1p2-eco` | The start manifest, the ECO, its own checks (`make check-r1p2-eco`: banned cells, SLVT share, floorplan of the routed layout, scan shift, reset check, equivalence), its benches' figures, then the sign-off command on `signoff/bti_r1p2_eco.toml` |
+| `make bench-r1p2-eco`, `make bench-figures-r1p2-eco` | Release 1.2.1's bench of record, and the three released benches on its RTL with the comparison of their figures (`make bench-figures-r1p2-eco-fail` shows it failing) |
+| `make cycle-count-r1p2-eco` | The cycle account of release 1.2.1 at both round trips, with `make cycle-count-fail-r1p2-eco` |
+| `make slow-atoms-r1p2-eco` | Slow-atom runs of releases 1.2 and 1.2.1 at other rates and delays (outside CI) |
+| `make release-rule-proof` | The proof of release 1.2.1's release rule on a reduced configuration (outside CI) |
+| `make liberty-moved-r1p2-eco` | The timing arcs of release 1.2.1's hand-off models that moved by more than 5 ps against release 1.2's, with `make liberty-moved-fail` |
 | `make replay-space-proof` | The proof that release 1.1's replay queue never runs out of room (outside CI; needs SymbiYosys) |
-| `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1, `HANDOFF_LEVEL=bti_r1p2` for release 1.2 |
+| `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1, `HANDOFF_LEVEL=bti_r1p2` for release 1.2, `HANDOFF_LEVEL=bti_r1p2_eco` for release 1.2.1 |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
 | `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
