@@ -80,7 +80,9 @@ The release 1.0 RTL in `rtl/` is frozen (specification, RTL freeze), and so is t
 `make frozen` rebuilds its database from committed files at eight threads and checks it
 against the digests of commit 17069ed (specification, Frozen block). It still does with
 release 1.1 and 1.2 in the repository (runs/release_1_1.rst, runs/release_1_2.rst), and
-release 1.1's final DEF keeps its SHA-256 (ba22de7e...). Release 1.1 revises seven units in
+release 1.1's final DEF keeps its SHA-256 (ba22de7e...). Release 1.2's final DEF keeps its
+SHA-256 (e03c098d...), and `make r1p2-start` checks its DEF, GDS and netlist against the
+start manifest of release 1.2.1 (`signoff/r1p2_start.sha256`). Release 1.1 revises seven units in
 `rtl/r1p1/`, listed by `design_r1p1.json`. Release 1.2 adds its own top (54 tracker
 entries) and sequencer in `rtl/r1p2/`, listed by `design_r1p2.json`.
 
