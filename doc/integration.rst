@@ -722,16 +722,18 @@ are those of the frozen block. The SDC files name a reference register for each 
 mean arrival, so take them from this level's views and not from release 1.2's.
 
 The new registers hang on the leaves of release 1.2's clock tree, so the clock latency
-of the block's registers can move. In the partial sign-off of the ECO the worst hold in the
-block is +12.6 ps at the ``tload_data[0]`` input at FF, against +13.8 ps in release 1.2
-(run ``eco_r1p2``).
+of the block's registers can move. In the ECO's sign-off the worst hold in the block is
++12.6 ps at the ``tload_data[0]`` input at FF, against +13.8 ps in release 1.2 (run
+``eco_r1p2_signoff``).
 
 Power
 ~~~~~
 
 Sign-off's power at the workload is 63.5 mW at the typical corner for release 1.2 (run
 ``layout_r1p2``). The change in release 1.2.1 is the patch's 432 registers and about
-1,300 cells of their cones, with the 661 cells that the repair added.
+1,300 cells of their cones, with the 661 cells that the repair added. Release 1.2.1 draws
+63.7 mW in the same workload (run ``eco_r1p2_signoff``), 0.2 mW more, and its static drop
+stays at 1.24% on the worst rail.
 
 Timing arcs moved against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

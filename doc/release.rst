@@ -49,10 +49,12 @@ What changed
   takes at most 10% of each placement bin (run record *Functional ECO of release 1.2.1*,
   run 5).
 
-The level's sign-off figures come from the runs named in its run records. At the time of
-writing the layout has been judged in partial sign-off runs of the frozen, placement,
-routing and timing groups, on the final layout of run 5 of the ECO, which ``make eco-r1p2``
-builds with its default settings:
+The level's sign-off figures come from the whole sign-off run ``eco_r1p2_signoff`` with
+``--record`` (run record *Functional ECO of release 1.2.1*), on the final layout of run 5
+of the ECO, which ``make eco-r1p2`` builds with its default settings. It passed 28 checks
+and left only the goal on rerouted nets open, so release 1.2.1 is not signed off. It gave
+63.7 mW at the workload (63.5 mW on release 1.2), a static drop of 1.24% on the worst rail,
+24 of 24 gate-level runs, and the figures below:
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +165,8 @@ Known limits of release 1.2.1
   one atom in 16 answered after 800 and 1,600 cycles at 400 (1.062 and 1.144 at 444), and
   1.091 with one in 64 after 1,600 cycles at 400. A head whose own atom is late still holds
   the records behind it, because parked terms leave in table order.
-- Power, static drop, the goals group and a full sign-off run at the release bars had not
-  been run when this was written. The bench has not been run on a netlist.
+- Sign-off at the release bars and a clean-checkout ``make signoff`` of all five levels were
+  not run for release 1.2.1. Its recorded run is open on the rerouted-net goal.
 - The limits of releases 1.0 to 1.2 that concern the macros' timing views, the DRC and LVS
   decks and the ring reset from a random state hold for release 1.2.1 too.
 

@@ -1624,9 +1624,8 @@ Scan, reset and equivalence
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- The bench was not run on a netlist. Only sign-off's ``gatesim`` check runs it on the
-  synthesized and final netlists, and it is part of the full sign-off run of the level,
-  which had not been run.
+- The bench was run on the synthesized and final netlists only by sign-off's ``gatesim``
+  check (24 of 24 in run ``eco_r1p2_signoff``), not by a run of the project's own.
 - The reset check was not run on the final netlist.
 - The hand-written mutant ``alloc_position`` without ``write_enable`` survives the bench.
   The proof harness refuses the same fault in its freer environment, and the proof of the
