@@ -195,7 +195,7 @@ repair rounds, so it was not kept. That path was not analysed.
 In run 3 the repair moved 7 start cells by one or two sites (``_058362_`` and others),
 although each start cell was dont_touch. Its own legalization moves dont_touch neighbours but
 not locked ones, so run 5 locks them during the repair (see
-``tools/r1p2_eco_repair_moves.log``).
+``tools/r1p2_eco_repair_moves.txt``).
 
 Targets
 -------
