@@ -48,6 +48,7 @@ module bti_ring_host (
   int unsigned sent_high;
   bit frame_clean;
   int unsigned frame_entered;
+  bit frame_out_valid;
   int unsigned low_cycles;
   int unsigned high_cycles;
   int unsigned state;
@@ -116,6 +117,7 @@ module bti_ring_host (
     sent_high = 0;
     frame_clean = 0;
     frame_entered = 0;
+    frame_out_valid = 0;
     low_cycles = 0;
     high_cycles = 0;
     state = 1;
@@ -157,7 +159,7 @@ module bti_ring_host (
 
     // Compare the station's output with the word sent one cycle earlier
     if (!sent_valid) begin
-      if (ring_out_valid && !resync) begin
+      if (ring_out_valid && (!resync || (ring_rst_n && sent_high >= RESET_SETTLE))) begin
         errors++;
         $display("ERROR: ring station filled an empty slot at %0t", $time);
       end
@@ -184,6 +186,7 @@ module bti_ring_host (
       // leaves reset in mid-frame takes the data word for a header until the next gap.
       frame_clean = sent_after_gap && sent_high >= RESET_SETTLE;
       frame_entered = sent_high;
+      frame_out_valid = ring_out_valid;
       in_data = 1;
     end else begin
       if (frame_ours) begin
@@ -207,6 +210,13 @@ module bti_ring_host (
         if (ring_rst_n && frame_clean)
           resync = 0;
       end else if (resync) begin
+        // Before the first clean frame a frame may be lost, but one that entered once the
+        // reset has ended must not come back changed or in part.
+        if (ring_rst_n && frame_entered >= RESET_SETTLE && (frame_out_valid || ring_out_valid)) begin
+          errors++;
+          $display("ERROR: ring frame %h %h that entered %0d ring cycles after the ring reset came back changed at %0t",
+                   frame_header, sent_data, frame_entered, $time);
+        end
         if (ring_rst_n && frame_clean) begin
           errors++;
           $display("ERROR: ring station still silent on a frame that entered %0d ring cycles after its reset at %0t",
