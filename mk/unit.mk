@@ -9,10 +9,11 @@ UNIT_SOURCES  = rtl/bti_sync.sv \
 
 .PHONY: unit
 
-# Build and run the test, then fail unless it reports no failure
+# Build and run the test, then fail unless it reports no failure. The test leaves the
+# configuration's full_reset output open.
 unit:
 	@mkdir -p $(UNIT_WORK)
-	verilator --binary --timing -j 1 --build-jobs 1 --timescale 1ns/1ps --no-sched-zero-delay \
+	verilator --binary --timing -j 1 --build-jobs 1 --timescale 1ns/1ps --no-sched-zero-delay -Wno-PINMISSING \
 	  --top-module ring_config_tb -Mdir $(UNIT_WORK)/ring_config $(UNIT_SOURCES)
 	$(UNIT_WORK)/ring_config/Vring_config_tb | tee $(UNIT_WORK)/ring_config.txt
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(UNIT_WORK)/ring_config.txt

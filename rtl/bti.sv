@@ -42,8 +42,9 @@ module bti #(
   output logic         scan_ring_out
 );
 
-  logic [8:0]  core_rst;
+  logic [9:0]  core_rst;
   logic [0:0]  ring_rst;
+  logic        full_reset;
 
   logic        cfg_req;
   logic        cfg_select;
@@ -62,9 +63,10 @@ module bti #(
   logic [3:0]  step_stamp;
   logic [9:0]  term_count;
 
-  // Synchronize each reset in its own domain
+  // Synchronize each reset in its own domain. The last core copy only holds the handshake
+  // outputs low in reset cycles, so that its net stays short.
   bti_reset_sync #(
-    .COPIES (9)
+    .COPIES (10)
   ) core_reset (
     .clk         (clk),
     .reset_n_pin (rst_n),
@@ -100,6 +102,7 @@ module bti #(
     .clk        (clk),
     .rst        (core_rst[8]),
     .ring_rst_n (ring_rst_n),
+    .full_reset (full_reset),
     .cfg_req    (cfg_req),
     .cfg_select (cfg_select),
     .cfg_data   (cfg_data),
@@ -122,6 +125,8 @@ module bti #(
   ) core (
     .clk            (clk),
     .rst            (core_rst[7:0]),
+    .port_rst       (core_rst[9]),
+    .full_reset     (full_reset),
     .test_enable    (scan_en),
     .tload_valid    (tload_valid),
     .tload_ready    (tload_ready),

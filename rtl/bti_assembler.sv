@@ -3,6 +3,7 @@
 module bti_assembler (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         test_enable,
   input  logic [3:0]   stamp,
 
@@ -246,14 +247,15 @@ module bti_assembler (
     end
   end
 
-  assign dispatch_valid = dispatch_valid_q;
+  // Offer nothing in a reset cycle, whose edge clears the register
+  assign dispatch_valid = dispatch_valid_q & ~port_rst;
   assign dispatch_data = {23'd0, dispatch_word_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_dispatched_q <= 1'b0;
     end else begin
-      event_dispatched_q <= dispatch_valid_q & dispatch_ready;
+      event_dispatched_q <= dispatch_valid & dispatch_ready;
     end
   end
 

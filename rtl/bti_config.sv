@@ -4,6 +4,7 @@ module bti_config (
   input  logic        clk,
   input  logic        rst,
   input  logic        ring_rst_n,
+  output logic        full_reset,
   input  logic        cfg_req,
   input  logic        cfg_select,
   // Bits above the STEP fields carry nothing
@@ -30,6 +31,8 @@ module bti_config (
   logic        snap_req_synced;
   logic        ring_rst_n_synced;
   logic        request_seen_low;
+  logic        snap_load;
+  logic        snap_loaded;
   logic        request_new;
   logic        apply;
   logic        apply_node;
@@ -109,8 +112,10 @@ module bti_config (
   end
 
   // Clear the node number only when both resets are asserted together
+  assign full_reset = rst & ~ring_rst_n_synced;
+
   always_ff @(posedge clk) begin
-    if (rst && !ring_rst_n_synced) begin
+    if (full_reset) begin
       node_id <= 9'd0;
     end
     else if (apply_node) begin
@@ -183,19 +188,33 @@ module bti_config (
     endcase
   end
 
-  // Take the snapshot as the acknowledge rises and hold it while the acknowledge is high
+  // Take the snapshot as the acknowledge first rises and hold it while the request stays
+  // high. A core reset drops the acknowledge but not the record of the load, so the data is
+  // not taken again for a request raised before the reset, which the ring station may be
+  // sampling while the dropped acknowledge has not reached it.
+  assign snap_load = snap_req_synced & ~snap_loaded & ~rst;
+
+  always_ff @(posedge clk) begin
+    if (!snap_req_synced) begin
+      snap_loaded <= 1'b0;
+    end
+    else if (snap_load) begin
+      snap_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_load) begin
+      snap_data <= selected;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       snap_ack <= 1'b0;
     end
     else begin
       snap_ack <= snap_req_synced;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (snap_req_synced && !snap_ack) begin
-      snap_data <= selected;
     end
   end
 

@@ -5,6 +5,8 @@ module bti_core #(
 ) (
   input  logic         clk,
   input  logic [7:0]   rst,
+  input  logic         port_rst,
+  input  logic         full_reset,
   input  logic         test_enable,
 
   input  logic         tload_valid,
@@ -233,6 +235,7 @@ module bti_core #(
   bti_table term_table (
     .clk           (clk),
     .rst           (rst[0]),
+    .port_rst      (port_rst),
     .tload_valid   (tload_valid),
     .tload_ready   (tload_ready),
     .tload_data    (tload_data),
@@ -357,6 +360,8 @@ module bti_core #(
   ) tracker (
     .clk                 (clk),
     .rst                 (rst[2]),
+    .port_rst            (port_rst),
+    .full_reset          (full_reset),
     .test_enable         (test_enable),
     .stamp               (stamp_q),
     .match_valid         (a_remote),
@@ -500,6 +505,8 @@ module bti_core #(
   bti_local_read local_read (
     .clk            (clk),
     .rst            (rst[5]),
+    .port_rst       (port_rst),
+    .full_reset     (full_reset),
     .push           (token_valid & token_local),
     .push_buffer    (token_buffer),
     .push_member    (token_member),
@@ -524,6 +531,7 @@ module bti_core #(
   bti_assembler assembler (
     .clk              (clk),
     .rst              (rst[6]),
+    .port_rst         (port_rst),
     .test_enable      (test_enable),
     .stamp            (stamp_q),
     .reserve          (buffer_reserve),

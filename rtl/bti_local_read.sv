@@ -5,6 +5,8 @@ module bti_local_read #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
+  input  logic         full_reset,
 
   input  logic         push,
   input  logic [1:0]   push_buffer,
@@ -53,8 +55,15 @@ module bti_local_read #(
   logic               unsent;
   logic               request_load;
   logic               request_accept;
+  logic               request_valid;
+
+  // Answers still due to reads taken before a core reset
+  logic [POINTER-1:0] owed_q;
+  logic               owed_any;
+  logic               response_owed;
 
   // Response input
+  logic               response_ready_q;
   logic               response_valid_q;
   logic               response_ready_seen_q;
   logic [115:0]       response_q;
@@ -79,16 +88,18 @@ module bti_local_read #(
   end
 
   // Send reads in order; an empty queue passes the new read straight to the port
+  // No read is sent while an answer from before a core reset is due, because its
+  // answer could not be told from theirs
   assign request_free = ~request_valid_q | lrd_req_ready;
   assign unsent = (send_q != write_q);
-  assign request_load = request_free & (unsent | push);
-  assign request_accept = request_valid_q & lrd_req_ready;
+  assign request_load = request_free & (unsent | push) & ~owed_any;
+  assign request_accept = request_valid & lrd_req_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid_q <= 1'b0;
     end else if (request_free) begin
-      request_valid_q <= unsent | push;
+      request_valid_q <= (unsent | push) & ~owed_any;
     end
   end
 
@@ -98,21 +109,25 @@ module bti_local_read #(
     end
   end
 
-  assign lrd_req_valid = request_valid_q;
+  // Offer and take nothing in a reset cycle, whose edge clears the port registers
+  assign request_valid = request_valid_q & ~port_rst;
+  assign lrd_req_valid = request_valid;
   assign lrd_req_data = request_data_q;
 
   // Register the response port
   always_ff @(posedge clk) begin
     if (rst) begin
-      lrd_resp_ready <= 1'b0;
+      response_ready_q <= 1'b0;
       response_valid_q <= 1'b0;
       response_ready_seen_q <= 1'b0;
     end else begin
-      lrd_resp_ready <= 1'b1;
+      response_ready_q <= 1'b1;
       response_valid_q <= lrd_resp_valid;
       response_ready_seen_q <= lrd_resp_ready;
     end
   end
+
+  assign lrd_resp_ready = response_ready_q & ~port_rst;
 
   always_ff @(posedge clk) begin
     response_q <= lrd_resp_data[115:0];
@@ -123,8 +138,9 @@ module bti_local_read #(
   assign outstanding = (accept_q != read_q);
   assign head = read_q[POINTER-2:0];
   assign id_matches = (id_q[head] == response_q[115:96]);
-  assign response_pop = response_take & outstanding & id_matches;
-  assign response_drop = response_take & ~(outstanding & id_matches & ~discard_q[head]);
+  assign response_owed = response_take & owed_any;
+  assign response_pop = response_take & ~owed_any & outstanding & id_matches;
+  assign response_drop = response_take & (owed_any | ~(outstanding & id_matches & ~discard_q[head]));
 
   assign write_valid = response_pop & ~discard_q[head];
   assign write_buffer = buffer_q[head];
@@ -151,6 +167,21 @@ module bti_local_read #(
       if (response_pop) begin
         read_q <= read_q + 1'b1;
       end
+    end
+  end
+
+  // Count the answers due at a core reset. The memory answers in order, so the first that
+  // many responses after the reset are theirs. Reads taken before the reset are counted in
+  // its first cycle, before the pointers clear; when both resets overlap nothing is due.
+  assign owed_any = (owed_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (full_reset) begin
+      owed_q <= '0;
+    end else if (rst) begin
+      owed_q <= owed_q - POINTER'(response_owed) + (accept_q - read_q) - POINTER'(response_pop);
+    end else if (response_owed) begin
+      owed_q <= owed_q - 1'b1;
     end
   end
 
@@ -192,6 +223,7 @@ module bti_local_read #(
       local_queue_overflow: assert (!(push && count == POINTER'(DEPTH)));
       local_send_ahead: assert ((send_q - read_q) <= count);
       local_accept_ahead: assert ((accept_q - read_q) <= (send_q - read_q));
+      local_read_while_owed: assert (!(request_valid && owed_any));
     end
   end
 

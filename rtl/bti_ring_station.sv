@@ -35,8 +35,10 @@ module bti_ring_station (
   logic        snap_capture;
   logic        snap_complete;
   logic [31:0] snap_value;
+  logic [31:0] snap_data_seen;
   logic [7:0]  posted_count;
 
+  logic        framed;
   logic        expect_data;
   logic        frame_local;
   logic        frame_write;
@@ -88,7 +90,7 @@ module bti_ring_station (
   assign header_kind = ring_in_data[31:30];
   assign header_hops = ring_in_data[29:24];
   assign header_address = ring_in_data[23:16];
-  assign header_seen = ring_in_valid & ~expect_data;
+  assign header_seen = ring_in_valid & framed & ~expect_data;
   assign header_local = ~header_kind[1] & (header_hops == 6'd0);
   assign header_write = header_kind == KIND_WRITE_REQUEST;
 
@@ -124,6 +126,18 @@ module bti_ring_station (
   assign response_header = {1'b1, header_kind[0], ring_in_data[29:8], 6'd0, header_data_valid, header_accepted};
   assign forward_header = {ring_in_data[31:30], header_hops - 6'd1, ring_in_data[23:0]};
 
+  // Find the frame after a ring reset. The reset can end in mid-frame, and only the word
+  // after an empty slot is sure to be a header, so after a valid word in the last reset
+  // cycle no word is decoded or passed on until the next empty slot.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_in_valid) begin
+      framed <= 1'b1;
+    end
+    else if (ring_rst) begin
+      framed <= 1'b0;
+    end
+  end
+
   // Track the frame
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -155,7 +169,7 @@ module bti_ring_station (
   end
 
   // Post accepted writes on their data word
-  assign data_seen = ring_in_valid & expect_data;
+  assign data_seen = ring_in_valid & framed & expect_data;
   assign write_posted = data_seen & frame_local & frame_write & frame_accepted & (frame_address != ADDRESS_SNAP_SELECT);
   assign snapshot_posted = data_seen & frame_local & frame_write & frame_accepted & (frame_address == ADDRESS_SNAP_SELECT);
 
@@ -165,7 +179,7 @@ module bti_ring_station (
       ring_out_valid <= 1'b0;
     end
     else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid & framed;
     end
   end
 
@@ -257,6 +271,14 @@ module bti_ring_station (
     else if (snap_capture) begin
       snap_value <= snap_data;
     end
+  end
+
+  // Check that the snapshot holds while it may be sampled
+  always @(posedge ring_clk) begin
+    if (!ring_rst && snap_ack_synced) begin
+      snap_data_held: assert (snap_data == snap_data_seen);
+    end
+    snap_data_seen <= snap_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module bti_table (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
 
   input  logic         tload_valid,
   output logic         tload_ready,
@@ -24,6 +25,7 @@ module bti_table (
   logic [9:0]   pointer_q;
   logic [9:0]   pointer_reach;
   logic         ready_next;
+  logic         ready_q;
 
   logic         request_q;
   logic [8:0]   request_index_q;
@@ -67,16 +69,20 @@ module bti_table (
 
   // Ready is computed a cycle ahead, so it also counts the transfer that may
   // happen at the coming edge. With one slot left it can fall for a cycle.
-  assign pointer_reach = pointer_q + {9'd0, load_accept} + {9'd0, tload_ready};
+  assign pointer_reach = pointer_q + {9'd0, load_accept} + {9'd0, ready_q};
   assign ready_next = load_allowed & ~pointer_clear & (pointer_reach < 10'd512);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tload_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      tload_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // A load taken at the edge that starts the reset would be lost with the
+  // capture registers, so ready is low in every reset cycle
+  assign tload_ready = ready_q & ~port_rst;
 
   // Register the read request
   always_ff @(posedge clk) begin

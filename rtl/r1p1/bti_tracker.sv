@@ -6,6 +6,8 @@ module bti_tracker #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_rst,
+  input  logic                 full_reset,
   input  logic                 test_enable,
   input  logic [3:0]           stamp,
 
@@ -113,10 +115,21 @@ module bti_tracker #(
   logic                request_valid_q;
   logic [39:0]         request_data_q;
   logic                request_load;
+  logic                request_taken;
+
+  // Requests outstanding, and answers still due to requests sent before a core reset
+  logic [7:0]          outstanding_q;
+  logic [7:0]          owed_q;
+  logic                owed_any;
+  logic                response_owed;
+  logic                taken_seen_q;
+  logic                filled_seen_q;
+  logic                owed_seen_q;
   logic                unsent_any;
   logic [TAG_WIDTH-1:0] unsent_pick;
 
   // Responses
+  logic                response_ready_q;
   logic                response_valid_q;
   logic                response_ready_seen_q;
   logic [126:0]        response_q;
@@ -233,15 +246,18 @@ module bti_tracker #(
   // Register the response port
   always_ff @(posedge clk) begin
     if (rst) begin
-      presp_ready <= 1'b0;
+      response_ready_q <= 1'b0;
       response_valid_q <= 1'b0;
       response_ready_seen_q <= 1'b0;
     end else begin
-      presp_ready <= 1'b1;
+      response_ready_q <= 1'b1;
       response_valid_q <= presp_valid;
       response_ready_seen_q <= presp_ready;
     end
   end
+
+  // Take nothing in a reset cycle, whose edge clears the port registers
+  assign presp_ready = response_ready_q & ~port_rst;
 
   always_ff @(posedge clk) begin
     response_q <= presp_data[126:0];
@@ -264,7 +280,8 @@ module bti_tracker #(
     end
   end
 
-  assign response_accept = response_take & response_in_range & response_entry_pending
+  assign response_owed = response_take & owed_any;
+  assign response_accept = response_take & ~owed_any & response_in_range & response_entry_pending
                          & (response_entry_id == response_q[115:96]) & (response_q[126:123] == stamp);
 
   // Pick the next request to send
@@ -279,7 +296,9 @@ module bti_tracker #(
     end
   end
 
-  assign request_load = unsent_any & (~request_valid_q | preq_ready);
+  // No request is sent while an answer from before a core reset is due, because the
+  // network answers in any order and its answer could not be told from theirs
+  assign request_load = unsent_any & (~request_valid_q | preq_ready) & ~owed_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,8 +316,37 @@ module bti_tracker #(
     end
   end
 
-  assign preq_valid = request_valid_q;
+  // Offer nothing in a reset cycle
+  assign preq_valid = request_valid_q & ~port_rst;
   assign preq_data = request_data_q;
+  assign request_taken = preq_valid & preq_ready;
+
+  // Count the answers due at a core reset: the requests the network has taken and not yet
+  // answered. The count moves to the answers due in the reset's first cycle, before the
+  // entries clear, and the first that many responses after the reset are dropped.
+  // Requests, fills and drops are counted a cycle late, which keeps the port and the tag
+  // compare off the counters, so one seen in the first reset cycle is still counted in the
+  // next. When both resets overlap nothing is due.
+  assign owed_any = (owed_q != 8'd0);
+
+  always_ff @(posedge clk) begin
+    taken_seen_q <= request_taken;
+    filled_seen_q <= response_accept;
+    owed_seen_q <= response_owed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_reset) begin
+      outstanding_q <= 8'd0;
+      owed_q <= 8'd0;
+    end else if (rst) begin
+      outstanding_q <= 8'd0;
+      owed_q <= owed_q + outstanding_q + {7'd0, taken_seen_q} - {7'd0, filled_seen_q} - {7'd0, owed_seen_q};
+    end else begin
+      outstanding_q <= outstanding_q + {7'd0, taken_seen_q} - {7'd0, filled_seen_q};
+      owed_q <= owed_q - {7'd0, owed_seen_q};
+    end
+  end
 
   // Pick the next entry for the fill engine
   always_comb begin
@@ -492,7 +540,7 @@ module bti_tracker #(
       event_request_q <= 1'b0;
       event_dropped_q <= 1'b0;
     end else begin
-      event_request_q <= request_valid_q & preq_ready;
+      event_request_q <= request_taken;
       event_dropped_q <= response_take & ~response_accept;
     end
   end
@@ -514,6 +562,9 @@ module bti_tracker #(
       tracker_credit_balance: assert ((int'(credit_q) + int'(credit_held) + int'(credit_refund_valid) + live_count == ENTRIES)
                                       || (credit_q == 8'd0 && live_count == 0));
       match_not_unique: assert ((match_q & (match_q - 1'b1)) == '0);
+      request_while_owed: assert (!(preq_valid && owed_any));
+      fill_not_outstanding: assert (!(filled_seen_q && outstanding_q == 8'd0 && !taken_seen_q));
+      owed_underflow: assert (!(owed_seen_q && owed_q == 8'd0));
       fill_and_free_same_cycle: assert (!(entry_free && entry_skip));
     end
   end

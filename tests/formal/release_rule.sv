@@ -150,6 +150,8 @@ module release_rule #(
   ) tracker (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (rst),
+    .full_reset          (rst),
     .test_enable         (1'b0),
     .stamp               (4'd0),
     .match_valid         (1'b0),
