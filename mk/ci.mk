@@ -25,6 +25,7 @@ ci-own:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fail
 	$(MAKE) --no-print-directory ring-silent-fail
+	$(MAKE) --no-print-directory bench-reset-fail
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory kit-update-fail
 	$(MAKE) --no-print-directory kit-update-doc-check

@@ -37,6 +37,14 @@ model = ["tb/macros/fakeram7_256x34.v"]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
 
+# The reset bench: term loads, answers and ring words around a core or ring reset, and a
+# core reset during a snapshot
+[[extra_bench]]
+top = "bti_reset_tb"
+files = ["tb/bti_ref.sv", "tb/bti_handshake_check.sv", "tb/bti_local_memory.sv", "tb/bti_dispatch_sink.sv", "tb/reset/bti_reset_network.sv", "tb/reset/bti_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=load_reset +seed=1", "+test=load_reset +seed=6", "+test=local_reset +seed=1", "+test=remote_restart +seed=1", "+test=remote_restart +seed=4", "+test=remote_stamp +seed=1", "+test=ring_frame +seed=1", "+test=ring_frame +seed=2", "+test=ring_frame +seed=5", "+test=snapshot +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
@@ -897,4 +905,4 @@ reason = "held stable while the snapshot request is raised, and read only on the
 [[crossing]]
 scheme = "qualified"
 from = ["config_registers.snap_data"]
-reason = "held stable while the snapshot acknowledge is raised, and sampled only while the synchronized acknowledge is high"
+reason = "loaded once for each request, as its acknowledge first rises, and not again after a core reset, so it is stable while the ring station samples it on the synchronized acknowledge"

@@ -76,6 +76,14 @@ inc = ["tb/r1p1"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=resident,tracker_starve,victim_tentative", "+test=review,release_backpressure,victim_held_set", "+test=core_reset,reset_burst,victim_lru", "+test=ring_reset,stamp_change,victim_tentative:2", "+test=bad_response,bad_burst,victim_held_set:2", "+test=conflicts,fill_release,victim_lru:2", "+test=tracker_full,release_backpressure:2,park_full", "+test=alias,merge_offer", "+test=stalls,park_mid_fill,workload_444", "+test=random:3,sustained", "+test=random:8,sustained_shared"]
 
+# The reset bench: term loads, answers and ring words around a core or ring reset, and a
+# core reset during a snapshot
+[[extra_bench]]
+top = "bti_reset_tb"
+files = ["tb/bti_ref.sv", "tb/bti_handshake_check.sv", "tb/bti_local_memory.sv", "tb/bti_dispatch_sink.sv", "tb/reset/bti_reset_network.sv", "tb/reset/bti_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=load_reset +seed=1", "+test=load_reset +seed=6", "+test=local_reset +seed=1", "+test=remote_restart +seed=1", "+test=remote_restart +seed=4", "+test=remote_stamp +seed=1", "+test=ring_frame +seed=1", "+test=ring_frame +seed=2", "+test=ring_frame +seed=5", "+test=snapshot +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
@@ -146,4 +154,4 @@ reason = "held stable while the snapshot request is raised, and read only on the
 [[crossing]]
 scheme = "qualified"
 from = ["config_registers.snap_data"]
-reason = "held stable while the snapshot acknowledge is raised, and sampled only while the synchronized acknowledge is high"
+reason = "loaded once for each request, as its acknowledge first rises, and not again after a core reset, so it is stable while the ring station samples it on the synchronized acknowledge"
