@@ -39,25 +39,38 @@ Clocks and resets
 
 Each reset is synchronized in its own domain, so its effect begins and ends up to six
 cycles of its clock after the pin changes. In those cycles after ``rst_n`` falls, the
-unit can still offer and accept transfers. While the core is in reset, ``tload_ready``, ``presp_ready``,
-``lrd_resp_ready``, ``preq_valid``, ``lrd_req_valid`` and ``dispatch_valid`` are low. From
-the first cycle after the core reset ends, ``lrd_resp_ready`` and ``presp_ready`` are high,
-so that responses to requests issued before the reset are drained and dropped. The first
-cycle in which a ready output is high may therefore come at any count of cycles after
-``rst_n`` rises, and a source must wait for it.
+unit can still offer and accept transfers, and a term load taken then is written at the
+pointer at which it was taken. From the first cycle in which the core reset takes effect
+until it ends, ``tload_ready``, ``presp_ready``, ``lrd_resp_ready``, ``preq_valid``,
+``lrd_req_valid`` and ``dispatch_valid`` are low, so no transfer takes place in a cycle
+in which the core is in reset. From the first cycle after the core reset ends,
+``lrd_resp_ready`` and ``presp_ready`` are high. The first cycle in which a ready output
+is high can come at any count of cycles after ``rst_n`` rises, and a source must wait for
+it.
+
+A local read or a position request is outstanding from the edge at which the memory or
+the adapter takes it until its response is taken. The unit counts the reads and the
+requests that are outstanding when a core reset takes effect. After the reset it takes
+the first that many responses on each channel as their answers, drops them and counts
+them in ``LOCAL_DROPPED`` or ``RESP_DROPPED``. It sends no new read or request on a
+channel until all of that channel's old responses have been taken. The memory and the
+network must therefore answer every read and request that they took, each exactly once,
+and no response that was not asked for may arrive while old ones are still due. When the
+two resets overlap, as at power-up, the unit takes it that nothing is outstanding.
 
 A core reset alone clears the walker, the tracker, the parked-term queue, the term
-buffers, the dispatch register, the pin counts, the load pointer, the last started stamp
-and the core counters. It keeps the configuration (``NODE``) and the term table contents.
-After the core reset ends, the unit invalidates every cache tag in a sweep of 256 cycles.
-A step cannot start before the sweep is done (``STATUS`` shows it), while term loads are
-accepted during the sweep.
+buffers, the dispatch register, the pin counts, the load pointer, the last started stamp,
+the count of applied writes (``STATUS[15:8]``) and the core counters. It keeps ``NODE``
+and the term table contents. After the core reset ends, the unit invalidates every cache
+tag in a sweep of 256 cycles. A step cannot start before the sweep is done (``STATUS``
+shows it), while term loads are accepted during the sweep.
 
-A ring reset alone clears the ring station. The core keeps running with its last
-configuration, and a step in progress completes.
+A ring reset alone clears the ring station, including ``SNAP_SELECT``, ``SNAP_DATA`` and
+its data valid bit. The core keeps running with its last configuration, and a step in
+progress completes.
 
-The configuration is cleared to its reset value only when both resets are asserted
-together, as at power-up.
+``NODE`` resets to 0. It is cleared only when the two resets overlap, as at power-up. They
+need only overlap, and need not start or end together.
 
 Scan ports (``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_ring_in``,
 ``scan_ring_out``) are for test only. In functional operation ``scan_en`` is held at 0 and
@@ -107,11 +120,12 @@ always reads the entry that was parked.
    * - [127:118]
      - Parameter index
 
-Fields of members beyond the type's count are ignored. Atom IDs are unique across nodes. A
-member is local when its home node equals ``NODE``, and remote otherwise. Every term is
-expected to have at least one local member, because a term belongs to a node that owns one
-of its members. A term without one is handled correctly, but the latency figures below do
-not apply to it.
+Fields of members beyond the type's count are ignored. The members of a term must name
+different atoms, because a term that names one cached atom several times can overflow the
+7-bit pin count of its way. Atom IDs are unique across nodes. A member is local when its
+home node equals ``NODE``, and remote otherwise. Every term is expected to have at least
+one local member, because a term belongs to a node that owns one of its members. A term
+without one is handled correctly, but the latency figures below do not apply to it.
 
 Local atom-memory read
 ----------------------
@@ -147,7 +161,9 @@ assume that the memory raises ``lrd_resp_valid`` for a request at most two cycle
 clock grade, so at 1 GHz the memory must answer within 2.0 ns. Any longer latency is
 handled correctly, at lower throughput. A response is dropped and counted in
 ``LOCAL_DROPPED`` when its read was discarded (its term was parked), when no read is
-outstanding, or when its atom ID differs from the one requested.
+outstanding, or when its atom ID differs from the one requested. A response dropped for
+its atom ID leaves the read outstanding. The answers to reads outstanding at a core reset
+are dropped as described in Clocks and resets.
 
 Position request and response
 -----------------------------
@@ -178,11 +194,12 @@ Position request and response
      - [95:0] position, [115:96] atom ID, [122:116] tracker tag, [126:123] step stamp,
        [127] reserved
 
-The network answers every request exactly once, after any delay and in any order. A
-response is matched by its tag. It is dropped and counted in ``RESP_DROPPED`` when the tag
-names an entry that is free, already filled or beyond ``TRACKER_ENTRIES``, or when its atom
-ID or stamp differs from the entry's. This covers responses to requests issued before a
-core reset. At most one request is outstanding for an atom at any time.
+The network answers every request exactly once, after any delay and in any order. No two
+outstanding requests share a tag, and at most one request is outstanding for an atom at
+any time. A response is matched by its tag. It is dropped and counted in ``RESP_DROPPED``
+when the tag names an entry that is free, is already filled or lies beyond
+``TRACKER_ENTRIES``, or when its atom ID or stamp differs from the entry's. The answers to
+requests outstanding at a core reset are dropped as described in Clocks and resets.
 
 Term dispatch
 -------------
@@ -247,11 +264,17 @@ Register ring
      - The same words, one cycle of ``ring_clk`` later
 
 The ring has no back-pressure. A frame is two words in consecutive valid cycles, a header
-and a data word. The station passes every word with a latency of exactly one cycle, and an
-empty slot (valid low) as an empty slot. A request whose hop count is zero is addressed to
-this station, which replaces it in the same two slots by its response. Any other request
-leaves with its hop count decreased by one. Responses pass unchanged. During a ring reset
-``ring_out_valid`` is low.
+and a data word, so the word after an empty slot is always a header. In normal operation
+the station passes every word with a latency of exactly one cycle, and an empty slot
+(valid low) as an empty slot. A request whose hop count is zero is addressed to this
+station, which replaces it in the same two slots by its response. Any other request
+leaves with its hop count decreased by one. Responses pass unchanged.
+
+During a ring reset ``ring_out_valid`` is low. When the last slot of the reset is empty,
+the station takes the first word after the reset as a header. When it holds a word, the
+reset may have ended in mid-frame, so the station takes and passes no word, with
+``ring_out_valid`` low, until the next empty slot. Frames that enter before that slot are
+dropped whole, and the host must send them again.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -267,10 +290,12 @@ leaves with its hop count decreased by one. Responses pass unchanged. During a r
    * - [15:8]
      - Sequence number, returned unchanged in the response
    * - [7:0]
-     - Status, zero in requests. Bit 0 accepted, bit 1 data valid.
+     - Status, zero in requests. Bit 0 accepted, bit 1 data valid, bits [7:2] zero.
 
-In a write response the data word is the written data. In a read response it is the
-register's value, or zero for an address that does not read (accepted is then 0).
+A response keeps the request's hop count. Status bit 1 is set in an accepted read response
+(for ``SNAP_DATA`` only once its snapshot is complete) and is clear in every other
+response. In a write response the data word is the written data. In a read response it is
+the register's value, or zero for an address that does not read (accepted is then 0).
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -286,7 +311,9 @@ register's value, or zero for an address that does not read (accepted is then 0)
    * - 0x01
      - ``NODE``
      - write
-     - [8:0] this node's number. Applied in the core across the crossing.
+     - [8:0] this node's number. Applied in the core across the crossing. Write it only
+       while the unit is idle, because a member that is local at the walk must still be
+       local at its replay.
    * - 0x02
      - ``STEP``
      - write
@@ -295,8 +322,8 @@ register's value, or zero for an address that does not read (accepted is then 0)
    * - 0x03
      - ``WRITE_STATE``
      - read
-     - [0] a write to ``NODE`` or ``STEP`` is still crossing, [15:8] number of such writes
-       posted since the ring reset, modulo 256
+     - [0] a write to ``NODE`` or ``STEP`` is still crossing, [15:8] number of accepted
+       ``NODE`` and ``STEP`` writes since the ring reset, modulo 256
    * - 0x04
      - ``SNAP_SELECT``
      - read, write
@@ -305,14 +332,19 @@ register's value, or zero for an address that does not read (accepted is then 0)
      - ``SNAP_DATA``
      - read
      - The last completed snapshot. Status bit 1 (data valid) is set once the snapshot
-       started by the last ``SNAP_SELECT`` write is complete.
+       started by the last ``SNAP_SELECT`` write is complete. While data valid is clear,
+       the data word may already hold the new snapshot.
 
 A write to ``NODE`` or ``STEP`` is posted. It is accepted (status bit 0) only when no
 earlier write is still crossing, and otherwise it is discarded and the host must repeat
-it. A write to ``SNAP_SELECT`` is accepted when no snapshot is in progress. Writes to any
-other address are not accepted and change nothing. A posted write is applied in the core at
-most once. Whether it was applied is read back through the snapshot path: ``STATUS`` counts
-applied writes, and ``NODE`` and ``TERM_COUNT`` read back the core's own copies.
+it. A write to ``SNAP_SELECT`` is accepted when no snapshot is in progress, and a
+``SNAP_SELECT`` write that follows a ``SNAP_DATA`` read showing data valid is accepted.
+Writes to any other address are not accepted and change nothing. A posted write is applied
+in the core at most once. Whether it was applied is read back through the snapshot path:
+``STATUS`` counts applied writes, and ``NODE`` and ``TERM_COUNT`` read back the core's own
+copies. A core reset does not stop a snapshot in progress. It completes with the value
+that the core took before the reset, or with the value after the reset if the core had
+not yet taken one.
 
 .. list-table:: Core registers, read by snapshot
    :header-rows: 1
@@ -358,10 +390,11 @@ applied writes, and ``NODE`` and ``TERM_COUNT`` read back the core's own copies.
      - ``FILLS_SKIPPED``
      - Cache fills skipped because both ways of the set were pinned
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset only. A snapshot of an
-index from 12 to 15 reads zero. When the unit is idle, ``REMOTE_LOOKUPS`` equals the sum of
-``CACHE_HITS``, ``MERGES`` and ``REQUESTS``, because every walker lookup that misses both
-the tracker and the cache allocates an entry and sends one request.
+Counters are 32 bits wide, wrap, and are cleared by a core reset only. Bits that the ring
+and core register tables do not list read 0, and so does a snapshot of an index from 12 to
+15. When the unit is idle, ``REMOTE_LOOKUPS`` equals the sum of ``CACHE_HITS``, ``MERGES``
+and ``REQUESTS``, because every walker lookup that misses both the tracker and the cache
+allocates an entry and sends one request.
 
 Idle and step start
 -------------------
@@ -371,13 +404,15 @@ term buffer and the dispatch register are empty, and no local read is queued or
 outstanding. The same condition drives ``tload_ready``, the step start and ``STATUS`` bit 5.
 
 An applied ``STEP`` write starts a step only when the unit is idle, the tag sweep is done,
-and the stamp differs from the last started stamp or that stamp is not valid. Otherwise the
-command is ignored, although it still counts as applied, so the host checks ``STATUS``
-bits [4:0]. A started step sets the last started stamp and its valid bit, sets the term
-count, returns the load pointer to 0 and starts the walker at entry 0. The walker reads
-entries 0 to count minus 1, each once. A step with a count of 0 ends at once. A core reset
-clears the valid bit, so the host can restart the step that the reset interrupted with the
-same stamp.
+and the stamp differs from the last started stamp or that stamp is not valid. Otherwise
+the command is ignored, although it still counts as applied, so the host checks ``STATUS``
+bits [4:0]. Between two starts of the same stamp there must be at least 15 starts of other
+stamps, or a core reset, because a cached position is served whenever its stamp equals the
+step's. A started step sets the last started stamp and its valid bit, sets the term count,
+returns the load pointer to 0 and starts the walker at entry 0. The walker reads entries 0
+to count minus 1, each once. A step with a count of 0 ends at once. A core reset clears
+the valid bit, so the host can restart the step that the reset interrupted with the same
+stamp.
 
 After a core reset, a ``NODE`` or ``STEP`` write whose request is already raised when the
 reset ends is acknowledged without being applied. The ring station then sees a normal
@@ -387,11 +422,12 @@ Cache behaviour that shows at the ports
 ---------------------------------------
 
 Positions change every step, so a cached position serves only lookups of the step whose
-stamp it carries. Stamps are 4 bits wide. At each step start the unit clears 32 sets of ways
-whose stamp is not current, so a way that stays untouched for 16 steps can never return a
-stale position. A lookup is served from the tracker when a live entry holds its atom, else
-from the cache, and otherwise it allocates an entry and sends one request. A second lookup
-of the same atom one cycle later merges with that entry, so no atom is requested twice while
+stamp it carries. Stamps are 4 bits wide. At each step start the unit clears 32 sets of
+ways whose stamp is not current, so every set is cleared within eight starts. When stamps
+are used again no sooner than Idle and step start requires, no lookup returns a stale
+position. A lookup is served from the tracker when a live entry holds its atom, else from
+the cache, and otherwise it allocates an entry and sends one request. A second lookup of
+the same atom one cycle later merges with that entry, so no atom is requested twice while
 its request is outstanding. The order between a fill and a lookup of the same set is free:
 the lookup sees either the old or the new contents, and in both cases the position is the
 right one.
@@ -430,6 +466,9 @@ cycles whatever its members. Where a four-local dihedral follows a one-local one
 stream, the gap between their dispatches is therefore six cycles, and the stream keeps one
 dispatch every four cycles on average.
 
+The round trip of a position request counts from the edge at which ``preq`` takes the
+request to the edge at which ``presp`` takes its response.
+
 1 GHz grade
 ~~~~~~~~~~~
 
@@ -452,9 +491,10 @@ returned exactly one round trip after its request.
        divided by 1,024.
    * - Shared-atom remote-miss interval
      - at most 10.13 cycles
-     - A step of 512 dihedrals in which each remote atom is used by three terms close
-       together in the table. The cycles over the middle half of the step's requests,
-       divided by their number. The value is release 1.1's 9.93 with 2% allowed.
+     - A step of 512 dihedrals, each with one local member, in which term i names the
+       remote atoms b+i, b+i+5 and b+i+11 for a fixed base b. The cycles over the middle
+       half of the step's requests, divided by their number. The value is release 1.1's
+       9.93 with 2% allowed.
    * - Resident dihedral interval
      - at most 4 cycles
      - As above

@@ -151,7 +151,8 @@ free, while releases go on. Its tentative holds do not stop fills (rule 3), so t
 that return the credits are never held up by the term that waits for them.
 
 Release 1.0 schedules differently. Admission debits four tracker credits per term and
-needs four free, so that at most 45 entries are in use with three-remote terms. One
+needs four free. A term can therefore be admitted while 44 entries are in use, and with
+three remote members it allocates three more, so at most 47 entries are in use. One
 working entry serves the walker and releases, and releases always go first. Every queued
 hold, tentative or committed, blocks a fill of its set, the head's members are not
 latched, and the parked-slot credits are sized by the tracker's 48 entries. The frozen
@@ -164,7 +165,8 @@ Protocol rules
    Every member that waits on an entry or takes data from it counts as a waiter until its
    term dispatches or its replay has read the data.
 2. A response is matched by tag, and is dropped and counted when the entry is not
-   pending or its atom ID or stamp differs.
+   pending or its atom ID or stamp differs. No two
+   outstanding requests share a tag.
 3. The fill reads the set's tag word, chooses the victim (an unpinned invalid or stale way
    first, then the LRU way, else the other way, never a pinned way), and writes the tag
    word and that way's data in the next cycle. The fill has priority over lookups on the
@@ -187,11 +189,13 @@ Protocol rules
    evicts a tentatively pinned way (rule 3). Walker holds pass through an eight-deep
    queue and replay holds through a queue of their own, one hold per cycle into the
    shared issue register. The pin count is 7 bits wide because at most 64 parked terms
-   can hold one way. A replay therefore never misses, and a replay that misses is an
-   assertion failure.
+   can hold one way, each once, since the members of a term name different atoms. A
+   replay therefore never misses, and a replay that misses is an assertion failure.
 6. Stamps are 4 bits wide. At each step start the scrubber visits 32 sets and clears ways
-   whose stamp is not current, so every set is scrubbed every eight steps, well inside
-   the 16 steps after which a stamp repeats.
+   whose stamp is not current, so every set is scrubbed within eight step starts. The
+   host leaves at least 15 starts of other stamps, or a core reset, between two starts of
+   the same stamp (interface specification, Idle and step start), so every way is cleared
+   before its stamp can be current again.
 7. Admission uses credits. When the walker reads a term it debits one parked slot (64,
    one per record of the queue) and one term buffer. Each walker remote member debits one
    tracker credit at its issue and returns it unless it allocates (see Scheduling). A
@@ -203,9 +207,14 @@ Protocol rules
    buffers, oldest first, and every term is dispatched exactly once per step.
 9. Local responses are steered to term buffers in request order. A response whose read
    was discarded, that arrives with no read outstanding, or whose atom ID differs from the
-   one requested is dropped and counted.
+   one requested is dropped and counted. A response with the wrong atom ID leaves its read
+   outstanding.
 10. After a core reset the cache tags are invalidated by a 256-cycle sweep before the
     first lookup, and ``lrd_resp_ready`` and ``presp_ready`` are high from the first cycle.
+    The reads and requests outstanding when the reset takes effect are counted, the first
+    that many responses on each channel are dropped and counted, and no new read or
+    request is sent on a channel until they have all arrived. When the two resets
+    overlap, nothing is counted as outstanding.
 11. Configuration writes are applied at most once, and the host reads back whether they
     were. A step start whose stamp equals a valid last started stamp is ignored.
 
@@ -247,11 +256,13 @@ Cycle account
 ~~~~~~~~~~~~~
 
 The resources that a request uses bound the rate as well. The table counts the busy
-cycles of each per request in the two streams of the bench's ``workload`` run, one with a
-unique atom behind every remote member and one in which three terms share each remote
-atom, over the windows of the bench's figures. It was made by ``make cycle-count`` (run
-records *Cycle account of the workload streams* and *Cycle account of the workload
-streams on release 1.1*). A resource's bound is its busy cycles per request, and the
+cycles of each per request in the two streams of the bench's ``workload`` run, over the
+windows of the bench's figures. Each stream is a step of 512 dihedrals with one local
+member. In the unique stream every remote member names an atom that no other term uses,
+and in the shared stream term i names the remote atoms b+i, b+i+5 and b+i+11 for a fixed
+base b. The table was made by ``make cycle-count`` (run records *Cycle account of the
+workload streams* and *Cycle account of the workload streams on release 1.1*). A
+resource's bound is its busy cycles per request, and the
 tracker's bound is the life of an entry divided by 48.
 
 .. list-table::
@@ -351,8 +362,13 @@ distributed through a pipelined, replicated tree. Data registers have no reset.
 Configuration writes cross from the ring to the core with a four-phase request and
 acknowledge handshake through two-stage synchronizers, with the data held stable while the
 request is raised. Snapshots cross back the same way, and the ring station samples the
-snapshot register only while the synchronized acknowledge is high. Every crossing path is
-bounded by a 1 ns maximum delay in the constraints.
+snapshot register only while the synchronized acknowledge is high. The core takes the
+snapshot once for each request, as its acknowledge first rises. A core reset drops the
+acknowledge, which rises again after the reset while the request is still raised, but
+the snapshot is not taken again for that request. The data therefore does not change
+from the first rise of the acknowledge until the ring station has sampled it, even when a
+reset too short to reach the ring domain falls in between. Every
+crossing path is bounded by a 1 ns maximum delay in the constraints.
 
 Clock gates (the kit's integrated clock gate behind a wrapper) gate the tracker entries,
 the term buffers, the dispatch register and the skid buffers. Their test enable is
@@ -735,7 +751,7 @@ passed the sign-off command in its recorded run from a clean checkout (run recor
      - 1.12% at the worst rail
    * - Power at the workload
      - 57.7 mW
-   * - Remote-miss interval, unique and shared atoms
+   * - Remote-miss interval, unique and shared streams of Cycle account
      - 8.51 and 9.93 cycles
 
 Release 1.2
@@ -981,11 +997,14 @@ patched copies into ``build/r1p2_eco/rtl``, where the design file reads them.
 Slow atoms
 ~~~~~~~~~~
 
-The sustained test's slow-atom step answers one remote atom in 64 after 800 cycles. On
-release 1.2 it sustains one remote miss every 23.08 cycles, against 7.66 in the same run
-without slow atoms. In time the 1 GHz part then takes 23.08 ns per miss and release 1.1
-at 900 MHz takes 9.78 ns (8.80 cycles of 1.111 ns), so the faster grade is 2.4 times
-slower in this case (run record *Slow atoms on the 1 GHz grade*).
+The sustained test's slow-atom step runs the unique stream again and answers the remote
+atoms whose ID bits [5:0] are 5, one in 64, after 800 cycles, or after 889 at the
+444-cycle round trip (the 889 ns that 800 cycles take at 900 MHz). Its interval is taken
+over requests 256 to 1,280, as for the unique stream. On release 1.2 it sustains one
+remote miss every 23.08 cycles, against 7.66 in the same run without slow atoms. In time
+the 1 GHz part then takes 23.08 ns per miss and release 1.1 at 900 MHz takes 9.78 ns (8.80
+cycles of 1.111 ns), so the faster grade is 2.4 times slower in this case (run record
+*Slow atoms on the 1 GHz grade*).
 
 .. list-table::
    :header-rows: 1
@@ -1164,13 +1183,12 @@ release 1.2.1*).
 
 Slow atoms are judged against the same run without them, at each round trip. The goals
 ``slow_atom_cost`` and ``slow_atom_cost_444`` are the sustained interval with slow atoms
-divided by the interval without them, and each must be at most 1.05. At 400 cycles slow
-atoms are answered after 800 cycles, and at 444 after 889, the 889 ns that 800 cycles
-take at 900 MHz. At 400 cycles the patched RTL gives 7.92 cycles per miss with slow
-atoms against 7.66 without, a cost of 1.034, where release 1.2 gives 23.08 and 3.01. At
-444 cycles it gives 8.78 against 8.48, a cost of 1.035, where release 1.2 gives 17.17 and
-2.025 (the 444-cycle row comes from release 1.2.1's bench of record, run
-``sustained_444``, and from the same procedure on release 1.2's RTL).
+divided by the interval without them, and each must be at most 1.05. Slow atoms above
+gives which atoms are late and by how much. At 400 cycles the patched RTL gives 7.92
+cycles per miss with slow atoms against 7.66 without, a cost of 1.034, where release 1.2
+gives 23.08 and 3.01. At 444 cycles it gives 8.78 against 8.48, a cost of 1.035, where
+release 1.2 gives 17.17 and 2.025 (the 444-cycle row comes from release 1.2.1's bench of
+record, run ``sustained_444``, and from the same procedure on release 1.2's RTL).
 
 .. list-table::
    :header-rows: 1
