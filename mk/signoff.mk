@@ -147,3 +147,17 @@ signoff-r1p2-eco:
 	$(MAKE) --no-print-directory check-r1p2-eco
 	$(MAKE) --no-print-directory bench-figures-r1p2-eco
 	signoff run $(R1P2_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/bti_r1p2_eco -j $(SIGNOFF_THREADS)
+
+# The releases as they were built before the reset mends, at the commit that last held them:
+# a copy of that commit in build/released, where its own targets rebuild each database
+# exactly (make -C build/released frozen, signoff-eco, flow-r1p1-final, r1p2-start, eco-r1p2)
+RELEASED_COMMIT ?= bbf90f0
+RELEASED_DIR    ?= build/released
+
+.PHONY: released-checkout
+released-checkout:
+	@git cat-file -e $(RELEASED_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "released-checkout: FAIL: commit $(RELEASED_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
+	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)
+	@echo "released-checkout: the releases of commit $(RELEASED_COMMIT) are in $(RELEASED_DIR)"

@@ -105,14 +105,14 @@ except = [
 ]
 
 # Rerouted nets stay under 5% of the block's nets: release 1.2's final DEF
-# has 60,182 nets, so the bar is 3,009. The frozen check counts the new nets,
-# the nets of removed cells and the start nets whose wiring changed: 2,207 on
-# the default ECO (run 24 of its run record), that is 1,476 new, none gone and
-# 731 start nets with other wiring, as make eco-r1p2-targets counts them.
+# has 61,108 nets, so the bar is 3,055. The frozen check counts the new nets,
+# the nets of removed cells and the start nets whose wiring changed: make
+# eco-r1p2-targets counts 2,392 on this ECO, 1,570 new, none gone and 822
+# start nets with other wiring.
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 3009
+max = 3055
 
 [[allow]]
 what = "constant_output"
