@@ -98,7 +98,7 @@ xcheck:
 	if [ -n "$$failed" ]; then echo "FAIL: X check on$$failed, see $(XCHECK_DIR)"; exit 1; fi; \
 	echo "PASS: X check on the RTL and the netlist"
 
-# The same check on an RTL copy whose dispatch valid register has no reset
+# The same check on an RTL copy whose term buffers' busy bits have no reset
 xcheck-fail:
 	@mkdir -p $(XCHECK_DIR)/fail
 	python3 tests/cases/xcheck_break.py --source rtl/bti_assembler.sv --out $(XCHECK_DIR)/fail/bti_assembler.sv
