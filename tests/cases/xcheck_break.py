@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""RTL copy with the dispatch valid register left without reset"""
+"""RTL copy with the term buffers' busy bits left without reset"""
 
 import argparse
 import re
 import sys
 
-RESET = re.compile(r"if \(rst\) begin\s*dispatch_valid_q <= 1'b0;\s*end else if \(load\)")
+RESET = re.compile(r"(if \(rst\) begin\n)\s*busy_q\[buffer\] <= 1'b0;\n")
 
 
 def main():
@@ -14,14 +14,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Drop the reset branch of dispatch_valid_q
+    # Drop the reset of busy_q, which only a release or a dispatch clears
     text = open(args.source).read()
-    broken, count = RESET.subn("if (load)", text)
+    broken, count = RESET.subn(r"\1", text)
     if count != 1:
-        sys.exit("xcheck_break: the reset of dispatch_valid_q was not found in %s" % args.source)
+        sys.exit("xcheck_break: the reset of busy_q was not found in %s" % args.source)
     with open(args.out, "w") as out:
         out.write(broken)
-    print("xcheck_break: %s is %s with the reset of dispatch_valid_q removed" % (args.out, args.source))
+    print("xcheck_break: %s is %s with the reset of busy_q removed" % (args.out, args.source))
 
 
 if __name__ == "__main__":
