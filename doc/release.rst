@@ -7,7 +7,66 @@ Release 1.1 holds ``bti_r1p1``, the revised scheduling laid out anew on the upda
 a drop-in for release 1.0. Release 1.1.1 is release 1.1's database with a bench of record
 for its scheduling. Release 1.2 holds ``bti_r1p2``, the 1 GHz grade of release 1.1, and
 release 1.2.1 holds ``bti_r1p2_eco``, release 1.2's routed database with the slow-atom fix
-added by a functional ECO.
+added by a functional ECO. Every level carries the reset mends.
+
+Reset mends
+-----------
+
+Four faults around resets lay in RTL that every level uses, so every level was built
+again with the mends. Each level keeps its name, ports, clocks, macros, floorplan and
+limits.
+
+What changed
+~~~~~~~~~~~~
+
+- A term load, a local response or a position response could be taken at the edge that
+  starts a core reset and then be lost, because the readies were registered and fell only
+  a cycle later. ``tload_ready``, ``lrd_resp_ready``, ``presp_ready``, ``preq_valid``,
+  ``lrd_req_valid`` and ``dispatch_valid`` are now low in every cycle in which the core is
+  in reset. A tenth copy of the core reset drives only these gates, so that its net stays
+  short.
+- Answers to reads and requests taken before a core reset could fill entries of a later
+  step. The local read queue and the tracker now count what is outstanding when the reset
+  takes effect, drop that many responses after it, counting them as dropped, and send
+  nothing new on that channel until then. The counts clear when both resets overlap.
+- A ring reset that ended between a header and its data word left the ring station out of
+  frame, so it passed headers as data and applied data words as writes. The station now
+  decodes and passes nothing after a reset whose last slot held a word, until the next
+  empty slot.
+- A core reset during a snapshot reloaded ``snap_data`` while the ring station could be
+  sampling it. The core now takes a snapshot once for each request, and not again after a
+  reset.
+
+The RTL changes are in ``rtl/`` and ``rtl/r1p1/``, and release 1.2.1's patch
+(``eco/r1p2/rtl.patch``) applies to the mended files unchanged. The interface
+specification (Clocks and resets, Register ring) states the behaviour, and the reset bench
+tests it on every level (verification plan, Reset bench).
+
+How each level was built again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``bti``: a new layout by the frozen block's flow at eight threads, whose digests are the
+  new ``signoff/frozen.sha256``.
+- ``bti_eco``: the kit update's ECO script on that layout. The patch files in ``eco/`` are
+  its new output.
+- ``bti_r1p1`` and ``bti_r1p2``: new layouts by their flows at eight threads. Release
+  1.2's digests are the new start manifest ``signoff/r1p2_start.sha256``.
+- ``bti_r1p2_eco``: release 1.2.1's ECO on release 1.2's new layout, with the same patch
+  and scripts. Its bar on rerouted nets follows from the new start, 5% of 61,108 nets.
+
+No script of an ECO or metal change was dropped, because both ECOs ran again.
+
+Databases built before the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit bbf90f0 is the last that builds the levels as released before the mends. ``make
+released-checkout`` copies it into ``build/released``, where its own targets rebuild each
+database exactly. ``make -C build/released frozen`` gave release 1.0's three digests,
+``make -C build/released r1p2-start`` release 1.2's start manifest, and ``make -C
+build/released eco-r1p2`` release 1.2.1's final DEF with the SHA-256 beginning 9d617e4f,
+and ``make -C build/released flow-r1p1-final`` release 1.1's, beginning ba22de7e. The
+sections below describe each release as released, built by that commit. The figures of
+the levels with the mends are in the README and in the run record *Reset mends*.
 
 Release 1.2.1
 -------------

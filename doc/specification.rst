@@ -459,12 +459,14 @@ frozen block byte for byte (run record *Release 1.1*).
 Frozen block
 ------------
 
-The block is frozen at commit 17069ed. Its database is what ``make frozen`` builds from
-the committed files: synthesis and the layout flow at eight threads, checked against the
+The block was frozen at commit 17069ed, and its RTL has since changed only by the reset
+mends (run record *Reset mends*). Its database is what ``make frozen`` builds from the
+committed files: synthesis and the layout flow at eight threads, checked against the
 digests in ``signoff/frozen.sha256`` (the DEF, the final netlist, and the GDS without its
-write times). Two clean rebuilds gave the same three views. The frozen block passed the
-sign-off command on its own (run record *Sign-off of the frozen block*), and the kit
-update's ECO starts from it. The RTL stays frozen.
+write times), which are those of the layout with the mends. The kit update's ECO starts
+from it. The database frozen at commit 17069ed, which passed the sign-off command on its
+own (run record *Sign-off of the frozen block*), is rebuilt by the targets of commit
+bbf90f0 (``make released-checkout``).
 
 .. list-table::
    :header-rows: 1

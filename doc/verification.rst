@@ -92,11 +92,11 @@ These checks run in every run, whatever it drives.
        leave with the hop count decreased, responses and data words unchanged, and empty
        slots stay empty. A request addressed to the station comes back as its response with
        the same address and sequence number, and a write response carries the written
-       data. ``ring_out_valid`` is low from the seventh cycle of a ring reset. After the
-       reset the station must answer the first frame whose header enters from the
-       seventh cycle after ``ring_rst_n`` rises and follows an empty slot. Frames before
-       it are not judged, and a register access lost among them is sent again without
-       counting against its three tries.
+       data. ``ring_out_valid`` is low from the seventh cycle of a ring reset. A frame
+       whose header enters from the seventh ring cycle after ``ring_rst_n`` rises must come
+       back whole and right, or not at all, and an empty slot that enters then must stay
+       empty. The station must answer the first such frame that follows an empty slot.
+       A register access in a frame that the station dropped whole is sent again.
    * - Registers
      - ``IDENT`` reads 0x4254_0001. Reads of ``NODE``, ``STEP`` and unused addresses give 0
        and are not accepted, writes to read-only addresses are not accepted.
@@ -447,90 +447,33 @@ command and the same netlists.
 Ring station after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A sign-off run on the RTL with every tracker read in range failed ``ring_reset`` at gate
-level, on the synthesized netlist from random start 3 and on the final netlist from random
-starts 1 and 2, with ``ERROR: ring station still silent 24 ring cycles after its reset``
-(18 on the final netlist). All three failures follow the eight-cycle ring reset in step 8.
-A trace of the synthesized netlist from start 3 shows ``ring_rst_n`` rising before the edge
-at 9696.5 ns and the host then offering no word from 9706.5 to 9906.5 ns, because only
-background traffic at 30 % was due. The next header entered at 9916.5 ns and passed
-unchanged (``ring_out_valid`` high at 9926.5 ns, the words equal). The check fired at that
-edge, one cycle before the frame's data word came back, also unchanged. The station's
-reset (``ring_reset.tree[0].copy``) fell after the edge at 9726.5 ns, four edges after the
-pin as in the RTL, ``ring_station.expect_data`` stayed low until that header, and
-``cfg_req``, ``snap_req`` and their synchronized acknowledges stayed low throughout.
+A ring reset can end between a header and its data word, because the ring has no
+back-pressure and the host keeps sending through the reset. The station takes the first
+word after its reset as a header only when the last slot of the reset was empty.
+Otherwise it drops every word, with ``ring_out_valid`` low, until the next empty slot, so
+frames leave whole or not at all (Interface specification, Register ring).
 
-The old check counted ring cycles after the reset and fired on the first word offered after
-16 of them, whether or not a frame had entered before. The Interface specification promises
-only that a reset's effect ends up to six cycles after the pin changes (Clocks and resets)
-and that each word leaves one cycle after it enters (Register ring). A station that leaves
-its reset in mid-frame takes the data word for a header and stays out of frame until the
-next empty slot, so the host also lost frames and could end its resynchronization on a
-frame that passes unchanged by chance. On the RTL the same bench failed ``ring_reset`` for
-17 of the bench seeds 1 to 400: 7 silent stations, 7 bad responses and 3 register accesses
-lost three times.
+The ring host judges the station from the seventh ring cycle after ``ring_rst_n`` rises,
+by when the interface lets the reset take effect. From then on, before and after the first
+clean frame, a frame must come back whole and right or not at all, and an empty slot must
+stay empty. The host reports a station that does not answer the first frame that enters
+from that cycle after an empty slot, and sends again any access that was dropped whole.
 
-The gate-level runs failed and the RTL runs did not because the timing of a run depends on
-its start. From a random start the unit may offer requests before its reset has acted, as
-described above. From start 3 the network model took such a request and answered it at
-22.8 ns, so step 7 took 5199 cycles in place of 6332 and the host's traffic met the ring
-reset at another point. The RTL takes 6332 cycles from the zero start of the sign-off
-bench and from each of the 17 of 30 random starts that pass power-up (see below), and so
-do both netlists from all ones. The synthesized netlist of the previous RTL has the same
-15,201 flip-flops, but 768 of them (cache pin counts) now carry their reset in their data
-logic and every flip-flop is numbered afresh in the flattened netlist, so the same starts
-draw other values. The previous netlists passed from those starts, twice with the first answer
-only 14 ring cycles after the reset.
+With the station as built, ``ring_reset`` passes with the bench seeds 1 to 100 (100 of
+100, ``scripts/run_bench.py --design design.json`` with ``+test=ring_reset +seed=N``). On a
+station that takes the first word after every reset for a header, the check fails at 6 of
+these seeds, for example at seed 90 with ``ring frame 00024f00 00000c88 that entered 8 ring
+cycles after the ring reset came back changed``.
 
-The host now judges the station on the first frame whose header enters from the seventh
-cycle after ``ring_rst_n`` rises and follows an empty slot, reports a station that does not
-answer it, and ends the resynchronization only on such a frame. A register access lost
-before then is sent again without counting against its three tries, up to twelve sends.
+``make ring-silent-fail`` shows the check failing on a station that keeps
+``ring_out_valid`` low for 16 ring cycles after its reset (``tests/cases/ring_silent.json``).
+It passes only when ``ring_reset`` reports ``ring station still silent on a frame``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Runs
-     - Old check
-     - New check
-   * - Gate level, synthesized netlist, twelve runs from four starts
-     - 47 of 48 pass
-     - 48 of 48 pass
-   * - Gate level, final netlist, twelve runs from four starts
-     - 46 of 48 pass
-     - 48 of 48 pass
-   * - RTL, ``ring_reset`` with bench seeds 1 to 400
-     - 383 of 400 pass
-     - 400 of 400 pass
-   * - RTL, eleven runs with bench seeds 1 to 30 each
-     - 328 of 330 pass
-     - 330 of 330 pass
-   * - ``signoff run signoff/bti.toml --only bench -j 3``
-     - Pass
-     - Pass, 16 of 16 items, the twelve runs line for line as before
-   * - ``signoff run signoff/bti.toml --only coverage,mutants -j 3``
-     - 100 % lines and branches, 27 of 30 and 20 of 20
-     - 100 % of lines (969 of 969) and of branches (434 of 434), 27 of 30 and 20 of 20,
-       the same three survivors, in 42 s and 298 s
-
-The old-check column of the last two rows is the run in RTL with every tracker read in
-range. The gate-level rows were not run by the sign-off command. The bench was built on the
-flattened netlists of the failing sign-off run with its build options, and run with its
-plusargs. ``make synth`` at three threads gave a netlist equal byte for byte to the one
-that run flattened, and the layout flow was not run again. The RTL was not changed, so
-equivalence was not checked again.
-
-``make ring-silent-fail`` shows the new check failing. It builds the bench on a ring
-station that keeps ``ring_out_valid`` low for 16 ring cycles after its reset
-(``tests/cases/ring_silent.json``) and passes only when ``ring_reset`` reports
-``ring station still silent on a frame that entered 9 ring cycles after its reset``, as it
-does after the power-up reset. The build and run take 14 s on three threads.
-
-From a random start on the RTL, 13 of 30 ``ring_reset`` runs stop at 1 ns on an assertion
-of the local read queue, the tracker or the parked-term queue. The reset tree has not yet
+From a random start on the RTL before the reset mends, 13 of 30 ``ring_reset`` runs
+stopped at 1 ns on an assertion of the local read queue, the tracker or the parked-term
+queue; these runs were not repeated on the mended RTL. The reset tree has not yet
 delivered its reset in that cycle, and these assertions are off only while ``rst`` is
-high. The sign-off bench runs the RTL from the zero start and does not meet this. It was
-not changed here.
+high. The sign-off bench runs the RTL from the zero start and does not meet this.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -1179,9 +1122,10 @@ run time. The broken scan netlists are checked against the chain lengths of the 
        passed and 2199 failed
    * - SI of the 58th flip-flop of the ring chain tied to 0
      - Trace fails on the ring chain, shift 16,572 passed and 978 failed
-   * - ``rtl/bti_assembler.sv`` without the reset of ``dispatch_valid_q``
-     - 8099 passed and 103 failed, ``dispatch_valid`` unknown from the seventh cycle of
-       the first reset until ``dispatch_ready`` first clears it
+   * - ``rtl/bti_assembler.sv`` without the reset of the term buffers' busy bits
+       (``busy_q``)
+     - 6984 passed and 1218 failed, ``tload_ready`` unknown from cycle 114 of the
+       power-up, because the unit never reads as idle
 
 Neither check simulates a capture cycle with ``scan_en`` low, so the change-over between
 shift and capture is not checked, and neither uses delays, so the timing of shift paths is
@@ -1225,23 +1169,103 @@ What is not covered
   that run.
 - ``PARKED``, ``CACHE_HITS`` and ``MERGES`` are checked through their sum and bounds only,
   except in ``resident``, where the request count is exact.
-- A local response with a wrong atom ID while a read is outstanding is not injected,
-  because the specification does not say whether it retires the read.
-- Stale local responses are drained well within the tag sweep after a core reset. A
-  memory that holds a response across a reset and past the sweep is not modelled.
+- A local response with a wrong atom ID while a read is outstanding is not injected, so
+  the rule that it leaves the read outstanding is not tested.
+- This bench's memory answers stale reads well within the tag sweep after a core reset.
+  Answers held past the sweep are tested by the reset bench (Reset bench).
 - The bench cannot see ``TRACKER_ENTRIES`` and takes tag 127 as beyond it.
 - The order in which tracker entries are allocated is not specified. The 40-waiter part
   of ``conflicts`` reaches tag 38 only because the RTL takes the lowest free entry, and it
   prints the tag without requiring it.
 - Ring resets shorter than seven cycles are applied, but ``ring_out_valid`` is checked
   only from the seventh cycle of a reset.
-- After a ring reset, the station is judged only from the first frame that enters from the
-  seventh cycle and follows an empty slot. A station that stays out of frame through
-  back-to-back frames is reported only at the next empty slot.
+- After a ring reset, frames that enter before the seventh ring cycle are not judged.
 - Scan shift and the scan ports are not exercised by the bench. They are covered by the
   checks in Scan and reset checks.
 - The bench runs on RTL here. Gate-level runs, coverage and mutants are run by the sign-off
   command on the same runs.
+
+Reset bench
+-----------
+
+``bti_reset_tb`` tests what happens around a core or ring reset taken in mid-traffic, on
+the RTL of every level. It was written from the interface specification, reuses the
+reference model, the handshake checker, the local memory and the force pipeline of the
+release 1.0 bench, and has a network model and a ring driver of its own
+(``tb/reset/``). Each level's sign-off runs it as an extra bench, and ``make bench-reset``
+runs it on the four RTL file lists at their clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``load_reset``
+     - Term loads offered in every cycle while ``rst_n`` falls between two edges and stays
+       low for 8 to 17 cycles. Every load that the port takes must be in the table at the
+       pointer at which it was taken, as the following step of 512 terms dispatches them,
+       and the readies must be low in every reset cycle.
+   * - ``local_reset``
+     - A memory that answers each read 700 cycles after it takes it. The core is reset with
+       three reads outstanding, and a step with a new stamp then reads the same atoms
+       before the old answers arrive. Every term must carry this step's positions, and
+       ``LOCAL_DROPPED`` must count the old answers.
+   * - ``remote_restart``
+     - Answers 700 to 900 cycles after each request, a core reset with 20 to 45 requests
+       out, and a restart with the same stamp while the adapter holds ``preq_ready`` low
+       until the old answers are in. No two outstanding requests may share a tag, every
+       term must carry this step's positions, and at idle ``REMOTE_LOOKUPS`` must equal
+       ``CACHE_HITS + MERGES + REQUESTS``.
+   * - ``remote_stamp``
+     - The network holds every answer across a core reset, 15 steps with a count of 0, and
+       a step with the first stamp again. Held answers that match a new request by tag,
+       atom and stamp must be dropped and counted in ``RESP_DROPPED``.
+   * - ``ring_frame``
+     - Back-to-back frames for stations 3 and 5 hops on, whose data words would read as
+       ``NODE`` writes, sent through four ring resets of 4 to 9 cycles released after a
+       header and after a data word in turn. Frames must leave whole, those that enter from
+       the seventh ring cycle after the reset must come back right or not at all, and
+       ``NODE`` and ``WRITE_STATE`` must show only the host's writes.
+   * - ``snapshot``
+     - At 1 GHz with ``ring_clk`` rising 0.51 ns after ``clk``, a ``STATUS`` snapshot is
+       requested and the core is reset for 16 cycles 0 to 35 cycles after the station
+       posted the request, in twelve rounds. The ring station's assertion
+       ``snap_data_held`` must not fire, and the snapshot must read a ``STATUS`` value of
+       before or after the reset.
+
+Ten runs take 1.5 s of simulation in all. ``make bench-reset-fail`` builds the bench on
+release 1.2's RTL with the mends taken out again (``tb/reset/mends.patch``, the change of
+the RTL with the assertion kept) and passes only when every run fails with the report of
+its own fault, for example ``term 0 carries the interrupted step's positions for members
+0 1`` in ``local_reset`` and the failed ``snap_data_held`` assertion in ``snapshot``.
+
+.. list-table:: Reset bench results
+   :header-rows: 1
+
+   * - RTL
+     - Runs passed
+   * - Releases 1.0, 1.1, 1.2 and 1.2.1 with the mends (``make bench-reset``)
+     - 10 of 10 at each level
+   * - Release 1.2 without the mends (``make bench-reset-fail``)
+     - 0 of 10, each with its own fault reported
+
+The runs with 24 seeds each passed 144 of 144 on the mended RTL of releases 1.0, 1.1 and
+1.2 and failed 144 of 144 on the RTL before the mends of releases 1.0 and 1.2. These seeds
+were run by hand and are not repeated by a make target.
+
+Weaknesses of the reset bench:
+
+- In ``remote_stamp`` the mended unit sends no request while old answers are due, so the
+  network releases the held answers once the new step has sent nothing for 1,000 cycles,
+  not in the cycle after a matching request. On the RTL before the mends
+  ``RESP_DROPPED`` happens to match, and only the position and tag checks fail.
+- In ``snapshot`` the RTL before the mends fails only for resets about 12 to 22 cycles
+  after the acknowledge. Resets closer to it drop the acknowledge before any ring edge
+  samples it.
+- The bench runs on the RTL alone. Sign-off runs it in its bench, coverage and mutant
+  checks, and its gate-level runs take only the level's own bench. The snapshot check
+  rests on an assertion inside the ring station, which a netlist does not carry.
 
 Release 1.2 bench of record
 ---------------------------

@@ -46,3 +46,27 @@ Sign-off's gate-level check then passed 24 of 24 in ``layout_signoff_frozen``,
 ``eco_kit_update`` and ``release_1_0``. Started from a random state, 13 of 30 RTL runs
 still stop at assertions in the first cycle, before the reset tree has acted; the
 assertions are part of the frozen RTL and are left as they are.
+
+Restored check
+--------------
+
+The fix above eased the check where the station was at fault. A ring reset that ends in
+mid-frame left the station taking the data word for a header, and it stayed out of frame
+until the next empty slot; judging only the first frame after an empty slot hid that. The
+locked ring host now judges every frame whose header enters from the seventh ring cycle
+after the reset, before and after the first clean frame: it must come back whole and
+right or not at all, and an empty slot must stay empty. The station was mended to match
+(run record *Reset mends*).
+
+.. list-table:: ``ring_reset``, bench seeds 1 to 100, release 1.0 bench on the RTL
+   :header-rows: 1
+
+   * - Station
+     - Eased check
+     - Restored check
+   * - Before the mend
+     - 400 of 400, seeds 1 to 400 (Fix, above)
+     - 94 of 100 (seeds 21, 25, 34, 35, 61 and 90 fail)
+   * - With the mend
+     - not run
+     - 100 of 100

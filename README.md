@@ -7,7 +7,7 @@ position cache, requests misses from their home nodes, and hands complete terms 
 bonded-force pipeline. The block is implemented flat on the ASAP7 kit at 900 MHz, and at
 1 GHz in its latest grade, with nine SRAM macros.
 
-<img src="doc/images/layout_r1p2.png" alt="Routed layout of release 1.2" width="480">
+<img src="doc/images/layout_r1p2.png" alt="Routed layout of release 1.2 with the reset mends (make flow-r1p2-image)" width="480">
 
 The repository holds five levels. Release 1.0 has `bti`, the frozen block on today's kit,
 and `bti_eco`, the same block taken through the kit owners' update by ECO. Release 1.1 has
@@ -20,13 +20,23 @@ network keeps at the faster clock, one sequencer change, and a layout on the upd
 a drop-in for release 1.0. Release 1.2.1 has `bti_r1p2_eco`, a functional ECO of release
 1.2's routed database with a new release rule for the parked-term queue, so that an atom
 answered late no longer holds the terms parked behind it for further round trips (23.08 to
-7.92 cycles per remote miss with one atom in 64 answered after 800 cycles). Each level reads SIGNOFF PASS from the sign-off command in
-its recorded run and at the release bars. The [release notes](doc/release.rst) say what
-changed and how to rebuild each release.
+7.92 cycles per remote miss with one atom in 64 answered after 800 cycles).
+
+Every level carries the reset mends: no transfer is taken in a cycle in which the core is
+in reset, the answers to reads and requests outstanding at a core reset are counted and
+dropped, the ring station finds the frame again after a ring reset that ends in mid-frame,
+and a core reset no longer reloads a snapshot that the ring station may be sampling
+(interface specification, Clocks and resets and Register ring). The frozen block, release
+1.1 and release 1.2 were laid out again with them, and the kit update's ECO and release
+1.2.1's ECO were run again on those layouts. The [release notes](doc/release.rst) say what
+changed and how to rebuild each release, including the databases built before the mends.
 
 ## Targets and results
 
-Figures are from the sign-off runs named in the last column: `layout_signoff_frozen`
+The table below gives each release as released, before the reset mends. Commit bbf90f0
+builds those databases exactly (`make released-checkout`), and the levels that `make`
+builds now carry the mends (Levels with the reset mends, below). Figures are from the
+sign-off runs named in the last column: `layout_signoff_frozen`
 (runs/layout_signoff_frozen.rst, frozen block at commit 17069ed), `eco_kit_update`
 (runs/eco_kit_update.rst, the ECO on that database), `layout_r1p1`
 (runs/layout_r1p1.rst, release 1.1 at commit 63160d8, recorded in e38d1dc), `release_1_1_1`
@@ -74,31 +84,62 @@ uncertainty and port budgets at the same shares of the period.
 | Power at the workload | | 56.4 mW | 56.5 mW | 57.7 mW | 63.5 mW | 63.7 mW | layout_signoff_frozen, eco_kit_update, layout_r1p1, release_1_1_1, layout_r1p2, release_1_2, eco_r1p2_record, release_1_2_1 |
 | Global route before detailed routing | no overflow (`bti_r1p2`) | 2 edges | | 82 edges | none | **1 edge** (run 24) | layout_signoff_frozen, layout_r1p1, layout_r1p2, eco_r1p2 |
 
+## Levels with the reset mends
+
+Every level was built again with the reset mends (run record runs/reset_mends.rst). Figures
+are from each level's sign-off run with `--record` on the new layout, named below; a level
+whose run is marked not run has no sign-off figures of its own yet.
+
+| Figure | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | not run | SIGNOFF PASS | SIGNOFF PASS |
+| Setup slack, func, SS | +73.3 ps | +32.8 ps | not run | +59.8 ps | +44.1 ps |
+| Hold slack, worst mode, FF | +7.5 ps | +10.2 ps | not run | +8.2 ps | +9.8 ps |
+| Placed cells (synthesized) | 57,529 (47,598) | 57,818 (47,598) | not run | 60,056 (50,258) | 61,626 (51,730) |
+| Standard-cell area | 9,995 um2 | 10,046 um2 | not run | 10,772 um2 | 11,052 um2 |
+| Power at the workload | 56.0 mW | 56.2 mW | not run | 64.2 mW | 64.4 mW |
+| Static IR drop, worst rail | 1.12% | 1.12% | not run | 1.24% | 1.24% |
+| Coverage, lines and branches | 100% and 100% | 100% and 100% | not run | 100% and 100% | 100% and 99.8% |
+| Mutants, overall and control | 90% and 100% | 90% and 100% | not run | 90% and 100% | 90% and 100% |
+| Remote-miss interval, 400 cycles, unique and shared | 10.93 and 11.33 | 10.93 and 11.33 | not run | 7.66 and 9.62 | 7.66 and 9.62 |
+| Resident dihedral interval and dispatch latency | 4 and 10 cycles | 4 and 10 cycles | not run | 4 and 10 cycles | 4 and 10 cycles |
+| Slow-atom cost at 400 and 444 cycles |  |  |  |  | 1.034 and 1.035 |
+
+The kit update's ECO on the new frozen block changes 1,447 cells (801 swapped, 357 resized,
+289 added) and leaves no banned cell. Release 1.2.1's ECO on release 1.2's new layout
+moves, resizes and removes no start cell, adds 1,570 cells and reroutes 2,392 nets against
+the bar of 3,055. Its incremental global route leaves 13 gcell edges over capacity, and the
+hold at FF of releases 1.2 and 1.2.1 is below the 10 ps they ask (`signoff/pending`).
+`make signoff` has not been run on a clean checkout with the mends, so the levels are not
+yet signed off at the release bars.
+
 ## Status
 
-The release 1.0 RTL in `rtl/` is frozen (specification, RTL freeze), and so is the block:
-`make frozen` rebuilds its database from committed files at eight threads and checks it
-against the digests of commit 17069ed (specification, Frozen block). It still does with
-release 1.1 and 1.2 in the repository (runs/release_1_1.rst, runs/release_1_2.rst), and
-release 1.1's final DEF keeps its SHA-256 (ba22de7e...). Release 1.2's final DEF keeps its
-SHA-256 (e03c098d...), and `make r1p2-start` checks its DEF, GDS and netlist against the
-start manifest of release 1.2.1 (`signoff/r1p2_start.sha256`). Release 1.1 revises seven units in
-`rtl/r1p1/`, listed by `design_r1p1.json`. Release 1.2 adds its own top (54 tracker
-entries) and sequencer in `rtl/r1p2/`, listed by `design_r1p2.json`.
+The release 1.0 RTL in `rtl/` was frozen at RTL freeze (specification, RTL freeze) and has
+since changed only by the reset mends. `make frozen` rebuilds the frozen block from
+committed files at eight threads and checks it against `signoff/frozen.sha256`, the
+digests of its layout with the mends, and `make r1p2-start` checks release 1.2's layout
+against the start manifest `signoff/r1p2_start.sha256` before release 1.2.1's ECO. The
+databases as released before the mends are rebuilt by the targets of commit bbf90f0 (`make
+released-checkout`): there `make frozen` gives the digests of commit 17069ed, `make
+r1p2-start` release 1.2's final DEF (SHA-256 e03c098d...) and `make eco-r1p2` release
+1.2.1's (9d617e4f...), and `make flow-r1p1-final` gives release 1.1's (ba22de7e...).
+Release 1.1 revises seven units in `rtl/r1p1/`, listed by `design_r1p1.json`. Release 1.2
+adds its own top (54 tracker entries) and sequencer in `rtl/r1p2/`, listed by
+`design_r1p2.json`.
 
-Release 1.2.1 reads SIGNOFF PASS in its recorded run (`eco_r1p2_record`, runs/eco_r1p2.rst)
-and at the release bars in the clean-checkout run of `make signoff` (`release_1_2_1`,
-runs/release_1_2_1.rst). One requirement of its ECO is missed and stays open in
-`signoff/pending`: the incremental global route after repair leaves one gcell edge over
-capacity by one track, where none is asked for; no check of the sign-off command judges it.
-Closed in release 1.2.1: the slow-atom loss (design review, R24),
-with a slow-atom cost of 1.034 at the 400-cycle round trip and 1.035 at 444 (3.01 and
-2.025 on release 1.2), as a functional ECO of release 1.2's routed database: no start cell
-moved or resized, none removed, 432 registers and 1,044 other cells added, 2,207 nets
-rerouted against the goal of 3,009, every limit of release 1.2 held, and the abstract
-unchanged pin for pin; its own bench of record
-(`bti_r1p2_eco_tb`, 27 of 30 mutants alone), the committed start manifest of release 1.2
-(R28), and review findings R25 and R27.
+As released, release 1.2.1 read SIGNOFF PASS in its recorded run (`eco_r1p2_record`,
+runs/eco_r1p2.rst) and at the release bars in the clean-checkout run of `make signoff`
+(`release_1_2_1`, runs/release_1_2_1.rst). One requirement of its ECO was missed: the
+incremental global route after repair left one gcell edge over capacity by one track,
+where none is asked for; no check of the sign-off command judges it. Closed in release
+1.2.1: the slow-atom loss (design review, R24), with a slow-atom cost of 1.034 at the
+400-cycle round trip and 1.035 at 444 (3.01 and 2.025 on release 1.2), as a functional ECO
+of release 1.2's routed database: no start cell moved or resized, none removed, 432
+registers and 1,044 other cells added, 2,207 nets rerouted against the goal of 3,009,
+every limit of release 1.2 held, and the abstract unchanged pin for pin; its own bench of
+record (`bti_r1p2_eco_tb`, 27 of 30 mutants alone), the committed start manifest of
+release 1.2 (R28), and review findings R25 and R27.
 
 Closed in release 1.2: the 1 GHz grade with the goals held at the 400- and 444-cycle round
 trips (specification, Release 1.2), its own bench of record `bti_r1p2_tb` (27 of 30
@@ -133,10 +174,18 @@ Open and known:
 - With one atom in 64 answered after 800 cycles, release 1.2 sustains one remote miss
   every 23.08 cycles, against 8.80 on release 1.1 (runs/bench_slow_atoms_r1p2.rst, design
   review R24). Release 1.2.1 removes this loss.
-- Release 1.2.1's incremental global route leaves one gcell edge over capacity by one
-  track after the repair and three further passes, near the park's member-clear cells,
-  where none is asked for (`signoff/pending`). Detailed routing ends with no violation.
-  The first form of the patch left 141 (runs/eco_r1p2.rst).
+- Release 1.2.1's incremental global route leaves 13 gcell edges over capacity by one
+  track each after the repair and three further passes on release 1.2's layout with the
+  reset mends, where none is asked for (`signoff/pending`); it left one on the layout
+  before them. Detailed routing ends with no violation (runs/reset_mends.rst).
+- Release 1.2's layout with the reset mends has +8.2 ps of hold at FF after detailed
+  routing, on the path from `scan_in[1]`, against the 10 ps that release 1.2 asks
+  (`signoff/pending`). Sign-off's hold check passes.
+- The reset bench checks the snapshot rule by an assertion inside the ring station, so it
+  judges that rule on the RTL alone, and two of its runs cover less than the faults they
+  target (verification plan, Reset bench).
+- The proof of the release rule and the hand-off views were not run again on the layouts
+  with the reset mends (runs/reset_mends.rst).
 - The proof of release 1.2.1's release rule at 4 tracker entries and 4 records is undecided
   after 1,200 s (`make release-rule-proof`, runs/proof_release_rule.rst). A bounded check of
   40 cycles found no failure. One hand-written mutant of the rule (the allocation position
@@ -158,7 +207,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make eco` | The kit update as an ECO on the frozen database: swap, repair, incremental route and fill, GDS, in `build/eco`, and the patch files in `eco/` |
 | `make signoff-eco` | The ECO, its own checks (banned cells, changed cells, macros, SLVT share, scan chains), then the sign-off command on `signoff/bti_eco.toml` |
 | `make frozen` | The frozen block's database at eight threads, checked against `signoff/frozen.sha256` |
-| `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1 and release 1.2, each with its own checks and the sign-off command, then release 1.2.1: the start check of release 1.2's database and its failing case, the ECO, its own checks, the benches' figures and the sign-off command; all with the release bars (figures compared with `runs/signoff.csv`). It took 156 minutes at eight threads on a clean clone of commit b19edde (runs/release_1_2_1.rst) |
+| `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1 and release 1.2, each with its own checks and the sign-off command, then release 1.2.1: the start check of release 1.2's database and its failing case, the ECO, its own checks, the benches' figures and the sign-off command; all with the release bars (figures compared with `runs/signoff.csv`). It took 156 minutes at eight threads on a clean clone of commit b19edde, before the reset mends (runs/release_1_2_1.rst), and has not been run with them |
 | `make synth-r1p1`, `make flow-r1p1-final` | Release 1.1's synthesis and layout on the updated kit, in `build/r1p1` (the released flow's stages are all there as `flow-r1p1-STAGE`) |
 | `make signoff-r1p1` | Release 1.1's layout, its own checks (`make check-r1p1`: banned cells, SLVT share, floorplan, scan shift, equivalence), then the sign-off command on `signoff/bti_r1p1.toml` |
 | `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1, whose bench top the probe now binds to), with `make cycle-count-fail` |
@@ -179,6 +228,8 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make replay-space-proof` | The proof that release 1.1's replay queue never runs out of room (outside CI; needs SymbiYosys) |
 | `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1, `HANDOFF_LEVEL=bti_r1p2` for release 1.2, `HANDOFF_LEVEL=bti_r1p2_eco` for release 1.2.1 |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
+| `make bench-reset`, `make bench-reset-fail` | The reset bench on the RTL of releases 1.0, 1.1, 1.2 and 1.2.1, and on release 1.2's RTL with the reset mends taken out, where every run must report its fault (verification plan, Reset bench) |
+| `make released-checkout` | A copy of commit bbf90f0, the last that holds the databases built before the reset mends, in `build/released`, where `make -C build/released frozen` (and its other targets) rebuilds each of them exactly |
 | `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
 
