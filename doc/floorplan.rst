@@ -388,8 +388,8 @@ no layout in the platform and stay empty in the GDS.
 .. figure:: images/layout.png
    :width: 100%
 
-   Routed design without the M8 and M9 straps, drawn from the final DEF by
-   ``make flow-image``.
+   Routed design with the reset mends, without the M8 and M9 straps, drawn from the final
+   DEF by ``make flow-image``.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +497,8 @@ sign-off, as on the frozen block, because the grid, bumps and macro powers are t
 .. figure:: images/layout_r1p1.png
    :width: 100%
 
-   Final layout of release 1.1, drawn from its final DEF by ``make flow-r1p1-image``.
+   Final layout of release 1.1 with the reset mends, drawn from its final DEF by ``make
+   flow-r1p1-image``.
 
 The hand-off of the level (``make handoff HANDOFF_LEVEL=bti_r1p1``) checks its abstract
 against release 1.0's final DEF as well as its own, and sign-off's ``frozen`` check keeps

@@ -121,9 +121,89 @@ and the sign-off command, one level at a time. The runs are named
    ECO check: PASS
    SIGNOFF PASS bti_r1p2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bti_r1p2_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bti_r1p1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
+
+   * - Figure
+     - ``bti``
+     - ``bti_eco``
+     - ``bti_r1p1``
+     - ``bti_r1p2``
+     - ``bti_r1p2_eco``
+   * - Sign-off with ``--record``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack, func, SS
+     - +73.3 ps
+     - +32.8 ps
+     - +67.9 ps
+     - +59.8 ps
+     - +44.1 ps
+   * - Hold slack, worst mode, FF
+     - +7.5 ps
+     - +10.2 ps
+     - +6.7 ps
+     - +8.2 ps
+     - +9.8 ps
+   * - Placed cells (synthesized)
+     - 57,529 (47,598)
+     - 57,818 (47,598)
+     - 60,747 (50,998)
+     - 60,056 (50,258)
+     - 61,626 (51,730)
+   * - Standard-cell area
+     - 9,995 um2
+     - 10,046 um2
+     - 10,302 um2
+     - 10,772 um2
+     - 11,052 um2
+   * - Power at the workload
+     - 56.0 mW
+     - 56.2 mW
+     - 57.3 mW
+     - 64.2 mW
+     - 64.4 mW
+   * - Static IR drop, worst rail
+     - 1.12%
+     - 1.12%
+     - 1.12%
+     - 1.24%
+     - 1.24%
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%
+     - 100% and 100%
+     - 100% and 100%
+     - 100% and 99.8%
+   * - Mutants, overall and control
+     - 90% and 100%
+     - 90% and 100%
+     - 90% and 100%
+     - 90% and 100%
+     - 90% and 100%
+   * - Remote-miss interval, 400 cycles, unique and shared
+     - 10.93 and 11.33
+     - 10.93 and 11.33
+     - 8.51 and 9.93
+     - 7.66 and 9.62
+     - 7.66 and 9.62
+   * - Resident dihedral interval and dispatch latency
+     - 4 and 10 cycles
+     - 4 and 10 cycles
+     - 4 and 10 cycles
+     - 4 and 10 cycles
+     - 4 and 10 cycles
+   * - Slow-atom cost at 400 and 444 cycles
+     - 
+     - 
+     - 
+     - 
+     - 1.034 and 1.035
 
    * - Figure
      - ``bti``

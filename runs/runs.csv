@@ -73,3 +73,4 @@ reset_mends_r1p2_record,2026-12-24,sign-off --record,59.8,0.0,8.2,0,0,10771.6,60
 reset_mends_bti_record,2026-12-24,sign-off --record,73.3,0.0,7.5,2,0,9994.7,57529
 reset_mends_bti_eco_record,2026-12-24,sign-off --record,32.8,0.0,10.2,,0,10046.0,57818
 reset_mends_bti_r1p2_eco_record,2026-12-24,sign-off --record,44.1,0.0,9.8,13,0,11051.7,61626
+reset_mends_bti_r1p1_record,2026-12-24,sign-off --record,67.9,0.0,6.7,13,0,10302.4,60747

@@ -40,19 +40,19 @@ bti_r1p1,bench_resident_dispatch_latency,10
 bti_r1p1,bench_sustained_miss_interval,8.51
 bti_r1p1,bench_sustained_miss_interval_shared,10.07
 bti_r1p1,bench_sustained_miss_interval_slow_atoms,8.8
-bti_r1p1,cell_area_um2,10334.1
+bti_r1p1,cell_area_um2,10302.4
 bti_r1p1,core_area_um2,28741.8
 bti_r1p1,die_area_um2,29524.5
 bti_r1p1,excepted_endpoints,386
 bti_r1p1,exceptions,13
-bti_r1p1,hold_slack_ns,0.007409
+bti_r1p1,hold_slack_ns,0.006748
 bti_r1p1,max_delays_ns,1
 bti_r1p1,period_ns,1.111
-bti_r1p1,power_mw,57.7342
-bti_r1p1,setup_slack_ns,0.092317
-bti_r1p1,synth_cells,50630
-bti_r1p1,timed_endpoints,80494
-bti_r1p1,wire_length_um,519048
+bti_r1p1,power_mw,57.331
+bti_r1p1,setup_slack_ns,0.067882
+bti_r1p1,synth_cells,50998
+bti_r1p1,timed_endpoints,80624
+bti_r1p1,wire_length_um,508869
 bti_r1p2,bench_remote_miss_interval,7.66
 bti_r1p2,bench_remote_miss_interval_shared,9.62
 bti_r1p2,bench_resident_dihedral_interval,4

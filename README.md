@@ -87,22 +87,22 @@ uncertainty and port budgets at the same shares of the period.
 ## Levels with the reset mends
 
 Every level was built again with the reset mends (run record runs/reset_mends.rst). Figures
-are from each level's sign-off run with `--record` on the new layout, named below; a level
-whose run is marked not run has no sign-off figures of its own yet.
+are from each level's sign-off run with `--record` on its new layout, runs
+`reset_mends_LEVEL_record` in runs/runs.csv, made one at a time at eight threads.
 
 | Figure | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | not run | SIGNOFF PASS | SIGNOFF PASS |
-| Setup slack, func, SS | +73.3 ps | +32.8 ps | not run | +59.8 ps | +44.1 ps |
-| Hold slack, worst mode, FF | +7.5 ps | +10.2 ps | not run | +8.2 ps | +9.8 ps |
-| Placed cells (synthesized) | 57,529 (47,598) | 57,818 (47,598) | not run | 60,056 (50,258) | 61,626 (51,730) |
-| Standard-cell area | 9,995 um2 | 10,046 um2 | not run | 10,772 um2 | 11,052 um2 |
-| Power at the workload | 56.0 mW | 56.2 mW | not run | 64.2 mW | 64.4 mW |
-| Static IR drop, worst rail | 1.12% | 1.12% | not run | 1.24% | 1.24% |
-| Coverage, lines and branches | 100% and 100% | 100% and 100% | not run | 100% and 100% | 100% and 99.8% |
-| Mutants, overall and control | 90% and 100% | 90% and 100% | not run | 90% and 100% | 90% and 100% |
-| Remote-miss interval, 400 cycles, unique and shared | 10.93 and 11.33 | 10.93 and 11.33 | not run | 7.66 and 9.62 | 7.66 and 9.62 |
-| Resident dihedral interval and dispatch latency | 4 and 10 cycles | 4 and 10 cycles | not run | 4 and 10 cycles | 4 and 10 cycles |
+| Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup slack, func, SS | +73.3 ps | +32.8 ps | +67.9 ps | +59.8 ps | +44.1 ps |
+| Hold slack, worst mode, FF | +7.5 ps | +10.2 ps | +6.7 ps | +8.2 ps | +9.8 ps |
+| Placed cells (synthesized) | 57,529 (47,598) | 57,818 (47,598) | 60,747 (50,998) | 60,056 (50,258) | 61,626 (51,730) |
+| Standard-cell area | 9,995 um2 | 10,046 um2 | 10,302 um2 | 10,772 um2 | 11,052 um2 |
+| Power at the workload | 56.0 mW | 56.2 mW | 57.3 mW | 64.2 mW | 64.4 mW |
+| Static IR drop, worst rail | 1.12% | 1.12% | 1.12% | 1.24% | 1.24% |
+| Coverage, lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.8% |
+| Mutants, overall and control | 90% and 100% | 90% and 100% | 90% and 100% | 90% and 100% | 90% and 100% |
+| Remote-miss interval, 400 cycles, unique and shared | 10.93 and 11.33 | 10.93 and 11.33 | 8.51 and 9.93 | 7.66 and 9.62 | 7.66 and 9.62 |
+| Resident dihedral interval and dispatch latency | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles |
 | Slow-atom cost at 400 and 444 cycles |  |  |  |  | 1.034 and 1.035 |
 
 The kit update's ECO on the new frozen block changes 1,447 cells (801 swapped, 357 resized,
@@ -161,10 +161,11 @@ Open and known:
 
 - Release 1.0 keeps its remote-miss interval of 10.93 cycles, against the 8.44 that the
   specification estimates (`signoff/pending`).
-- The worst hold slack of the frozen block is 4.0 ps at FF, on inputs of the local-read
-  channel whose minimum input delay counts from the registers' mean clock arrival. In
-  release 1.1 it is 7.4 ps on a scan link inside the tracker, below the ECO's 9.5 ps
-  (runs/layout_r1p1.rst gives the reason).
+- As released, the worst hold slack of the frozen block was 4.0 ps at FF, on inputs of the
+  local-read channel whose minimum input delay counts from the registers' mean clock
+  arrival, and that of release 1.1 was 7.4 ps on a scan link inside the tracker
+  (runs/layout_r1p1.rst gives the reason). With the reset mends the frozen block has
+  7.5 ps (Levels with the reset mends).
 - One mutant of release 1.1, the replay queue's room check, changes no output, which a
   proof of the project's own shows (`make replay-space-proof`, verification plan).
 - The sign-off DRC runs its deck on 65 of the 325 windows of the die, and LVS traces the
