@@ -297,6 +297,16 @@ fixed that path, ends at +9.8 ps on a scan link between two entries' ID register
 stand in ``signoff/pending``. Sign-off's hold check, with its 8 ps of uncertainty, passes
 on both.
 
+CI
+--
+
+``make ci`` passed on a clean clone of commit ed352dc with an empty environment and HOME,
+at ``CI_THREADS=4`` beside the sign-off runs, in 99 minutes. Its first run, on commit
+fbd2b86, stopped at ``xcheck-fail``: with ``dispatch_valid`` gated low in every reset cycle,
+the planted removal of the dispatch register's reset no longer showed at the outputs. The
+failing case now removes the reset of the term buffers' busy bits (verification plan,
+Failing inputs).
+
 Databases built before the mends
 --------------------------------
 
