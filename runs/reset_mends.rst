@@ -284,6 +284,55 @@ and the sign-off command, one level at a time. The runs are named
      - 
      - 1.034 and 1.035
 
+.. list-table:: Before and after the mends (released figures from the README's table of the releases)
+   :header-rows: 1
+
+   * - Level
+     - Setup, before and after
+     - Hold at FF, before and after
+     - Placed cells, before and after
+     - Power, before and after
+   * - ``bti``
+     - +67.9 and +73.3 ps
+     - +4.0 and +7.5 ps
+     - 58,303 and 57,529
+     - 56.4 and 56.0 mW
+   * - ``bti_eco``
+     - +41.6 and +32.8 ps
+     - +9.5 and +10.2 ps
+     - 58,593 and 57,818
+     - 56.5 and 56.2 mW
+   * - ``bti_r1p1``
+     - +92.3 and +67.9 ps
+     - +7.4 and +6.7 ps
+     - 60,720 and 60,747
+     - 57.7 and 57.3 mW
+   * - ``bti_r1p2``
+     - +55.5 and +59.8 ps
+     - +13.8 and +8.2 ps
+     - 59,154 and 60,056
+     - 63.5 and 64.2 mW
+   * - ``bti_r1p2_eco``
+     - +52.1 and +44.1 ps
+     - +12.2 and +9.8 ps
+     - 60,630 and 61,626
+     - 63.7 and 64.4 mW
+
+Excerpt of the check lines of ``bti_r1p2_eco``'s run (``build/signoff/bti_r1p2_eco``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 372 s
+   PASS  equiv        6 of 6 items passed, 424 s
+   PASS  slack        36 of 36 items passed, 432 s
+   PASS  bench        16 of 16 items passed, 1859 s
+   PASS  clocks       16 of 16 items passed, 2320 s
+   PASS  gatesim      24 of 24 items passed, 2386 s
+   PASS  drc          3 of 3 items passed, 2416 s
+   PASS  ir           2 of 2 items passed, 2477 s
+   PASS  mutants      2 of 2 items passed, 2594 s
+   PASS  goals        8 of 8 items passed, 0 s
+
 The kit update's ECO check reads ``1447 changed (357 resized, 801 swapped, 0 moved, 289
 added, 0 removed; 457 stand elsewhere); limit 2759 = 1034 banned + 3% of 57529 standard
 cells``. The frozen block's setup slack under the scaled capacitance of the kit update is

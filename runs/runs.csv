@@ -69,7 +69,7 @@ reset_mends_layout_r1p1,2026-12-24,final (flow),58.8,0.0,,13,0,,
 reset_mends_layout_r1p2,2026-12-24,final (flow),48.2,0.0,,0,0,,
 reset_mends_eco_kit,2026-12-24,ECO route (own extraction),19.7,0.0,11.0,,0,,
 reset_mends_eco_r1p2,2026-12-24,ECO route (own extraction),24.6,0.0,7.2,13,0,,
-reset_mends_r1p2_record,2026-12-24,sign-off --record,59.8,0.0,8.2,0,0,10771.6,60056
+reset_mends_bti_r1p2_record,2026-12-24,sign-off --record,59.8,0.0,8.2,0,0,10771.6,60056
 reset_mends_bti_record,2026-12-24,sign-off --record,73.3,0.0,7.5,2,0,9994.7,57529
 reset_mends_bti_eco_record,2026-12-24,sign-off --record,32.8,0.0,10.2,,0,10046.0,57818
 reset_mends_bti_r1p2_eco_record,2026-12-24,sign-off --record,44.1,0.0,9.8,13,0,11051.7,61626

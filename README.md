@@ -87,14 +87,19 @@ uncertainty and port budgets at the same shares of the period.
 ## Levels with the reset mends
 
 Every level was built again with the reset mends (run record runs/reset_mends.rst). Figures
-are from each level's sign-off run with `--record` on its new layout, runs
-`reset_mends_LEVEL_record` in runs/runs.csv, made one at a time at eight threads.
+are from each level's sign-off run with `--record` on its new layout, named in the last
+row (runs/runs.csv), made one at a time at eight threads. The SLVT shares come from the
+levels' own cell reports, the overflow from each flow's last global route and from
+`make eco-r1p2`, and the ECO figures from the ECO checks in the same `make signoff-*`
+runs. Bold figures miss a requirement and stand in `signoff/pending`. Every target of the
+table above that this one does not repeat (outline, routing layers, drop-in pins, banned
+cells) is checked by the same sign-off runs and own checks, and passed.
 
 | Figure | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Setup slack, func, SS | +73.3 ps | +32.8 ps | +67.9 ps | +59.8 ps | +44.1 ps |
-| Hold slack, worst mode, FF | +7.5 ps | +10.2 ps | +6.7 ps | +8.2 ps | +9.8 ps |
+| Hold slack, worst mode, FF | +7.5 ps | +10.2 ps | +6.7 ps | **+8.2 ps** | **+9.8 ps** |
 | Placed cells (synthesized) | 57,529 (47,598) | 57,818 (47,598) | 60,747 (50,998) | 60,056 (50,258) | 61,626 (51,730) |
 | Standard-cell area | 9,995 um2 | 10,046 um2 | 10,302 um2 | 10,772 um2 | 11,052 um2 |
 | Power at the workload | 56.0 mW | 56.2 mW | 57.3 mW | 64.2 mW | 64.4 mW |
@@ -104,6 +109,13 @@ are from each level's sign-off run with `--record` on its new layout, runs
 | Remote-miss interval, 400 cycles, unique and shared | 10.93 and 11.33 | 10.93 and 11.33 | 8.51 and 9.93 | 7.66 and 9.62 | 7.66 and 9.62 |
 | Resident dihedral interval and dispatch latency | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles |
 | Slow-atom cost at 400 and 444 cycles |  |  |  |  | 1.034 and 1.035 |
+| Scan shift, setup at SS | +396.9 ps | +377.9 ps | +349.5 ps | +367.9 ps | +367.9 ps |
+| Clock skew and slew at TT | 17.6 ps and 41.5 ps | 18.1 ps and 42.3 ps | 19.1 ps and 39.3 ps | 30.0 ps and 40.7 ps | 42.7 ps and 51.6 ps |
+| SLVT share (own cell report) | 1.1% | 0.9% | 0.7% | 2.3% | 2.3% |
+| DRC, LVS and router violations | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
+| Edges over capacity, last global route | 2 | not recorded | 13 | 0 | **13** |
+| ECO: cells changed, or added / moved / removed / resized, and nets rerouted | | 1,447 changed (limit 2,759) | | | 1,570 / 0 / 0 / 0, 2,392 nets (bar 3,055) |
+| Run | `reset_mends_bti_record` | `reset_mends_bti_eco_record` | `reset_mends_bti_r1p1_record` | `reset_mends_bti_r1p2_record` | `reset_mends_bti_r1p2_eco_record` |
 
 The kit update's ECO on the new frozen block changes 1,447 cells (801 swapped, 357 resized,
 289 added) and leaves no banned cell. Release 1.2.1's ECO on release 1.2's new layout
