@@ -55,8 +55,9 @@ the first that many responses on each channel as their answers, drops them and c
 them in ``LOCAL_DROPPED`` or ``RESP_DROPPED``. It sends no new read or request on a
 channel until all of that channel's old responses have been taken. The memory and the
 network must therefore answer every read and request that they took, each exactly once,
-and no response that was not asked for may arrive while old ones are still due. When the
-two resets overlap, as at power-up, the unit takes it that nothing is outstanding.
+and no response that was not asked for may arrive while old ones are still due. A
+response taken after the last old one, even in the next cycle, is handled as any other.
+When the two resets overlap, as at power-up, the unit takes it that nothing is outstanding.
 
 A core reset alone clears the walker, the tracker, the parked-term queue, the term
 buffers, the dispatch register, the pin counts, the load pointer, the last started stamp,

@@ -323,11 +323,12 @@ module bti_tracker #(
 
   // Count the answers due at a core reset: the requests the network has taken and not yet
   // answered. The count moves to the answers due in the reset's first cycle, before the
-  // entries clear, and the first that many responses after the reset are dropped.
-  // Requests, fills and drops are counted a cycle late, which keeps the port and the tag
-  // compare off the counters, so one seen in the first reset cycle is still counted in the
-  // next. When both resets overlap nothing is due.
-  assign owed_any = (owed_q != 8'd0);
+  // entries clear, and the first that many responses after the reset are dropped. Requests,
+  // fills and drops are counted a cycle late, which keeps the port and the tag compare off
+  // the counters, so one seen in the first reset cycle is still counted in the next, and an
+  // answer is due only while the count exceeds the drop not yet taken off it. When both
+  // resets overlap nothing is due.
+  assign owed_any = (owed_q > {7'd0, owed_seen_q});
 
   always_ff @(posedge clk) begin
     taken_seen_q <= request_taken;
