@@ -1221,6 +1221,13 @@ runs it on the four RTL file lists at their clocks.
      - The network holds every answer across a core reset, 15 steps with a count of 0, and
        a step with the first stamp again. Held answers that match a new request by tag,
        atom and stamp must be dropped and counted in ``RESP_DROPPED``.
+   * - ``stray_after_owed``
+     - Answers 550 to 650 cycles after each request and a core reset of 8 to 13 cycles with
+       17 to 23 requests out. The network offers two responses that nobody asked for (tags
+       82 and 83) in the two cycles right after the last old answer is taken, and the bench
+       fails unless they are taken in exactly those cycles. A step with a new stamp over the
+       same table must then send one request for each of its 120 remote atoms and complete
+       within 6,000 cycles, and ``RESP_DROPPED`` must count the old answers and both strays.
    * - ``ring_frame``
      - Back-to-back frames for stations 3 and 5 hops on, whose data words would read as
        ``NODE`` writes, sent through four ring resets of 4 to 9 cycles released after a
@@ -1234,11 +1241,16 @@ runs it on the four RTL file lists at their clocks.
        ``snap_data_held`` must not fire, and the snapshot must read a ``STATUS`` value of
        before or after the reset.
 
-Ten runs take 1.5 s of simulation in all. ``make bench-reset-fail`` builds the bench on
-release 1.2's RTL with the mends taken out again (``tb/reset/mends.patch``, the change of
-the RTL with the assertion kept) and passes only when every run fails with the report of
-its own fault, for example ``term 0 carries the interrupted step's positions for members
-0 1`` in ``local_reset`` and the failed ``snap_data_held`` assertion in ``snapshot``.
+Twelve runs take under 2 s of simulation in all. ``make bench-reset-fail`` builds the
+bench on release 1.2's RTL with the mends taken out again and passes only when every run
+fails with the report of its own fault. The two ``stray_after_owed`` runs take out only
+the tracker's count of answers due (``tb/reset/owed.patch``), and must report the stalled
+step (``step 10 dispatched 0 of 40 terms in 6000 cycles: REQUESTS 0``). They run with
+Verilator's error limit raised, because the tracker's ``owed_underflow`` assertion would
+stop them first. The other ten take out every reset mend (``tb/reset/mends.patch``, the
+change of the RTL with the assertion kept), for example ``term 0 carries the interrupted
+step's positions for members 0 1`` in ``local_reset`` and the failed ``snap_data_held``
+assertion in ``snapshot``.
 
 .. list-table:: Reset bench results
    :header-rows: 1
@@ -1246,11 +1258,11 @@ its own fault, for example ``term 0 carries the interrupted step's positions for
    * - RTL
      - Runs passed
    * - Releases 1.0, 1.1, 1.2 and 1.2.1 with the mends (``make bench-reset``)
-     - 10 of 10 at each level
+     - 12 of 12 at each level
    * - Release 1.2 without the mends (``make bench-reset-fail``)
-     - 0 of 10, each with its own fault reported
+     - 0 of 12, each with its own fault reported
 
-The runs with 24 seeds each passed 144 of 144 on the mended RTL of releases 1.0, 1.1 and
+The other six tests, with 24 seeds each, passed 144 of 144 on the mended RTL of releases 1.0, 1.1 and
 1.2 and failed 144 of 144 on the RTL before the mends of releases 1.0 and 1.2. These seeds
 were run by hand and are not repeated by a make target.
 
@@ -1260,6 +1272,10 @@ Weaknesses of the reset bench:
   network releases the held answers once the new step has sent nothing for 1,000 cycles,
   not in the cycle after a matching request. On the RTL before the mends
   ``RESP_DROPPED`` happens to match, and only the position and tag checks fail.
+- ``stray_after_owed`` passes on the RTL without any reset mend too, where the old
+  answers name free entries and are dropped for that. It judges the count of answers due
+  only where the count exists. The strays come about 270 cycles after the tag sweep, so
+  strays during the sweep are not tested.
 - In ``snapshot`` the RTL before the mends fails only for resets about 12 to 22 cycles
   after the acknowledge. Resets closer to it drop the acknowledge before any ring edge
   samples it.

@@ -23,6 +23,7 @@ module bti_reset_network (
   bit hold_new;
   bit release_on_match;
   bit ready_after_old;
+  logic [127:0] strays[$];
 
   // Statistics
   int unsigned accepted;
@@ -43,6 +44,8 @@ module bti_reset_network (
 
   answer_t flight[$];
   int offered;
+  bit strays_due;
+  bit stray_offered;
   int unsigned cycle;
   int unsigned state;
 
@@ -89,6 +92,8 @@ module bti_reset_network (
     matched = 0;
     first_old_cycle = 0;
     offered = -1;
+    strays_due = 0;
+    stray_offered = 0;
     cycle = 0;
     state = 1;
     preq_ready = 0;
@@ -102,20 +107,29 @@ module bti_reset_network (
     int urgent;
     int unsigned latency;
     logic [31:0] noise;
+    bit old;
 
     cycle = cycle + 1;
     urgent = -1;
 
-    // Retire the offered answer
-    if (presp_valid && presp_ready && offered >= 0) begin
+    // Retire the offered answer or stray
+    if (presp_valid && presp_ready && stray_offered) begin
+      stray_offered = 0;
+      void'(strays.pop_front());
+      if (strays.size() == 0)
+        strays_due = 0;
+    end else if (presp_valid && presp_ready && offered >= 0) begin
       delivered++;
-      if (flight[offered].epoch != epoch) begin
+      old = flight[offered].epoch != epoch;
+      if (old) begin
         old_delivered++;
         if (first_old_cycle == 0)
           first_old_cycle = cycle;
       end
       flight.delete(offered);
       offered = -1;
+      if (old && owed(1) == 0 && strays.size() > 0)
+        strays_due = 1;
     end
 
     // Take a request, and free a held old answer that it matches
@@ -142,17 +156,23 @@ module bti_reset_network (
       accepted++;
     end
 
+    // Offer the strays back to back from the cycle after the last old answer is taken
+    if (strays_due)
+      stray_offered = 1;
+
     // Offer a freed old answer at once, otherwise the earliest due
     if (urgent >= 0)
       offered = urgent;
-    else if (offered < 0)
+    else if (offered < 0 && !stray_offered)
       foreach (flight[i])
         if (!flight[i].held && flight[i].due <= cycle + 1 && (offered < 0 || flight[i].due < flight[offered].due))
           offered = i;
 
-    presp_valid <= offered >= 0;
-    presp_old <= offered >= 0 && flight[offered].epoch != epoch;
-    if (offered >= 0) begin
+    presp_valid <= stray_offered || offered >= 0;
+    presp_old <= !stray_offered && offered >= 0 && flight[offered].epoch != epoch;
+    if (stray_offered)
+      presp_data <= strays[0];
+    else if (offered >= 0) begin
       noise = random32();
       presp_data <= {noise[0], flight[offered].stamp, flight[offered].tag, flight[offered].atom,
                      position(flight[offered].atom, flight[offered].step)};

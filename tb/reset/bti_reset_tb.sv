@@ -219,6 +219,11 @@ module bti_reset_tb;
   int unsigned write_posted_cycle;
   bit tag_busy [128];
   logic [19:0] tag_atom [128];
+  int unsigned last_old_cycle;
+
+  // Responses nobody asked for, and the cycles at which the unit took them
+  logic [127:0] stray_words [$];
+  int unsigned stray_cycles [$];
 
   // Core reset tracking
   int unsigned core_low_cycles;
@@ -394,8 +399,12 @@ module bti_reset_tb;
     end
     if (presp_valid && presp_ready) begin
       tag = presp_data[122:116];
-      if (presp_old)
+      if (presp_old) begin
         old_responses++;
+        last_old_cycle = cycle;
+      end else if (stray_cycles.size() < stray_words.size()
+                   && presp_data[126:0] == stray_words[stray_cycles.size()][126:0])
+        stray_cycles.push_back(cycle);
       else if (tag_busy[tag] && tag_atom[tag] == presp_data[115:96])
         tag_busy[tag] = 0;
     end
@@ -885,6 +894,7 @@ module bti_reset_tb;
     step_armed = 0;
     requests = 0;
     old_responses = 0;
+    last_old_cycle = 0;
     for (int i = 0; i < 128; i++)
       tag_busy[i] = 0;
     $display("  core reset held for %0d cycles, released at cycle %0d", low, cycle);
@@ -1011,14 +1021,15 @@ module bti_reset_tb;
   endtask
 
   // Reset the core once enough position requests are out, while their step is being posted
-  task automatic reset_with_requests(input logic [3:0] stamp, input int count, input int unsigned out);
+  task automatic reset_with_requests(input logic [3:0] stamp, input int count, input int unsigned out,
+                                     input int unsigned low = 10);
     fork
       post_step(stamp, count);
       begin
         while (network.owed(0) < out)
           @(posedge clk);
         $display("  %0d position requests outstanding when the reset pin falls", network.owed(0));
-        core_reset(10);
+        core_reset(low);
       end
     join
     $display("  %0d old answers owed after the reset", network.owed(1));
@@ -1087,6 +1098,71 @@ module bti_reset_tb;
     wait_cycles(20);
     check_remote_counters(old_responses);
     network.release_on_match = 0;
+  endtask
+
+  // Two responses nobody asked for, the first taken in the cycle after the last old answer
+  task automatic test_stray_after_owed();
+    logic [127:0] entries [$];
+    logic [31:0] sent;
+    logic [31:0] dropped;
+    int unsigned low;
+    int unsigned owed;
+    int unsigned wait_start;
+    memory.configure(2, 2, 100, 0);
+    network.latency_min = 550;
+    network.latency_max = 650;
+    set_node(9'h0d2);
+    for (int i = 0; i < 40; i++)
+      entries.push_back(remote_dihedral());
+    load_table(entries);
+
+    // Queue the strays with a tag past every tracker size and a stamp no step uses
+    for (int i = 0; i < 2; i++) begin
+      stray_words.push_back({1'b0, 4'd3, 7'(82 + i), 20'h0_f00d + 20'(i), 96'(random32())});
+      network.strays.push_back(stray_words[i]);
+    end
+
+    // Reset once some 20 requests are out. Both figures come from the seed alone, because the
+    // ring traffic draws from the bench's generator at a rate set by the clk period.
+    low = 8 + seed % 6;
+    reset_with_requests(4'd9, 40, 17 + seed * 3 % 7, low);
+    owed = network.owed(1);
+
+    // Wait for the old answers and both strays
+    wait_start = cycle;
+    while (stray_cycles.size() < 2 && cycle < wait_start + 2000)
+      @(posedge clk);
+    $display("  %0d old answers taken, the last at cycle %0d, %0d strays taken", old_responses, last_old_cycle,
+             stray_cycles.size());
+    foreach (stray_cycles[i])
+      $display("  stray %0d taken at cycle %0d", i, stray_cycles[i]);
+    if (owed == 0 || old_responses != owed)
+      error($sformatf("%0d old answers owed after the reset and %0d taken", owed, old_responses));
+    if (stray_cycles.size() < 2)
+      error($sformatf("%0d of 2 strays taken within 2000 cycles", stray_cycles.size()));
+    else if (stray_cycles[0] != last_old_cycle + 1 || stray_cycles[1] != last_old_cycle + 2)
+      error($sformatf("strays taken at cycles %0d and %0d, not in the two cycles after the last old answer at %0d",
+                      stray_cycles[0], stray_cycles[1], last_old_cycle));
+    sweep_after_reset();
+
+    // Run the table again with a new stamp, within a bound
+    start_step(4'd10, 40);
+    wait_start = cycle;
+    while (seen_count < step_count && cycle < wait_start + 6000)
+      @(posedge clk);
+    if (seen_count < step_count) begin
+      snap(SNAP_REQUESTS, sent);
+      snap(SNAP_RESP_DROPPED, dropped);
+      error($sformatf("step %0d dispatched %0d of %0d terms in 6000 cycles: REQUESTS %0d, RESP_DROPPED %0d",
+                      step_stamp, seen_count, step_count, sent, dropped));
+      finish_bench();
+    end
+    finish_step();
+    $display("  step took %0d cycles with %0d requests for %0d remote atoms", cycle - wait_start, requests,
+             remote_homes.size());
+    if (requests != remote_homes.size())
+      error($sformatf("%0d requests for %0d remote atoms", requests, remote_homes.size()));
+    check_remote_counters(old_responses + stray_cycles.size());
   endtask
 
   // Ring reset released in mid-frame while frames pass back to back
@@ -1207,6 +1283,7 @@ module bti_reset_tb;
     step_start_cycle = 0;
     requests = 0;
     old_responses = 0;
+    last_old_cycle = 0;
     core_low_cycles = 0;
     stream_on = 0;
     stream_taken = 0;
@@ -1260,6 +1337,7 @@ module bti_reset_tb;
       "local_reset": test_local_reset();
       "remote_restart": test_remote_restart();
       "remote_stamp": test_remote_stamp();
+      "stray_after_owed": test_stray_after_owed();
       "ring_frame": test_ring_frame();
       "snapshot": test_snapshot();
       default: error($sformatf("unknown test %0s", test_name));
