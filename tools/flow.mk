@@ -13,9 +13,10 @@ FLOW_IMAGE_DOC ?= doc/images/layout.png
 # Files that the flow settings read besides the netlist and constraints,
 # such as a level's kit update; a change redoes the layout from the start
 FLOW_INPUTS  ?=
-# Hooks of the global placement and route that a level adds
+# Hooks of the global placement, global route and detailed route that a level adds
 FLOW_GPL_INPUTS ?=
 FLOW_GRT_INPUTS ?=
+FLOW_DRT_INPUTS ?=
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bti/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/bti/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/bti/base
@@ -91,7 +92,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_GRT_INPUTS)
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DRT_INPUTS)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, parasitics and GDS, copied where sign-off reads them

@@ -35,8 +35,9 @@ ECO_R1P2_CHAIN_SPREAD ?= 0.02
 # patch's cells and new buffers may change, so that no start cell moves
 ECO_R1P2_SETUP_MARGIN ?= 40
 ECO_R1P2_HOLD_MARGIN  ?= 15
-# Incremental global-route passes after the repair while edges stay over capacity
-ECO_R1P2_OVERFLOW_PASSES ?= 3
+# Incremental global-route passes after the repair while edges stay over capacity.
+# The count falls unevenly: from 26 edges to none in 17 passes on release 1.2's layout.
+ECO_R1P2_OVERFLOW_PASSES ?= 30
 ECO_R1P2_SETUP_ARGS   ?= -sequence size,buffer -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 ECO_R1P2_HOLD_ARGS    ?= -skip_cell_moves
 
@@ -82,7 +83,8 @@ ECO_R1P2_COMMON  = eco/r1p2/load.tcl flow/config_r1p2.mk constraints/r1p2/bti_fl
 
 # A stage's stamp holds the digests of its inputs and its settings, and is
 # rewritten only when one of them changes, so that a stage is redone only
-# for a change of content
+# for a change of content. The settings are passed as a reference, because
+# the repair arguments hold commas.
 define eco_r1p2_stamp
 	@mkdir -p $(ECO_R1P2_DIR)
 	@{ sha256sum $(2); echo "$(3)"; } > $(1).new
@@ -148,7 +150,7 @@ ECO_R1P2_SETTINGS_7_final =
 
 define eco_r1p2_stage
 $(ECO_R1P2_DIR)/$(1).stamp: FORCE $(ECO_R1P2_INPUT_$(1))
-	$$(call eco_r1p2_stamp,$$@,$(ECO_R1P2_INPUT_$(1)) eco/r1p2/$(2).tcl $(ECO_R1P2_COMMON),$(ECO_R1P2_SETTINGS_$(1)))
+	$$(call eco_r1p2_stamp,$$@,$(ECO_R1P2_INPUT_$(1)) eco/r1p2/$(2).tcl $(ECO_R1P2_COMMON),$$(ECO_R1P2_SETTINGS_$(1)))
 
 $(ECO_R1P2_DIR)/$(1).odb: $(ECO_R1P2_DIR)/$(1).stamp
 	@rm -f $(ECO_R1P2_DIR)/$(2)_free_extra.txt
