@@ -531,7 +531,11 @@ grade* and *Layout of the 1 GHz grade*):
    * - Scan order (``BTI_SCAN_GATE_GROUPS``)
      - by clock gate, then by leaf, once the tree stands
    * - Hold margin
-     - 15 ps at the fast corner, so that the routed layout keeps 10 ps
+     - 15 ps at the fast corner, before routing
+   * - Hold after routing (``POST_DETAIL_ROUTE_TCL``)
+     - ``flow/route_hold.tcl`` extracts the routed layout and puts a buffer in front of
+       each register or macro pin short of 15 ps at the fast corner that has 60 ps of
+       setup to spare, then routes the changed nets again, in up to three rounds
    * - Global route (``PRE_GLOBAL_ROUTE_TCL``)
      - ``flow/route_prepare.tcl`` keeps 10% of M4 to M7 in reserve in place of 25%, and
        closes M4 and M6 over each queue macro so that the banks' shared nets go round the
@@ -590,7 +594,11 @@ ECO method), with the settings in ``tools/r1p2_eco.mk`` and the scripts in ``eco
        are cut again between clock groups, the longest within 2% of the mean
    * - Repair
      - 40 ps of setup at the slow corner and 15 ps of hold at the fast corner, inside the
-       incremental global route, on the patch's cells and new buffers only
+       incremental global route, on the patch's cells and new buffers, and on the start
+       nets into endpoints short of 15 ps of hold, which may take a buffer
+   * - Global route after the repair
+     - up to ten further incremental passes while edges stay over capacity
+       (``ECO_R1P2_OVERFLOW_PASSES``)
    * - Detailed routing
      - only the patch's nets and those whose pins changed, with the wires of every other
        start net held, but those on M1 or M2 within 0.08 um of a new pin

@@ -1258,7 +1258,9 @@ its place.
    review, R27).
 5. The new and changed nets are routed incrementally on the start's routing: global
    routing and repair first, then detailed routing with the wires of every other start
-   net held, so that the router does not move them.
+   net held, so that the router does not move them. The repair may also buffer a start
+   net whose endpoint is short of the hold margin, since the patch's loads on the clock
+   tree move leaf arrivals.
 6. Sign-off's frozen check starts from release 1.2's final DEF and keeps its ports, pins,
    pin order, outline, placement and clock tree. Its targets are that no start cell
    moves, that cells are removed only from the changed cones, and that fewer than 5% of

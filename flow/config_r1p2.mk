@@ -39,3 +39,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 # Placement spreads the dense clusters a little further: the last gcells over
 # capacity lay inside clusters packed to the target, with free area between them
 export PLACE_DENSITY = 0.60
+
+# Hold repaired again on the extracted routed layout: each endpoint short of
+# 15 ps at the fast corner gets a buffer in front of it, unless it has less
+# than 60 ps of setup at the slow corner, and its nets are routed again
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_hold.tcl
+export BTI_ROUTED_HOLD_MARGIN = 15
+export BTI_ROUTED_HOLD_SETUP  = 60
+export BTI_ROUTED_HOLD_CELL   = BUFx2_ASAP7_75t_R

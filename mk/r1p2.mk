@@ -23,7 +23,7 @@ R1P2_VARS = DESIGN_JSON=$(R1P2_DESIGN) SYNTH_DIR=$(R1P2_DIR)/synth SYNTH_DONT_US
   SYNTH_SDC=constraints/r1p2/bti_func.sdc FLOW_SDC=$(CURDIR)/constraints/r1p2/bti_flow.sdc \
   EQUIVALENCE_DIR=$(R1P2_DIR)/equivalence FLOW_WORK=$(R1P2_FLOW) FLOW_NETLIST=$(CURDIR)/$(R1P2_DIR)/synth/bti.v \
   FLOW_CONFIG=$(CURDIR)/$(R1P2_CONFIG) FLOW_INPUTS="$(R1P2_FLOW_INPUTS)" FLOW_SIGNOFF=$(R1P2_SIGNOFF) \
-  FLOW_GPL_INPUTS="$(CURDIR)/flow/gate_place.tcl $(CURDIR)/flow/compare_padding.tcl" FLOW_GRT_INPUTS=$(CURDIR)/flow/route_prepare.tcl FLOW_IMAGE=$(R1P2_DIR)/layout.png FLOW_IMAGE_DOC=doc/images/layout_r1p2.png CI_DIR=$(R1P2_DIR)/ci
+  FLOW_GPL_INPUTS="$(CURDIR)/flow/gate_place.tcl $(CURDIR)/flow/compare_padding.tcl" FLOW_GRT_INPUTS=$(CURDIR)/flow/route_prepare.tcl FLOW_DRT_INPUTS=$(CURDIR)/flow/route_hold.tcl FLOW_IMAGE=$(R1P2_DIR)/layout.png FLOW_IMAGE_DOC=doc/images/layout_r1p2.png CI_DIR=$(R1P2_DIR)/ci
 
 .PHONY: kit-r1p2 synth-r1p2 banned-r1p2 banned-r1p2-fail cell-report-r1p2 scan-shift-r1p2 \
         xcheck-r1p2 equivalence-r1p2 check-r1p2 r1p2-power-sources

@@ -61,6 +61,29 @@ proc hold_start {} {
   puts "ECO: $held_cells start cells and $held_nets nets held, [dict size $touched] nets free"
 }
 
+# Free the held nets into endpoints short of the hold margin at the fast
+# corner. The patch's new loads on the clock tree move leaf arrivals, so a
+# start link can lose hold that only a buffer on its own net gives back.
+proc free_hold_nets {} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+               -group_path_count 10000 -endpoint_path_count 1]
+  set freed [dict create]
+  foreach path $paths {
+    set iterm [sta::sta_to_db_pin [$path pin]]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || ![$net isDoNotTouch] } {
+      continue
+    }
+    $net setDoNotTouch 0
+    dict set freed [$net getName] 1
+  }
+  puts "ECO: [llength $paths] endpoints short of [set ::env(ECO_HOLD_MARGIN)] ps of hold,\
+    [dict size $freed] held nets into them freed"
+}
+
 proc release_start {} {
   foreach inst [$::eco_block getInsts] {
     $inst setDoNotTouch 0
@@ -92,7 +115,27 @@ proc reroute { before } {
   return $count
 }
 
+# Drop the global route's congestion markers. A route that ends with no edge
+# over capacity stores none and writes the earlier route's markers into its
+# report (GRT-1279), so each route must start from none.
+proc clear_markers {} {
+  set category [$::eco_block findMarkerCategory "Global route"]
+  if { $category ne "NULL" } {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+# Edges over capacity that the last global route left, from its markers
+proc overflow_edges {} {
+  set category [$::eco_block findMarkerCategory "Global route"]
+  if { $category eq "NULL" } {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
 proc route_patch { label } {
+  clear_markers
   global_route -start_incremental
   set count [reroute $::start_nets]
   global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_$label.rpt
@@ -107,10 +150,12 @@ proc repair_round { label } {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set before [eco_net_state]
+  clear_markers
   global_route -start_incremental
   hold_start
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
+  free_hold_nets
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
   release_start
   eco_moved_start "$label repaired"
@@ -150,27 +195,17 @@ route_patch patch
 estimate patch_grt
 repair_round repair
 
-# Edges over capacity in a congestion report
-proc overflow_edges { label } {
-  set file $::env(ECO_DIR)/congestion_$label.rpt
-  if { ![file exists $file] } {
-    error "ECO: no congestion report $file"
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
 # Further incremental passes while edges stay over capacity: each takes up the
 # nets around the congestion again
 set pass 1
-while { [overflow_edges repair] > 0 && $pass <= $::env(ECO_OVERFLOW_PASSES) } {
+while { [overflow_edges] > 0 && $pass <= $::env(ECO_OVERFLOW_PASSES) } {
+  clear_markers
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_repair.rpt
-  puts "ECO: pass $pass over the congestion: [overflow_edges repair] edges over capacity"
+  global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_pass.rpt
+  puts "ECO: pass $pass over the congestion: [overflow_edges] edges over capacity"
   incr pass
 }
+puts "ECO: [overflow_edges] edges over capacity after the repair and [expr {$pass - 1}] further passes"
 estimate repair_grt
 set out [open $::env(ECO_DIR)/routed_nets.txt w]
 puts $out [join [lsort [dict keys $::routed]] "\n"]
