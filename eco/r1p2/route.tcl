@@ -117,7 +117,7 @@ proc reroute { before } {
 
 # Drop the global route's congestion markers. A route that ends with no edge
 # over capacity stores none and writes the earlier route's markers into its
-# report (GRT-1279), so each route must start from none.
+# report, so each route must start from none.
 proc clear_markers {} {
   set category [$::eco_block findMarkerCategory "Global route"]
   if { $category ne "NULL" } {
