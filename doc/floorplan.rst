@@ -541,10 +541,12 @@ grade* and *Layout of the 1 GHz grade*):
        closes M4 and M6 over each queue macro so that the banks' shared nets go round the
        pair
 
-The grade synthesizes to 50,256 cells. The flow's reports give 49% utilization at the
-floorplan, 53% after placement and 56% at the end, and sign-off reads 56.8%. The global
-route before detailed routing has no gcell edge over capacity, where release 1.1 had 82,
-and detailed routing ends with no violation. The static drop is 1.24% at the worst rail
+As released, the grade synthesizes to 50,256 cells. The flow's reports give 49%
+utilization at the floorplan, 53% after placement and 56% at the end, and sign-off reads
+56.8%. The global route before detailed routing has no gcell edge over capacity, where
+release 1.1 had 82, and detailed routing ends with no violation. The layout with the reset
+mends leaves four edges over capacity by one track, all with free tracks
+(``signoff/pending``). The static drop is 1.24% at the worst rail
 in sign-off, release 1.1's scaled by the macros' power at 1 GHz. A queue pair facing
 across a channel also routed clean, but moved each bank off its bump column and raised
 the drop to 1.9%, so the pair stays back to back.

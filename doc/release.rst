@@ -28,7 +28,8 @@ What changed
 - Answers to reads and requests taken before a core reset could fill entries of a later
   step. The local read queue and the tracker now count what is outstanding when the reset
   takes effect, drop that many responses after it, counting them as dropped, and send
-  nothing new on that channel until then. The counts clear when both resets overlap.
+  nothing new on that channel until then. A response taken right after the last of them
+  is handled as any other. The counts clear when both resets overlap.
 - A ring reset that ended between a header and its data word left the ring station out of
   frame, so it passed headers as data and applied data words as writes. The station now
   decodes and passes nothing after a reset whose last slot held a word, until the next
@@ -50,11 +51,17 @@ How each level was built again
 - ``bti_eco``: the kit update's ECO script on that layout. The patch files in ``eco/`` are
   its new output.
 - ``bti_r1p1`` and ``bti_r1p2``: new layouts by their flows at eight threads. Release
-  1.2's digests are the new start manifest ``signoff/r1p2_start.sha256``.
-- ``bti_r1p2_eco``: release 1.2.1's ECO on release 1.2's new layout, with the same patch
-  and scripts. Its bar on rerouted nets follows from the new start, 5% of 61,108 nets.
+  1.2's flow repairs hold once more on the extracted routed layout (floorplan guide,
+  Release 1.2), and its digests are the new start manifest ``signoff/r1p2_start.sha256``.
+- ``bti_r1p2_eco``: release 1.2.1's ECO on release 1.2's new layout, with the same patch.
+  Its repair may buffer a start net into an endpoint short of the hold margin, and it
+  makes up to 30 incremental passes over the congestion (floorplan guide, Release 1.2.1).
+  Its bar on rerouted nets follows from the new start, 5% of 61,174 nets.
 
-No script of an ECO or metal change was dropped, because both ECOs ran again.
+No script of an ECO or metal change was dropped, because both ECOs ran again. The levels
+were first laid out with the reset mends before the tracker's count of answers due was
+mended. Commit 4bab571 holds the targets that built those databases, which no release
+uses.
 
 Databases built before the mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -66,7 +73,8 @@ database exactly. ``make -C build/released frozen`` gave release 1.0's three dig
 build/released eco-r1p2`` release 1.2.1's final DEF with the SHA-256 beginning 9d617e4f,
 and ``make -C build/released flow-r1p1-final`` release 1.1's, beginning ba22de7e. The
 sections below describe each release as released, built by that commit. The figures of
-the levels with the mends are in the README and in the run record *Reset mends*.
+the levels with the mends are in the README and in the run record *Count of answers due
+after a core reset*.
 
 Release 1.2.1
 -------------
