@@ -74,3 +74,14 @@ reset_mends_bti_record,2026-12-24,sign-off --record,73.3,0.0,7.5,2,0,9994.7,5752
 reset_mends_bti_eco_record,2026-12-24,sign-off --record,32.8,0.0,10.2,,0,10046.0,57818
 reset_mends_bti_r1p2_eco_record,2026-12-24,sign-off --record,44.1,0.0,9.8,13,0,11051.7,61626
 reset_mends_bti_r1p1_record,2026-12-24,sign-off --record,67.9,0.0,6.7,13,0,10302.4,60747
+tracker_count_layout_bti,2026-12-24,final (flow),62.9,0.0,,9,0,,
+tracker_count_layout_r1p1,2026-12-24,final (flow),56.7,0.0,,3,0,,
+tracker_count_layout_r1p2_unchanged,2026-12-24,sign-off timing (hold reports only),,,1.9,,,,
+tracker_count_layout_r1p2_hold13,2026-12-24,sign-off slack check,58.9,0.0,10.6,4,,,
+tracker_count_layout_r1p2,2026-12-24,final (flow),53.2,0.0,,4,0,,
+tracker_count_eco_r1p2,2026-12-24,sign-off slack check,60.8,0.0,13.1,0,,,
+tracker_count_bti_record,2026-12-24,sign-off --record,73.7,0.0,7.2,9,0,10056.9,58471
+tracker_count_bti_eco_record,2026-12-24,sign-off --record,38.6,0.0,9.8,,0,10108.5,58681
+tracker_count_bti_r1p1_record,2026-12-24,sign-off --record,63.1,0.0,4.6,3,0,10188.7,56504
+tracker_count_bti_r1p2_record,2026-12-24,sign-off --record,58.9,0.0,13.1,4,0,10739.9,60126
+tracker_count_bti_r1p2_eco_record,2026-12-24,sign-off --record,60.8,0.0,13.1,0,0,11016.8,61653

@@ -24,7 +24,7 @@ answered late no longer holds the terms parked behind it for further round trips
 
 Every level carries the reset mends: no transfer is taken in a cycle in which the core is
 in reset, the answers to reads and requests outstanding at a core reset are counted and
-dropped, the ring station finds the frame again after a ring reset that ends in mid-frame,
+dropped while a response after the last of them is handled as any other, the ring station finds the frame again after a ring reset that ends in mid-frame,
 and a core reset no longer reloads a snapshot that the ring station may be sampling
 (interface specification, Clocks and resets and Register ring). The frozen block, release
 1.1 and release 1.2 were laid out again with them, and the kit update's ECO and release
@@ -86,42 +86,46 @@ uncertainty and port budgets at the same shares of the period.
 
 ## Levels with the reset mends
 
-Every level was built again with the reset mends (run record runs/reset_mends.rst). Figures
-are from each level's sign-off run with `--record` on its new layout, named in the last
-row (runs/runs.csv), made one at a time at eight threads. The SLVT shares come from the
-levels' own cell reports, the overflow from each flow's last global route and from
-`make eco-r1p2`, and the ECO figures from the ECO checks in the same `make signoff-*`
-runs. Bold figures miss a requirement and stand in `signoff/pending`. Every target of the
-table above that this one does not repeat (outline, routing layers, drop-in pins, banned
-cells) is checked by the same sign-off runs and own checks, and passed.
+Every level was built again with the reset mends, including the tracker's count of answers
+due after a core reset (run record runs/tracker_count.rst). Figures are from each level's
+sign-off run with `--record` on its new layout, named in the last row (runs/runs.csv),
+made one at a time at eight threads. The SLVT shares come from the levels' own cell
+reports, the overflow from each flow's last global route and from `make eco-r1p2`, and the
+ECO figures from the ECO checks in the same `make signoff-*` runs. Bold figures miss a
+requirement and stand in `signoff/pending`. Every target of the table above that this one
+does not repeat (outline, routing layers, drop-in pins, banned cells) is checked by the
+same sign-off runs and own checks, and passed. Hold at FF is +13.1 ps on `bti_r1p2` and
++13.1 ps on `bti_r1p2_eco`, against the 10 ps that releases 1.2 and 1.2.1 ask.
 
 | Figure | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup slack, func, SS | +73.3 ps | +32.8 ps | +67.9 ps | +59.8 ps | +44.1 ps |
-| Hold slack, worst mode, FF | +7.5 ps | +10.2 ps | +6.7 ps | **+8.2 ps** | **+9.8 ps** |
-| Placed cells (synthesized) | 57,529 (47,598) | 57,818 (47,598) | 60,747 (50,998) | 60,056 (50,258) | 61,626 (51,730) |
-| Standard-cell area | 9,995 um2 | 10,046 um2 | 10,302 um2 | 10,772 um2 | 11,052 um2 |
-| Power at the workload | 56.0 mW | 56.2 mW | 57.3 mW | 64.2 mW | 64.4 mW |
+| Setup slack, func, SS | +73.7 ps | +38.6 ps | +63.1 ps | +58.9 ps | +60.8 ps |
+| Hold slack, worst mode, FF | +7.2 ps | +9.8 ps | +4.6 ps | +13.1 ps | +13.1 ps |
+| Placed cells (synthesized) | 58,471 (47,677) | 58,681 (47,677) | 56,504 (47,531) | 60,126 (49,978) | 61,653 (51,972) |
+| Standard-cell area | 10,057 um2 | 10,109 um2 | 10,189 um2 | 10,740 um2 | 11,017 um2 |
+| Power at the workload | 56.7 mW | 56.8 mW | 56.8 mW | 64.0 mW | 64.2 mW |
 | Static IR drop, worst rail | 1.12% | 1.12% | 1.12% | 1.24% | 1.24% |
 | Coverage, lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.8% |
 | Mutants, overall and control | 90% and 100% | 90% and 100% | 90% and 100% | 90% and 100% | 90% and 100% |
 | Remote-miss interval, 400 cycles, unique and shared | 10.93 and 11.33 | 10.93 and 11.33 | 8.51 and 9.93 | 7.66 and 9.62 | 7.66 and 9.62 |
 | Resident dihedral interval and dispatch latency | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles |
 | Slow-atom cost at 400 and 444 cycles |  |  |  |  | 1.034 and 1.035 |
-| Scan shift, setup at SS | +396.9 ps | +377.9 ps | +349.5 ps | +367.9 ps | +367.9 ps |
-| Clock skew and slew at TT | 17.6 ps and 41.5 ps | 18.1 ps and 42.3 ps | 19.1 ps and 39.3 ps | 30.0 ps and 40.7 ps | 42.7 ps and 51.6 ps |
-| SLVT share (own cell report) | 1.1% | 0.9% | 0.7% | 2.3% | 2.3% |
+| Scan shift, setup at SS | +368.3 ps | +359.3 ps | +344.3 ps | +397.3 ps | +397.3 ps |
+| Clock skew and slew at TT | 21.3 ps and 38.9 ps | 22.6 ps and 39.8 ps | 19.5 ps and 35.3 ps | 43.2 ps and 38.1 ps | 44.5 ps and 55.4 ps |
+| SLVT share (own cell report) | 3.9% | 2.9% | 0.9% | 6.7% | 6.6% |
 | DRC, LVS and router violations | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
-| Edges over capacity, last global route | 2 | not recorded | 13 | 0 | **13** |
-| ECO: cells changed, or added / moved / removed / resized, and nets rerouted | | 1,447 changed (limit 2,759) | | | 1,570 / 0 / 0 / 0, 2,392 nets (bar 3,055) |
-| Run | `reset_mends_bti_record` | `reset_mends_bti_eco_record` | `reset_mends_bti_r1p1_record` | `reset_mends_bti_r1p2_record` | `reset_mends_bti_r1p2_eco_record` |
+| Edges over capacity, last global route | 9 | not recorded | 3 | **4** | 0 |
+| ECO: cells changed, or added / moved / removed / resized, and nets rerouted | | 1,995 changed (limit 3,393) | | | 1,527 / 0 / 0 / 0, 2,401 nets (bar 3,058) |
+| Run | `tracker_count_bti_record` | `tracker_count_bti_eco_record` | `tracker_count_bti_r1p1_record` | `tracker_count_bti_r1p2_record` | `tracker_count_bti_r1p2_eco_record` |
 
-The kit update's ECO on the new frozen block changes 1,447 cells (801 swapped, 357 resized,
-289 added) and leaves no banned cell. Release 1.2.1's ECO on release 1.2's new layout
-moves, resizes and removes no start cell, adds 1,570 cells and reroutes 2,392 nets against
-the bar of 3,055. Its incremental global route leaves 13 gcell edges over capacity, and the
-hold at FF of releases 1.2 and 1.2.1 is below the 10 ps they ask (`signoff/pending`).
+The kit update's ECO on the new frozen block changes 1,995 cells (770 swapped, 1,015
+resized, 210 added) and leaves no banned cell. Release 1.2.1's ECO on release 1.2's new
+layout moves, resizes and removes no start cell, adds 1,527 cells and reroutes 2,401 nets
+against the bar of 3,058, and its incremental global route leaves no edge over capacity
+after the repair and 17 further passes. Release 1.2's own last global route leaves four
+edges over capacity by one track (`signoff/pending`). The hand-off views of every level
+were built from the new databases (`make handoff`), with all their checks passing.
 `make signoff` has not been run on a clean checkout with the mends, so the levels are not
 yet signed off at the release bars.
 
@@ -177,7 +181,8 @@ Open and known:
   local-read channel whose minimum input delay counts from the registers' mean clock
   arrival, and that of release 1.1 was 7.4 ps on a scan link inside the tracker
   (runs/layout_r1p1.rst gives the reason). With the reset mends the frozen block has
-  7.5 ps (Levels with the reset mends).
+  7.2 ps and release 1.1 4.6 ps (Levels with the reset mends). Neither level asks for more
+  than sign-off's hold check with its 8 ps of uncertainty, which passes.
 - One mutant of release 1.1, the replay queue's room check, changes no output, which a
   proof of the project's own shows (`make replay-space-proof`, verification plan).
 - The sign-off DRC runs its deck on 65 of the 325 windows of the die, and LVS traces the
@@ -187,18 +192,14 @@ Open and known:
 - With one atom in 64 answered after 800 cycles, release 1.2 sustains one remote miss
   every 23.08 cycles, against 8.80 on release 1.1 (runs/bench_slow_atoms_r1p2.rst, design
   review R24). Release 1.2.1 removes this loss.
-- Release 1.2.1's incremental global route leaves 13 gcell edges over capacity by one
-  track each after the repair and three further passes on release 1.2's layout with the
-  reset mends, where none is asked for (`signoff/pending`); it left one on the layout
-  before them. Detailed routing ends with no violation (runs/reset_mends.rst).
-- Release 1.2's layout with the reset mends has +8.2 ps of hold at FF after detailed
-  routing, on the path from `scan_in[1]`, against the 10 ps that release 1.2 asks
-  (`signoff/pending`). Sign-off's hold check passes.
+- Release 1.2's last global route on its layout with the reset mends leaves four gcell
+  edges over the adjusted capacity by one track each, all with free tracks, where none is
+  asked for before detailed routing (`signoff/pending`). Detailed routing ends with no
+  violation, and release 1.2.1's ECO leaves none (runs/tracker_count.rst).
 - The reset bench checks the snapshot rule by an assertion inside the ring station, so it
   judges that rule on the RTL alone, and two of its runs cover less than the faults they
   target (verification plan, Reset bench).
-- The proof of the release rule and the hand-off views were not run again on the layouts
-  with the reset mends (runs/reset_mends.rst).
+- The proof of the release rule was not run again on the layouts with the reset mends.
 - The proof of release 1.2.1's release rule at 4 tracker entries and 4 records is undecided
   after 1,200 s (`make release-rule-proof`, runs/proof_release_rule.rst). A bounded check of
   40 cycles found no failure. One hand-written mutant of the rule (the allocation position
@@ -213,7 +214,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, for releases 1.0, 1.1, 1.2 and 1.2.1: own checks, bench, coverage and mutants (release 1.1, 1.2 and 1.2.1 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. Release 1.2.1 is an ECO of release 1.2's routed database, which CI does not build: CI runs its synthesis, reset check, bench, coverage, mutants, cycle account and early sign-off on its synthesized netlist, and leaves the ECO, its own checks on the layout and its full sign-off to `make signoff`. It passed on a clean clone of commit ed352dc with an empty HOME in 99 minutes at `CI_THREADS=4`, beside the sign-off runs of the levels; at its default eight threads alone it took 34 minutes at commit ee97d02, before the reset bench |
+| `make ci` | The test command, for releases 1.0, 1.1, 1.2 and 1.2.1: own checks, bench, coverage and mutants (release 1.1, 1.2 and 1.2.1 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. Release 1.2.1 is an ECO of release 1.2's routed database, which CI does not build: CI runs its synthesis, reset check, bench, coverage, mutants, cycle account and early sign-off on its synthesized netlist, and leaves the ECO, its own checks on the layout and its full sign-off to `make signoff`. It passed on a clean clone of commit 5c7f04c with an empty HOME in 109 minutes at `CI_THREADS=4`, beside the sign-off runs of the levels; at its default eight threads alone it took 34 minutes at commit ee97d02, before the reset bench |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
@@ -241,7 +242,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make replay-space-proof` | The proof that release 1.1's replay queue never runs out of room (outside CI; needs SymbiYosys) |
 | `make handoff` | The hand-off views of the final database (GDS, LEF, Liberty, netlists, SPEF, SDC) with their checks and manifest in `build/handoff/bti`; `HANDOFF_LEVEL=bti_eco` for the ECO, `HANDOFF_LEVEL=bti_r1p1` for release 1.1, `HANDOFF_LEVEL=bti_r1p2` for release 1.2, `HANDOFF_LEVEL=bti_r1p2_eco` for release 1.2.1 |
 | `make handoff-check-fail` | The hand-off checks, each failing on a bad copy of a view |
-| `make bench-reset`, `make bench-reset-fail` | The reset bench on the RTL of releases 1.0, 1.1, 1.2 and 1.2.1, and on release 1.2's RTL with the reset mends taken out, where every run must report its fault (verification plan, Reset bench) |
+| `make bench-reset`, `make bench-reset-fail` | The reset bench on the RTL of releases 1.0, 1.1, 1.2 and 1.2.1, and on release 1.2's RTL with the reset mends taken out (the tracker's count of answers due alone for `stray_after_owed`), where every run must report its fault (verification plan, Reset bench) |
 | `make released-checkout` | A copy of commit bbf90f0, the last that holds the databases built before the reset mends, in `build/released`, where `make -C build/released frozen` (and its other targets) rebuilds each of them exactly |
 | `make mutant-outputs` | The bench's outputs on the RTL against the three surviving mutants (also run by `make signoff`) |
 | `make model` | The protocol models (outside CI; installs `rumur`) |
