@@ -85,3 +85,6 @@ tracker_count_bti_eco_record,2026-12-24,sign-off --record,38.6,0.0,9.8,,0,10108.
 tracker_count_bti_r1p1_record,2026-12-24,sign-off --record,63.1,0.0,4.6,3,0,10188.7,56504
 tracker_count_bti_r1p2_record,2026-12-24,sign-off --record,58.9,0.0,13.1,4,0,10739.9,60126
 tracker_count_bti_r1p2_eco_record,2026-12-24,sign-off --record,60.8,0.0,13.1,0,0,11016.8,61653
+tracker_count_layout_r1p2_hold20,2026-12-24,final (flow),,,,6,,,
+tracker_count_eco_r1p2_passes10,2026-12-24,ECO route (count from the report),,,,6,,,
+tracker_count_eco_r1p2_passes30_report,2026-12-24,ECO route (count from the report),,,,1,,,

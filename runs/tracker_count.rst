@@ -64,8 +64,8 @@ that layout read +1.9 ps of hold at FF, on paths between registers on different 
 of the tree (``core.cache.pins.count_q``, ``core.holds.way_q``), and +2.5 ps from
 ``lrd_resp_valid``. The flow had repaired hold to 15 ps on estimated wires. A hold margin
 of 20 ps before routing was tried next and took 10,036 hold buffers at the tree step,
-against 1,952 at 15 ps, with 6 edges over capacity after the global route, so it was not
-kept. The flow now repairs hold once more after detailed routing
+against 1,952 at 15 ps, with 6 edges over capacity after the global route
+(``tracker_count_layout_r1p2_hold20``), so it was not kept. The flow now repairs hold once more after detailed routing
 (``flow/route_hold.tcl``): it extracts the routed layout and puts a buffer in front of
 every register or macro pin short of the margin at the fast corner, then routes the changed
 nets again.
@@ -73,16 +73,17 @@ nets again.
 .. list-table::
    :header-rows: 1
 
-   * - Release 1.2 layout
+   * - Release 1.2 layout (run)
      - Buffers after routing
      - Hold at FF, sign-off's slack check
-   * - Settings unchanged
+   * - Settings unchanged (``tracker_count_layout_r1p2_unchanged``)
      - none
      - +1.9 ps
-   * - Repair after routing to 13 ps
+   * - Repair after routing to 13 ps (``tracker_count_layout_r1p2_hold13``)
      - 28
      - +10.6 ps
-   * - Repair after routing to 15 ps (kept)
+   * - Repair after routing to 15 ps, kept (``tracker_count_layout_r1p2``, and
+       ``tracker_count_bti_r1p2_record`` in sign-off)
      - 70
      - +13.1 ps
 
@@ -95,11 +96,11 @@ Release 1.2.1's ECO could not repair one scan link into a tracker entry, because
 every start net that the patch left alone, and the patch's new loads on the clock tree had
 moved the capture leaf. Its repair now frees the held nets into endpoints short of 15 ps
 (8 nets into 19 endpoints on the new layout). Sign-off's slack check on the ECO then read
-+13.1 ps of hold at FF.
++13.1 ps of hold at FF (``tracker_count_eco_r1p2``).
 
 The ECO's passes over the congestion stopped at three. On the new layout ten passes left
-six edges over capacity, so the limit went to 30. The count then stayed at one from pass
-16 to 30, because a route that ends with no edge over capacity stores no markers and
+six edges over capacity (``tracker_count_eco_r1p2_passes10``), so the limit went to 30.
+The count then stayed at one from pass 16 to 30 (``tracker_count_eco_r1p2_passes30_report``), because a route that ends with no edge over capacity stores no markers and
 writes the earlier route's markers into its report, from which the script counted. The
 script now drops the markers before each route and counts the route's own, and the count
 reaches none at pass 17. The change of limit redid the stage only once the stage stamps
@@ -226,6 +227,38 @@ in ``runs/runs.csv``.
      - 0, 0
      - 0, 0
      - 0, 0
+
+Before and after the mend, from the runs ``reset_mends_LEVEL_record`` and
+``tracker_count_LEVEL_record`` (setup at SS, hold at FF, and edges over capacity after
+the last global route, or after release 1.2.1's ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, before and after
+     - Hold, before and after
+     - Edges over capacity, before and after
+   * - ``bti``
+     - +73.3 and +73.7 ps
+     - +7.5 and +7.2 ps
+     - 2 and 9
+   * - ``bti_eco``
+     - +32.8 and +38.6 ps
+     - +10.2 and +9.8 ps
+     - not recorded
+   * - ``bti_r1p1``
+     - +67.9 and +63.1 ps
+     - +6.7 and +4.6 ps
+     - 13 and 3
+   * - ``bti_r1p2``
+     - +59.8 and +58.9 ps
+     - +8.2 and +13.1 ps
+     - 0 and 4
+   * - ``bti_r1p2_eco``
+     - +44.1 and +60.8 ps
+     - +9.8 and +13.1 ps
+     - 13 and 0 (the earlier count read the route's report, see Layouts)
 
 Excerpt of the check lines of ``bti_r1p2_eco``'s run (``build/signoff/bti_r1p2_eco``):
 
