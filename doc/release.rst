@@ -219,8 +219,8 @@ Known limits of release 1.2.1
 - Global routing leaves one gcell edge over the adjusted capacity by one track after the
   repair and three further incremental passes, where release 1.2 has none. It lies near the
   park's member-clear cells, where the ownership bits of the 54 entries arrive. Detailed
-  routing closes it with no violation. The first form of the patch left 141. The overflow
-  stands in ``signoff/pending``.
+  routing closes it with no violation. The first form of the patch left 141. It stood in
+  the pending list of that release.
 - The owner registers stand up to 34.5 um from the leaf drivers of their clock gates,
   because the gates lie inside the compare that the patch must keep clear.
 - One hand-written mutant of the new rule survives the bench: ``alloc_position`` without
