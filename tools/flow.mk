@@ -43,7 +43,8 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: flow-netlist flow-synth flow-floorplan flow-ci flow-place flow-def flow-timing \
         flow-cts flow-grt flow-route flow-final flow-clocks flow-scaled-timing flow-ir \
-        flow-image flow-placement-image flow-classes flow-congestion-map flow-all flow-check flow-check-fail flow-hooks-fail \
+        flow-image flow-placement-image flow-classes flow-congestion-map flow-grt-overflow flow-grt-overflow-fail \
+        flow-all flow-check flow-check-fail flow-hooks-fail \
         flow-early flow-clean
 
 # Netlist and constraints
@@ -203,6 +204,39 @@ flow-classes: flow-grt
 	  CLASS_DB=5_1_grt.odb CLASS_SDC=4_cts.sdc CLASS_PARASITICS=global_route \
 	  CLASS_REPORT=$(FLOW_REPORTS)/path_classes_grt.txt
 	cat $(FLOW_REPORTS)/path_classes_place.txt $(FLOW_REPORTS)/path_classes_grt.txt
+
+# Gcell edges over the adjusted capacity after the global-route stage's last
+# route, read from the router's own result lines in the stage's log: a count
+# of edges over capacity, or the warning that the route stored no congestion
+# marker. A last route that states neither, or a stage that wrote no database
+# after it, fails too.
+FLOW_GRT_LOG ?= $(FLOW_LOGS)/5_1_grt.log
+FLOW_GRT_OVERFLOW = python3 scripts/route_overflow_check.py \
+  --route '^global_route( |$$)' --not-route ' -start_incremental' \
+  --over 'GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity' \
+  --clean 'GRT-1279\] This global route stored no congestion markers' \
+  --done '^write_db .*/5_1_grt\.odb$$'
+flow-grt-overflow: flow-grt
+	$(FLOW_GRT_OVERFLOW) $(FLOW_GRT_LOG)
+
+# The same check on release 1.2's log with four edges over capacity
+# (tools/logs/r1p2_grt_4_edges.log), on a copy without its result lines and on
+# a copy without its database: it must fail on each
+FLOW_GRT_BAD = build/grt_overflow_bad
+flow-grt-overflow-fail:
+	@mkdir -p $(FLOW_GRT_BAD)
+	grep -v 'GRT-9010' tools/logs/r1p2_grt_4_edges.log > $(FLOW_GRT_BAD)/no_result.log
+	grep -v '^write_db' tools/logs/r1p2_grt_4_edges.log > $(FLOW_GRT_BAD)/no_database.log
+	@missing=""; \
+	for case in "tools/logs/r1p2_grt_4_edges.log:^FAIL grt-overflow: 4 gcell edges over capacity after the last global route .*last route at line 27, result at line 28" \
+	            "$(FLOW_GRT_BAD)/no_result.log:^FAIL grt-overflow: the last global route states no result" \
+	            "$(FLOW_GRT_BAD)/no_database.log:^FAIL grt-overflow: the stage wrote no database after its last route"; do \
+	  log=$${case%%:*}; expect=$${case#*:}; \
+	  $(FLOW_GRT_OVERFLOW) $$log > $(FLOW_GRT_BAD)/check.log 2>&1; status=$$?; cat $(FLOW_GRT_BAD)/check.log; \
+	  grep -q "$$expect" $(FLOW_GRT_BAD)/check.log && test $$status = 1 || missing="$$missing [$$log]"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "FAIL: the overflow check did not fail as expected on:$$missing"; exit 1; fi; \
+	echo "PASS: the overflow check failed on the log with four edges over capacity and on both cut copies"
 
 # Map of the gcells that the global route left over capacity, on the final
 # DEF. The router rewrites its last report with an earlier route's markers
