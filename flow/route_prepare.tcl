@@ -17,6 +17,14 @@ puts "Global route: M4 to M7 keep 10% of their tracks in reserve"
 # from one bank's west pins to the other's east pins. The macros and their
 # own M5 and M6 straps leave two or three tracks in each gcell over them,
 # which the global route overfilled.
+#
+# The closure covers only the gcells that lie wholly over a macro. The
+# adjustment takes every gcell that its region touches, and the gcells are
+# 0.57 um wide here, so the region stands 0.6 um inside each macro's
+# outline. A region on the outline also closed M4 and M6 in the gcells that
+# a macro covers only in part: along its pin edge, where the nets reach its
+# M4 pins from the west, and along its lower edge.
+set queue_inset 0.6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set queues 0
@@ -25,8 +33,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set region [list [expr {[$box xMin] / double($dbu) + $queue_inset}] \
+                [expr {[$box yMin] / double($dbu) + $queue_inset}] \
+                [expr {[$box xMax] / double($dbu) - $queue_inset}] \
+                [expr {[$box yMax] / double($dbu) - $queue_inset}]]
   foreach layer {M4 M6} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
@@ -35,4 +45,4 @@ foreach inst [$block getInsts] {
 if { $queues != 2 } {
   utl::error FLW 591 "Expected two queue macros, found $queues."
 }
-puts "Global route: no horizontal tracks over the $queues queue macros"
+puts "Global route: no horizontal tracks over the $queues queue macros, $queue_inset um inside their outlines"

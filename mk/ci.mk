@@ -97,10 +97,12 @@ ci-r1p1-flow: kit-r1p1
 	$(MAKE) --no-print-directory banned-r1p1-fail R1P1_BANNED_DEF=$(R1P1_FLOW)/bti_placed.def \
 	  R1P1_BANNED_NETLIST=$(R1P1_FLOW)/bti_placed.v
 
-# Release 1.2: synthesis at 1 GHz with the banned cells barred, the reset
-# check, the figures of its bench against both released benches on its RTL,
-# and the same RTL and flow checks as release 1.1
+# Release 1.2: the global-route overflow check on its bad logs, synthesis at
+# 1 GHz with the banned cells barred, the reset check, the figures of its
+# bench against both released benches on its RTL, and the same RTL and flow
+# checks as release 1.1
 ci-r1p2-own:
+	$(MAKE) --no-print-directory flow-grt-overflow-fail
 	$(MAKE) --no-print-directory synth-r1p2
 	$(MAKE) --no-print-directory xcheck-r1p2
 	$(MAKE) --no-print-directory bench-figures-r1p2

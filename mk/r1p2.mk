@@ -88,10 +88,13 @@ xcheck-r1p2: synth-r1p2
 equivalence-r1p2: kit-r1p2
 	$(MAKE) --no-print-directory ci-equivalence $(R1P2_VARS)
 
-# Every own check of the final layout: banned cells, SLVT share, floorplan,
-# scan shift, reset check and equivalence
+# Every own check of the final layout: no gcell edge over capacity after the
+# last global route, banned cells, SLVT share, floorplan, scan shift, reset
+# check and equivalence
 check-r1p2:
 	$(MAKE) --no-print-directory flow-r1p2-final
+	$(MAKE) --no-print-directory flow-r1p2-grt-overflow
+	$(MAKE) --no-print-directory flow-grt-overflow-fail
 	$(MAKE) --no-print-directory banned-r1p2
 	$(MAKE) --no-print-directory banned-r1p2-fail
 	$(MAKE) --no-print-directory cell-report-r1p2
