@@ -88,3 +88,8 @@ tracker_count_bti_r1p2_eco_record,2026-12-24,sign-off --record,60.8,0.0,13.1,0,0
 tracker_count_layout_r1p2_hold20,2026-12-24,final (flow),,,,6,,,
 tracker_count_eco_r1p2_passes10,2026-12-24,ECO route (count from the report),,,,6,,,
 tracker_count_eco_r1p2_passes30_report,2026-12-24,ECO route (count from the report),,,,1,,,
+queue_closure_passes_r1p2,2026-12-24,global route (30 incremental passes after the flow's last route; taken back),,,,4,,,
+queue_closure_reroute_r1p2,2026-12-24,global route (10 passes routing the marked nets again; taken back),,,,4,,,
+queue_closure_layout_r1p2,2026-12-24,final (flow),55.2,0.0,,0,0,,
+queue_closure_bti_r1p2_record,2026-12-24,sign-off --record,61.8,0.0,11.3,0,0,10754.7,60086
+queue_closure_eco_r1p2,2026-12-24,sign-off slack check,45.1,0.0,11.2,0,,,

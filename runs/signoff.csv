@@ -60,19 +60,19 @@ bti_r1p2,bench_resident_dispatch_latency,10
 bti_r1p2,bench_sustained_miss_interval,7.66
 bti_r1p2,bench_sustained_miss_interval_shared,9.65
 bti_r1p2,bench_sustained_miss_interval_slow_atoms,23.08
-bti_r1p2,cell_area_um2,10739.9
+bti_r1p2,cell_area_um2,10754.7
 bti_r1p2,core_area_um2,28741.8
 bti_r1p2,die_area_um2,29524.5
 bti_r1p2,excepted_endpoints,386
 bti_r1p2,exceptions,13
-bti_r1p2,hold_slack_ns,0.013117
+bti_r1p2,hold_slack_ns,0.011268
 bti_r1p2,max_delays_ns,1
 bti_r1p2,period_ns,1
-bti_r1p2,power_mw,63.9868
-bti_r1p2,setup_slack_ns,0.058893
+bti_r1p2,power_mw,63.9872
+bti_r1p2,setup_slack_ns,0.061808
 bti_r1p2,synth_cells,49978
 bti_r1p2,timed_endpoints,84830
-bti_r1p2,wire_length_um,563957
+bti_r1p2,wire_length_um,563603
 bti_r1p2_eco,bench_remote_miss_interval,7.66
 bti_r1p2_eco,bench_remote_miss_interval_shared,9.62
 bti_r1p2_eco,bench_resident_dihedral_interval,4
