@@ -93,3 +93,4 @@ queue_closure_reroute_r1p2,2026-12-24,global route (10 passes routing the marked
 queue_closure_layout_r1p2,2026-12-24,final (flow),55.2,0.0,,0,0,,
 queue_closure_bti_r1p2_record,2026-12-24,sign-off --record,61.8,0.0,11.3,0,0,10754.7,60086
 queue_closure_eco_r1p2,2026-12-24,sign-off slack check,45.1,0.0,11.2,0,,,
+queue_closure_bti_r1p2_eco_record,2026-12-24,sign-off --record,45.1,0.0,11.2,0,0,11031.3,61608

@@ -82,19 +82,19 @@ bti_r1p2_eco,bench_sustained_miss_interval_444,8.48
 bti_r1p2_eco,bench_sustained_miss_interval_shared,9.65
 bti_r1p2_eco,bench_sustained_miss_interval_slow_atoms,7.92
 bti_r1p2_eco,bench_sustained_miss_interval_slow_atoms_444,8.78
-bti_r1p2_eco,cell_area_um2,11016.8
+bti_r1p2_eco,cell_area_um2,11031.3
 bti_r1p2_eco,core_area_um2,28741.8
 bti_r1p2_eco,die_area_um2,29524.5
-bti_r1p2_eco,eco_nets_rerouted,2401
+bti_r1p2_eco,eco_nets_rerouted,2433
 bti_r1p2_eco,excepted_endpoints,386
 bti_r1p2_eco,exceptions,13
-bti_r1p2_eco,hold_slack_ns,0.013098
+bti_r1p2_eco,hold_slack_ns,0.011243
 bti_r1p2_eco,max_delays_ns,1
 bti_r1p2_eco,period_ns,1
-bti_r1p2_eco,power_mw,64.1655
-bti_r1p2_eco,setup_slack_ns,0.060775
+bti_r1p2_eco,power_mw,64.1669
+bti_r1p2_eco,setup_slack_ns,0.045058
 bti_r1p2_eco,slow_atom_cost,1.03394
 bti_r1p2_eco,slow_atom_cost_444,1.03538
 bti_r1p2_eco,synth_cells,51972
 bti_r1p2_eco,timed_endpoints,86990
-bti_r1p2_eco,wire_length_um,633182
+bti_r1p2_eco,wire_length_um,631735
