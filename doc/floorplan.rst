@@ -539,14 +539,16 @@ grade* and *Layout of the 1 GHz grade*):
    * - Global route (``PRE_GLOBAL_ROUTE_TCL``)
      - ``flow/route_prepare.tcl`` keeps 10% of M4 to M7 in reserve in place of 25%, and
        closes M4 and M6 over each queue macro so that the banks' shared nets go round the
-       pair
+       pair. The closure stands 0.6 um inside each macro's outline, so that it takes only
+       the gcells (0.57 um) that lie wholly over the macro and leaves open those along the
+       pin edge and the lower edge, which the macro covers only in part
 
 As released, the grade synthesizes to 50,256 cells. The flow's reports give 49%
 utilization at the floorplan, 53% after placement and 56% at the end, and sign-off reads
 56.8%. The global route before detailed routing has no gcell edge over capacity, where
-release 1.1 had 82, and detailed routing ends with no violation. The layout with the reset
-mends leaves four edges over capacity by one track, all with free tracks
-(``signoff/pending``). The static drop is 1.24% at the worst rail
+release 1.1 had 82, and detailed routing ends with no violation. ``make check-r1p2`` judges
+the last global route by the router's own result in the stage's log (``make
+flow-r1p2-grt-overflow``). The static drop is 1.24% at the worst rail
 in sign-off, release 1.1's scaled by the macros' power at 1 GHz. A queue pair facing
 across a channel also routed clean, but moved each bank off its bump column and raised
 the drop to 1.9%, so the pair stays back to back.
@@ -599,25 +601,25 @@ ECO method), with the settings in ``tools/r1p2_eco.mk`` and the scripts in ``eco
        incremental global route, on the patch's cells and new buffers, and on the start
        nets into endpoints short of 15 ps of hold, which may take a buffer
    * - Global route after the repair
-     - up to ten further incremental passes while edges stay over capacity
+     - up to 30 further incremental passes while edges stay over capacity
        (``ECO_R1P2_OVERFLOW_PASSES``)
    * - Detailed routing
      - only the patch's nets and those whose pins changed, with the wires of every other
        start net held, but those on M1 or M2 within 0.08 um of a new pin
 
 The entries' clock gates stand among their ID registers inside the compare, which the
-patch must leave as dense as it was, so the owner registers land at the compare's edge. With
-these settings (run 24 of run record *Functional ECO of release 1.2.1*) the first
-incremental global route leaves two gcell edges over the adjusted capacity and the repair
-five, and after three further incremental passes one edge stays over by one track, near the
-park's member-clear cells at about 148.8 um east and 77.5 um north, where the ownership bits
-of the 54 entries arrive. The new registers may take up to 14% of a bin
-(``ECO_R1P2_REGISTER_SHARE``) and the rest of the patch 7%, so that each register finds room
-near its clock leaf. It has free tracks,
-and detailed routing ends with no violation; release 1.2 has none over capacity. The first
-form of the patch (run 5), which copied the changed registers' cones, left 141 edges. The
-floorplan check of ``make check-r1p2-eco`` passes on the final layout, with 57.7% of the core
-used and chains of 2,030 to 2,125 flip-flops.
+patch must leave as dense as it was, so the owner registers land at the compare's edge. The
+new registers may take up to 14% of a bin (``ECO_R1P2_REGISTER_SHARE``) and the rest of the
+patch 7%, so that each register finds room near its clock leaf. On release 1.2's current
+layout the first incremental global route of the patch leaves 61 gcell edges over the
+adjusted capacity and the repair's route 44, and the further passes take the count to none
+at pass 21 (run ``queue_closure_eco_r1p2``, run record *Release 1.2's queue closure and the
+release bars*). Detailed routing ends with no violation. As released (run 24 of run record
+*Functional ECO of release 1.2.1*), three further passes left one edge over by one track,
+near the park's member-clear cells, and the first form of the patch (run 5), which copied
+the changed registers' cones, left 141 edges. The floorplan check of ``make
+check-r1p2-eco`` passes on the current final layout, with 57.9% of the core used and core
+chains of 2,033 to 2,129 flip-flops (run ``queue_closure_bti_r1p2_eco_record``).
 
 .. figure:: images/eco_r1p2_patch.png
    :width: 100%

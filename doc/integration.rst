@@ -798,9 +798,10 @@ transitions move with the extracted index points of each table, and are worth ch
 the nets of your own that the ports drive. The first form of the ECO (run 5) moved 998,
 772 and 567 tables at the three corners, with the latency 9 to 14 ps later, and the layout
 of run 23 1,477, 1,478 and 1,449, with the latency 18 to 30 ps later. The hand-offs of the
-levels built with the reset mends, where release 1.2 also repairs hold after routing, move
-1,406 tables at the slow corner, 1,381 at the typical and 1,054 at the fast (run record
-*Count of answers due after a core reset*).
+current levels, built with the reset mends, where release 1.2 also repairs hold after
+routing and closes only the gcells wholly over the queue macros, move 1,418 tables at the
+slow corner, 1,414 at the typical and 1,282 at the fast (run record *Release 1.2's queue
+closure and the release bars*).
 
 Known limits
 ------------

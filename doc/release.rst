@@ -51,8 +51,10 @@ How each level was built again
 - ``bti_eco``: the kit update's ECO script on that layout. The patch files in ``eco/`` are
   its new output.
 - ``bti_r1p1`` and ``bti_r1p2``: new layouts by their flows at eight threads. Release
-  1.2's flow repairs hold once more on the extracted routed layout (floorplan guide,
-  Release 1.2), and its digests are the new start manifest ``signoff/r1p2_start.sha256``.
+  1.2's flow repairs hold once more on the extracted routed layout, and its global route
+  closes M4 and M6 only over the gcells that lie wholly over a queue macro (floorplan
+  guide, Release 1.2). Its digests are the new start manifest
+  ``signoff/r1p2_start.sha256``.
 - ``bti_r1p2_eco``: release 1.2.1's ECO on release 1.2's new layout, with the same patch.
   Its repair may buffer a start net into an endpoint short of the hold margin, and it
   makes up to 30 incremental passes over the congestion (floorplan guide, Release 1.2.1).
@@ -60,8 +62,9 @@ How each level was built again
 
 No script of an ECO or metal change was dropped, because both ECOs ran again. The levels
 were first laid out with the reset mends before the tracker's count of answers due was
-mended. Commit 4bab571 holds the targets that built those databases, which no release
-uses.
+mended. Commit 4bab571 holds the targets that built those databases, and commit f1d94dd
+those that built release 1.2's layout with the queue closure on the macros' outlines, which
+left four gcell edges over capacity, and release 1.2.1's ECO on it. No release uses them.
 
 Databases built before the mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,8 +76,8 @@ database exactly. ``make -C build/released frozen`` gave release 1.0's three dig
 build/released eco-r1p2`` release 1.2.1's final DEF with the SHA-256 beginning 9d617e4f,
 and ``make -C build/released flow-r1p1-final`` release 1.1's, beginning ba22de7e. The
 sections below describe each release as released, built by that commit. The figures of
-the levels with the mends are in the README and in the run record *Count of answers due
-after a core reset*.
+the levels with the mends are in the README and in the run records *Count of answers due
+after a core reset* and *Release 1.2's queue closure and the release bars*.
 
 Release 1.2.1
 -------------

@@ -112,7 +112,8 @@ track each, two at the queue macros' south-west corner and two in the tag compar
 the layout before this mend had none. All have free tracks. The router stops its extra
 iterations once no edge is short of tracks, and further incremental passes, on the loaded
 global route, and a queue-macro closure smaller by 0.3 um, did not take the count to
-zero. It stands in ``signoff/pending``.
+zero. It stood in ``signoff/pending`` until the queue closure was mended (run record
+*Release 1.2's queue closure and the release bars*).
 
 Synthesis gave release 1.1 47,531 cells where the build before this mend gave 50,998. The
 netlist passes sign-off's equivalence check and the level's own, and every bench and
@@ -299,9 +300,11 @@ comment gave the same final DEF.
 Not done
 --------
 
-- ``make signoff`` was not run on a clean checkout, so no level has been judged at the
-  release bars on its new layout.
+- ``make signoff`` was not run on a clean checkout in this record; the run of record
+  *Release 1.2's queue closure and the release bars* judges every level at the release
+  bars.
 - The proof of release 1.2.1's release rule was not run again.
-- Release 1.2's own global route keeps four edges over capacity (``signoff/pending``).
+- Release 1.2's own global route kept four edges over capacity, mended later (run record
+  *Release 1.2's queue closure and the release bars*).
 - The flow's hold repair after routing leaves output ports to sign-off, whose check is the
   only judge of their hold.

@@ -87,23 +87,24 @@ uncertainty and port budgets at the same shares of the period.
 ## Levels with the reset mends
 
 Every level was built again with the reset mends, including the tracker's count of answers
-due after a core reset (run record runs/tracker_count.rst). Figures are from each level's
-sign-off run with `--record` on its new layout, named in the last row (runs/runs.csv),
-made one at a time at eight threads. The SLVT shares come from the levels' own cell
+due after a core reset (run record runs/tracker_count.rst), and releases 1.2 and 1.2.1 once
+more with release 1.2's queue closure mended (run record runs/queue_closure.rst). Figures
+are from each level's sign-off run with `--record` on its current layout, named in the
+last row (runs/runs.csv), made one at a time at eight threads. The SLVT shares come from the levels' own cell
 reports, the overflow from each flow's last global route and from `make eco-r1p2`, and the
 ECO figures from the ECO checks in the same `make signoff-*` runs. Bold figures miss a
-requirement and stand in `signoff/pending`. Every target of the table above that this one
+requirement and stand in `signoff/pending`; none does now. Every target of the table above that this one
 does not repeat (outline, routing layers, drop-in pins, banned cells) is checked by the
-same sign-off runs and own checks, and passed. Hold at FF is +13.1 ps on `bti_r1p2` and
-+13.1 ps on `bti_r1p2_eco`, against the 10 ps that releases 1.2 and 1.2.1 ask.
+same sign-off runs and own checks, and passed. Hold at FF is +11.3 ps on `bti_r1p2` and
++11.2 ps on `bti_r1p2_eco`, against the 10 ps that releases 1.2 and 1.2.1 ask.
 
 | Figure | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup slack, func, SS | +73.7 ps | +38.6 ps | +63.1 ps | +58.9 ps | +60.8 ps |
-| Hold slack, worst mode, FF | +7.2 ps | +9.8 ps | +4.6 ps | +13.1 ps | +13.1 ps |
-| Placed cells (synthesized) | 58,471 (47,677) | 58,681 (47,677) | 56,504 (47,531) | 60,126 (49,978) | 61,653 (51,972) |
-| Standard-cell area | 10,057 um2 | 10,109 um2 | 10,189 um2 | 10,740 um2 | 11,017 um2 |
+| Setup slack, func, SS | +73.7 ps | +38.6 ps | +63.1 ps | +61.8 ps | +45.1 ps |
+| Hold slack, worst mode, FF | +7.2 ps | +9.8 ps | +4.6 ps | +11.3 ps | +11.2 ps |
+| Placed cells (synthesized) | 58,471 (47,677) | 58,681 (47,677) | 56,504 (47,531) | 60,086 (49,978) | 61,608 (51,972) |
+| Standard-cell area | 10,057 um2 | 10,109 um2 | 10,189 um2 | 10,755 um2 | 11,031 um2 |
 | Power at the workload | 56.7 mW | 56.8 mW | 56.8 mW | 64.0 mW | 64.2 mW |
 | Static IR drop, worst rail | 1.12% | 1.12% | 1.12% | 1.24% | 1.24% |
 | Coverage, lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 99.8% |
@@ -111,23 +112,24 @@ same sign-off runs and own checks, and passed. Hold at FF is +13.1 ps on `bti_r1
 | Remote-miss interval, 400 cycles, unique and shared | 10.93 and 11.33 | 10.93 and 11.33 | 8.51 and 9.93 | 7.66 and 9.62 | 7.66 and 9.62 |
 | Resident dihedral interval and dispatch latency | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles | 4 and 10 cycles |
 | Slow-atom cost at 400 and 444 cycles |  |  |  |  | 1.034 and 1.035 |
-| Scan shift, setup at SS | +368.3 ps | +359.3 ps | +344.3 ps | +397.3 ps | +397.3 ps |
-| Clock skew and slew at TT | 21.3 ps and 38.9 ps | 22.6 ps and 39.8 ps | 19.5 ps and 35.3 ps | 43.2 ps and 38.1 ps | 44.5 ps and 55.4 ps |
-| SLVT share (own cell report) | 3.9% | 2.9% | 0.9% | 6.7% | 6.6% |
+| Scan shift, setup at SS | +368.3 ps | +359.3 ps | +344.3 ps | +396.1 ps | +396.1 ps |
+| Clock skew and slew at TT | 21.3 ps and 38.9 ps | 22.6 ps and 39.8 ps | 19.5 ps and 35.3 ps | 36.1 ps and 38.3 ps | 50.5 ps and 55.2 ps |
+| SLVT share (own cell report) | 3.9% | 2.9% | 0.9% | 4.9% | 4.8% |
 | DRC, LVS and router violations | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
-| Edges over capacity, last global route | 9 | not recorded | 3 | **4** | 0 |
-| ECO: cells changed, or added / moved / removed / resized, and nets rerouted | | 1,995 changed (limit 3,393) | | | 1,527 / 0 / 0 / 0, 2,401 nets (bar 3,058) |
-| Run | `tracker_count_bti_record` | `tracker_count_bti_eco_record` | `tracker_count_bti_r1p1_record` | `tracker_count_bti_r1p2_record` | `tracker_count_bti_r1p2_eco_record` |
+| Edges over capacity, last global route | 9 | not recorded | 3 | 0 | 0 |
+| ECO: cells changed, or added / moved / removed / resized, and nets rerouted | | 1,995 changed (limit 3,393) | | | 1,522 / 0 / 0 / 0, 2,433 nets (bar 3,056) |
+| Run | `tracker_count_bti_record` | `tracker_count_bti_eco_record` | `tracker_count_bti_r1p1_record` | `queue_closure_bti_r1p2_record` | `queue_closure_bti_r1p2_eco_record` |
 
 The kit update's ECO on the new frozen block changes 1,995 cells (770 swapped, 1,015
-resized, 210 added) and leaves no banned cell. Release 1.2.1's ECO on release 1.2's new
-layout moves, resizes and removes no start cell, adds 1,527 cells and reroutes 2,401 nets
-against the bar of 3,058, and its incremental global route leaves no edge over capacity
-after the repair and 17 further passes. Release 1.2's own last global route leaves four
-edges over capacity by one track (`signoff/pending`). The hand-off views of every level
-were built from the new databases (`make handoff`), with all their checks passing.
-`make signoff` has not been run on a clean checkout with the mends, so the levels are not
-yet signed off at the release bars.
+resized, 210 added) and leaves no banned cell. Release 1.2's global route closes M4 and M6
+only over the gcells that lie wholly over a queue macro, and its last route leaves no edge
+over capacity, which `make check-r1p2` checks from the router's own result. Release 1.2.1's
+ECO on release 1.2's current layout moves, resizes and removes no start cell, adds 1,522
+cells and reroutes 2,433 nets against the bar of 3,056, and its incremental global route
+leaves no edge over capacity after the repair and 21 further passes. The hand-off views of
+every level were built from their current databases (`make handoff`), with all their
+checks passing. `make signoff` from a clean checkout with these layouts has not yet
+ended, so the levels are not yet judged at the release bars on them.
 
 ## Status
 
@@ -192,10 +194,6 @@ Open and known:
 - With one atom in 64 answered after 800 cycles, release 1.2 sustains one remote miss
   every 23.08 cycles, against 8.80 on release 1.1 (runs/bench_slow_atoms_r1p2.rst, design
   review R24). Release 1.2.1 removes this loss.
-- Release 1.2's last global route on its layout with the reset mends leaves four gcell
-  edges over the adjusted capacity by one track each, all with free tracks, where none is
-  asked for before detailed routing (`signoff/pending`). Detailed routing ends with no
-  violation, and release 1.2.1's ECO leaves none (runs/tracker_count.rst).
 - The reset bench checks the snapshot rule by an assertion inside the ring station, so it
   judges that rule on the RTL alone, and two of its runs cover less than the faults they
   target (verification plan, Reset bench).
@@ -227,8 +225,8 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1, whose bench top the probe now binds to), with `make cycle-count-fail` |
 | `make bench-r1p1`, `make bench-locked-r1p1` | Release 1.1's testbench of record, and the release 1.0 bench, on release 1.1's RTL |
 | `make bench-figures` | Both benches on release 1.1's RTL, failing unless their workload and resident figures are the same (`make bench-figures-fail` shows it failing); `make bench-r1p1-fail` runs the bench on two RTL copies with a planted fault |
-| `make synth-r1p2`, `make flow-r1p2-final` | Release 1.2's synthesis at 1 GHz and layout on the updated kit, in `build/r1p2` (every stage as `flow-r1p2-STAGE`, with `flow-r1p2-classes` for the setup classes and `flow-r1p2-congestion-map` for the global route's overflow) |
-| `make signoff-r1p2` | Release 1.2's layout, its own checks (`make check-r1p2`: banned cells, SLVT share, floorplan, scan shift, reset check, equivalence), the figures of its benches, then the sign-off command on `signoff/bti_r1p2.toml` |
+| `make synth-r1p2`, `make flow-r1p2-final` | Release 1.2's synthesis at 1 GHz and layout on the updated kit, in `build/r1p2` (every stage as `flow-r1p2-STAGE`, with `flow-r1p2-classes` for the setup classes and `flow-r1p2-congestion-map` for the global route's overflow, and `flow-r1p2-grt-overflow` for the check that the last global route left no edge over capacity, with `flow-grt-overflow-fail` showing it failing on a log with four) |
+| `make signoff-r1p2` | Release 1.2's layout, its own checks (`make check-r1p2`: no edge over capacity after the last global route and the failing case of that check, banned cells, SLVT share, floorplan, scan shift, reset check, equivalence), the figures of its benches, then the sign-off command on `signoff/bti_r1p2.toml` |
 | `make bench-r1p2`, `make bench-locked-r1p2`, `make bench-figures-r1p2` | Release 1.2's bench of record, both locked benches on its RTL at 1.000 ns, and the comparison of their 400-cycle workload and resident figures (`make bench-figures-r1p2-fail` shows it failing) |
 | `make cycle-count-r1p2` | The cycle account of release 1.2 at the 400- and 444-cycle round trips, with `make cycle-count-fail-r1p2` |
 | `make r1p2-start` | Release 1.2's database at eight threads, checked against the start manifest `signoff/r1p2_start.sha256`, with `make r1p2-start-check-fail` |
