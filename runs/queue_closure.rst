@@ -214,5 +214,57 @@ typical and 1,282 at the fast.
 Release bars
 ------------
 
-``make signoff`` from a clean checkout of commit f26d0ab has not yet ended, so no level is
-judged at the release bars on these layouts in this record.
+``make signoff`` builds and judges the five levels one after the other, and took 156
+minutes before the reset mends. To fit the session, its targets ran on clean clones of
+commit f26d0ab beside the lock, each with an empty environment and HOME, at the default
+eight threads, and some side by side (runs ``release_bars_LEVEL``):
+
+- clone A ran ``make signoff``. Its own scripts (``make signoff-own``: the frozen block's
+  digests, which matched, its failing case, clock report, timing under the kit update's
+  capacitance, drop, scan shift, reset check, cell report and the mutants' outputs) all
+  passed, and ``bti`` read SIGNOFF PASS at the release bars. The run was then stopped during
+  ``bti_eco``'s sign-off, to leave memory to the release 1.2 levels.
+- clone C ran ``make signoff-r1p2-eco``. It built release 1.2 from synthesis, whose final
+  DEF, GDS and netlist matched the committed start manifest, refused the moved DEF, ran the
+  ECO, its own checks and the benches' figures, and read SIGNOFF PASS for ``bti_r1p2_eco``
+  at the release bars in 83 minutes.
+- clone B ran ``make signoff-r1p2``. Its own checks passed, the overflow check and its
+  failing case among them, and so did the benches' figures. Its sign-off command was
+  killed by the system for want of memory 32 minutes in, while clone C's ran beside it, and
+  ran again alone in the same clone (51 minutes). It read SIGNOFF FAIL: the frozen check
+stopped with ``there is no file build/flow/final/bti.def``, the frozen block's DEF, which
+``make signoff`` builds first and clone B never built. The other 29 checks passed, record
+22 of 22. ``bti_r1p2`` is therefore not signed off at the release bars in this record.
+
+.. code-block:: text
+
+   SIGNOFF PASS bti: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bti_r1p2_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL bti_r1p2 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+Each passed its ``record`` check (19 of 19 items for ``bti``, 27 of 27 for
+``bti_r1p2_eco``): every main figure within 2% of ``runs/signoff.csv``.
+
+Not done
+--------
+
+- ``bti_eco`` and ``bti_r1p1`` were not judged at the release bars on these commits. Their
+  runs in clones D and E were stopped while four sign-off runs shared the machine, and
+  there was no time to run them again. Neither level's layout changed in this work; both
+  read SIGNOFF PASS with ``--record`` in run record *Count of answers due after a core
+  reset*.
+- ``bti_r1p2`` read SIGNOFF FAIL at the release bars in clone B, for want of the frozen
+  block's DEF, and was not run again with it.
+- ``make signoff-eco`` and ``make signoff-r1p2`` need the frozen block's layout, which
+  ``make signoff`` builds first: run alone on a clean checkout, the first stops at once and
+  the second fails its frozen check. Clone D therefore ran ``make frozen`` first.
+- Two sign-off runs side by side need more than the machine's 47 GB: one run's sign-off
+  process alone held 17 GB when it was killed.
+
+CI
+--
+
+``make ci`` passed on a clean clone of commit 4ca59cb with an empty environment and HOME,
+at ``CI_THREADS=4`` beside the sign-off runs, in 115 minutes, with the overflow check's
+failing case among release 1.2's checks. The commits after it change the run records,
+``runs/signoff.csv``, ``signoff/pending`` and the documents.

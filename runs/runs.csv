@@ -94,3 +94,6 @@ queue_closure_layout_r1p2,2026-12-24,final (flow),55.2,0.0,,0,0,,
 queue_closure_bti_r1p2_record,2026-12-24,sign-off --record,61.8,0.0,11.3,0,0,10754.7,60086
 queue_closure_eco_r1p2,2026-12-24,sign-off slack check,45.1,0.0,11.2,0,,,
 queue_closure_bti_r1p2_eco_record,2026-12-24,sign-off --record,45.1,0.0,11.2,0,0,11031.3,61608
+release_bars_bti,2026-12-25,make signoff (clean clone A; bti at the release bars),73.7,0.0,7.2,,0,10056.9,58471
+release_bars_bti_r1p2_eco,2026-12-25,make signoff-r1p2-eco (clean clone C; release bars),45.1,0.0,11.2,0,0,11031.3,61608
+release_bars_bti_r1p2,2026-12-25,sign-off --release (clean clone B; SIGNOFF FAIL: no frozen DEF in the clone),61.8,0.0,11.3,0,0,10754.7,60086
