@@ -220,15 +220,15 @@ flow-grt-overflow: flow-grt
 	$(FLOW_GRT_OVERFLOW) $(FLOW_GRT_LOG)
 
 # The same check on release 1.2's log with four edges over capacity
-# (tools/logs/r1p2_grt_4_edges.log), on a copy without its result lines and on
+# (tools/logs/r1p2_grt_4_edges_excerpt.txt), on a copy without its result lines and on
 # a copy without its database: it must fail on each
 FLOW_GRT_BAD = build/grt_overflow_bad
 flow-grt-overflow-fail:
 	@mkdir -p $(FLOW_GRT_BAD)
-	grep -v 'GRT-9010' tools/logs/r1p2_grt_4_edges.log > $(FLOW_GRT_BAD)/no_result.log
-	grep -v '^write_db' tools/logs/r1p2_grt_4_edges.log > $(FLOW_GRT_BAD)/no_database.log
+	grep -v 'GRT-9010' tools/logs/r1p2_grt_4_edges_excerpt.txt > $(FLOW_GRT_BAD)/no_result.log
+	grep -v '^write_db' tools/logs/r1p2_grt_4_edges_excerpt.txt > $(FLOW_GRT_BAD)/no_database.log
 	@missing=""; \
-	for case in "tools/logs/r1p2_grt_4_edges.log:^FAIL grt-overflow: 4 gcell edges over capacity after the last global route .*last route at line 27, result at line 28" \
+	for case in "tools/logs/r1p2_grt_4_edges_excerpt.txt:^FAIL grt-overflow: 4 gcell edges over capacity after the last global route .*last route at line 8, result at line 9" \
 	            "$(FLOW_GRT_BAD)/no_result.log:^FAIL grt-overflow: the last global route states no result" \
 	            "$(FLOW_GRT_BAD)/no_database.log:^FAIL grt-overflow: the stage wrote no database after its last route"; do \
 	  log=$${case%%:*}; expect=$${case#*:}; \
