@@ -232,7 +232,9 @@ M5 and M6 between the straps and on M7.
 
    Worst static drop per 1 um tile at the slow corner, VDD above and VSS below, red at
    2% of 0.63 V. Each macro shows as one point, its supply node. Drawn by ``make
-   flow-ir``.
+   flow-ir`` on the frozen block with the reset mends, in the clean-checkout run of ``make
+   signoff`` at commit 9dc7e1d (run record *Release 1.2's queue closure and the release
+   bars*): worst 7.61 mV on VDD and 8.10 mV on VSS.
 
 For the static drop, each rail is fed at supply bumps in an array of 25 um pitch centred
 on the die, VDD and VSS alternating like a chessboard, so that each rail has a bump every
