@@ -214,52 +214,98 @@ typical and 1,282 at the fast.
 Release bars
 ------------
 
-``make signoff`` builds and judges the five levels one after the other, and took 156
-minutes before the reset mends. To fit the session, its targets ran on clean clones of
-commit f26d0ab beside the lock, each with an empty environment and HOME, at the default
-eight threads, and some side by side (runs ``release_bars_LEVEL``):
+``make signoff`` builds and judges the five levels one after the other. It ran as one
+command on a clean clone of commit 9dc7e1d beside the lock, alone on the machine, with an
+empty environment and HOME, at its default eight threads (runs ``release_bars_all_LEVEL``).
+It started at 05:24 and ended at 09:41, 257 minutes in all, and every target passed:
 
-- clone A ran ``make signoff``. Its own scripts (``make signoff-own``: the frozen block's
-  digests, which matched, its failing case, clock report, timing under the kit update's
-  capacitance, drop, scan shift, reset check, cell report and the mutants' outputs) all
-  passed, and ``bti`` read SIGNOFF PASS at the release bars. The run was then stopped during
-  ``bti_eco``'s sign-off, to leave memory to the release 1.2 levels.
-- clone C ran ``make signoff-r1p2-eco``. It built release 1.2 from synthesis, whose final
-  DEF, GDS and netlist matched the committed start manifest, refused the moved DEF, ran the
-  ECO, its own checks and the benches' figures, and read SIGNOFF PASS for ``bti_r1p2_eco``
-  at the release bars in 83 minutes.
-- clone B ran ``make signoff-r1p2``. Its own checks passed, the overflow check and its
-  failing case among them, and so did the benches' figures. Its sign-off command was
-  killed by the system for want of memory 32 minutes in, while clone C's ran beside it, and
-  ran again alone in the same clone (51 minutes). It read SIGNOFF FAIL: the frozen check
-stopped with ``there is no file build/flow/final/bti.def``, the frozen block's DEF, which
-``make signoff`` builds first and clone B never built. The other 29 checks passed, record
-22 of 22. ``bti_r1p2`` is therefore not signed off at the release bars in this record.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Record items
+     - Setup at SS, hold at FF
+     - Sign-off report written
+   * - ``bti``
+     - SIGNOFF PASS
+     - 19 of 19
+     - +73.7 ps, +7.2 ps
+     - 06:21
+   * - ``bti_eco``
+     - SIGNOFF PASS
+     - 19 of 19
+     - +38.6 ps, +9.8 ps
+     - 07:03
+   * - ``bti_r1p1``
+     - SIGNOFF PASS
+     - 22 of 22
+     - +63.1 ps, +4.6 ps
+     - 07:49
+   * - ``bti_r1p2``
+     - SIGNOFF PASS
+     - 22 of 22
+     - +61.8 ps, +11.3 ps
+     - 08:42
+   * - ``bti_r1p2_eco``
+     - SIGNOFF PASS
+     - 27 of 27
+     - +45.1 ps, +11.2 ps
+     - 09:40
+
+Each slack in the table is that of the level's run with ``--record`` to the tenth of a
+picosecond, and each ``record`` check held every main figure within 2% of
+``runs/signoff.csv``. The run's own checks passed as well:
+
+- ``make signoff-own``: the frozen block, built from synthesis, matched
+  ``signoff/frozen.sha256`` in its DEF, GDS and netlist, and the check refused the copy with
+  the DEF's digest changed; the clock report, timing under the kit update's capacitance,
+  drop (``make flow-ir``: worst 8.10 mV, 1.29% of 0.63 V, on VSS at the slow corner and
+  default activity), scan shift, reset check, cell report (SLVT 3.9%) and the surviving mutants' outputs
+  passed.
+- ``bti_eco``'s ECO check: 1,995 cells changed (1,015 resized, 770 swapped, 210 added) against
+  the limit of 3,393, no banned master, the nine macros in place.
+- ``make check-r1p2``: ``PASS grt-overflow: no gcell edge over capacity after the last
+  global route`` (last route at line 278 of the stage's log, result at line 279; the
+  working checkout's log holds one more line of run times), and the check failed on the
+  excerpt with four edges and on both cut copies.
+- release 1.2.1: release 1.2's DEF, GDS and netlist matched the start manifest
+  ``signoff/r1p2_start.sha256``, and the check refused the DEF with one filler moved by a
+  site. The ECO's targets read no start cell moved or resized, no cell removed, 1,522 cells
+  added and 2,433 nets rerouted against the bar of 3,056 (5% of 61,134 start nets), and the
+  target check refused a start cell moved by a site. The ECO's passes over the congestion
+  reached no edge over capacity at pass 21 of 30. The banned-cell check, with its planted
+  cell, and the cell report passed.
 
 .. code-block:: text
 
    SIGNOFF PASS bti: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bti_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bti_r1p1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bti_r1p2: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bti_r1p2_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF FAIL bti_r1p2 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
 
-Each passed its ``record`` check (19 of 19 items for ``bti``, 27 of 27 for
-``bti_r1p2_eco``): every main figure within 2% of ``runs/signoff.csv``.
+``make flow-ir`` in ``make signoff-own`` draws the drop map into
+``doc/images/ir_drop.png``. The committed picture had been drawn on the frozen block's
+layout before the tracker's mend, so this run left that file changed in its clone. The
+picture is now the one of this run: ``make flow-ir`` on the working checkout's frozen block
+drew the same bytes, and the floorplan guide's caption names this run.
+
+Before this run, the targets of ``make signoff`` had run on clean clones of commit f26d0ab,
+some side by side, to fit a session (runs ``release_bars_LEVEL``): ``bti`` and
+``bti_r1p2_eco`` read SIGNOFF PASS at the release bars; ``bti_r1p2`` read SIGNOFF FAIL only
+on its frozen check, with ``there is no file build/flow/final/bti.def``, because its clone
+had not built the frozen block's DEF, which ``make signoff`` builds first; and ``bti_eco``
+and ``bti_r1p1`` were stopped while four runs shared the machine. Two sign-off runs side by
+side needed more than the machine's 47 GB: the system killed one run's sign-off process,
+which held 17 GB, and that run was made again alone.
 
 Not done
 --------
 
-- ``bti_eco`` and ``bti_r1p1`` were not judged at the release bars on these commits. Their
-  runs in clones D and E were stopped while four sign-off runs shared the machine, and
-  there was no time to run them again. Neither level's layout changed in this work; both
-  read SIGNOFF PASS with ``--record`` in run record *Count of answers due after a core
-  reset*.
-- ``bti_r1p2`` read SIGNOFF FAIL at the release bars in clone B, for want of the frozen
-  block's DEF, and was not run again with it.
 - ``make signoff-eco`` and ``make signoff-r1p2`` need the frozen block's layout, which
   ``make signoff`` builds first: run alone on a clean checkout, the first stops at once and
-  the second fails its frozen check. Clone D therefore ran ``make frozen`` first.
-- Two sign-off runs side by side need more than the machine's 47 GB: one run's sign-off
-  process alone held 17 GB when it was killed.
+  the second fails its frozen check. The README says so; the targets are unchanged.
 
 CI
 --

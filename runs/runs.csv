@@ -97,3 +97,8 @@ queue_closure_bti_r1p2_eco_record,2026-12-24,sign-off --record,45.1,0.0,11.2,0,0
 release_bars_bti,2026-12-25,make signoff (clean clone A; bti at the release bars),73.7,0.0,7.2,,0,10056.9,58471
 release_bars_bti_r1p2_eco,2026-12-25,make signoff-r1p2-eco (clean clone C; release bars),45.1,0.0,11.2,0,0,11031.3,61608
 release_bars_bti_r1p2,2026-12-25,sign-off --release (clean clone B; SIGNOFF FAIL: no frozen DEF in the clone),61.8,0.0,11.3,0,0,10754.7,60086
+release_bars_all_bti,2026-12-25,make signoff (clean clone of 9dc7e1d; bti at the release bars),73.7,0.0,7.2,9,0,10056.9,58471
+release_bars_all_bti_eco,2026-12-25,make signoff (clean clone of 9dc7e1d; bti_eco at the release bars),38.6,0.0,9.8,,0,10108.5,58681
+release_bars_all_bti_r1p1,2026-12-25,make signoff (clean clone of 9dc7e1d; bti_r1p1 at the release bars),63.1,0.0,4.6,3,0,10188.7,56504
+release_bars_all_bti_r1p2,2026-12-25,make signoff (clean clone of 9dc7e1d; bti_r1p2 at the release bars),61.8,0.0,11.3,0,0,10754.7,60086
+release_bars_all_bti_r1p2_eco,2026-12-25,make signoff (clean clone of 9dc7e1d; bti_r1p2_eco at the release bars),45.1,0.0,11.2,0,0,11031.3,61608

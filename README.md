@@ -128,12 +128,9 @@ ECO on release 1.2's current layout moves, resizes and removes no start cell, ad
 cells and reroutes 2,433 nets against the bar of 3,056, and its incremental global route
 leaves no edge over capacity after the repair and 21 further passes. The hand-off views of
 every level were built from their current databases (`make handoff`), with all their
-checks passing. On clean clones of commit f26d0ab, the targets of `make signoff` read
-SIGNOFF PASS at the release bars for `bti` and `bti_r1p2_eco`, with their figures within 2%
-of `runs/signoff.csv`. `bti_r1p2` read SIGNOFF FAIL there only because its clone lacked
-the frozen block's DEF, which its frozen check reads (its other 29 checks passed), and
-`bti_eco` and `bti_r1p1`, whose layouts this work did not change, were not judged at the
-release bars on these commits (runs/queue_closure.rst).
+checks passing. On a clean clone of commit 9dc7e1d, `make signoff` read SIGNOFF PASS at
+the release bars for all five levels in one run of 257 minutes, every figure within 2% of
+`runs/signoff.csv`, with every own check of every level passing (runs/queue_closure.rst).
 
 ## Status
 
@@ -223,7 +220,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 | `make eco` | The kit update as an ECO on the frozen database: swap, repair, incremental route and fill, GDS, in `build/eco`, and the patch files in `eco/` |
 | `make signoff-eco` | The ECO, its own checks (banned cells, changed cells, macros, SLVT share, scan chains), then the sign-off command on `signoff/bti_eco.toml` |
 | `make frozen` | The frozen block's database at eight threads, checked against `signoff/frozen.sha256` |
-| `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1 and release 1.2, each with its own checks and the sign-off command, then release 1.2.1: the start check of release 1.2's database and its failing case, the ECO, its own checks, the benches' figures and the sign-off command; all with the release bars (figures compared with `runs/signoff.csv`). It took 156 minutes at eight threads on a clean clone of commit b19edde, before the reset mends (runs/release_1_2_1.rst). On commit f26d0ab its targets ran on clean clones side by side: `bti` and `bti_r1p2_eco` passed at the release bars, `bti_r1p2` failed its frozen check for want of the frozen block's DEF in its clone, and `bti_eco` and `bti_r1p1` were not judged (runs/queue_closure.rst). Run alone, `make signoff-eco` and `make signoff-r1p2` need the frozen block's layout first (`make frozen`) |
+| `make signoff` | Every level from a clean checkout: the frozen block, the project's own scripts on it, the sign-off command on it, then the ECO, its own checks and the sign-off command on it, then release 1.1 and release 1.2, each with its own checks and the sign-off command, then release 1.2.1: the start check of release 1.2's database and its failing case, the ECO, its own checks, the benches' figures and the sign-off command; all with the release bars (figures compared with `runs/signoff.csv`). It passed on a clean clone of commit 9dc7e1d in 257 minutes at eight threads, alone on the machine (runs/queue_closure.rst). Run alone, `make signoff-eco` and `make signoff-r1p2` need the frozen block's layout first (`make frozen`) |
 | `make synth-r1p1`, `make flow-r1p1-final` | Release 1.1's synthesis and layout on the updated kit, in `build/r1p1` (the released flow's stages are all there as `flow-r1p1-STAGE`) |
 | `make signoff-r1p1` | Release 1.1's layout, its own checks (`make check-r1p1`: banned cells, SLVT share, floorplan, scan shift, equivalence), then the sign-off command on `signoff/bti_r1p1.toml` |
 | `make cycle-count` | The cycle account of the bench's workload run (`DESIGN_JSON=design_r1p1.json` for release 1.1, whose bench top the probe now binds to), with `make cycle-count-fail` |
