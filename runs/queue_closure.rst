@@ -310,7 +310,6 @@ Not done
 CI
 --
 
-``make ci`` passed on a clean clone of commit 4ca59cb with an empty environment and HOME,
-at ``CI_THREADS=4`` beside the sign-off runs, in 115 minutes, with the overflow check's
-failing case among release 1.2's checks. The commits after it change the run records,
-``runs/signoff.csv``, ``signoff/pending`` and the documents.
+``.ci/run`` (``make ci``) passed on a clean clone of commit 756c962, which holds this
+record, with an empty environment and HOME, at its default eight threads, alone on the
+machine, in 63 minutes. The commit after it changes only this section and the README.

@@ -213,7 +213,7 @@ and the synthesis, place-and-route, simulation and equivalence tools described i
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, for releases 1.0, 1.1, 1.2 and 1.2.1: own checks, bench, coverage and mutants (release 1.1, 1.2 and 1.2.1 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. Release 1.2.1 is an ECO of release 1.2's routed database, which CI does not build: CI runs its synthesis, reset check, bench, coverage, mutants, cycle account and early sign-off on its synthesized netlist, and leaves the ECO, its own checks on the layout and its full sign-off to `make signoff`. It passed on a clean clone of commit 4ca59cb with an empty environment and HOME in 115 minutes at `CI_THREADS=4`, beside the sign-off runs of the levels; at its default eight threads alone it took 34 minutes at commit ee97d02, before the reset bench |
+| `make ci` | The test command, for releases 1.0, 1.1, 1.2 and 1.2.1: own checks, bench, coverage and mutants (release 1.1, 1.2 and 1.2.1 with their locked benches beside them, and the comparison of their figures), the flow through placement, early sign-off, equivalence, floorplan, scan and banned-cell checks. Release 1.2.1 is an ECO of release 1.2's routed database, which CI does not build: CI runs its synthesis, reset check, bench, coverage, mutants, cycle account and early sign-off on its synthesized netlist, and leaves the ECO, its own checks on the layout and its full sign-off to `make signoff`. It passed on a clean clone of commit 756c962 with an empty environment and HOME in 63 minutes at its default eight threads, alone on the machine (runs/queue_closure.rst) |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow-final` | Floorplan to routed GDS and final DEF in `build/flow` |
 | `make kit-update` | The kit update's banned cells with their replacements, and the scaled extraction rules and layer estimates, in `build/kit_update` (specification, Kit update) |
