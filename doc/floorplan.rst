@@ -391,7 +391,7 @@ no layout in the platform and stay empty in the GDS.
    :width: 100%
 
    Routed design with the reset mends, without the M8 and M9 straps, drawn from the final
-   DEF by ``make flow-image``.
+   DEF of run ``tracker_count_layout_bti`` by ``make flow-image``.
 
 .. list-table::
    :header-rows: 1
@@ -499,8 +499,8 @@ sign-off, as on the frozen block, because the grid, bumps and macro powers are t
 .. figure:: images/layout_r1p1.png
    :width: 100%
 
-   Final layout of release 1.1 with the reset mends, drawn from its final DEF by ``make
-   flow-r1p1-image``.
+   Final layout of release 1.1 with the reset mends, drawn from the final DEF of run
+   ``tracker_count_layout_r1p1`` by ``make flow-r1p1-image``.
 
 The hand-off of the level (``make handoff HANDOFF_LEVEL=bti_r1p1``) checks its abstract
 against release 1.0's final DEF as well as its own, and sign-off's ``frozen`` check keeps
@@ -558,7 +558,8 @@ the drop to 1.9%, so the pair stays back to back.
 .. figure:: images/layout_r1p2.png
    :width: 100%
 
-   Final layout of release 1.2, drawn from its final DEF by ``make flow-r1p2-image``.
+   Final layout of release 1.2, drawn from the final DEF of run
+   ``queue_closure_layout_r1p2`` by ``make flow-r1p2-image``.
 
 ``make flow-r1p2-classes`` sorts the setup endpoints by class after placement and global
 route, and ``make flow-r1p2-congestion-map`` draws the gcells that the global route left

@@ -285,10 +285,24 @@ picosecond, and each ``record`` check held every main figure within 2% of
    SIGNOFF PASS bti_r1p2: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bti_r1p2_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Excerpt of ``bti_r1p2_eco``'s check lines in this run (``build/signoff/bti_r1p2_eco`` of
+the clone):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 337 s
+   PASS  slack        36 of 36 items passed, 438 s
+   PASS  lvs          7 of 7 items passed, 499 s
+   PASS  ir           2 of 2 items passed, 1858 s
+   PASS  drc          3 of 3 items passed, 2219 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+
 ``make flow-ir`` in ``make signoff-own`` draws the drop map into
 ``doc/images/ir_drop.png``. The committed picture had been drawn on the frozen block's
-layout before the tracker's mend, so this run left that file changed in its clone. The
-picture is now the one of this run: ``make flow-ir`` on the working checkout's frozen block
+layout before the tracker's mend (worst 7.55 mV on VDD and 8.14 mV on VSS at the slow
+corner, cells at 42.5 mW), so this run left that file changed in its clone. The picture is
+now the one of this run (7.61 mV and 8.10 mV, cells at 43.4 mW): ``make flow-ir`` on the working checkout's frozen block
 drew the same bytes, and the floorplan guide's caption names this run.
 
 Before this run, the targets of ``make signoff`` had run on clean clones of commit f26d0ab,
@@ -312,4 +326,5 @@ CI
 
 ``.ci/run`` (``make ci``) passed on a clean clone of commit 756c962, which holds this
 record, with an empty environment and HOME, at its default eight threads, alone on the
-machine, in 63 minutes. The commit after it changes only this section and the README.
+machine, in 63 minutes. The commits after it change only the README, the floorplan guide's captions and this
+record.

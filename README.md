@@ -7,7 +7,7 @@ position cache, requests misses from their home nodes, and hands complete terms 
 bonded-force pipeline. The block is implemented flat on the ASAP7 kit at 900 MHz, and at
 1 GHz in its latest grade, with nine SRAM macros.
 
-<img src="doc/images/layout_r1p2.png" alt="Routed layout of release 1.2 with the reset mends (make flow-r1p2-image)" width="480">
+<img src="doc/images/layout_r1p2.png" alt="Routed layout of release 1.2 with the reset mends (make flow-r1p2-image, run queue_closure_layout_r1p2)" width="480">
 
 The repository holds five levels. Release 1.0 has `bti`, the frozen block on today's kit,
 and `bti_eco`, the same block taken through the kit owners' update by ECO. Release 1.1 has
@@ -90,7 +90,9 @@ Every level was built again with the reset mends, including the tracker's count 
 due after a core reset (run record runs/tracker_count.rst), and releases 1.2 and 1.2.1 once
 more with release 1.2's queue closure mended (run record runs/queue_closure.rst). Figures
 are from each level's sign-off run with `--record` on its current layout, named in the
-last row (runs/runs.csv), made one at a time at eight threads. The SLVT shares come from the levels' own cell
+last row (runs/runs.csv), made one at a time at eight threads; the clean-checkout run of
+`make signoff` at commit 9dc7e1d (runs `release_bars_all_LEVEL`, runs/queue_closure.rst)
+gave the same slacks to 0.1 ps and every other recorded figure within 2%. The SLVT shares come from the levels' own cell
 reports, the overflow from each flow's last global route and from `make eco-r1p2`, and the
 ECO figures from the ECO checks in the same `make signoff-*` runs. Bold figures miss a
 requirement and stand in `signoff/pending`; none does now. Every target of the table above that this one
@@ -101,6 +103,7 @@ same sign-off runs and own checks, and passed. Hold at FF is +11.3 ps on `bti_r1
 | Figure | `bti` | `bti_eco` | `bti_r1p1` | `bti_r1p2` | `bti_r1p2_eco` |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off at the release bars, clean checkout (`make signoff`) | SIGNOFF PASS, 19 of 19 recorded figures | SIGNOFF PASS, 19 of 19 | SIGNOFF PASS, 22 of 22 | SIGNOFF PASS, 22 of 22 | SIGNOFF PASS, 27 of 27 |
 | Setup slack, func, SS | +73.7 ps | +38.6 ps | +63.1 ps | +61.8 ps | +45.1 ps |
 | Hold slack, worst mode, FF | +7.2 ps | +9.8 ps | +4.6 ps | +11.3 ps | +11.2 ps |
 | Placed cells (synthesized) | 58,471 (47,677) | 58,681 (47,677) | 56,504 (47,531) | 60,086 (49,978) | 61,608 (51,972) |
@@ -118,7 +121,7 @@ same sign-off runs and own checks, and passed. Hold at FF is +11.3 ps on `bti_r1
 | DRC, LVS and router violations | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
 | Edges over capacity, last global route | 9 | not recorded | 3 | 0 | 0 |
 | ECO: cells changed, or added / moved / removed / resized, and nets rerouted | | 1,995 changed (limit 3,393) | | | 1,522 / 0 / 0 / 0, 2,433 nets (bar 3,056) |
-| Run | `tracker_count_bti_record` | `tracker_count_bti_eco_record` | `tracker_count_bti_r1p1_record` | `queue_closure_bti_r1p2_record` | `queue_closure_bti_r1p2_eco_record` |
+| Run | `tracker_count_bti_record`, `release_bars_all_bti` | `tracker_count_bti_eco_record`, `release_bars_all_bti_eco` | `tracker_count_bti_r1p1_record`, `release_bars_all_bti_r1p1` | `queue_closure_bti_r1p2_record`, `release_bars_all_bti_r1p2` | `queue_closure_bti_r1p2_eco_record`, `release_bars_all_bti_r1p2_eco` |
 
 The kit update's ECO on the new frozen block changes 1,995 cells (770 swapped, 1,015
 resized, 210 added) and leaves no banned cell. Release 1.2's global route closes M4 and M6
